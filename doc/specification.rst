@@ -949,7 +949,17 @@ leaves 0.634 mm2 for cells at 52%. The layout flow derives the outline from the
 synthesized area instead: the cells of the 8-slot netlist, plus the scan flops
 and 20% for the clock tree and repair, give 0.96 mm2 of cells and a core of
 5,244 by 1,311.66 um (run ci1 in the run table), on which placement reached
-50.5%. The outline is fixed at RTL freeze from the first full pass.
+50.5%.
+
+The outline is frozen at RTL freeze from the first full pass: a core of 5,244
+by 1,311.66 um (6.878 mm2, 4:1), with margins of 9.6 um east and west and
+7.56 um north and south, so a die of 5,263.2 by 1,326.78 um, 6,983,108 um2.
+The flow's settings fix the core (``OUTLINE_CORE_SIZE``); the limits bound
+the die at 6,990,000 um2 (goal ``die_area_um2``). On it, the macros take
+2.616 mm2 (38.0%) and the placed cells of layout run 11 took the rest of
+51.43% utilization, within a point of the 52% target. An RTL change after
+freeze keeps this outline; utilization is then measured on it, not sized
+from it.
 
 Rows
 ----

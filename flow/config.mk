@@ -6,7 +6,7 @@
 #   FLOW_VARIANT   run name under WORK_HOME (default base)
 #   NUM_CORES      threads (default 8)
 #   OPENROAD_EXE   the place and route executable
-#   OUTLINE_CORE_SIZE  core width and height in um, once the outline is frozen (default derived from the netlist)
+#   OUTLINE_CORE_SIZE  core width and height in um (default: the outline frozen at RTL freeze, below)
 # The netlist enters as 1_2_yosys.v and the constraints as 1_2_yosys.sdc in the results folder. Give make
 # -o with both full paths, or every call reruns synthesis.
 
@@ -53,6 +53,10 @@ export CONTEXT_PAIR_GAP = 4.8
 export INGRESS_GAP_MIN = 60
 export CHANNEL_MIN = 100
 export SOUTH_CHANNEL_SHARE = 0.62
+# The outline is frozen: the core of the first full pass (5,244 by 1,311.66 um, die 6,983,108 um2), which the
+# specification's Outline section states and the limits bound as die_area_um2. An RTL change no longer moves it.
+# Set OUTLINE_CORE_SIZE empty to derive a trial outline from the netlist again.
+export OUTLINE_CORE_SIZE ?= 5244 1311.66
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/outline.tcl
 export MAKE_TRACKS = $(FLOW_DIR)/tracks.tcl
 export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl

@@ -96,3 +96,9 @@ max = 7
 [[goal]]
 figure = "macro_area_um2"
 min = 2615000
+
+# The outline fixed at RTL freeze: a 4:1 core of 5,244 by 1,311.66 um holds the 3.54 mm2 of macros and placed
+# cells at 51.4%, within a point of the 52% target, and the die with its margins is 6.98 mm2
+[[goal]]
+figure = "die_area_um2"
+max = 6990000
