@@ -1,6 +1,8 @@
 # The tree builder balances each tap's tree on its own, and the four trees differ by up to a quarter of a
 # nanosecond. Buffers are added behind the early taps until each tree's mean latency meets the latest one.
 set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
 
 proc signal_output {inst} {
   foreach iterm [$inst getITerms] {
@@ -90,4 +92,70 @@ foreach tap $taps {
   }
   puts [format "clock_balance: %s mean latency %.3f ns, %d stages added, now %.3f ns against %.3f ns" \
     $name $before $stages [dict get $latency $name] $target]
+}
+
+# MACRO CLOCK PINS
+# The tree builder clocks the SRAMs up to 0.2 ns ahead of the registers of their tree, which no path needs. Each
+# macro whose clock pins come early gets a buffer of its own in front of them, of the size that brings their mean
+# arrival nearest to the mean over the registers of its tree.
+set macro_buffers {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1}
+set macro_early_limit 0.03
+estimate_parasitics -placement
+foreach tap_name [lsort [dict keys $sinks]] {
+  set registers {}
+  set macro_pins [dict create]
+  foreach pin [dict get $sinks $tap_name] {
+    set inst [$block findInst [file dirname $pin]]
+    if {[[$inst getMaster] isBlock]} {
+      dict lappend macro_pins [$inst getName] $pin
+    } else {
+      lappend registers $pin
+    }
+  }
+  set register_mean [mean_latency $registers]
+  foreach macro [lsort [dict keys $macro_pins]] {
+    set pins [dict get $macro_pins $macro]
+    set before [expr {[mean_latency $pins] - $register_mean}]
+    set offset $before
+    set chosen none
+    if {$offset < -$macro_early_limit} {
+      set inst [$block findInst $macro]
+      set pin_box [[$inst findITerm [file tail [lindex $pins 0]]] getBBox]
+      set location [list [expr {double([$pin_box xMin]) / $dbu}] [expr {double([$pin_box yMin]) / $dbu}]]
+      set name [string map {/ _} $macro]_clock
+      set buffer [insert_buffer -buffer_cell [lindex $macro_buffers 0] -load_pins [get_pins $pins] \
+        -location $location -buffer_name $name -net_name ${name}_net]
+      set buffer [$block findInst ${name}]
+      if {$buffer eq "NULL"} {
+        set buffer [$block findInst [get_full_name [get_cells ${name}*]]]
+      }
+      set best_offset 1e9
+      foreach master $macro_buffers {
+        $buffer swapMaster [$db findMaster $master]
+        estimate_parasitics -placement
+        set trial [expr {[mean_latency $pins] - $register_mean}]
+        if {abs($trial) < abs($best_offset)} {
+          set best_offset $trial
+          set chosen $master
+        }
+      }
+      if {abs($best_offset) < abs($offset)} {
+        $buffer swapMaster [$db findMaster $chosen]
+        $buffer setDoNotTouch 1
+        set offset $best_offset
+      } else {
+        # remove_buffers with no instance strips every buffer, the tree too
+        set unused [get_cells [$buffer getName]]
+        if {[llength $unused] != 1} {
+          error "clock_balance.tcl: buffer [$buffer getName] not found for removal"
+        }
+        remove_buffers $unused
+        set chosen none
+      }
+      estimate_parasitics -placement
+      set offset [expr {[mean_latency $pins] - $register_mean}]
+    }
+    puts [format "clock_balance: %s clock %+.3f ns from its tree's register mean, %+.3f ns before, buffer %s" \
+      $macro $offset $before $chosen]
+  }
 }

@@ -45,16 +45,17 @@ proc env_or {name default} {
   return $default
 }
 
-# Clock sinks below a port, each as {iterm inversions}. Buffers, inverters and delay cells are passed through,
-# and a clock gate is both a sink at its clock pin and the root of the sinks behind it.
+# Clock sinks below a port, each as {iterm inversions tap}. Buffers, inverters and delay cells are passed through,
+# and a clock gate is both a sink at its clock pin and the root of the sinks behind it. The tap is the trunk's
+# tap buffer that the sink hangs below, or -1.
 proc clock_sinks {port} {
   set sinks {}
   set others {}
-  set queue [list [list [$port getNet] 0]]
+  set queue [list [list [$port getNet] 0 -1]]
   set visited [dict create]
   while {$queue ne {}} {
     set queue [lassign $queue item]
-    lassign $item net inverted
+    lassign $item net inverted tap
     if {[dict exists $visited [$net getName]]} {
       continue
     }
@@ -68,25 +69,27 @@ proc clock_sinks {port} {
       set pin [[$iterm getMTerm] getName]
       if {[string match BLOCK* [$master getType]]} {
         if {$pin in {A_CLK B_CLK A_BIST_CLK B_BIST_CLK}} {
-          lappend sinks [list $iterm $inverted]
+          lappend sinks [list $iterm $inverted $tap]
         } else {
           lappend others [pin_name $iterm]
         }
       } elseif {[$inst findITerm GCLK] ne "NULL"} {
         if {$pin eq "CLK"} {
-          lappend sinks [list $iterm $inverted]
-          lappend queue [list [[$inst findITerm GCLK] getNet] $inverted]
+          lappend sinks [list $iterm $inverted $tap]
+          lappend queue [list [[$inst findITerm GCLK] getNet] $inverted $tap]
         } else {
           lappend others [pin_name $iterm]
         }
       } elseif {[llength [signal_inputs $inst]] == 1 && [output_of $inst] ne ""} {
         set inverts [string match *inv* [$master getName]]
         set next [[output_of $inst] getNet]
+        set next_tap $tap
+        regexp {^core_clk_tap_([0-3])} [plain_name $inst] - next_tap
         if {$next ne "NULL"} {
-          lappend queue [list $next [expr {$inverted ^ $inverts}]]
+          lappend queue [list $next [expr {$inverted ^ $inverts}] $next_tap]
         }
       } elseif {$pin in {CLK GATE GATE_N}} {
-        lappend sinks [list $iterm $inverted]
+        lappend sinks [list $iterm $inverted $tap]
       } else {
         lappend others [pin_name $iterm]
       }
@@ -183,8 +186,10 @@ proc main {repository} {
   set leaf_latest {-1e9 ""}
   set leaf_earliest {1e9 ""}
   set unknown {}
+  set register_arrivals [dict create]
+  set macro_arrivals [dict create]
   foreach sink $sinks {
-    lassign $sink iterm inverted
+    lassign $sink iterm inverted tap
     set name [pin_name $iterm]
     set gate [expr {[[$iterm getInst] findITerm GCLK] ne "NULL"}]
     set pin [get_pins -quiet $name]
@@ -203,6 +208,11 @@ proc main {repository} {
     if {$arrival < [lindex $earliest 0]} {
       set earliest [list $arrival $name]
     }
+    if {[string match BLOCK* [[[$iterm getInst] getMaster] getType]]} {
+      dict lappend macro_arrivals [list $tap [plain_name [$iterm getInst]]] $arrival
+    } elseif {!$gate} {
+      dict lappend register_arrivals $tap $arrival
+    }
     if {!$gate && $arrival > [lindex $leaf_latest 0]} {
       set leaf_latest [list $arrival $name]
     }
@@ -219,6 +229,29 @@ proc main {repository} {
   puts [format "check_clock: every clock pin, clock gates included: latest %.3f ns at %s, earliest %.3f ns at %s, spread %.3f ns" \
     {*}$latest {*}$earliest [expr {[lindex $latest 0] - [lindex $earliest 0]}]]
 
+  # MACRO CLOCK PINS
+  # Each macro's mean clock arrival against the mean over the registers of its tap's tree.
+  set offset_limit [env_or MACRO_OFFSET_LIMIT 0.1]
+  set worst_offset {0.0 ""}
+  foreach key [lsort [dict keys $macro_arrivals]] {
+    lassign $key tap macro
+    if {![dict exists $register_arrivals $tap]} {
+      error "macro $macro hangs below tap $tap, which clocks no register"
+    }
+    set register_list [dict get $register_arrivals $tap]
+    set register_mean [expr {[tcl::mathop::+ {*}$register_list] / [llength $register_list]}]
+    set pin_list [dict get $macro_arrivals $key]
+    set offset [expr {[tcl::mathop::+ {*}$pin_list] / [llength $pin_list] - $register_mean}]
+    puts [format "check_clock: macro %s tap %s clock %+.3f ns from the register mean %.3f ns (%d registers)" \
+      $macro $tap $offset $register_mean [llength $register_list]]
+    if {abs($offset) > abs([lindex $worst_offset 0])} {
+      set worst_offset [list $offset $macro]
+    }
+  }
+  if {[dict size $macro_arrivals] != 16} {
+    error "[dict size $macro_arrivals] macros found below the taps, not 16"
+  }
+
   # LIMITS
   set insertion_limit [env_or CLOCK_INSERTION_LIMIT 3.0]
   set skew_limit [env_or CLOCK_SKEW_LIMIT 0.6]
@@ -229,11 +262,15 @@ proc main {repository} {
     "ns, latest at $late_pin, slow corner, $parasitics"
   report [expr {$skew <= $skew_limit}] clock_skew [format %.3f $skew] $skew_limit \
     "ns over the registers, latches and macro clock pins, latest at [lindex $leaf_latest 1], earliest at $early_pin, $parasitics"
+  report [expr {abs([lindex $worst_offset 0]) <= $offset_limit}] macro_clock_offset \
+    [format %+.3f [lindex $worst_offset 0]] $offset_limit \
+    "ns from the register mean of its tree, worst at [lindex $worst_offset 1], $parasitics"
 }
 
 if {[catch {main $repository} message]} {
   puts "FAIL clock_insertion - - could not run: $message"
   puts "FAIL clock_skew - - could not run: $message"
+  puts "FAIL macro_clock_offset - - could not run: $message"
   exit 2
 }
 exit [expr {$failures ? 1 : 0}]

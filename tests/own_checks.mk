@@ -104,6 +104,9 @@ selftest-clock:
 	$(call expect_failure,clock,$(SELFTEST)/clock.log,^FAIL clock_insertion [0-9.]+ 0.001 ,\
 	    LAYOUT_DEF=$(SELFTEST_DEF) CLOCK_INSERTION_LIMIT=0.001 CLOCK_SKEW_LIMIT=0.0001 \
 	    $(RUN_CHECK) clock 1800 $(SELFTEST)/clock.log $(OPENROAD) scripts/check_clock.tcl)
+	$(call expect_failure,clock_offset,$(SELFTEST)/clock_offset.log,^FAIL macro_clock_offset [-+][0-9.]+ 0.0001 ,\
+	    LAYOUT_DEF=$(SELFTEST_DEF) MACRO_OFFSET_LIMIT=0.0001 \
+	    $(RUN_CHECK) clock 1800 $(SELFTEST)/clock_offset.log $(OPENROAD) scripts/check_clock.tcl)
 
 # A trunk routed at the layers' own width
 selftest-trunk:
