@@ -44,6 +44,7 @@ package frm_bench_pkg;
 
     longint overflow_words;
     longint events_delivered;
+    int events_since_overflow [4];
     int watch_id;
     int mode_errors [4];
     bit group_is_e1 [4][84];
@@ -99,6 +100,7 @@ package frm_bench_pkg;
       core_reset_active = 0;
       overflow_words = 0;
       events_delivered = 0;
+      foreach (events_since_overflow[e]) events_since_overflow[e] = 3;
       watch_id = 0;
       data_word = 0;
       status_word = 0;
@@ -235,7 +237,13 @@ package frm_bench_pkg;
       engine = data[31:30];
       events_delivered++;
       if (data[28:26] != 0) report_error($sformatf("event word %08h has bits 28:26 set", data));
+      // An overflow word enters a FIFO of 4 words or fewer and the next one needs a drop at a full FIFO, so at
+      // least 3 event words of the engine come between two of its overflow words.
       if (data[29]) begin
+        if (events_since_overflow[engine] < 3)
+          report_error($sformatf("engine %0d: overflow word with only %0d event words since the one before", engine,
+                                 events_since_overflow[engine]));
+        events_since_overflow[engine] = 0;
         overflow_words++;
         engines[engine].overflow_reported += data[15:0];
       end else begin
@@ -244,6 +252,7 @@ package frm_bench_pkg;
         engines[engine].delivered.push_back(data[25:0]);
         engines[engine].delivered_cycle.push_back(cycle);
         engines[engine].delivered_count++;
+        events_since_overflow[engine]++;
       end
     endfunction
 
@@ -256,6 +265,7 @@ package frm_bench_pkg;
       // The core reset acts through each domain's two-flop synchronizer, so outputs are judged from the third
       // cycle in reset.
       core_reset_cycles = reset_n ? 0 : core_reset_cycles + 1;
+      if (!reset_n) foreach (events_since_overflow[e]) events_since_overflow[e] = 3;
       slot = int'(cycle % HISTORY);
       for (int lane = 0; lane < 4; lane++) begin
         egress_seen[lane][slot] = egress_now[lane];
