@@ -210,3 +210,25 @@ reason = "scan_out is sampled by the tester only in shift, where both clocks com
 # them out as well.
 [decks]
 extra_rules = false
+
+# PROJECT FAULTS
+# Each patch plants one of the design's own hazards, and the bench run that covers it must fail.
+[[fault]]
+name = "bypass_removed"
+patch = "tests/faults/bypass_removed.patch"
+fails = "bench:run/test=bypass"
+
+[[fault]]
+name = "bist_bit9_guard_removed"
+patch = "tests/faults/bist_bit9_guard_removed.patch"
+fails = "bench:run/test=bist"
+
+[[fault]]
+name = "overflow_before_event"
+patch = "tests/faults/overflow_before_event.patch"
+fails = "bench:run/test=events"
+
+[[fault]]
+name = "poll_wrong_node"
+patch = "tests/faults/poll_wrong_node.patch"
+fails = "bench:run/test=ring"
