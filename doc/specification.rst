@@ -857,6 +857,63 @@ allow for them.
   initialization sweep (core reset or BIST).
 
 
+Verification
+============
+
+The top-level testbench drives the four lanes, the register ring and the
+event stream, and checks egress bytes, event words and ring answers against
+its reference model. It has eleven runs: ``workload`` (the peak load),
+``framing_ds1``, ``framing_e1``, ``bypass``, ``core_reset``, ``ring_reset``,
+``bist``, ``ring``, ``events``, ``mass_lof`` and ``modes``. Each unit also has
+a testbench of its own.
+
+Besides the per-word checks, the bench requires at least 3 event words of an
+engine between two of its overflow words. This follows from the FIFO rules in
+Mrigal-FRM interface, section Event stream, because an overflow word enters a
+FIFO of 4 words or fewer and the next one needs a drop at a full FIFO.
+
+Project faults
+--------------
+
+Four patches in ``tests/faults`` each plant one hazard of this design. The
+sign-off faults check applies each patch to a copy of the project and requires
+the named run to fail. The last column lists every run that failed in that
+check.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 40 14 22
+
+   * - Patch
+     - Hazard planted
+     - Must fail
+     - Failed
+   * - ``bypass_removed``
+     - Same-channel bypass of the context update removed, so a channel visited
+       on consecutive cycles reads a stale context
+     - ``bypass``
+     - ``bypass``, ``mass_lof``, ``modes``
+   * - ``bist_bit9_guard_removed``
+     - BIST address bit 9 guard of the 512-word macros removed (design review
+       row R3)
+     - ``bist``
+     - ``bist``
+   * - ``overflow_before_event``
+     - Freed event FIFO entry given to the overflow word before an arriving
+       event (design review row R16)
+     - ``events``
+     - ``events``
+   * - ``poll_wrong_node``
+     - Ring node answering a POLL addressed to another node (design review row
+       R14)
+     - ``ring``
+     - all eleven
+
+The ``events`` run caught ``overflow_before_event`` only once the overflow
+word spacing was checked. Before that, the words still added up and every run
+passed.
+
+
 Floorplan
 =========
 
