@@ -107,18 +107,27 @@ def box_distance(box, x, y):
 
 
 def via_cuts(grid, x0, y0, x1, y1):
-    """Cuts of the via nearest to a node of the resistor, within VIA_REACH of it."""
+    """The via nearest to a node of the resistor, within VIA_REACH of it, as its box and cuts."""
     candidates = []
     for column in range(-1, 2):
         for row in range(-1, 2):
             for x, y in ((x0, y0), (x1, y1)):
                 candidates += near(grid, x + column * BIN, y + row * BIN)
     best = None
-    for box, cuts in candidates:
+    for via in candidates:
+        box, cuts = via
         distance = min(box_distance(box, x0, y0), box_distance(box, x1, y1))
         if distance <= VIA_REACH and (best is None or distance < best[0]):
-            best = (distance, cuts)
+            best = (distance, via)
     return best[1] if best else None
+
+
+def judge(worst, limits, layer, load, unit, where, x, y):
+    if limits[layer] is None:
+        raise CheckError(f"the LEF gives no DCCURRENTDENSITY for {layer}")
+    ratio = load / limits[layer]
+    if layer not in worst or ratio > worst[layer][0]:
+        worst[layer] = (ratio, load, unit, where, x, y)
 
 
 def check_net(net, path, layers, wires, vias, derate, share, layout):
@@ -132,6 +141,10 @@ def check_net(net, path, layers, wires, vias, derate, share, layout):
     worst = {}
     unmatched = []
     rows = 0
+    # The grid solver splits a wide via array into several resistors, each standing for an equal part of its cuts,
+    # so a via resistor is judged only once all resistors of its via are counted.
+    via_resistors = {}
+    via_loads = []
     with open(path) as text:
         reader = csv.reader(text)
         if next(reader, None) != CURRENT_COLUMNS:
@@ -155,16 +168,19 @@ def check_net(net, path, layers, wires, vias, derate, share, layout):
             else:
                 low, high = sorted((first, second), key=order.index)
                 between = [name for name in order[order.index(low) + 1:order.index(high)] if kinds[name] == "CUT"]
-                cuts = via_cuts(vias.get((net, low, high), {}), x0, y0, x1, y1)
-                if len(between) != 1 or not cuts:
+                via = via_cuts(vias.get((net, low, high), {}), x0, y0, x1, y1)
+                if len(between) != 1 or not via or not via[1]:
                     unmatched.append(f"line {number} {where} to {second}")
                     continue
-                layer, load, unit = between[0], milliamperes / cuts, f"mA per cut of {cuts}"
-            if limits[layer] is None:
-                raise CheckError(f"the LEF gives no DCCURRENTDENSITY for {layer}")
-            ratio = load / limits[layer]
-            if layer not in worst or ratio > worst[layer][0]:
-                worst[layer] = (ratio, load, unit, where)
+                key = (low, high, via[0])
+                via_resistors[key] = via_resistors.get(key, 0) + 1
+                via_loads.append((between[0], key, via[1], milliamperes, where, x0, y0))
+                continue
+            judge(worst, limits, layer, load, unit, where, x0, y0)
+    for layer, key, cuts, milliamperes, where, x0, y0 in via_loads:
+        share_cuts = cuts / via_resistors[key]
+        judge(worst, limits, layer, milliamperes / share_cuts, f"mA per cut over {share_cuts:.3g} of {cuts} cuts",
+              where, x0, y0)
     if rows == 0:
         raise CheckError(f"{path} holds no resistors")
     if unmatched:
@@ -173,13 +189,52 @@ def check_net(net, path, layers, wires, vias, derate, share, layout):
     bound = derate * share
     ratio, layer = max((values[0], name) for name, values in worst.items())
     passed = ratio <= bound
-    _, load, unit, where = worst[layer]
+    _, load, unit, where, _, _ = worst[layer]
     layers_text = ", ".join(f"{name} {values[0] * 100:.1f}" for name, values in sorted(worst.items(),
                                                                                     key=lambda item: order.index(item[0])))
     print(f"{'PASS' if passed else 'FAIL'} em_{net} {ratio * 100:.1f} {bound * 100:.1f} "
           f"% of the LEF DC limit, worst {load:.4g} {unit} against {limits[layer] * bound:.4g} on {layer} at {where}; "
           f"by layer: {layers_text}; {rows} resistors", flush=True)
-    return passed
+    return passed, worst, rows
+
+
+def write_report(path, results, layers, derate, share, sources, layout):
+    """Worst load of each rail on each layer, as a share of the derated limit, in reStructuredText."""
+    order = [layer["name"] for layer in layers]
+    kinds = {layer["name"]: layer["type"] for layer in layers}
+    limits = {layer["name"]: layer["limit"] for layer in layers}
+    lines = ["Supply electromigration at peak load", "=" * 36, ""]
+    lines += [f"Layout {layout or 'not named'}, with the currents of sign-off's ir check at the peak workload "
+              f"({', '.join(sources)}). The limit of each layer is the technology LEF's DCCURRENTDENSITY derated to "
+              f"{derate:.0%} for a 20-year life at 125 C, and every supply wire and via must stay below {share:.0%} "
+              f"of that derated limit at peak. Wires are judged per um of width across the current, vias per cut. "
+              f"The location is the first node of the worst resistor.", ""]
+    for net, (worst, rows) in results.items():
+        lines += [net, "-" * len(net), ""]
+        table = [("Layer", "Kind", "Worst load", "Derated limit", "Of derated limit", "Limit", "x (um)", "y (um)",
+                  "Verdict")]
+        for name in sorted(worst, key=order.index):
+            ratio, load, unit, _, x, y = worst[name]
+            wire = kinds[name] == "ROUTING"
+            table.append((name, "wire" if wire else "via", f"{load:.4g} {unit}",
+                          f"{limits[name] * derate:.4g} {'mA/um' if wire else 'mA per cut'}",
+                          f"{ratio / derate * 100:.1f}%", f"{share:.0%}", f"{x:.2f}", f"{y:.2f}",
+                          "within" if ratio <= derate * share else "over"))
+        lines += rst_table(table)
+        routing = [name for name in order if kinds[name] == "ROUTING"]
+        span = order[order.index(routing[0]):order.index(max(worst, key=order.index)) + 1]
+        bare = [name for name in span if name not in worst]
+        lines += ["", f"{rows} resistors, cell and macro supply pins included."
+                  + (f" No resistor of the solver's model lies on {', '.join(bare)}." if bare else ""), ""]
+    with open(path, "w") as text:
+        text.write("\n".join(lines))
+
+
+def rst_table(rows):
+    widths = [max(len(row[column]) for row in rows) for column in range(len(rows[0]))]
+    rule = "  ".join("=" * width for width in widths)
+    body = ["  ".join(cell.ljust(width) for cell, width in zip(row, widths)).rstrip() for row in rows]
+    return [rule, body[0], rule] + body[1:] + [rule]
 
 
 def main():
@@ -191,6 +246,7 @@ def main():
     parser.add_argument("--layout", help="layout that the currents must be newer than")
     parser.add_argument("--derate", type=float, default=0.6, help="lifetime derating of the LEF limit")
     parser.add_argument("--share", type=float, default=0.7, help="part of the derated limit allowed")
+    parser.add_argument("--report", help="table of the worst load by rail and layer, in reStructuredText")
     arguments = parser.parse_args()
 
     status = 0
@@ -205,10 +261,14 @@ def main():
         for item in arguments.current:
             print(f"FAIL em_{item.split('=')[0]} - - could not run: {error}")
         sys.exit(2)
+    results = {}
     for item in arguments.current:
         net, _, path = item.partition("=")
         try:
-            if not check_net(net, path, layers, wires, vias, arguments.derate, arguments.share, arguments.layout):
+            passed, worst, rows = check_net(net, path, layers, wires, vias, arguments.derate, arguments.share,
+                                            arguments.layout)
+            results[net] = (worst, rows)
+            if not passed:
                 status = max(status, 1)
         except CheckError as error:
             print(f"FAIL em_{net} - - could not run: {error}", flush=True)
@@ -216,6 +276,12 @@ def main():
         except Exception as error:
             print(f"FAIL em_{net} - - crashed: {type(error).__name__}: {error}", flush=True)
             status = 2
+
+    # A report is written only when every rail could be judged, so that a partial table never stands as complete.
+    if arguments.report and status < 2:
+        write_report(arguments.report, results, layers, arguments.derate, arguments.share,
+                     [item.partition("=")[2] for item in arguments.current], arguments.layout)
+        print(f"check_em: report {arguments.report}", flush=True)
     sys.exit(status)
 
 

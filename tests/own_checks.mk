@@ -111,7 +111,8 @@ selftest-trunk:
 	    LAYOUT_DEF=tests/cases/trunk_narrow.def \
 	    $(RUN_CHECK) trunk_width 300 $(SELFTEST)/trunk.log $(OPENROAD) scripts/check_trunk.tcl)
 
-# A Metal1 rail at 50% and a TopVia1 array at 48% of the LEF limit
+# A Metal1 rail at 50% and a TopVia1 array at 48% of the LEF limit, and a TopVia1 array whose current the solver
+# splits over two resistors, at 48% as well
 selftest-em:
 	$(call expect_failure,em,$(SELFTEST)/em.log,^FAIL em_VSS 47.6 42.0 ,\
 	    $(RUN_CHECK) em 300 $(SELFTEST)/em.log python3 scripts/check_em.py --lef $(TECH_LEF) \
@@ -119,6 +120,8 @@ selftest-em:
 	    --current VDD=tests/cases/em/VDD.current.csv --current VSS=tests/cases/em/VSS.current.csv)
 	@grep -qE '^FAIL em_VDD 50.0 42.0 ' $(SELFTEST)/em.log.out \
 	    || { echo "FAIL selftest_em_wire 0 1 the Metal1 rail over its limit passed"; exit 1; }
+	@grep -qE '^FAIL em_VDD .* TopVia1 47.6,' $(SELFTEST)/em.log.out \
+	    || { echo "FAIL selftest_em_split 0 1 the via array split over two resistors was not judged per part"; exit 1; }
 
 # Chain 3 cut from its scan input, and chain 5 listed one flop short
 selftest-scan:
