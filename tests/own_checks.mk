@@ -33,7 +33,8 @@ CLOCK_SPEF = $(shell spef=$$(find $(SIGNOFF_RUN) -name '*slow*.spef' 2>/dev/null
 
 OWN = clock trunk em scan reset util
 
-.PHONY: check-own selftest-own $(addprefix check-,$(OWN)) $(addprefix selftest-,$(OWN))
+.PHONY: check-own selftest-own $(addprefix check-,$(OWN)) $(addprefix selftest-,$(OWN)) handoff-reports \
+        selftest-handoff-reports
 
 check-own:
 	@failed=0; for check in $(OWN); do \
@@ -57,6 +58,26 @@ check-em:
 	@$(RUN_CHECK) em 900 $(CHECKS)/em/em.log python3 scripts/check_em.py --lef $(TECH_LEF) \
 	    --shapes $(CHECKS)/em/supply_shapes.tsv --layout $(FINAL_DEF) \
 	    --current VDD=$(SIGNOFF_RUN)/ir/VDD.current.csv --current VSS=$(SIGNOFF_RUN)/ir/VSS.current.csv
+
+# HAND-OFF REPORTS
+# EM and IR at peak load for the chip team, from the power and ir checks of a sign-off run on the hand-off layout
+# (signoff run signoff/mrigal_frm.toml --only power,ir). Nothing here starts that run. The IR report goes first,
+# because it refuses a run that did not read this layout.
+HANDOFF_DIR ?= $(BUILD)/handoff
+HANDOFF_SHAPES = $(CHECKS)/handoff/supply_shapes.tsv
+
+handoff-reports:
+	@test -f $(FINAL_DEF) || { echo "FAIL handoff_reports - - could not run: missing layout $(FINAL_DEF)"; exit 2; }
+	@mkdir -p $(HANDOFF_DIR) $(CHECKS)/handoff
+	python3 scripts/ir_report.py --config signoff/$(TOP).toml --run $(SIGNOFF_RUN) --layout $(FINAL_DEF) \
+	    --lef $(TECH_LEF) --out $(HANDOFF_DIR)
+	@[ $(HANDOFF_SHAPES) -nt $(FINAL_DEF) ] || { LAYOUT_DEF=$(FINAL_DEF) SHAPES_FILE=$(HANDOFF_SHAPES).part \
+	    timeout 900 $(OPENROAD) scripts/supply_shapes.tcl > $(CHECKS)/handoff/shapes.log 2>&1 \
+	    && mv $(HANDOFF_SHAPES).part $(HANDOFF_SHAPES); } \
+	    || { echo "FAIL handoff_reports - - could not run: no supply shapes, see $(CHECKS)/handoff/shapes.log"; exit 2; }
+	python3 scripts/check_em.py --lef $(TECH_LEF) --shapes $(HANDOFF_SHAPES) --layout $(FINAL_DEF) \
+	    --current VDD=$(SIGNOFF_RUN)/ir/VDD.current.csv --current VSS=$(SIGNOFF_RUN)/ir/VSS.current.csv \
+	    --report $(HANDOFF_DIR)/em_report.rst
 
 # SCAN SHIFT
 check-scan:
@@ -92,11 +113,22 @@ define expect_failure
 	fi
 endef
 
+# $(1) self-test, $(2) log, $(3) pattern of the FAIL line that must appear, $(4) the command. A report script that
+# cannot read its inputs must end with exit 2.
+define expect_no_run
+	@status=0; $(4) > $(2) 2>&1 || status=$$?; \
+	if [ $$status -eq 2 ] && grep -qE '$(3)' $(2); then \
+	    echo "PASS selftest_$(1) 2 2 refused as it must: $$(grep -m1 -E '$(3)' $(2) | cut -c1-140)"; \
+	else \
+	    echo "FAIL selftest_$(1) $$status 2 did not refuse its input, see $(2)"; exit 1; \
+	fi
+endef
+
 SELFTEST = $(CHECKS)/selftest
 SELFTEST_DEF = $(if $(wildcard $(FINAL_DEF)),$(FINAL_DEF),$(PLACED_DEF))
 
 selftest-own:
-	@failed=0; for check in $(OWN); do \
+	@failed=0; for check in $(OWN) handoff-reports; do \
 	    $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) selftest-$$check || failed=1; done; exit $$failed
 
 # Limits far below any tree's
@@ -144,6 +176,23 @@ selftest-reset:
 	$(call expect_failure,reset,$(SELFTEST)/reset.log,^FAIL reset_rtl 1 0 control outputs unknown: egress2_valid,\
 	    $(RUN_CHECK) reset_rtl 300 $(SELFTEST)/reset.log python3 scripts/check_reset.py \
 	    --design tests/cases/reset_unknown/files.json --work $(SELFTEST)/reset --simulator '$(CHECK_SIM)')
+
+# The IR report on a small case, then with a voltage line cut short, and with a layout newer than sign-off's files
+IR_CASE = $(SELFTEST)/ir_report
+IR_REPORT_CASE = python3 scripts/ir_report.py --config tests/cases/ir_report/power.toml --run $(IR_CASE)/run \
+                 --layout $(IR_CASE)/layout.def --lef $(TECH_LEF) --out $(IR_CASE)/out
+
+selftest-handoff-reports:
+	@rm -rf $(IR_CASE) && mkdir -p $(IR_CASE)/run
+	@cp tests/cases/ir_report/layout.def $(IR_CASE)/layout.def && touch -d '2000-01-01' $(IR_CASE)/layout.def
+	@cp -r tests/cases/ir_report/report.json tests/cases/ir_report/ir $(IR_CASE)/run/
+	@$(IR_REPORT_CASE) > $(IR_CASE)/good.log 2>&1 && grep -q 'VDD worst drop 1.00 mV at peak, 1.25 mV' $(IR_CASE)/good.log \
+	    && grep -q 'feed points 0.50, 0.50 mA' $(IR_CASE)/good.log \
+	    || { echo "FAIL selftest_ir_report_case - - the case did not give its figures, see $(IR_CASE)/good.log"; exit 1; }
+	@sed -i '3s/,1.079000$$//' $(IR_CASE)/run/ir/VDD.voltage.csv
+	$(call expect_no_run,ir_report_line,$(IR_CASE)/line.log,line 3 is not understood,$(IR_REPORT_CASE))
+	@cp tests/cases/ir_report/ir/VDD.voltage.csv $(IR_CASE)/run/ir/ && touch -d 'now + 1 minute' $(IR_CASE)/layout.def
+	$(call expect_no_run,ir_report_stale,$(IR_CASE)/stale.log,older than the layout,$(IR_REPORT_CASE))
 
 # A limit below the layout's utilization
 selftest-util:
