@@ -61,8 +61,9 @@ check-em:
 
 # HAND-OFF REPORTS
 # EM and IR at peak load for the chip team, from the power and ir checks of a sign-off run on the hand-off layout
-# (signoff run signoff/mrigal_frm.toml --only power,ir). Nothing here starts that run. The IR report goes first,
-# because it refuses a run that did not read this layout.
+# (signoff run signoff/mrigal_frm.toml --only power,ir), and the clock arrivals that the chip balances against.
+# Nothing here starts that run. The IR report goes first, because it refuses a run that did not read this layout.
+# A corner without sign-off's parasitics is timed on the layout's own extraction at nominal RC.
 HANDOFF_DIR ?= $(BUILD)/handoff
 HANDOFF_SHAPES = $(CHECKS)/handoff/supply_shapes.tsv
 
@@ -78,6 +79,16 @@ handoff-reports:
 	python3 scripts/check_em.py --lef $(TECH_LEF) --shapes $(HANDOFF_SHAPES) --layout $(FINAL_DEF) \
 	    --current VDD=$(SIGNOFF_RUN)/ir/VDD.current.csv --current VSS=$(SIGNOFF_RUN)/ir/VSS.current.csv \
 	    --report $(HANDOFF_DIR)/em_report.rst
+	@rm -f $(HANDOFF_DIR)/clock_latency.txt
+	@for corner in slow fast; do \
+	    spef=$$(find $(SIGNOFF_RUN) -name "$${corner}_*.spef" -newer $(FINAL_DEF) 2>/dev/null | head -1); \
+	    LAYOUT_DEF=$(FINAL_DEF) CLOCK_CORNER=$$corner CLOCK_SPEF=$$spef timeout 1800 $(OPENROAD) \
+	        scripts/clock_latency.tcl > $(CHECKS)/handoff/clock_$$corner.log 2>&1 \
+	        || { echo "FAIL handoff_reports - - could not run: no clock latency at $$corner, see $(CHECKS)/handoff/clock_$$corner.log"; \
+	             exit 2; }; \
+	    grep "^clock_latency " $(CHECKS)/handoff/clock_$$corner.log >> $(HANDOFF_DIR)/clock_latency.txt || exit 2; \
+	done
+	@cat $(HANDOFF_DIR)/clock_latency.txt
 
 # SCAN SHIFT
 check-scan:
@@ -177,7 +188,8 @@ selftest-reset:
 	    $(RUN_CHECK) reset_rtl 300 $(SELFTEST)/reset.log python3 scripts/check_reset.py \
 	    --design tests/cases/reset_unknown/files.json --work $(SELFTEST)/reset --simulator '$(CHECK_SIM)')
 
-# The IR report on a small case, then with a voltage line cut short, and with a layout newer than sign-off's files
+# The IR report on a small case, then with a voltage line cut short, and with a layout newer than sign-off's files.
+# The clock arrivals without a layout.
 IR_CASE = $(SELFTEST)/ir_report
 IR_REPORT_CASE = python3 scripts/ir_report.py --config tests/cases/ir_report/power.toml --run $(IR_CASE)/run \
                  --layout $(IR_CASE)/layout.def --lef $(TECH_LEF) --out $(IR_CASE)/out
@@ -193,6 +205,8 @@ selftest-handoff-reports:
 	$(call expect_no_run,ir_report_line,$(IR_CASE)/line.log,line 3 is not understood,$(IR_REPORT_CASE))
 	@cp tests/cases/ir_report/ir/VDD.voltage.csv $(IR_CASE)/run/ir/ && touch -d 'now + 1 minute' $(IR_CASE)/layout.def
 	$(call expect_no_run,ir_report_stale,$(IR_CASE)/stale.log,older than the layout,$(IR_REPORT_CASE))
+	$(call expect_no_run,clock_latency_layout,$(IR_CASE)/clock.log,could not run: missing layout,\
+	    LAYOUT_DEF=$(IR_CASE)/none.def CLOCK_CORNER=fast timeout 300 $(OPENROAD) scripts/clock_latency.tcl)
 
 # A limit below the layout's utilization
 selftest-util:
