@@ -1046,11 +1046,12 @@ Power grid
 
 The block has one supply, VDD and VSS, with the macros' VDDARRAY on VDD. The
 chip feeds each rail at five taps from its TopMetal2 straps, at mid-height and
-at x = (2i+1)/10 of the die width (500, 1,500, 2,500, 3,500 and 4,500 um). The
-grid has Metal1 rails, Metal4 stripes in the channels, Metal5 stripes along the
-full length crossing the macros' Metal4 supply pins, and TopMetal1 stripes
-across the height, with a wide VDD and VSS stripe at each tap. Sign-off takes
-the five taps of each rail as the power sources.
+at x = (2i+1)/10 of the die width (526.3, 1,579.0, 2,631.6, 3,684.2 and
+4,736.9 um on the frozen outline). The grid has Metal1 rails, Metal4 stripes in
+the channels, Metal5 stripes along the full length crossing the macros' Metal4
+supply pins, and TopMetal1 stripes across the height, with a wide VDD and VSS
+stripe at each tap. Sign-off takes the five taps of each rail as the power
+sources.
 
 Budgets
 -------
@@ -1065,41 +1066,146 @@ Budgets
 Sizing
 ------
 
-The sizes below rest on the estimate of 150 to 200 mW at peak and are
-estimates until the peak workload has been measured.
+The grid was first sized for an estimated 150 to 200 mW. It is kept as built,
+and its margins are derived here again from the measured peak. Figures marked
+D1 come from the development layout D1 (``make layout`` with the layout
+scripts of 00ee06b), from sign-off's power and ir checks on it (``signoff run
+signoff/mrigal_frm.toml --only power,ir``) and from ``make handoff-reports`` on
+that run. Figures marked estimate rest on the glitch allowance below.
 
-1. Rail current. 150 to 200 mW at 1.08 V is 139 to 185 mA per rail, so 28 to
-   37 mA per tap when the load is even. The centre tap also feeds the shared
-   logic and the clock root, so we size each tap for 56 mA (1.5 times the
-   even share at 200 mW).
-2. TopMetal1 tap stripe. The tap lands at mid-height, so each half of the
-   stripe carries at most 28 mA, which needs 28 / 6.3 = 4.4 um for EM. For the
-   drop, the current leaves the stripe evenly along its 622 um halves, so a
-   stripe of width w drops 28 mA x 0.021 ohm/sq x 622 um / (2w). A 40 um stripe
-   per rail drops 4.6 mV and uses 11% of its EM limit.
-3. Metal5 stripes. Each tap feeds 500 um of length on each side, and each side
-   takes 28 mA over the 1,245 um height, 22.5 uA per um of height. We allow
-   twice that (45 uA/um) for the macro rows, which draw most of the power. A
-   stripe per rail every 40 um then carries 1.8 mA at the tap, which needs
-   2.1 um for EM. With width w at that pitch the drop over 500 um is
-   45 uA/um x 0.103 ohm/sq x 500 um x 40 / (2w), so 6 um stripes drop 7.7 mV
-   and use 36% of their EM limit.
-4. Macro pins. Each macro has 32 VDD straps (16 on the 512x16) only 47 um tall
-   at its pin edge. The 40 um pitch puts at least one VDD stripe across them,
-   and a VDD stripe is placed across that band on each macro row. If the
-   macros take about 70% of the peak power, a macro draws 8 to 12 mA per rail
-   over more than 100 Via4 crossings with its full-height straps, about 0.1 mA
-   each, within one cut's 0.168 mA.
-5. TopVia1. The 31 Metal5 stripes of a rail that cross a tap stripe carry up to
-   3.6 mA each out of it, which needs 7 cuts at 0.588 mA. A 40 um by 6 um
-   crossing holds far more.
+The grid as built:
 
-The drop then splits as 4.6 mV in TopMetal1, 7.7 mV in Metal5 and 4.7 mV left
-for the vias, the Metal4 stripes and the Metal1 rails, 17 mV in all. Metal5 is
-the costly layer, 30% of its tracks for the two rails, and it is the first to
-revisit once the peak power has been measured. The chip's TopVia2 landing on
-each tap must hold at least 14 cuts (56 mA at 4.2 mA per cut, which is the
-LEF's 10 mA derated the same way).
+.. list-table::
+   :header-rows: 1
+   :widths: 16 44 40
+
+   * - Layer
+     - Shapes
+     - Per rail
+   * - Metal1
+     - Rails of 0.44 um along every cell row, east to west
+     - One rail every 7.56 um
+   * - Metal4
+     - Stripes of 1.6 um in the channels, north to south
+     - One every 40 um
+   * - Metal5
+     - Stripes of 3.0 um along the full length, east to west
+     - One every 20 um, 65 in all
+   * - TopMetal1
+     - One stripe of 30 um at each tap, over the full height
+     - 5
+   * - Vias
+     - Via1 to Via3 stacks of 4 cuts at each Metal1 and Metal4 crossing,
+       Via4 arrays of 18 to 54 cuts at each Metal4 and Metal5 crossing
+       (macro pins included), TopVia1 arrays of 105 cuts at each Metal5 and
+       TopMetal1 crossing
+     -
+
+1. Peak load. Sign-off measured 72.93 mW at the peak workload on D1 (72.86 mW
+   on layout run 11 in the whole run S2), 37.79 mW of it in the macros and
+   35.14 mW in the standard cells, at the slow corner. That is 67.5 mA per rail
+   at 1.08 V.
+2. Glitch allowance. The power check takes its activity from a simulation
+   without cell delays, so glitches are not counted. They add switching on
+   combinational nets and in the cells those nets drive, and the combinational
+   power of the run is 3.66 mW (D1). We allow 30% on all standard-cell power,
+   10.5 mW, which is almost three times the combinational power and covers the
+   XOR trees of the CRC and the compares of stage U, where glitches are most
+   likely. The macros' power comes from their Liberty per access and has no
+   glitch term. Because we do not know where the glitches fall, the allowance
+   is applied to every grid current, a factor of 1.30 (estimate). Applied to
+   the cells alone it would give 83.5 mW for the block.
+3. Load of each target. EM is judged at peak, so at 1.30 times the measured
+   currents. Static drop is judged at 1.25 times peak, so at 1.25 x 1.30 =
+   1.625 times the measured drop. Both scale linearly, because the grid is a
+   fixed resistor network fed at fixed voltages, with the cells drawing fixed
+   currents.
+
+The EM figures are the worst of the two rails, in percent of the LEF's DC
+limit derated to 60%, against the specification's 70%. Drops are against the
+1.08 V of the slow corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 20 22 14 22
+
+   * - Item
+     - Measured at peak (D1)
+     - With the allowance (estimate)
+     - Limit
+     - Margin
+   * - Static drop, VDD
+     - 3.59 mV
+     - 5.83 mV at 1.25 x peak
+     - 21.6 mV
+     - 3.7 times
+   * - Static drop, VSS
+     - 3.82 mV
+     - 6.21 mV at 1.25 x peak
+     - 21.6 mV
+     - 3.5 times
+   * - Metal1
+     - 22.0%
+     - 28.6%
+     - 70%
+     - 2.4 times
+   * - Via1, Via2, Via3
+     - 2.9%
+     - 3.8%
+     - 70%
+     - 18 times
+   * - Metal4
+     - 14.1%
+     - 18.3%
+     - 70%
+     - 3.8 times
+   * - Via4
+     - 6.6%
+     - 8.6%
+     - 70%
+     - 8 times
+   * - Metal5
+     - 18.8%
+     - 24.4%
+     - 70%
+     - 2.9 times
+   * - TopVia1
+     - 3.5%
+     - 4.6%
+     - 70%
+     - 15 times
+   * - TopMetal1
+     - 3.8%
+     - 4.9%
+     - 70%
+     - 14 times
+
+The worst Metal1 load is the current in a cell's own supply pin, not in the
+rail, and the worst vias of each stack and array are judged per part of the
+array, as the grid solver splits it. Metal2 and Metal3 hold only the landings
+of the Via1 to Via3 stacks.
+
+4. Taps. Each rail draws 11.0 to 14.7 mA at a tap at peak (D1). The centre taps
+   carry the least, because the centre gap holds no macro. With the allowance
+   the largest tap draws 19.1 mA at peak and 23.8 mA at 1.25 times peak
+   (estimate).
+5. TopVia2. A cut of the chip's TopVia2 landing may carry 70% of the LEF's
+   10 mA derated to 60%, which is 4.2 mA. The largest tap then needs 5 cuts at
+   peak, and 6 cover 1.25 times peak as well. The chip's landing on each tap
+   must hold at least 6 cuts. A landing of 30 by 30 um holds 15 by 15 cuts at
+   the LEF's spacing.
+6. Macro pins. Each macro has 32 VDD straps (16 on the 512x16) only 47 um tall
+   at its pin edge. The 20 um pitch of Metal5 puts two VDD stripes across that
+   band, and the Via4 arrays there carry at most 6.6% (D1).
+
+The grid therefore holds every target with at least 2.4 times margin, and it
+stays as built. Metal5 takes 30% of its tracks for the two rails. At twice the
+pitch its stripes would carry about 49% with the allowance, and the drop would
+stay below 12.5 mV even if all of it were in Metal5 (estimate), so Metal5 is
+where tracks can be returned to signals if routing ever needs them. Of the 2%
+at 1.25 times peak, the block's own drop with the allowance uses 0.58% (VSS,
+6.21 mV). We reserve 0.6% for the block, which leaves 1.4% (15.1 mV) for the
+chip's grid down to the TopVia2 landings.
 
 
 Clock
@@ -1190,10 +1296,11 @@ activity, because the pipeline takes at most one item a cycle and the run
 already fills each cycle. Sign-off measured the power of this run on the
 routed layout (layout run 11 of the run table, slow corner, extracted
 parasitics, activity of the final netlist) at 72.9 mW, 37.8 mW of it in the
-16 macros. That is well under the 150 to 200 mW the grid was sized for: the
-static drop came out at 0.33% on VDD and 0.35% on VSS against 1.6%, and the
+16 macros. That is well under the 150 to 200 mW the grid was first sized for:
+the static drop came out at 0.33% on VDD and 0.35% on VSS against 1.6%, and the
 project's EM check found the worst supply wire at 13.0% of the LEF's DC limit
-against 42% (70% of the 60% derating).
+against 42% (70% of the 60% derating). Section Sizing derives the grid's
+margins from the measured load.
 
 
 References
