@@ -90,3 +90,13 @@ placed standard cells over the core. The routing runs 1 to 9 are in the routing 
      - 0
      - 47,202 cells / 51.43%
      - `clock tree and routing <routing.rst>`__, `sign-off <signoff.rst>`__
+   * - D1
+     - 00ee06b (layout scripts)
+     - hand-off, ECO; sign-off's power and ir only
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - 47,513 cells / 51.48%
+     - `peak load on D1 <peak_load_d1.rst>`__
