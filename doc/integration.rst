@@ -1,0 +1,397 @@
+=======================
+Mrigal-FRM integration
+=======================
+
+Mrigal-FRM is the receive framer bank, a hardened block of 5,263.2 by 1,326.78 um
+(6.98 mm2) in IHP SG13G2 with four framer engines, 16 two-port SRAMs and about
+47,500 standard cells. It sits between the demapper and the channel switch.
+What is seen at the ports and registers is specified in Mrigal-FRM interface,
+and the block's design in Mrigal-FRM specification.
+
+Each figure names the layout and run it comes from. D1 is the development
+layout built by ``make layout`` with the layout scripts of 00ee06b, with
+sign-off's power and ir checks run on it (run record Peak load on the
+development layout D1). S2 is the whole sign-off run on layout run 11 (run
+record Whole sign-off run on layout run 11). The figures will be renewed from
+the released layout.
+
+
+Placement
+=========
+
+The block is placed as drawn (R0), with its long edges north and south and its
+origin at the lower-left corner of the die. Its sides follow the data flow:
+
+- Ingress comes in on the south edge from the demapper, one lane below each
+  engine.
+- Egress leaves on the north edge to the channel switch, one lane above each
+  engine, and the event stream to the performance monitor leaves at the centre
+  of the north edge, beside ``core_clk``.
+- The register ring enters and leaves on the east edge.
+- The west edge has no pins.
+
+Engine 0 is at the west end and engine 3 at the east end. The core is inset by
+9.6 um on the east and west and 7.56 um on the north and south, and the die
+edge is the block's boundary for the chip's placement.
+
+
+Pins
+====
+
+All 262 signal pins stand on the die edge, on Metal2 (0.20 by 0.72 um) on the
+north and south edges and on Metal3 (0.72 by 0.20 um) on the east edge. Their
+positions follow from the frozen outline and the macros, so they do not move
+between layouts of this outline. The positions below are pin centres of D1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 10 34 8 12 16
+
+   * - Interface
+     - Edge
+     - Position (um)
+     - Pins
+     - Clock
+     - Budget
+   * - Ingress, lane 0 to 3
+     - south
+     - x = 44.2 to 76.8, 1,355.0 to 1,387.7, 3,867.8 to 3,900.5 and 5,179.2 to
+       5,211.8
+     - 4 x 18
+     - core_clk
+     - input 4.0 ns
+   * - Scan chains 2n and 2n+1
+     - south
+     - beside ingress lane n, x = 78.7 to 84.5, 1,389.6 to 1,395.4, 3,902.4 to
+       3,908.2 and 5,213.8 to 5,219.5
+     - 4 x 4
+     - both, in shift
+     - 10 ns in and out at 40 ns
+   * - scan_en, scan_mode
+     - south
+     - x = 2,630.9 and 2,632.8
+     - 2
+     - static
+     -
+   * - Egress, lane 0 to 3
+     - north
+     - x = 143.0 to 189.1, 1,453.9 to 1,500.0, 3,763.2 to 3,809.3 and 5,074.1
+       to 5,120.2
+     - 4 x 25
+     - core_clk
+     - output 4.6 ns
+   * - core_clk, core_rst_n
+     - north
+     - x = 2,631.84 and 2,627.52
+     - 2
+     -
+     - reset release within 9.645 ns
+   * - Event stream
+     - north
+     - x = 2,756.2 to 2,819.5
+     - 34
+     - core_clk
+     - 5.0 ns in and out
+   * - Register ring
+     - east
+     - ring_in at y = 784.6 to 811.4, ring_rst_n and ring_clk at 830.76 and
+       832.44, ring_out at 851.3 to 878.2
+     - 36
+     - ring_clk
+     - 9.0 ns in and out
+
+Budgets count from the mean clock arrival at the block's registers (section
+Clocks), with ``sg13g2_buf_4`` driving each input and 20 fF on each output,
+and minimum input and output delays of 0 ns. In ``func`` and ``bist`` the scan
+data pins keep the ingress and egress budgets. Mrigal-FRM interface, section
+Ports, lists every port with its width and direction.
+
+
+Supply
+======
+
+The block has one supply, VDD and VSS, at 1.2 V nominal and 1.08 V at the slow
+corner. Each rail is fed from the chip's TopMetal2 at five taps, at x =
+(2i+1)/10 of the die width. At each tap the block has a TopMetal1 stripe per
+rail, 30 um wide over the full height (y = 7.34 to 1,319.44 um), VDD to the
+west and VSS to the east, with centres 35 um apart. These stripes are the VDD
+and VSS pins of the views.
+
+The chip lands TopVia2 on each stripe in a square of 30 by 30 um centred at
+mid-height (y = 663.39 um), which is where sign-off fed the block. A landing
+spread further along the stripe can only lower the block's drop. Each landing
+must hold at least 6 TopVia2 cuts, since a cut may carry 4.2 mA at peak (70% of
+the LEF's 10 mA derated to 60%) and the largest tap draws 23.8 mA at 1.25 times
+peak with the glitch allowance of the specification (section Sizing). The
+square holds 15 by 15 cuts at the LEF's spacing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 18 18 18 19 19
+
+   * - Tap
+     - VDD stripe, x (um)
+     - VSS stripe, x (um)
+     - Landing centres, x (um)
+     - VDD / VSS at peak (mA)
+     - VDD / VSS at 1.25 x peak (mA)
+   * - 0
+     - 493.82 to 523.82
+     - 528.82 to 558.82
+     - 508.82, 543.82
+     - 14.15 / 14.41
+     - 17.69 / 18.01
+   * - 1
+     - 1,546.46 to 1,576.46
+     - 1,581.46 to 1,611.46
+     - 1,561.46, 1,596.46
+     - 14.00 / 14.20
+     - 17.50 / 17.75
+   * - 2
+     - 2,599.10 to 2,629.10
+     - 2,634.10 to 2,664.10
+     - 2,614.10, 2,649.10
+     - 11.00 / 11.19
+     - 13.75 / 13.99
+   * - 3
+     - 3,651.74 to 3,681.74
+     - 3,686.74 to 3,716.74
+     - 3,666.74, 3,701.74
+     - 13.71 / 13.54
+     - 17.13 / 16.93
+   * - 4
+     - 4,704.38 to 4,734.38
+     - 4,739.38 to 4,769.38
+     - 4,719.38, 4,754.38
+     - 14.67 / 14.19
+     - 18.34 / 17.73
+
+The currents are D1's at the peak workload, 72.93 mW at the slow corner, or
+67.5 mA per rail. They leave out glitch power, for which the specification
+allows a factor of 1.30 on every current (estimate), so the largest tap may
+draw 19.1 mA at peak and 23.8 mA at 1.25 times peak. A TopMetal2 strap that
+feeds one tap from one side then needs at least 3.6 um for EM at 1.25 times
+peak, like the TopVia2 count (6.72 mA/um, 70% of the LEF's 16 mA/um derated
+to 60%).
+
+The static drop is shared between the levels, because the chip's drop to a
+landing and the block's drop from it add. The target is 2% of 1.08 V (21.6 mV)
+at 1.25 times peak.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Drop from the landings to the worst pin
+     - VDD
+     - VSS
+   * - At peak, D1
+     - 3.59 mV (0.33%)
+     - 3.82 mV (0.35%)
+   * - At 1.25 x peak, D1
+     - 4.49 mV (0.42%)
+     - 4.78 mV (0.44%)
+   * - At 1.25 x peak with the glitch allowance (estimate)
+     - 5.83 mV (0.54%)
+     - 6.21 mV (0.58%)
+
+We reserve 0.6% of the 2% for the block. The chip's grid may therefore drop up
+to 1.4% (15.1 mV) from its supply to the TopVia2 landings at 1.25 times the
+block's peak. Static drop scales linearly with the current, so the chip can
+take the block as 5 current sinks per rail with the currents above.
+
+
+Clocks
+======
+
+core_clk enters at the centre of the north edge. Its pin is drawn on Metal2
+0.40 um wide, twice the layer's minimum, and 10.14 um long, down to the input
+of the root buffer (``sg13g2_buf_16``) in the top row. The trunk from the pin
+through the root buffer to the four engine taps keeps twice the minimum width
+and spacing (0.400 um on its narrowest segment in layout run 11, by the
+project's trunk check). The chip's clock wire into the pin must keep the same rule (at
+least 0.40 um with double spacing on Metal2 to Metal5, 3.28 um on TopMetal1),
+so that the trunk is double width from its entry into the block. The
+constraints drive the pin with ``sg13g2_buf_4``, so the chip's clock must
+arrive with a slew no worse than that buffer's into the pin.
+
+ring_clk enters at the east edge and has a plain tree. The two clocks are
+asynchronous outside scan shift.
+
+The chip balances its clocks against these arrivals at the block's pins. They
+are measured from the clock pin to the clock pins of the registers and macros
+(core_clk 8,183 registers and 32 macro pins, ring_clk 445 registers), without
+the block's 5% derate, by ``scripts/clock_latency.tcl`` on D1
+(``make handoff-reports``). The slow corner uses sign-off's slow parasitics
+(maximum RC), and the fast corner the layout's own extraction at nominal RC.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 20 20 20
+
+   * - Clock, corner
+     - Earliest (ns)
+     - Mean (ns)
+     - Latest (ns)
+     - Spread (ns)
+   * - core_clk, slow
+     - 1.731
+     - 1.833
+     - 2.011
+     - 0.280
+   * - core_clk, fast
+     - 0.849
+     - 0.899
+     - 1.000
+     - 0.151
+   * - ring_clk, slow
+     - 1.948
+     - 2.037
+     - 2.128
+     - 0.180
+   * - ring_clk, fast
+     - 0.867
+     - 0.902
+     - 0.942
+     - 0.075
+
+S2 gave a core_clk arrival of 1.844 ns at the slow corner and 0.873 ns at the
+fast corner with its own parasitics, and the project's clock check measured
+the latest core_clk arrival of layout run 11 at 2.066 ns, derate included,
+against the 3.0 ns target. Port budgets count from the mean arrival at the
+registers, so the chip times each port path as if the block's register were
+clocked at that mean.
+
+
+Resets and initialization
+=========================
+
+core_rst_n and ring_rst_n are active low, asserted asynchronously and released
+through two-flop synchronizers in their own clock domain. The release of each
+must reach its synchronizers within 9.645 ns. Each reset may be asserted alone
+while the other domain runs.
+
+After core_rst_n is released, each engine runs its initialization sweep. It
+writes every context and signaling word and clears its hunt slots in 1,024
+core cycles (9.9 us). During the reset and the sweep, ingress is dropped
+(counted during the sweep), egress and event_valid stay low and ring accesses
+to the engine are answered BUSY. Afterwards all channels are disabled and all
+groups are DS1, so the host must write the group types and channel modes
+before traffic is framed. The host learns that the sweep is over when its
+accesses stop being answered BUSY.
+
+A ring_rst_n alone resets the ring nodes and the ring halves of the crossings.
+Words in the ring are lost, and the nodes answer BUSY for 7 ring cycles after
+the release. Framing, egress, events and a running BIST go on unchanged. A
+core_rst_n alone leaves the ring running, and each engine node answers BUSY
+until its engine has left reset and finished its sweep. What each reset does to an access in
+flight is given in Mrigal-FRM interface, section Resets at the ports.
+
+With scan_mode at 1 the reset synchronizers pass both resets straight
+through, so the tester controls them directly.
+
+
+Memory BIST
+===========
+
+The BIST controller tests all 16 macros in parallel at core speed, with March
+C- and both data backgrounds. It is started and read over the ring through the
+shared node (node 4), in the functional clocking:
+
+1. Start with REG_WRITE of 1 to shared register 1. This clears the fail flags
+   and sets the running bit. Every engine stops taking ingress (it is dropped
+   and counted), egress and events stay low, and engine accesses are answered
+   BUSY.
+2. Poll with REG_READ of shared register 1 until bit 1 (done) is set, about
+   10,260 core cycles after the start. Each engine then runs its
+   initialization sweep of 1,024 cycles, during which its node answers BUSY,
+   so the block is ready about 11,300 cycles (109 us) after the start.
+3. Bit 2 of shared register 1 is the pass flag. Shared register 2 holds a
+   sticky fail flag per macro, bit 4n+k for engine n and macro k
+   (``u_ctx_ram_a``, ``u_ctx_ram_b``, ``u_hunt_ram``, ``u_sig_ram``).
+4. Write the channel modes again. The group types keep their values.
+
+The packet format and the registers are in Mrigal-FRM interface, sections
+Register ring and Shared registers. BIST passes on the final netlist in gate
+simulation (S2).
+
+
+Scan
+====
+
+The block has full scan on 8 chains, from scan_in[i] to scan_out[i]. Chains 2n
+and 2n+1 hold the flops of engine n's region, and their pins stand beside that
+engine's ingress lane. On D1 each chain holds 1,074 to 1,076 elements. A
+lockup latch (``sg13g2_dllrq_1``) stands wherever a chain passes from
+core_clk flops to ring_clk flops, four in all.
+
+In scan shift the tester holds scan_mode and scan_en at 1 and drives core_clk
+and ring_clk together at 40 ns (25 MHz). The scan data pins have 10 ns in and
+out at that period. In ``func`` and ``bist`` both controls are held at 0. The
+scan description of the hand-off lists every element of each chain in order,
+with its cell and clock.
+
+
+Routing layers
+==============
+
+Signals route on Metal2 to TopMetal1 and Metal1 is used inside the cells. The
+supply grid uses Metal1, Metal4, Metal5 and TopMetal1. The block has nothing
+on TopMetal2, which belongs to the chip. The chip may route TopMetal2 over the
+whole block, but must land TopVia2 only in the tap landings, because the
+block's signals also use TopMetal1 (19,375 um of wire in layout run 11). The
+chip places nothing of its own inside the die outline below TopMetal2. The
+GDS is filled, so the chip's density checks see the block as finished.
+
+
+Hand-off views
+==============
+
+``make handoff`` builds every view under ``build/handoff/`` from the hand-off
+layout. The small views are also committed in ``handoff/`` at the root of the
+repository.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 46 28
+
+   * - View
+     - Content
+     - Built by
+   * - GDS
+     - Layout with the kit's cells and macros merged and metal fill
+     - ``make handoff``
+   * - LEF abstract
+     - Outline, pins, TopMetal1 supply pins and obstructions
+     - ``make handoff``
+   * - Liberty
+     - Timing views at the slow, fast and typical corners
+     - ``make handoff``
+   * - Netlist
+     - Final netlist with the scan chains
+     - ``make handoff``
+   * - SPEF
+     - Parasitics at maximum and minimum RC
+     - ``make handoff``
+   * - SDC
+     - One stand-alone file per mode (``func``, ``shift``, ``bist``)
+     - ``make handoff``
+   * - Scan description
+     - Chains with every element in order, its cell and clock
+     - ``make handoff``
+   * - EM report (``em_report.rst``)
+     - Worst current per rail on each wire and via layer of the grid, as a
+       share of the derated limit, with its place
+     - ``make handoff-reports``
+   * - IR report (``ir_report.rst``, ``ir_drop_VDD.png``, ``ir_drop_VSS.png``)
+     - Worst drop per rail at peak and at 1.25 times peak, tap currents and
+       TopVia2 cuts, and a drop map per rail
+     - ``make handoff-reports``
+   * - Clock arrivals (``clock_latency.txt``)
+     - Earliest, mean and latest arrival per clock at the slow and fast
+       corners
+     - ``make handoff-reports``
+
+``make handoff-reports`` reads the power and ir checks of a sign-off run on the
+hand-off layout (``signoff run signoff/mrigal_frm.toml --only power,ir``) and
+refuses a run that did not read that layout or is older than it.
