@@ -151,7 +151,12 @@ proc main {repository} {
     set parasitics "parasitics [file tail $spef]"
   } elseif {$routed} {
     define_process_corner -ext_model_index 0 X
+    # The timer takes extracted wires only through a SPEF.
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    set extracted [file join [env_or CLOCK_WORK /tmp] check_clock_[pid].spef]
+    write_spef $extracted
+    read_spef $extracted
+    file delete $extracted
     set parasitics "parasitics extracted at nominal RC"
   } else {
     # Without routes the wires are estimated, and the figures only show that the check runs.
