@@ -76,7 +76,8 @@
       "+test=ring",
       "+test=events",
       "+test=mass_lof",
-      "+test=modes"
+      "+test=modes",
+      "+test=slot_leak"
     ]
   },
   "spec": "doc/specification.rst",

@@ -161,6 +161,7 @@ package frm_bench_pkg;
         end
         lane_bytes[lane]++;
         lane_bytes_total[lane]++;
+        engines[lane].channels[channel].last_byte_cycle = cycle;
       end
       item_data[lane][slot] = data;
       if (verbose > 2 && channel >= 0)
@@ -331,6 +332,7 @@ package frm_bench_pkg;
         "events": run_events();
         "mass_lof": run_mass_lof();
         "modes": run_modes();
+        "slot_leak": run_slot_leak();
         default: begin
           report_error($sformatf("no test named %s", test_name));
           finish();
@@ -380,6 +382,42 @@ package frm_bench_pkg;
       else if (value < low || value > high)
         report_error($sformatf("REG_READ %s at node %0d gave %0d, expected %0d to %0d", what, node, value, low,
                                high));
+    endtask
+
+    // Hunt slots in use against the most the model allows, and against an exact count where one is given
+    task check_slots(input int engine, input int exact, input string what);
+      bit [15:0] value;
+      int status;
+      int most;
+      most = engines[engine].slots_possible(cycle);
+      reg_read(engine, 0, value, status);
+      if (status != ST_DONE) report_error($sformatf("%s: status read of engine %0d ended %0d", what, engine, status));
+      else if (value[12:8] > most)
+        report_error($sformatf("%s: engine %0d has %0d hunt slots in use, the specification allows at most %0d", what,
+                               engine, value[12:8], most));
+      else if (exact >= 0 && value[12:8] != exact)
+        report_error($sformatf("%s: engine %0d has %0d hunt slots in use, expected %0d", what, engine, value[12:8],
+                               exact));
+    endtask
+
+    // Every slot of each engine in use, while more channels hunt than there are slots
+    task wait_slots_full(input int limit_cycles, input string what);
+      for (int e = 0; e < 4; e++) begin
+        longint start;
+        start = cycle;
+        forever begin
+          bit [15:0] value;
+          int status;
+          reg_read(e, 0, value, status);
+          if (status == ST_DONE && value[12:8] == hunt_slots) break;
+          if (cycle - start > limit_cycles) begin
+            report_error($sformatf("%s: engine %0d never had all %0d hunt slots in use (last status %04h)", what, e,
+                                   hunt_slots, value));
+            break;
+          end
+          wait_cycles(50);
+        end
+      end
     endtask
 
     // Every engine reports ready: reset and initialization over
@@ -859,7 +897,8 @@ package frm_bench_pkg;
     // Mass loss of frame within the slot count, bounded at 2 x ceil(N / S) x T plus the confirmation, with T the
     // E1 tenure of 0.5 ms (1,024 bits) and 3 frames to confirm. The bound runs from the byte that loses frame and
     // allows for the byte that takes the slot.
-    task e1_mass_reframe(input int channels[4][$]);
+    // With full_pool set, every slot must be seen in use during the recovery.
+    task e1_mass_reframe(input int channels[4][$], input bit full_pool = 0);
       int bound;
       bound = 2 + (2 * ((channels[0].size() + hunt_slots - 1) / hunt_slots) * 1024 + 3 * 256) / 8;
       for (int e = 0; e < 4; e++)
@@ -867,6 +906,7 @@ package frm_bench_pkg;
           engines[e].channels[channels[e][i]].bound_bytes = bound;
           engines[e].channels[channels[e][i]].stream.framing_errors = 3;
         end
+      if (full_pool) wait_slots_full(8 * 256 / 8 * channels[0].size(), "mass loss of frame");
       wait_cycles(6 * 256 / 8 * channels[0].size());
       wait_all_framed(20000, "E1 reframing in every slot");
       for (int e = 0; e < 4; e++) foreach (channels[e][i]) engines[e].channels[channels[e][i]].bound_bytes = 0;
@@ -1553,6 +1593,76 @@ package frm_bench_pkg;
         reg_read_range(e, 2, engines[e].illegal_bytes.low, engines[e].illegal_bytes.high, "illegal channel bytes");
         reg_read_expect(e, 3, 0, "rejected mode writes");
       end
+      end_of_test(1, 300);
+    endtask
+
+    // HUNT SLOTS OF A REWRITTEN GROUP AND OF A CHANNEL NO LONGER SENT
+    // Each case leaves every slot free for the mass loss of frame that follows. Engines 0 and 1 hunt ESF in the
+    // first case and SF in the second, engines 2 and 3 the other way round, so that a pair and a single slot are
+    // freed each way. The hunting channels send 40 bytes, too few for a handover, so the model keeps no framed
+    // state of theirs open, which would hold back the event checks for good.
+    task run_slot_leak();
+      int channels [4][$];
+      int held [4];
+      longint last_byte;
+      watchdog_cycles = 220000;
+      bring_up();
+      for (int e = 0; e < 4; e++) begin
+        channels[e] = '{40, 41, 42, 44, 45, 46, 48, 49, 50, 52, 53, 54};
+        set_schedule(e, channels[e]);
+        idle_percent[e] = 5;
+      end
+      for (int e = 0; e < 4; e++)
+        foreach (channels[e][i]) start_channel(e, channels[e][i], i % 2 ? FORMAT_E1 : FORMAT_E1_CRC4, 0, 0);
+      wait_all_framed(60000, "E1 framing");
+      for (int e = 0; e < 4; e++) check_slots(e, 0, "every channel framed");
+
+      // member 3 of DS1 group 0 takes a slot, then the group becomes E1 and its bytes are illegal
+      for (int e = 0; e < 4; e++) begin
+        held[e] = e < 2 ? 2 : 1;
+        start_channel(e, 3, e < 2 ? FORMAT_ESF : FORMAT_SF, 0, 0);
+        engines[e].channels[3].no_handover_within(hunt_least_bytes(e < 2 ? FORMAT_ESF : FORMAT_SF));
+        repeat (40) inject[e].push_back(3);
+      end
+      wait_cycles(100);
+      for (int e = 0; e < 4; e++) check_slots(e, held[e], "member 3 of group 0 hunting");
+      for (int e = 0; e < 4; e++) group_write(e, 0, 1);
+      for (int e = 0; e < 4; e++) begin
+        if (cycle - engines[e].channels[3].last_byte_cycle >= IDLE_KEPT_CYCLES)
+          report_error("bench: the group write came too late to tell it from the idle bound");
+        check_slots(e, 0, "group 0 written to E1 while its member 3 hunts");
+      end
+      for (int e = 0; e < 4; e++) begin
+        for (int m = 0; m < 3; m++) begin
+          channels[e].push_back(m);
+          schedule[e].push_back(m);
+        end
+        for (int m = 0; m < 3; m++) start_channel(e, m, m == 1 ? FORMAT_E1 : FORMAT_E1_CRC4, 0, 0);
+      end
+      wait_all_framed(40000, "group 0 framing as E1");
+      for (int e = 0; e < 4; e++) check_slots(e, 0, "every channel framed after the group write");
+      e1_mass_reframe(channels, 1);
+      for (int e = 0; e < 4; e++) check_slots(e, 0, "recovered from the first mass loss of frame");
+
+      // a hunting channel that the demapper no longer sends, with little other traffic while the bound runs
+      for (int e = 0; e < 4; e++) begin
+        held[e] = e < 2 ? 1 : 2;
+        start_channel(e, 100, e < 2 ? FORMAT_SF : FORMAT_ESF, 0, 0);
+        engines[e].channels[100].no_handover_within(hunt_least_bytes(e < 2 ? FORMAT_SF : FORMAT_ESF));
+        repeat (40) inject[e].push_back(100);
+      end
+      wait_cycles(100);
+      for (int e = 0; e < 4; e++) check_slots(e, held[e], "channel 100 hunting");
+      last_byte = engines[0].channels[100].last_byte_cycle;
+      for (int e = 0; e < 4; e++) idle_percent[e] = 90;
+      wait_cycles(int'(last_byte + IDLE_KEPT_CYCLES - 8000 - cycle));
+      for (int e = 0; e < 4; e++) check_slots(e, held[e], "channel 100 not sent for less than the idle bound");
+      if (cycle - last_byte >= IDLE_KEPT_CYCLES) report_error("bench: the slot count came too late to show a kept slot");
+      wait_cycles(int'(last_byte + IDLE_FREED_CYCLES + 100 - cycle));
+      for (int e = 0; e < 4; e++) check_slots(e, 0, "channel 100 not sent for longer than the idle bound");
+      for (int e = 0; e < 4; e++) idle_percent[e] = 5;
+      e1_mass_reframe(channels, 1);
+      for (int e = 0; e < 4; e++) check_slots(e, 0, "recovered from the second mass loss of frame");
       end_of_test(1, 300);
     endtask
   endclass

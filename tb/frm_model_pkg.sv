@@ -16,6 +16,15 @@ package frm_model_pkg;
 
   localparam int HOLD_PASSES = 32;
 
+  // A hunt slot whose owner sends no byte is freed at the fourth tick of a prescaler that ticks every 16,384
+  // cycles, so between 3 and 4 tick periods after the owner's last byte. The bench counts from the cycle that
+  // drives the byte, which reaches stage I up to two cycles later.
+  localparam longint IDLE_TICK_CYCLES = 16384;
+  localparam longint IDLE_TICKS = 4;
+  localparam longint IDLE_KEPT_CYCLES = (IDLE_TICKS - 1) * IDLE_TICK_CYCLES;
+  localparam longint IDLE_FREED_CYCLES = IDLE_TICKS * IDLE_TICK_CYCLES + 2;
+  localparam longint NEVER = -(longint'(1) << 40);
+
   localparam int WRITE_APPLIED = 0;
   localparam int WRITE_REFUSED = 1;
   localparam int WRITE_UNKNOWN = 2;
@@ -69,6 +78,15 @@ package frm_model_pkg;
       default: bits = (HOLD_PASSES + 1) * 512 + 3 * 256 + 16;
     endcase
     return (bits + 7) / 8;
+  endfunction
+
+  // Fewest bytes from the grant to the handover: two passes for SF and E1, seventeen for ESF
+  function automatic int hunt_least_bytes(int format);
+    case (format)
+      FORMAT_SF: return 2 * 386 / 8;
+      FORMAT_ESF: return 17 * 772 / 8;
+      default: return 2 * 512 / 8;
+    endcase
   endfunction
 
   function automatic int hunt_bound_bytes(int format);
@@ -668,7 +686,9 @@ package frm_model_pkg;
     int false_locks;
     int bytes_seen;
     int handover_at;
+    int handover_earliest;
     bit exact_hunt;
+    longint last_byte_cycle;           // the bench's cycle of the last byte it sent
 
     function new(int engine_index, int channel_number);
       frm_hypothesis disabled;
@@ -688,7 +708,9 @@ package frm_model_pkg;
       false_locks = 0;
       bytes_seen = 0;
       handover_at = -1;
+      handover_earliest = 0;
       exact_hunt = 0;
+      last_byte_cycle = NEVER;
     endfunction
 
     // The hunt must hand over at byte index (counted from 0 at the next byte), and nowhere before
@@ -696,6 +718,11 @@ package frm_model_pkg;
       bytes_seen = 0;
       handover_at = index;
       exact_hunt = 1;
+    endfunction
+
+    // No handover within this many more bytes, as for a hunt that takes its slot at the next byte
+    function void no_handover_within(int count);
+      handover_earliest = bytes_seen + count;
     endfunction
 
     function void arm(int bound);
@@ -888,20 +915,56 @@ package frm_model_pkg;
     endfunction
 
     // GROUP TYPE, possibly changing inside a write window
-    function void group_types_at(int group, longint cycle, output bit may_ds1, output bit may_e1);
+    function void group_types(int group, longint cycle, output bit may_ds1, output bit may_e1);
       may_ds1 = !group_e1[group];
       may_e1 = group_e1[group];
       if (group_pending[group] && cycle >= group_start[group]) begin
         if (group_ended[group] && cycle >= group_end[group]) begin
-          group_e1[group] = group_pending_type[group];
-          group_pending[group] = 0;
-          may_ds1 = !group_e1[group];
-          may_e1 = group_e1[group];
+          may_ds1 = !group_pending_type[group];
+          may_e1 = group_pending_type[group];
         end else begin
           if (group_pending_type[group]) may_e1 = 1;
           else may_ds1 = 1;
         end
       end
+    endfunction
+
+    // The same, settling a write once the items have passed its end
+    function void group_types_at(int group, longint cycle, output bit may_ds1, output bit may_e1);
+      group_types(group, cycle, may_ds1, may_e1);
+      if (group_pending[group] && group_ended[group] && cycle >= group_start[group] && cycle >= group_end[group]) begin
+        group_e1[group] = group_pending_type[group];
+        group_pending[group] = 0;
+      end
+    endfunction
+
+    // HUNT SLOTS
+    // Most slots the channels can hold at a cycle, two for an ESF channel. Only a channel that may hunt holds one.
+    // A group write frees the slots of its members, and then a member whose bytes are illegal or whose context is
+    // stale cannot take another. The idle bound frees the slot of a channel that has sent no byte for it.
+    function int slots_possible(longint now);
+      int count;
+      count = 0;
+      for (int c = 0; c < 336; c++) begin
+        frm_channel_model model;
+        bit may_ds1;
+        bit may_e1;
+        int most;
+        model = channels[c];
+        if (now - model.last_byte_cycle > IDLE_FREED_CYCLES) continue;
+        group_types(c / 4, now, may_ds1, may_e1);
+        if (c % 4 == 3 && !may_ds1) continue;
+        most = 0;
+        foreach (model.hypotheses[h])
+          if ((model.hypotheses[h].kind == KIND_HUNT || model.hypotheses[h].kind == KIND_WILD) &&
+              (model.hypotheses[h].mode[1] ? may_e1 : may_ds1))
+            most = model.hypotheses[h].mode == 3'b101 ? 2 : (most > 1 ? most : 1);
+        foreach (model.writes[w])
+          if (model.writes[w].mode[2] && (model.writes[w].mode[1] ? may_e1 : may_ds1))
+            most = model.writes[w].mode == 3'b101 ? 2 : (most > 1 ? most : 1);
+        count += most;
+      end
+      return count;
     endfunction
 
     function void group_write_begin(int group, bit e1, longint cycle);
@@ -1005,7 +1068,7 @@ package frm_model_pkg;
       model = channels[channel];
       byte_index = model.bytes_seen;
       model.bytes_seen++;
-      handover_free = model.handover_at < 0;
+      handover_free = model.handover_at < 0 && byte_index >= model.handover_earliest;
       handover_due = model.handover_at >= 0 && byte_index == model.handover_at;
       if (handover_due) model.handover_at = -1;
 

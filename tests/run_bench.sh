@@ -13,7 +13,8 @@ design_files=(rtl/*.sv tests/models/sg13g2_slgcp_1.sv
   "$sram/RM_IHPSG13_2P_512x32_c2_bm_bist.v" "$sram/RM_IHPSG13_2P_512x16_c2_bm_bist.v"
   "$sram/RM_IHPSG13_2P_1024x32_c2_bm_bist.v" "$sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v")
 runs=("+test=workload" "+test=framing_ds1" "+test=framing_e1" "+test=bypass" "+test=core_reset"
-  "+test=ring_reset" "+test=bist" "+test=ring" "+test=events" "+test=mass_lof" "+test=modes")
+  "+test=ring_reset" "+test=bist" "+test=ring" "+test=events" "+test=mass_lof" "+test=modes"
+  "+test=slot_leak")
 
 if [ -f design.json ]; then
   mapfile -t listed < <(python3 -c 'import json; [print(p) for p in (json.load(open("design.json")).get("bench") or {}).get("plusargs", [])]')
