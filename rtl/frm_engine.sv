@@ -95,6 +95,7 @@ module frm_engine #(
     logic        acc_take;
     logic        acc_result;
     logic [83:0] group_type;
+    logic        group_write;
     logic        drop_unready;
     logic        drop_illegal;
     logic [4:0]  slots_used;
@@ -118,6 +119,7 @@ module frm_engine #(
         .acc_take     (acc_take),
         .acc_result   (acc_result),
         .group_type   (group_type),
+        .group_write  (group_write),
         .drop_unready (drop_unready),
         .drop_illegal (drop_illegal),
         .slots_used   (slots_used),
@@ -257,6 +259,8 @@ module frm_engine #(
         .rst_n        (rst_n),
         .scan_en      (scan_en),
         .clear        (!ready),
+        .group_write  (group_write),
+        .group        (acc_chan[6:0]),
         .i_valid      (hunt_i_valid),
         .i_chan       (hunt_i_chan),
         .ram_rd_en    (hunt_rd_en),

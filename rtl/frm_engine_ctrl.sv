@@ -21,6 +21,7 @@ module frm_engine_ctrl (
     input  logic        acc_take,
     input  logic        acc_result,
     output logic [83:0] group_type,
+    output logic        group_write,    // the group of acc_chan[6:0] takes its new type at this edge
 
     // REGISTERS
     input  logic        drop_unready,
@@ -167,6 +168,7 @@ module frm_engine_ctrl (
 
     // The node withdraws a request that has not started when its ring side is reset.
     assign acc_pending = access_state == ACCESS_WAIT && acc_valid;
+    assign group_write = access_state == ACCESS_IDLE && acc_valid && ready && acc_op == OP_GROUP && group_legal;
     assign acc_write   = acc_op == OP_MODE;
     assign reject      = access_state == ACCESS_IDLE && acc_valid && ready && acc_op == OP_MODE && !mode_legal;
 

@@ -10,6 +10,10 @@ module frm_hunt #(
     input  logic        scan_en,
     input  logic        clear,
 
+    // GROUP WRITE
+    input  logic        group_write,
+    input  logic [6:0]  group,
+
     // STAGE I
     input  logic        i_valid,
     input  logic [8:0]  i_chan,
@@ -49,6 +53,7 @@ module frm_hunt #(
 
     localparam logic [4:0] LAST_PASS = 5'd31;   // the pass that reaches the hold limit of 32
     localparam logic [4:0] ESF_FIRST_FOUND = 5'd16;
+    localparam int IDLE_TICK_BITS = 14;   // a tick every 16,384 cycles, four of them free an idle slot
 
     typedef struct packed {
         logic        half;      // ESF: second half of the 772-bit period
@@ -152,6 +157,7 @@ module frm_hunt #(
     logic [HUNT_SLOTS-1:0] slot_busy;
     logic [HUNT_SLOTS-1:0] slot_partner;
     logic [HUNT_SLOTS-1:0] slot_fresh;
+    logic [HUNT_SLOTS-1:0] slot_idle;
     logic [8:0]            slot_owner    [HUNT_SLOTS];
     logic [1:0]            slot_fmt      [HUNT_SLOTS];
     logic [9:0]            slot_position [HUNT_SLOTS];
@@ -162,6 +168,20 @@ module frm_hunt #(
     slot_state_t           searched;      // after a byte of the owner
     slot_state_t           granted;       // after a grant
 
+    // IDLE PRESCALER
+    logic [IDLE_TICK_BITS-1:0] prescale;
+    logic                      tick;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            prescale <= '0;
+        end else begin
+            prescale <= prescale + 1'b1;
+        end
+    end
+
+    assign tick = &prescale;
+
     for (genvar s = 0; s < HUNT_SLOTS; s++) begin : g_slot
         frm_hunt_slot #(
             .STATE_BITS (STATE_BITS)
@@ -170,6 +190,7 @@ module frm_hunt #(
             .rst_n         (rst_n),
             .scan_en       (scan_en),
             .clear         (clear),
+            .tick          (tick),
             .i_chan        (i_chan),
             .match         (slot_match[s]),
             .advance       (slot_advance[s]),
@@ -184,6 +205,7 @@ module frm_hunt #(
             .busy          (slot_busy[s]),
             .partner       (slot_partner[s]),
             .fresh         (slot_fresh[s]),
+            .idle          (slot_idle[s]),
             .owner         (slot_owner[s]),
             .fmt           (slot_fmt[s]),
             .position      (slot_position[s]),
@@ -291,6 +313,42 @@ module frm_hunt #(
 
     assign i_same = i_chan == u_chan;
 
+    // SLOTS FREED WITHOUT AN ITEM OF THEIR OWNER
+    // A slot is freed at the fourth tick after its owner's last byte, and the slots of a group's members in the
+    // three cycles after a write of the group. Items of the group that passed stage I before the write carry the
+    // old type, and the last of them can still be granted a slot two cycles later, so one cycle is not enough.
+    // Items of the owner already past stage I are corrected as after a release.
+    logic [1:0]            group_left;
+    logic [6:0]            group_freed;
+    logic                  group_active;
+    logic [HUNT_SLOTS-1:0] slot_expire;
+    logic [HUNT_SLOTS-1:0] slot_drop;
+    logic [15:0]           slot_drop_wide;
+    logic                  i_dropped;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            group_left  <= '0;
+            group_freed <= '0;
+        end else if (group_write) begin
+            group_left  <= 2'd3;
+            group_freed <= group;
+        end else if (group_active) begin
+            group_left <= group_left - 2'd1;
+        end
+    end
+
+    assign group_active = group_left != 2'd0;
+
+    for (genvar s = 0; s < HUNT_SLOTS; s++) begin : g_drop
+        assign slot_expire[s] = tick && slot_idle[s] && !slot_advance[s];
+        assign slot_drop[s]   = slot_busy[s] && !slot_partner[s]
+                             && (slot_expire[s] || (group_active && slot_owner[s][8:2] == group_freed));
+    end
+
+    assign slot_drop_wide = 16'(slot_drop);
+    assign i_dropped      = |(slot_match & slot_drop);
+
     // STAGE A
     logic       a_item;
     logic [8:0] a_chan;
@@ -318,8 +376,8 @@ module frm_hunt #(
         end else begin
             a_item       <= i_valid && !clear;
             a_chan       <= i_chan;
-            a_owned      <= !clear && ((i_hit && !(i_same && event_drop)) || (i_same && event_take));
-            a_active     <= !clear && i_valid && i_hit && !(i_same && event_drop);
+            a_owned      <= !clear && ((i_hit && !(i_same && event_drop) && !i_dropped) || (i_same && event_take));
+            a_active     <= !clear && i_valid && i_hit && !(i_same && event_drop) && !i_dropped;
             a_slot       <= i_same && event_take ? grant_slot : i_slot;
             a_fmt        <= i_fmt;
             a_next_local <= i_next_local;
@@ -416,8 +474,9 @@ module frm_hunt #(
             select_oldest <= 1'b0;
         end else begin
             r_item        <= a_item && !clear;
-            r_owned       <= !clear && ((a_owned && !(a_same && event_drop)) || (a_same && event_take));
-            r_active      <= !clear && a_active && !(a_same && event_drop);
+            r_owned       <= !clear && ((a_owned && !(a_same && event_drop) && !slot_drop_wide[a_slot])
+                                        || (a_same && event_take));
+            r_active      <= !clear && a_active && !(a_same && event_drop) && !slot_drop_wide[a_slot];
             r_slot        <= a_same && event_take ? grant_slot : a_slot;
             r_fmt         <= a_fmt;
             r_next_local  <= a_next_local;
@@ -738,6 +797,8 @@ module frm_hunt #(
     logic [8:0]            reserve_chan;
     logic [19:0]           reserve_age;
     logic                  reserve_end;
+    logic                  reserve_seen;
+    logic [1:0]            reserve_idle;
     logic [10:0]           free_age;
     logic                  free_age_ok;
 
@@ -778,13 +839,16 @@ module frm_hunt #(
 
     assign h_grant = grant_single || grant_pair;
 
-    // The reservation ends when its channel takes a pair, is seen in any other state than an ESF hunt, or
-    // waits for 2^20 cycles.
-    assign reserve_end = reserve_active
-                      && ((grant_pair && reserved_here)
-                       || (reserve_chan == u_chan && (r_item || u_free)
-                           && !(u_valid && u_oof && request_esf && !u_free))
-                       || &reserve_age);
+    // The reservation ends when its channel takes a pair, is seen in any other state than an ESF hunt, sends no
+    // byte for four ticks, belongs to a group just written, or waits for 2^20 cycles.
+    assign reserve_seen = reserve_chan == u_chan && r_item;
+    assign reserve_end  = reserve_active
+                       && ((grant_pair && reserved_here)
+                        || (reserve_chan == u_chan && (r_item || u_free)
+                            && !(u_valid && u_oof && request_esf && !u_free))
+                        || (tick && reserve_idle == 2'd3 && !reserve_seen)
+                        || (group_active && reserve_chan[8:2] == group_freed)
+                        || &reserve_age);
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -802,6 +866,16 @@ module frm_hunt #(
             reserve_active <= 1'b0;
         end else if (reserve_active) begin
             reserve_age <= reserve_age + 20'd1;
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            reserve_idle <= '0;
+        end else if (clear || reserve_now || reserve_seen) begin
+            reserve_idle <= '0;
+        end else if (tick && reserve_idle != 2'd3) begin
+            reserve_idle <= reserve_idle + 2'd1;
         end
     end
 
@@ -836,10 +910,11 @@ module frm_hunt #(
 
         if (s % 2 == 0) begin : g_first
             assign slot_grant_partner[s] = 1'b0;
-            assign slot_release[s]       = give_up && r_slot == 4'(s);
+            assign slot_release[s]       = (give_up && r_slot == 4'(s)) || slot_drop[s];
         end else begin : g_second
             assign slot_grant_partner[s] = grant_pair && grant_slot == 4'(s - 1);
-            assign slot_release[s]       = give_up && (r_slot == 4'(s) || (slot_partner[s] && r_slot == 4'(s - 1)));
+            assign slot_release[s]       = (give_up && (r_slot == 4'(s) || (slot_partner[s] && r_slot == 4'(s - 1))))
+                                        || slot_drop[s] || (slot_partner[s] && slot_drop[s-1]);
         end
     end
 
@@ -937,6 +1012,13 @@ module frm_hunt #(
     assert property (@(posedge clk) disable iff (!rst_n) !h_grant || (!r_owned && !slot_busy_wide[grant_slot]));
 
     assert property (@(posedge clk) disable iff (!rst_n) !grant_pair || !slot_busy_wide[grant_slot + 4'd1]);
+
+    // A slot freed by its idle age has no byte of its owner in stages A and U, since each byte clears the age.
+    for (genvar s = 0; s < HUNT_SLOTS; s++) begin : g_expire_check
+        assert property (@(posedge clk) disable iff (!rst_n)
+            !(slot_busy[s] && slot_expire[s])
+            || !((a_item && a_owned && a_slot == 4'(s)) || (r_item && r_owned && r_slot == 4'(s))));
+    end
 
     for (genvar s = 0; s < HUNT_SLOTS; s++) begin : g_check
         for (genvar t = s + 1; t < HUNT_SLOTS; t++) begin : g_other

@@ -6,6 +6,7 @@ module frm_hunt_slot #(
     input  logic                  rst_n,
     input  logic                  scan_en,
     input  logic                  clear,
+    input  logic                  tick,           // idle prescaler
 
     // STAGE I
     input  logic [8:0]            i_chan,
@@ -25,6 +26,7 @@ module frm_hunt_slot #(
     output logic                  busy,
     output logic                  partner,
     output logic                  fresh,          // granted, no byte has passed stage I since
+    output logic                  idle,           // three ticks without a byte of the owner
     output logic [8:0]            owner,
     output logic [1:0]            fmt,
     output logic [9:0]            position,
@@ -59,6 +61,21 @@ module frm_hunt_slot #(
     end
 
     assign match = busy && !partner && owner == i_chan;
+
+    // IDLE AGE
+    logic [1:0] age;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            age <= '0;
+        end else if (clear || grant || grant_partner || advance) begin
+            age <= '0;
+        end else if (tick && !idle) begin
+            age <= age + 2'd1;
+        end
+    end
+
+    assign idle = age == 2'd3;
 
     // OWNER BANK
     logic owner_clk;
