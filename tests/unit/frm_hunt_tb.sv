@@ -39,10 +39,15 @@ module frm_hunt_tb;
 
     localparam longint RESERVE_CYCLES = 64'd1 << 20;
 
+    // A slot whose owner sends no byte is freed at the fourth tick of a prescaler that ticks every 16,384 cycles.
+    localparam int IDLE_TICK = 16384;
+
     // DUT
     logic        clk = 1'b0;
     logic        rst_n = 1'b0;
     logic        clear = 1'b0;
+    logic        group_write = 1'b0;
+    logic [6:0]  group = '0;
     logic        i_valid = 1'b0;
     logic [8:0]  i_chan = '0;
     logic        ram_rd_en;
@@ -75,6 +80,8 @@ module frm_hunt_tb;
         .rst_n        (rst_n),
         .scan_en      (1'b0),
         .clear        (clear),
+        .group_write  (group_write),
+        .group        (group),
         .i_valid      (i_valid),
         .i_chan       (i_chan),
         .ram_rd_en    (ram_rd_en),
@@ -290,11 +297,20 @@ module frm_hunt_tb;
     // Slots, the ESF reservation and the free-slot age as the specification defines them. Every visit's grant
     // is predicted from them, and the DUT's status ports are compared every cycle.
     int     slot_map [16];               // channel holding each slot, -1 when free
+    bit     partner  [16];               // second slot of an ESF pair
+    int     slot_age [16];               // ticks since the owner's last byte
     int     held     [CHANNELS];
     int     held_total = 0;
     int     reserve_chan = -1;
     longint reserve_age = 0;
+    int     reserve_idle = 0;
     int     free_age = 0;
+    int     prescale = 0;                // the idle prescaler in the current cycle
+    int     group_left = 0;              // cycles of a group write's window still to come
+    int     group_freed = 0;
+    int     idle_frees = 0;
+    int     group_frees = 0;
+    longint last_byte [CHANNELS];        // cycle of the channel's last byte at stage I
 
     function automatic int first_free_slot();
         for (int s = 0; s < HUNT_SLOTS; s++) begin
@@ -318,6 +334,7 @@ module frm_hunt_tb;
         for (int s = 0; s < HUNT_SLOTS; s++) begin
             if (slot_map[s] == chan) begin
                 slot_map[s] = -1;
+                partner[s]  = 1'b0;
             end
         end
         held_total -= held[chan];
@@ -329,9 +346,11 @@ module frm_hunt_tb;
 
         s = ctx_fmt[chan] == FMT_ESF ? first_free_pair() : first_free_slot();
         slot_map[s] = chan;
+        slot_age[s] = 0;
         held[chan]  = 1;
         if (ctx_fmt[chan] == FMT_ESF) begin
             slot_map[s+1] = chan;
+            partner[s+1]  = 1'b1;
             held[chan]    = 2;
         end
         held_total += held[chan];
@@ -340,6 +359,8 @@ module frm_hunt_tb;
     task automatic forget_slots();
         for (int s = 0; s < 16; s++) begin
             slot_map[s] = -1;
+            partner[s]  = 1'b0;
+            slot_age[s] = 0;
         end
         for (int c = 0; c < CHANNELS; c++) begin
             held[c] = 0;
@@ -356,6 +377,101 @@ module frm_hunt_tb;
     logic [7:0] pipe_data  [3];
     longint     pipe_first [3];   // stream bit of the byte's first bit, counted from the channel start
     int         pipe_fmt   [3];   // format written by a mode write
+    bit         pipe_live  [3];   // context live with the group type that the item saw at stage I
+
+    // Slots that the coming edge frees without an item of their owner: at the tick that finds three ticks since
+    // the owner's last byte, unless a byte of the owner is in stage I, and those of a written group's members.
+    function automatic bit [15:0] slots_dropped(input int byte_chan);
+        bit [15:0] drop;
+
+        drop = '0;
+        for (int s = 0; s < HUNT_SLOTS; s++) begin
+            if (slot_map[s] >= 0 && !partner[s]) begin
+                drop[s] = (prescale == IDLE_TICK - 1 && slot_age[s] == 3 && slot_map[s] != byte_chan)
+                       || (group_left > 0 && slot_map[s] / 4 == group_freed);
+            end
+        end
+        return drop;
+    endfunction
+
+    // Ages at the coming edge, taken before its grants, which start a slot's age at 0
+    task automatic age_slots(input int byte_chan);
+        for (int s = 0; s < HUNT_SLOTS; s++) begin
+            if (slot_map[s] == byte_chan && !partner[s]) begin
+                slot_age[s] = 0;
+            end else if (prescale == IDLE_TICK - 1 && slot_age[s] < 3) begin
+                slot_age[s]++;
+            end
+        end
+    endtask
+
+    // Drops at the coming edge, after its grants and releases
+    task automatic free_dropped(input bit [15:0] drop);
+        for (int s = 0; s < HUNT_SLOTS; s++) begin
+            if (drop[s] && slot_map[s] >= 0) begin
+                int     c;
+                longint quiet;
+
+                c     = slot_map[s];
+                quiet = cycle - last_byte[c];
+                if (group_left > 0 && c / 4 == group_freed) begin
+                    group_frees++;
+                end else begin
+                    idle_frees++;
+                    check(quiet > 3 * IDLE_TICK && quiet <= 4 * IDLE_TICK + 2,
+                          $sformatf("cycle %0d: slot %0d of channel %0d freed %0d cycles after its last byte", cycle,
+                                    s, c, quiet));
+                end
+                give_back(c);
+            end
+        end
+    endtask
+
+    // The reservation's end and age at the coming edge, for the item at stage U
+    task automatic age_reservation(input bit seen, input bit other_end);
+        bit tick;
+
+        tick = prescale == IDLE_TICK - 1;
+        if (other_end || (tick && reserve_idle == 3 && !seen) || (group_left > 0 && reserve_chan / 4 == group_freed)
+            || reserve_age == RESERVE_CYCLES - 1) begin
+            reserve_chan = -1;
+        end else begin
+            reserve_age++;
+        end
+        if (seen) begin
+            reserve_idle = 0;
+        end else if (tick && reserve_idle < 3) begin
+            reserve_idle++;
+        end
+    endtask
+
+    // Messages are formed only for a failure, because this check runs on every cycle.
+    task automatic compare_status();
+        if (int'(slots_used) == held_total && esf_reserved == (reserve_chan >= 0)) begin
+            passed++;
+        end else begin
+            check(1'b0, $sformatf("cycle %0d: %0d slots used and reservation %0d, the model holds %0d and channel %0d",
+                                  cycle, slots_used, esf_reserved, held_total, reserve_chan));
+        end
+    endtask
+
+    // A cycle with no item in any stage
+    task automatic quiet_cycle();
+        bit [15:0] drop;
+
+        @(negedge clk);
+        prescale = (prescale + 1) % IDLE_TICK;
+        cycle++;
+        compare_status();
+        drop = slots_dropped(-1);
+        if (reserve_chan >= 0) begin
+            age_reservation(1'b0, 1'b0);
+        end
+        free_age = first_free_slot() < 0 ? 0 : (free_age < 1024 ? free_age + 1 : 1024);
+        age_slots(-1);
+        free_dropped(drop);
+        group_left = group_left > 0 ? group_left - 1 : 0;
+    endtask
 
     // Handover position against the stream
     task automatic check_handover(input int chan, input longint first);
@@ -406,11 +522,11 @@ module frm_hunt_tb;
             VISIT: begin
                 u_chan    = 9'(c);
                 u_byte    = pipe_data[2];
-                u_valid   = live[c];
+                u_valid   = pipe_live[2];
                 u_oof     = oof[c];
                 u_fmt     = 2'(ctx_fmt[c]);
                 u_backoff = backoff[c];
-                u_free    = !live[c] || !oof[c];
+                u_free    = !pipe_live[2] || !oof[c];
             end
             MERGED, INJECTED: begin
                 u_chan    = 9'(c);
@@ -442,16 +558,23 @@ module frm_hunt_tb;
         bit  expect_grant;
         bit  expect_reserve;
         bit  hunting;
+        bit  is_byte;
+        int  byte_chan;
+        bit [15:0] drop;
 
         c              = pipe_chan[2];
         kind           = pipe_kind[2];
+        is_byte        = pipe_kind[0] == VISIT || pipe_kind[0] == MERGED;
+        byte_chan      = is_byte ? pipe_chan[0] : -1;
+        drop           = slots_dropped(byte_chan);
+        age_slots(byte_chan);
         esf            = ctx_fmt[c] == FMT_ESF;
         full           = first_free_slot() < 0;
         pair_free      = first_free_pair() >= 0;
         age_ok         = free_age >= 1024;
         reserved       = reserve_chan >= 0;
-        hunting        = kind == VISIT && live[c] && oof[c] && esf;
-        request        = kind == VISIT && live[c] && oof[c] && held[c] == 0;
+        hunting        = kind == VISIT && pipe_live[2] && oof[c] && esf;
+        request        = kind == VISIT && pipe_live[2] && oof[c] && held[c] == 0;
         expect_grant   = request && (esf ? pair_free && (reserve_chan == c || (!reserved && (!backoff[c] || age_ok)))
                                          : !full && !reserved && (!backoff[c] || age_ok));
         expect_reserve = request && esf && !pair_free && !reserved && !backoff[c];
@@ -515,7 +638,7 @@ module frm_hunt_tb;
                 tenures[c]++;
             end
 
-            if (!oof[c] || !live[c]) begin
+            if (!oof[c] || !pipe_live[2]) begin
                 give_back(c);
             end
         end
@@ -533,33 +656,29 @@ module frm_hunt_tb;
         end
 
         if (reserved) begin
-            if ((h_grant && esf && reserve_chan == c)
-                || (reserve_chan == c && kind != IDLE && !hunting)
-                || reserve_age == RESERVE_CYCLES - 1) begin
-                reserve_chan = -1;
-            end else begin
-                reserve_age++;
-            end
+            age_reservation(reserve_chan == c && (kind == VISIT || kind == MERGED),
+                            (h_grant && esf && reserve_chan == c) || (reserve_chan == c && kind != IDLE && !hunting));
         end else if (expect_reserve) begin
             reserve_chan = c;
             reserve_age  = 0;
+            reserve_idle = 0;
         end
 
         free_age = full || h_grant ? 0 : (free_age < 1024 ? free_age + 1 : 1024);
+        free_dropped(drop);
+        group_left = group_write ? 3 : (group_left > 0 ? group_left - 1 : 0);
+        if (group_write) begin
+            group_freed = int'(group);
+        end
     endtask
 
     // One core cycle: stage I takes the new item, stage U the item from two cycles before.
-    task automatic step(input int kind, input int chan, input int new_fmt);
+    task automatic step(input int kind, input int chan, input int new_fmt, input int written_group = -1);
         @(negedge clk);
+        prescale = (prescale + 1) % IDLE_TICK;
         cycle++;
 
-        // Messages are formed only for a failure, because these checks run on every cycle.
-        if (int'(slots_used) == held_total && esf_reserved == (reserve_chan >= 0)) begin
-            passed++;
-        end else begin
-            check(1'b0, $sformatf("cycle %0d: %0d slots used and reservation %0d, the model holds %0d and channel %0d",
-                                  cycle, slots_used, esf_reserved, held_total, reserve_chan));
-        end
+        compare_status();
 
         for (int k = 2; k > 0; k--) begin
             pipe_kind[k]  = pipe_kind[k-1];
@@ -567,49 +686,48 @@ module frm_hunt_tb;
             pipe_data[k]  = pipe_data[k-1];
             pipe_first[k] = pipe_first[k-1];
             pipe_fmt[k]   = pipe_fmt[k-1];
+            pipe_live[k]  = pipe_live[k-1];
         end
         pipe_kind[0] = kind;
         pipe_chan[0] = chan;
         pipe_fmt[0]  = new_fmt;
+        pipe_live[0] = live[chan];
         if (kind == VISIT || kind == MERGED) begin
             if (awaiting[chan] && cycle > grant_cycle[chan]) begin
                 awaiting[chan]     = 1'b0;
                 search_start[chan] = sent[chan];
                 wait_bits[chan]    = sent[chan] - oof_start[chan];
             end
-            pipe_first[0] = sent[chan];
-            pipe_data[0]  = next_byte(chan);
+            pipe_first[0]   = sent[chan];
+            pipe_data[0]    = next_byte(chan);
+            last_byte[chan] = cycle;
         end
         if (kind == MERGED || kind == INJECTED) begin
-            // The line keeps its stream, and the new mode reads it from here on.
+            // The line keeps its stream, and the new mode reads it from here on, with the group's type.
             fmt_of[chan]   = new_fmt;
             start_of[chan] = start_of[chan] + longint'(random_below(5000));
+            live[chan]     = 1'b1;
         end
 
         i_valid = kind == VISIT || kind == MERGED;
         if (kind != IDLE) begin
             i_chan = 9'(chan);
         end
+        group_write = written_group >= 0;
+        group       = 7'(written_group);
         drive_u();
         #2;
         observe_u();
     endtask
 
-    // Idle cycles without items, with the model's ages moved on in one go. They must not reach the end of a
-    // reservation, which the caller leaves to single steps.
+    // Idle cycles, the pipeline emptied first
     task automatic idle_cycles(input longint count);
         repeat (3) begin
             step(IDLE, 0, 0);
         end
         repeat (count) begin
-            @(negedge clk);
+            quiet_cycle();
         end
-        cycle += count;
-        if (reserve_chan >= 0) begin
-            check(reserve_age + count < RESERVE_CYCLES - 1, "idle cycles end before the reservation does");
-            reserve_age += count;
-        end
-        free_age = first_free_slot() < 0 ? 0 : int'(longint'(free_age) + count < 1024 ? longint'(free_age) + count : 1024);
     endtask
 
     task automatic reset_bench();
@@ -632,7 +750,10 @@ module frm_hunt_tb;
             memory[w] = 32'(next_random());
         end
         repeat (3) @(negedge clk);
-        rst_n = 1'b1;
+        rst_n       = 1'b1;
+        prescale    = 0;
+        group_left  = 0;
+        group_write = 1'b0;
     endtask
 
     // TRAFFIC
@@ -641,17 +762,17 @@ module frm_hunt_tb;
     int traffic [$];
     int last_chan = 0;
 
-    task automatic traffic_cycle();
+    task automatic traffic_cycle(input int written_group = -1);
         int pick;
 
         pick = random_below(100);
         if (traffic.size() == 0 || pick < 5) begin
-            step(IDLE, 0, 0);
+            step(IDLE, 0, 0, written_group);
         end else begin
             if (pick >= 35 || !live[last_chan]) begin
                 last_chan = traffic[random_below(traffic.size())];
             end
-            step(VISIT, last_chan, 0);
+            step(VISIT, last_chan, 0, written_group);
         end
     endtask
 
@@ -967,8 +1088,9 @@ module frm_hunt_tb;
         take_figures(good, "esf starved");
     endtask
 
-    // Channels that hold slots stop sending, one slot is free but no pair, and an ESF channel reserves. Nothing
-    // is granted until the reservation runs out after 2^20 cycles, then a waiting SF channel takes the slot.
+    // Channels hold every slot but one and send a byte every 40,000 cycles or so, which keeps their slots and
+    // ends no pass. With no pair free, an ESF channel reserves. Nothing is granted until the reservation runs out
+    // after 2^20 cycles, then a waiting SF channel takes the slot.
     task automatic scenario_reservation_timeout();
         int     quiet [$];
         int     ais;
@@ -1008,16 +1130,21 @@ module frm_hunt_tb;
             if (reserve_chan < 0) begin
                 step(VISIT, waiting, 0);
             end else if (reserve_age < RESERVE_CYCLES - 5000) begin
-                idle_cycles(60000 + random_below(5000) < RESERVE_CYCLES - 5000 - reserve_age
-                            ? 60000 + random_below(5000) : RESERVE_CYCLES - 5000 - reserve_age);
+                idle_cycles(40000 + random_below(5000) < RESERVE_CYCLES - 5000 - reserve_age
+                            ? 40000 + random_below(5000) : RESERVE_CYCLES - 5000 - reserve_age);
+                foreach (quiet[k]) begin
+                    step(VISIT, quiet[k], 0);
+                end
                 step(VISIT, esf, 0);
                 step(VISIT, waiting, 0);
                 step(VISIT, ais, 0);
             end else begin
+                // Near the end only the waiting channel visits. The AIS channel could take the slot before it,
+                // and the ESF channel could reserve again.
                 case (random_below(64))
-                    0:       step(VISIT, esf, 0);
+                    0:       step(reserve_age < RESERVE_CYCLES - 64 ? VISIT : IDLE, esf, 0);
                     1:       step(VISIT, waiting, 0);
-                    2:       step(VISIT, ais, 0);
+                    2:       step(reserve_age < RESERVE_CYCLES - 64 ? VISIT : IDLE, ais, 0);
                     default: step(IDLE, 0, 0);
                 endcase
             end
@@ -1099,12 +1226,281 @@ module frm_hunt_tb;
         check(slots_used == 5'd0 && !esf_reserved, "clear: every slot free");
         clear = 1'b0;
         forget_slots();
+        prescale = (prescale + 5) % IDLE_TICK;
+        cycle += 5;
         foreach (good[k]) begin
             tenures[good[k]]  = 0;
             awaiting[good[k]] = 1'b0;
         end
         run_until_framed(good, 3000000, "clear");
         take_figures(good, "clear");
+    endtask
+
+    // Idle cycles until the tick that frees the channel's slot falls in the cycle of the ahead-th step from here.
+    // The keepers send a byte every 20,000 cycles or so, never just before a tick.
+    task automatic wait_for_tick(input int keep [$], input int chan, input int ahead);
+        int s;
+        int since;
+
+        s = -1;
+        for (int k = HUNT_SLOTS - 1; k >= 0; k--) begin
+            if (slot_map[k] == chan && !partner[k]) begin
+                s = k;
+            end
+        end
+        check(s >= 0, $sformatf("idle: channel %0d holds a slot to wait on", chan));
+        since = 0;
+        repeat (3) begin
+            step(IDLE, 0, 0);
+        end
+        while (s >= 0 && slot_map[s] == chan && !(slot_age[s] == 3 && prescale == IDLE_TICK - 1 - ahead)) begin
+            quiet_cycle();
+            since++;
+            if (since >= 20000 && prescale < IDLE_TICK - 100) begin
+                foreach (keep[k]) begin
+                    step(VISIT, keep[k], 0);
+                end
+                repeat (3) begin
+                    step(IDLE, 0, 0);
+                end
+                since = 0;
+            end
+        end
+        check(s >= 0 && slot_map[s] == chan, $sformatf("idle: channel %0d still holds its slot before the tick", chan));
+    endtask
+
+    task automatic wait_until_free(input int keep [$], input int chan);
+        int since;
+
+        since = 0;
+        while (held[chan] > 0) begin
+            quiet_cycle();
+            since++;
+            if (since == 20000) begin
+                foreach (keep[k]) begin
+                    step(VISIT, keep[k], 0);
+                end
+                repeat (3) begin
+                    step(IDLE, 0, 0);
+                end
+                since = 0;
+            end
+        end
+    endtask
+
+    // Owners that stop sending lose their slots at the fourth tick after their last byte, a single slot and an ESF
+    // pair, while the keepers send now and then. A mode write of the owner is in stage I in the cycle that frees
+    // its slot, and a waiting channel takes the slot before the write reaches stage U, which must then free
+    // nothing. A byte of an owner in the cycle of its fourth tick keeps the slot. A reservation ends when the
+    // reserving channel stops sending.
+    task automatic scenario_idle();
+        int keep [$];
+        int stop_sf;
+        int stop_esf;
+        int late;
+        int waiting;
+        int esf_waiting;
+        int reserver;
+        int frees;
+
+        reset_bench();
+        traffic.delete();
+        for (int k = 0; k < HUNT_SLOTS - 4; k++) begin
+            int c;
+
+            c = fresh_channel();
+            start_channel(c, FMT_SF, FRAMED);
+            keep.push_back(c);
+        end
+        stop_sf     = fresh_channel();
+        late        = fresh_channel();
+        stop_esf    = fresh_channel();
+        waiting     = fresh_channel();
+        esf_waiting = fresh_channel();
+        reserver    = fresh_channel();
+        start_channel(stop_sf, FMT_SF, FRAMED);
+        start_channel(late, FMT_SF, FRAMED);
+        start_channel(stop_esf, FMT_ESF, FRAMED);
+        start_channel(waiting, FMT_SF, FRAMED);
+        start_channel(esf_waiting, FMT_ESF, FRAMED);
+        start_channel(reserver, FMT_ESF, FRAMED);
+        foreach (keep[k]) begin
+            step(VISIT, keep[k], 0);
+        end
+        step(VISIT, stop_sf, 0);
+        step(VISIT, late, 0);
+        step(VISIT, stop_esf, 0);
+        repeat (3) begin
+            step(IDLE, 0, 0);
+        end
+        check(held_total == HUNT_SLOTS && held[stop_esf] == 2, "idle: every slot taken");
+
+        // a later byte puts the late channel's tick one period after the others'
+        idle_cycles(longint'(IDLE_TICK) + 1000);
+        step(VISIT, late, 0);
+        foreach (keep[k]) begin
+            step(VISIT, keep[k], 0);
+        end
+
+        // the waiting channel at stage I one cycle before the tick, the mode write in the tick's cycle
+        frees = idle_frees;
+        wait_for_tick(keep, stop_sf, 2);
+        step(VISIT, waiting, 0);
+        step(INJECTED, stop_sf, FMT_SF);
+        repeat (3) begin
+            step(IDLE, 0, 0);
+        end
+        check(idle_frees > frees && tenures[waiting] == 1 && held[waiting] == 1 && held[stop_sf] == 0,
+              $sformatf("idle: the waiting channel took the freed slot (tenures %0d)", tenures[waiting]));
+        keep.push_back(waiting);
+
+        // the pair goes at its own tick, and an ESF channel takes it
+        wait_until_free(keep, stop_esf);
+        step(VISIT, esf_waiting, 0);
+        repeat (3) begin
+            step(IDLE, 0, 0);
+        end
+        check(held[esf_waiting] == 2, "idle: an ESF channel took the freed pair");
+        keep.push_back(esf_waiting);
+
+        // a byte in the cycle of the fourth tick keeps the slot, which goes four ticks after it
+        frees = idle_frees;
+        wait_for_tick(keep, late, 1);
+        step(VISIT, late, 0);
+        repeat (3) begin
+            step(IDLE, 0, 0);
+        end
+        check(held[late] == 1 && idle_frees == frees, "idle: a byte at the tick kept the slot");
+
+        // no pair is free, so the ESF channel reserves, then it stops sending
+        step(VISIT, reserver, 0);
+        repeat (3) begin
+            step(IDLE, 0, 0);
+        end
+        check(reserve_chan == reserver, "idle: the ESF channel reserved");
+        while (reserve_chan >= 0 && reserve_age < 5 * IDLE_TICK) begin
+            idle_cycles(20000);
+            foreach (keep[k]) begin
+                step(VISIT, keep[k], 0);
+            end
+        end
+        check(reserve_chan < 0 && reserve_age > 3 * IDLE_TICK && reserve_age <= 4 * IDLE_TICK + 2,
+              $sformatf("idle: the reservation ended %0d cycles after the reserving channel's last byte", reserve_age));
+        check(held[late] == 0, "idle: the late channel's slot went as well");
+    endtask
+
+    // A group write frees the slots of its members, with their items in flight, and a reservation held by one of
+    // them. Written with the same type, the members hunt on and take slots again. Written to E1, members 0 to 2
+    // turn stale until a mode write makes them E1, and member 3 is illegal and sends nothing more.
+    task automatic scenario_group();
+        int     members [$];
+        int     good [$];
+        int     g;
+        int     subject;
+        int     frees;
+        longint begin_cycle;
+
+        reset_bench();
+        traffic.delete();
+        g = fresh_channel() / 4;
+        for (int m = 0; m < 4; m++) begin
+            members.push_back(4 * g + m);
+            for (int k = channel_pool.size() - 1; k >= 0; k--) begin
+                if (channel_pool[k] == 4 * g + m) begin
+                    channel_pool.delete(k);
+                end
+            end
+        end
+        for (int m = 0; m < 4; m++) begin
+            start_channel(members[m], m == 2 ? FMT_ESF : FMT_SF, FRAMED);
+            traffic.push_back(members[m]);
+        end
+        // One channel more than the slots hold, counting a pair for member 2
+        for (int k = 0; k < HUNT_SLOTS - 4; k++) begin
+            int c;
+
+            c = fresh_channel();
+            start_channel(c, k % 2 == 0 ? FMT_SF : FMT_E1, FRAMED);
+            good.push_back(c);
+            traffic.push_back(c);
+        end
+
+        // The same type again, in traffic. A member that holds a slot has a byte in stage I at the write, so it
+        // is in stage A when its slot is freed and must ask for a slot again at stage U. One channel at most
+        // waits for a slot, so two of the members with single slots hold one.
+        repeat (300) begin
+            traffic_cycle();
+        end
+        subject = -1;
+        foreach (members[m]) begin
+            if (m != 2 && held[members[m]] == 1) begin
+                subject = members[m];
+            end
+        end
+        check(subject >= 0, "group: a member holds a slot before the write");
+        frees = group_frees;
+        step(VISIT, subject, 0, g);
+        step(VISIT, subject, 0);
+        repeat (300) begin
+            traffic_cycle();
+        end
+        check(group_frees > frees, $sformatf("group: the write freed %0d slots", group_frees - frees));
+
+        // Member 2 restarts, the others take single slots and leave one free, and member 2 reserves.
+        step(INJECTED, members[2], FMT_ESF);
+        repeat (3) begin
+            step(IDLE, 0, 0);
+        end
+        begin_cycle = cycle;
+        foreach (members[m]) begin
+            if (m != 2) begin
+                step(VISIT, members[m], 0);
+            end
+        end
+        while (held_total < HUNT_SLOTS - 1 && cycle - begin_cycle < 5000) begin
+            int c;
+
+            c = traffic[random_below(traffic.size())];
+            if (c != members[2]) begin
+                step(VISIT, c, 0);
+            end
+        end
+        step(VISIT, members[2], 0);
+        repeat (3) begin
+            step(IDLE, 0, 0);
+        end
+        check(reserve_chan == members[2], "group: member 2 reserved");
+
+        // The group becomes E1 with a byte of member 0 in stage I, which carries the old type. It asks for a slot
+        // again when the reservation has ended, and that slot goes in the last cycle of the write's window.
+        check(held[members[0]] == 1, "group: member 0 holds a slot before the write to E1");
+        frees = group_frees;
+        step(VISIT, members[0], 0, g);
+        for (int m = 0; m < 3; m++) begin
+            live[members[m]] = 1'b0;
+        end
+        step(VISIT, members[1], 0);
+        for (int k = traffic.size() - 1; k >= 0; k--) begin
+            if (traffic[k] == members[3]) begin
+                traffic.delete(k);
+            end
+        end
+        last_chan = good[0];
+        repeat (3) begin
+            traffic_cycle();
+        end
+        check(group_frees > frees && held[members[3]] == 0 && reserve_chan != members[2],
+              $sformatf("group: the write to E1 freed %0d slots of the members and the reservation (member 3 holds %0d, reservation by %0d)",
+                        group_frees - frees, held[members[3]], reserve_chan));
+        repeat (300) begin
+            traffic_cycle();
+        end
+        for (int m = 0; m < 3; m++) begin
+            step(m == 1 ? MERGED : INJECTED, members[m], FMT_E1);
+            good.push_back(members[m]);
+        end
+        run_until_framed(good, 3000000, "group");
+        take_figures(good, "group");
     endtask
 
     initial begin
@@ -1142,6 +1538,8 @@ module frm_hunt_tb;
         scenario_esf_starved();
         scenario_reservation_timeout();
         scenario_mode_change();
+        scenario_idle();
+        scenario_group();
         scenario_clear();
 
         for (int f = 0; f < 3; f++) begin
@@ -1159,6 +1557,7 @@ module frm_hunt_tb;
             $display("handovers fmt %0d: %0d right, %0d on the ESF half without the FPS, %0d on random bits", f,
                      true_found[f], false_found[f], noise_found[f]);
         end
+        $display("slots freed: %0d after their owners stopped, %0d by group writes", idle_frees, group_frees);
         $display("frm_hunt_tb: %0d passed, %0d failed", passed, failed);
         if (failed != 0) begin
             $fatal(1, "frm_hunt_tb failed");
