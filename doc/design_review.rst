@@ -246,3 +246,47 @@ project's own checks ran on that layout.
 
 Two figures of the plan were corrected in the same review. The 16 macros are
 9,836 um wide in all, and the north channel is about 160 um high.
+
+
+Review of the first full pass
+=============================
+
+The signed-off layout of the first full pass (layout run 11) and its records
+were read again after RTL freeze. Rows here are numbered P, and each fix came
+after the freeze.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 7 25 25 18 20
+
+   * - No.
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+     - State
+   * - P1
+     - high
+     - A hunt slot held by a channel that the demapper stops sending stays
+       taken until the next core reset or BIST, because the hold limit counts
+       passes and a pass needs the channel's bytes. So does the slot of member
+       3 when its DS1 group is written to E1, since its bytes and accesses are
+       illegal from then on. Each such slot is lost to the pool, and with 8
+       slots each one lengthens every later recovery from a mass loss of frame
+       by an eighth (a quarter for an ESF pair).
+     - A GROUP_WRITE frees the slots of all members of the group and ends a
+       reservation held by one of them. A slot whose owner sends no byte for
+       4 ticks of a 16,384-cycle prescaler (474 to 632 us) is freed, and so
+       is a reservation. Both use the release path, and items of the owner
+       already in the pipeline are handled as after a release. The
+       specification, section Slots freed without their owner, derives the
+       bound from the DS1 and E1 byte intervals.
+     - Bench run ``slot_leak``: member 3 of DS1 group 0 hunting when the
+       group is written to E1, and a hunting channel no longer sent, each
+       followed by a mass loss of frame that must fill all 8 slots and
+       recover within the specification's bound, with the slot count read
+       from engine register 0. Hunt unit bench, idle and group runs.
+     - The run fails on the RTL before the fix, with 2 slots in use after
+       the group write where the model allows none, and passes after it. The
+       hunt unit bench passes with its idle and group runs. Both ran on the
+       RTL only. The netlists of layout run 11 predate the fix.

@@ -191,6 +191,12 @@ in line order. The block has no backpressure and can take a byte in each cycle.
 The bytes of one channel must arrive in line order without gaps, each carrying
 the next 8 bits of that channel's stream. Lanes are independent.
 
+A channel that holds a hunt slot loses it when none of its bytes reaches the
+engine for 49,153 to 65,536 core cycles (the idle bound of the Mrigal-FRM
+specification, section Slots freed without their owner). Engine register 0
+then counts the slot as free. The next byte of the channel, if one comes,
+finds it out of frame without a slot, and its hunt starts again.
+
 A byte is dropped, and has no other effect, in these cases:
 
 .. list-table::
@@ -480,7 +486,11 @@ collects its result. Its core half takes the request through the handshake
   Later bytes of the channel see the new context.
 - GROUP_WRITE sets the line type of one group in one core cycle. Enabled
   members whose type now differs become stale and are cleared at their next
-  byte or access, without an event.
+  byte or access, without an event. The write frees the hunt slots of all
+  members of the group within the next three core cycles, whether or not the
+  type changes, and ends an ESF reservation held by one of them (engine
+  register 0 bits 12:8 and 13). A member of unchanged type that was hunting
+  takes a slot again at its next byte.
 - REG_READ and REG_WRITE are served at once.
 
 Errors
@@ -605,7 +615,10 @@ Hunt slots wanted by several channels
 
 The first eligible channel to send a byte after a slot frees takes it, and the
 lowest free slot (or aligned pair for ESF) is used. While an ESF reservation
-is held, only the reserving channel is granted a slot.
+is held, only the reserving channel is granted a slot. A slot freed by a group
+write or by the idle bound is free from the next core cycle, as after a
+release, and a mode write of its former owner that was already in the engine
+frees nothing more.
 
 BIST started in traffic
 -----------------------

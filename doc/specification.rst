@@ -66,7 +66,10 @@ ring access changes. The framing option is per channel.
   is stale. A visit or ring access that finds a stale context treats the
   channel as disabled, writes the context back as all zeros and frees the
   channel's hunt slot. A group write that changes the line type therefore
-  reinitializes each member at its next visit.
+  reinitializes each member at its next visit. The group write itself frees
+  the hunt slots of all members at once (section Slots freed without their
+  owner), because a member whose bytes have become illegal never visits
+  again.
 
 A mode write (MODE_WRITE) sets the enable, line type and option of one channel
 and clears the other context fields, so the channel restarts in OOF and gives
@@ -483,11 +486,11 @@ times follow from the framing rules.
      - 2 (1,024 bits, 0.5 ms)
      - Fill passes included
    * - Window start to handover, measured
-     - 3,096 / 4,340 / 6,568 bits, 8.0 / 11.2 / 17.0 passes, 2.0 / 2.8 /
+     - 3,096 / 4,241 / 6,568 bits, 8.0 / 11.0 / 17.0 passes, 2.0 / 2.7 /
        4.3 ms
-     - 13,128 / 18,558 / 25,096 bits, 17.0 / 24.0 / 32.5 passes, 8.5 / 12.0
+     - 13,128 / 18,036 / 25,096 bits, 17.0 / 23.4 / 32.5 passes, 8.5 / 11.7
        / 16.3 ms
-     - 1,032 / 1,049 / 1,544 bits, 2.0 / 2.1 / 3.0 passes, 0.50 / 0.51 /
+     - 1,032 / 1,061 / 1,544 bits, 2.0 / 2.1 / 3.0 passes, 0.50 / 0.52 /
        0.75 ms
      - Minimum / mean / maximum
    * - Passes a slot is held at most
@@ -503,8 +506,8 @@ times follow from the framing rules.
      -
    * - Mean reframe time
      - 3.7 ms
-     - 12.4 ms
-     - 0.76 ms
+     - 12.0 ms
+     - 0.77 ms
      - From the grant of a free slot, measured handover and expected
        confirmation
 
@@ -534,13 +537,65 @@ Slot grant
   register holds its channel. While a reservation exists no other channel is
   granted any slot. The reserving channel takes the first aligned pair that is
   free at one of its visits, and the reservation ends. It also ends when the
-  reserving channel is seen in a state other than OOF with ESF, and after
-  2^20 core cycles (10.1 ms). Without it, SF and E1 channels with unframed
-  payload, which take single slots as they free, could keep all pairs broken
-  so that ESF channels wait forever.
+  reserving channel is seen in a state other than OOF with ESF, when its
+  group is written, when the channel sends no byte for the idle bound, and
+  after 2^20 core cycles (10.1 ms). Without it, SF and E1 channels with
+  unframed payload, which take single slots as they free, could keep all
+  pairs broken so that ESF channels wait forever.
 - A slot is freed at the FOUND handover, at a release, when its owner is
-  mode-written or found stale or disabled at a byte or ring access, and by the
-  initialization sweep.
+  mode-written or found stale or disabled at a byte or ring access, when the
+  group of its owner is written, when its owner has sent no byte for the idle
+  bound, and by the initialization sweep.
+
+Slots freed without their owner
+-------------------------------
+
+A group write and the idle bound free slots without an item of the owner, so
+that no slot is lost outside reset. Both use the release path. The slot is
+free from the next cycle, and an item of the owner that has already passed
+stage I is handled as after a release: it owns no slot, and a mode write in it
+frees nothing. The context is not touched. Should the channel send again, its
+next byte finds it OOF with its backoff flag clear (taking a slot cleared it)
+and without a slot, so it takes a free slot like any hunting channel and starts
+a new window.
+
+- Group write. A GROUP_WRITE frees the slots of all four members of its group,
+  whether or not the type changes, and ends a reservation held by one of them.
+  Bytes of the group that passed stage I before the write carry the old type,
+  and the last of them can be granted a slot two cycles after the write, so the
+  slots of the group are freed in each of the three cycles that follow it. A
+  member whose type is unchanged takes a slot again at its next byte.
+- Idle bound. A prescaler in each engine's hunt ticks once every 16,384 core
+  cycles (158.0 us). Each slot has a 2-bit age, cleared at its grant and at
+  each byte of its owner in stage I, that counts ticks and stops at 3. The tick
+  that finds the age at 3 frees the slot, unless a byte of the owner is in
+  stage I in that cycle. A slot whose owner sends nothing is therefore freed
+  between 3 and 4 ticks after the owner's last byte, or after the grant if no
+  byte followed it: 49,153 to 65,536 core cycles (474 to 632 us) later. An ESF
+  pair goes with its first slot. The reservation ends by the same rule, with
+  an age cleared at each byte of the reserving channel in stage U.
+
+The idle bound must lie above the longest gap between two bytes of a live
+channel. On average a DS1 byte comes every 5.18 us (537 core cycles) and an E1
+byte every 3.91 us (405 core cycles). The demapper takes them from a VT1.5
+(VC-11) or VT2 (VC-12), which gets 3 or 4 bytes in each 13.9 us row of the
+125 us frame, and it delivers them in bursts around the path and tributary
+overhead (V1 to V4, V5, J2, N2, K4 and the fixed stuff of the mapping). A
+pointer justification moves a tributary by one byte, and a channel's bytes can
+be absent for a few row times. We allow a gap of 4 row times, 56 us, which is
+11 DS1 or 14 E1 byte intervals. The least bound, 474 us, is 8.5 times that, or
+91 DS1 and 121 E1 byte intervals, nearly a whole 500 us multiframe of the
+tributary. A channel that misses that many bytes carries no signal the framer
+could use. The greatest bound, 632 us, is the longest that a stopped channel
+keeps its slot (section Weaknesses). A power of two keeps the prescaler a plain
+counter.
+
+The frees add about 290 cells to each engine, counted from the logic added and
+not synthesized: 41 flip-flops (14 in the prescaler, 2 per slot, 9 for the
+group window and 2 for the reservation), 8 compares of a 7-bit group number,
+and the gates of the ages, the frees and the correction of items in flight.
+That is about 1,160 cells in the block, 3% of the first synthesis. The context
+update and its bypass are unchanged.
 
 Recovery after a mass loss of frame
 -----------------------------------
@@ -551,7 +606,8 @@ ESF), and the recovery time is about the number of batches times the mean
 slot tenure, which is the measured mean from window start to handover above.
 AIS channels do not delay it, because they hold a slot for one pass (E1), two
 (SF) or four in each ESF half, and then wait behind the channels with their
-backoff flag clear.
+backoff flag clear. A slot held by a channel that is no longer sent returns to
+the pool within the idle bound.
 
 For a test with N channels out of frame and S slots (S/2 pairs for ESF), a
 framed channel must be back in FRAMED or MFRAMED within 2 x ceil(N / S) x T
@@ -842,19 +898,23 @@ allow for them.
 
 - ESF hunt in the half without the FPS bit. With no true offset, about 2% of
   such halves still end a pass from pass 16 on with exactly one false
-  survivor, which is a FOUND on a false offset. The hunt unit bench saw none
-  in 53 such halves, against 20 in 73 with an earlier minimum of pass 3. The
-  confirmation rejects a false handover at the next FPS bit with probability
-  1/2. Otherwise the FPS checks drop the channel within a few FPS bits (about
-  2 ms), with an alignment-change and a loss-of-frame event, and it hunts
-  again.
-- Slot leak. A channel that holds a hunt slot and stops sending bytes keeps
-  the slot, because the hold limit counts passes and a pass needs the
-  channel's bytes. A mode write to that channel frees it, but a channel that
-  has become illegal cannot be reached. For example, when a DS1 group is
-  changed to E1 while its member 3 hunts, the bytes and accesses of member 3
-  are illegal from then on, and its slot stays taken until the next
-  initialization sweep (core reset or BIST).
+  survivor, which is a FOUND on a false offset. The hunt unit bench
+  (``make unit-hunt``) saw one in 53 ESF handovers, against 20 in 73 with an
+  earlier minimum of pass 3. The confirmation rejects a false handover at the
+  next FPS bit with probability 1/2. Otherwise the FPS checks drop the
+  channel within a few FPS bits (about 2 ms), with an alignment-change and a
+  loss-of-frame event, and it hunts again.
+- Stopped channel. A channel that the demapper stops sending while it hunts
+  keeps its slot, or its pair for ESF, for up to 632 us, the idle bound. A
+  recovery after a mass loss of frame that starts in that time can therefore
+  end up to 632 us later, against about 16 ms for 252 E1 channels with 8
+  slots. A reserving ESF channel that stops sending holds up every grant of
+  its engine for as long.
+- Long pause. A live channel whose bytes pause for more than 474 us while it
+  hunts, which the mapping does not produce, loses its slot and starts its
+  hunt again at its next byte.
+- Group write of the same type. A GROUP_WRITE that leaves the type as it was
+  still frees the slots of its members, so their hunts start again.
 
 
 Floorplan
@@ -904,7 +964,10 @@ nearest. The first synthesis (run place-8) gave 41,552 cells at 16 slots and
 
 The event merge and the ring exceed the plan because their FIFO entries and
 copied responses are flops with wide read multiplexers. The hunt costs about
-170 cells a slot, so 16 slots would add 5,618 cells.
+170 cells a slot, so 16 slots would add 5,618 cells. The frees of section
+Slots freed without their owner came after the first full pass and are not in
+these counts. By our count of the added logic they cost about 290 cells an
+engine.
 
 Outline
 -------
