@@ -18,11 +18,11 @@ package frm_model_pkg;
 
   // A hunt slot whose owner sends no byte is freed at the fourth tick of a prescaler that ticks every 16,384
   // cycles, so between 3 and 4 tick periods after the owner's last byte. The bench counts from the cycle that
-  // drives the byte, which reaches stage I up to two cycles later.
+  // drives the byte, which reaches stage I a cycle later, and a slot granted to it is taken two cycles after that.
   localparam longint IDLE_TICK_CYCLES = 16384;
   localparam longint IDLE_TICKS = 4;
   localparam longint IDLE_KEPT_CYCLES = (IDLE_TICKS - 1) * IDLE_TICK_CYCLES;
-  localparam longint IDLE_FREED_CYCLES = IDLE_TICKS * IDLE_TICK_CYCLES + 2;
+  localparam longint IDLE_FREED_CYCLES = IDLE_TICKS * IDLE_TICK_CYCLES + 3;
   localparam longint NEVER = -(longint'(1) << 40);
 
   localparam int WRITE_APPLIED = 0;
