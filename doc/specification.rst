@@ -922,10 +922,11 @@ Verification
 
 The top-level testbench drives the four lanes, the register ring and the
 event stream, and checks egress bytes, event words and ring answers against
-its reference model. It has eleven runs: ``workload`` (the peak load),
+its reference model. It has twelve runs: ``workload`` (the peak load),
 ``framing_ds1``, ``framing_e1``, ``bypass``, ``core_reset``, ``ring_reset``,
-``bist``, ``ring``, ``events``, ``mass_lof`` and ``modes``. Each unit also has
-a testbench of its own.
+``bist``, ``ring``, ``events``, ``mass_lof``, ``modes`` and ``slot_leak`` (a
+group rewritten and a channel stopped while they hold hunt slots, each followed
+by a mass loss of frame). Each unit also has a testbench of its own.
 
 Besides the per-word checks, the bench requires at least 3 event words of an
 engine between two of its overflow words. This follows from the FIFO rules in
