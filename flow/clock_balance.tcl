@@ -119,19 +119,32 @@ foreach tap_name [lsort [dict keys $sinks]] {
     set offset $before
     set chosen none
     if {$offset < -$macro_early_limit} {
+      # The macro's clock pins may hang on different leaf nets: one buffer for each net.
       set inst [$block findInst $macro]
-      set pin_box [[$inst findITerm [file tail [lindex $pins 0]]] getBBox]
-      set location [list [expr {double([$pin_box xMin]) / $dbu}] [expr {double([$pin_box yMin]) / $dbu}]]
-      set name [string map {/ _} $macro]_clock
-      set buffer [insert_buffer -buffer_cell [lindex $macro_buffers 0] -load_pins [get_pins $pins] \
-        -location $location -buffer_name $name -net_name ${name}_net]
-      set buffer [$block findInst ${name}]
-      if {$buffer eq "NULL"} {
-        set buffer [$block findInst [get_full_name [get_cells ${name}*]]]
+      set groups [dict create]
+      foreach pin $pins {
+        set iterm [$inst findITerm [file tail $pin]]
+        dict lappend groups [[$iterm getNet] getName] $pin
+      }
+      set buffers {}
+      foreach net [lsort [dict keys $groups]] {
+        set group [dict get $groups $net]
+        set pin_box [[$inst findITerm [file tail [lindex $group 0]]] getBBox]
+        set location [list [expr {double([$pin_box xMin]) / $dbu}] [expr {double([$pin_box yMin]) / $dbu}]]
+        set name [string map {/ _} $macro]_clock_[llength $buffers]
+        insert_buffer -buffer_cell [lindex $macro_buffers 0] -load_pins [get_pins $group] \
+          -location $location -buffer_name $name -net_name ${name}_net
+        set buffer [$block findInst $name]
+        if {$buffer eq "NULL"} {
+          set buffer [$block findInst [get_full_name [get_cells ${name}*]]]
+        }
+        lappend buffers $buffer
       }
       set best_offset 1e9
       foreach master $macro_buffers {
-        $buffer swapMaster [$db findMaster $master]
+        foreach buffer $buffers {
+          $buffer swapMaster [$db findMaster $master]
+        }
         estimate_parasitics -placement
         set trial [expr {[mean_latency $pins] - $register_mean}]
         if {abs($trial) < abs($best_offset)} {
@@ -140,16 +153,20 @@ foreach tap_name [lsort [dict keys $sinks]] {
         }
       }
       if {abs($best_offset) < abs($offset)} {
-        $buffer swapMaster [$db findMaster $chosen]
-        $buffer setDoNotTouch 1
-        set offset $best_offset
-      } else {
-        # remove_buffers with no instance strips every buffer, the tree too
-        set unused [get_cells [$buffer getName]]
-        if {[llength $unused] != 1} {
-          error "clock_balance.tcl: buffer [$buffer getName] not found for removal"
+        foreach buffer $buffers {
+          $buffer swapMaster [$db findMaster $chosen]
+          $buffer setDoNotTouch 1
         }
-        remove_buffers $unused
+        set chosen "[llength $buffers] x $chosen"
+      } else {
+        foreach buffer $buffers {
+          # remove_buffers with no instance strips every buffer, the tree too
+          set unused [get_cells [$buffer getName]]
+          if {[llength $unused] != 1} {
+            error "clock_balance.tcl: buffer [$buffer getName] not found for removal"
+          }
+          remove_buffers $unused
+        }
         set chosen none
       }
       estimate_parasitics -placement
