@@ -1503,6 +1503,130 @@ module frm_hunt_tb;
         take_figures(good, "group");
     endtask
 
+    // An ESF member 3 holds the reservation while single slots of other channels break every pair, and its
+    // group is written to E1. Its bytes before the write carry the old type. With bytes in stage I two cycles
+    // and one cycle before the write, the first ends the reservation inside the window. With bytes one cycle
+    // before and in the cycle of the write, the second reserves again two cycles after the write, and the last
+    // cycle of the window must end that reservation too. Member 3 sends nothing afterwards, so no reservation
+    // may be left after the window, and a waiting channel must take the free slot.
+    task automatic scenario_group_reservation();
+        for (int late = 0; late < 2; late++) begin
+            int  g;
+            int  reserver;
+            int  waiting;
+            bit  reserved_again;
+
+            reset_bench();
+            traffic.delete();
+            g        = fresh_channel() / 4;
+            reserver = 4 * g + 3;
+            for (int k = channel_pool.size() - 1; k >= 0; k--) begin
+                if (channel_pool[k] / 4 == g) begin
+                    channel_pool.delete(k);
+                end
+            end
+            for (int k = 0; k < HUNT_SLOTS - 1; k++) begin
+                int c;
+
+                c = fresh_channel();
+                start_channel(c, FMT_SF, FRAMED);
+                step(VISIT, c, 0);
+            end
+            waiting = fresh_channel();
+            start_channel(waiting, FMT_SF, FRAMED);
+            start_channel(reserver, FMT_ESF, FRAMED);
+            repeat (3) begin
+                step(IDLE, 0, 0);
+            end
+            check(held_total == HUNT_SLOTS - 1 && first_free_pair() < 0,
+                  "group reservation: single slots of other channels break every pair");
+            step(VISIT, reserver, 0);
+            repeat (3) begin
+                step(IDLE, 0, 0);
+            end
+            check(reserve_chan == reserver && esf_reserved, "group reservation: member 3 reserved");
+
+            // bytes of the old type, then the write
+            if (late == 0) begin
+                step(VISIT, reserver, 0);
+                step(VISIT, reserver, 0);
+                step(IDLE, 0, 0, g);
+            end else begin
+                step(VISIT, reserver, 0);
+                step(VISIT, reserver, 0, g);
+            end
+            live[reserver] = 1'b0;
+            step(IDLE, 0, 0);
+            step(IDLE, 0, 0);
+            reserved_again = reserve_chan == reserver;
+            step(IDLE, 0, 0);
+            if (late == 1) begin
+                check(reserved_again && esf_reserved,
+                      "group reservation: the byte of the old type in the write's cycle reserved again");
+            end
+            step(IDLE, 0, 0);
+            check(!esf_reserved && reserve_chan < 0,
+                  $sformatf("group reservation: no reservation after the window (bytes %0s the write)",
+                            late == 0 ? "two and one cycles before" : "one cycle before and at"));
+
+            step(VISIT, waiting, 0);
+            repeat (3) begin
+                step(IDLE, 0, 0);
+            end
+            check(held[waiting] == 1 && int'(slots_used) == HUNT_SLOTS,
+                  "group reservation: a waiting channel took the free slot after the window");
+        end
+    endtask
+
+    // A free slot's age counts ticks as a busy slot's does. A channel is granted a slot that has been free for more
+    // than three ticks, and an ESF channel a pair, each at stage U in the cycle of a tick, which must not free
+    // what it grants: the grant starts the age at 0, and the tick frees only a slot that was busy frees_before it.
+    task automatic scenario_tick_grant();
+        int     single;
+        int     esf;
+        int     frees_before;
+        longint begin_cycle;
+
+        reset_bench();
+        traffic.delete();
+        single = fresh_channel();
+        esf    = fresh_channel();
+        start_channel(single, FMT_SF, FRAMED);
+        start_channel(esf, FMT_ESF, FRAMED);
+        begin_cycle = cycle;
+        while (cycle - begin_cycle < 3 * IDLE_TICK + 100 || prescale != IDLE_TICK - 4) begin
+            quiet_cycle();
+        end
+        frees_before = idle_frees;
+        step(VISIT, single, 0);
+        step(IDLE, 0, 0);
+        step(IDLE, 0, 0);
+        check(prescale == IDLE_TICK - 1 && tenures[single] == 1,
+              $sformatf("tick grant: channel %0d granted in the cycle of a tick", single));
+        step(IDLE, 0, 0);
+        check(int'(slots_used) == 1 && held[single] == 1 && idle_frees == frees_before,
+              $sformatf("tick grant: the slot granted at the tick is held after it (%0d slots used)", slots_used));
+
+        while (prescale != IDLE_TICK - 5) begin
+            quiet_cycle();
+        end
+        step(VISIT, single, 0);
+        step(VISIT, esf, 0);
+        step(IDLE, 0, 0);
+        step(IDLE, 0, 0);
+        check(prescale == IDLE_TICK - 1 && tenures[esf] == 1,
+              $sformatf("tick grant: ESF channel %0d granted a pair in the cycle of a tick", esf));
+        step(IDLE, 0, 0);
+        check(int'(slots_used) == 3 && held[esf] == 2 && idle_frees == frees_before,
+              $sformatf("tick grant: the pair granted at the tick is held after it (%0d slots used)", slots_used));
+
+        // both go at the fourth tick after their last bytes, not before
+        while (held_total > 0 && cycle - begin_cycle < 10 * IDLE_TICK) begin
+            quiet_cycle();
+        end
+        check(held_total == 0 && idle_frees == frees_before + 2, "tick grant: both owners' slots freed by the idle bound");
+    endtask
+
     initial begin
         random_state = random_state ^ {32'($urandom), 32'($urandom)};
         for (int c = 0; c < CHANNELS; c++) begin
@@ -1541,6 +1665,8 @@ module frm_hunt_tb;
         scenario_idle();
         scenario_group();
         scenario_clear();
+        scenario_group_reservation();
+        scenario_tick_grant();
 
         for (int f = 0; f < 3; f++) begin
             longint period;
