@@ -565,6 +565,15 @@ a new window.
   and the last of them can be granted a slot two cycles after the write, so the
   slots of the group are freed in each of the three cycles that follow it. A
   member whose type is unchanged takes a slot again at its next byte.
+- Reservation of a written group. A reservation held by a member is ended in
+  each of the same three cycles. A byte of the old type that reaches stage U
+  while the reservation still stands finds it in place and does not reserve.
+  The last byte of the old type, in stage I in the cycle of the write, can
+  reserve two cycles after the write once the reservation has ended, and the
+  third cycle of the window ends that reservation too. So no reservation made
+  by a byte of the old type outlives the window. A reservation made from the
+  third cycle on comes from a byte that saw the new type, so it belongs to a
+  member still sent as ESF.
 - Idle bound. A prescaler in each engine's hunt ticks once every 16,384 core
   cycles (158.0 us). Each slot has a 2-bit age, cleared at its grant and at
   each byte of its owner in stage I, that counts ticks and stops at 3. The tick
@@ -574,6 +583,10 @@ a new window.
   byte followed it: 49,153 to 65,536 core cycles (474 to 632 us) later. An ESF
   pair goes with its first slot. The reservation ends by the same rule, with
   an age cleared at each byte of the reserving channel in stage U.
+- Grant at a tick. The age of a free slot goes on counting and can stand at 3.
+  A tick frees only a slot that is busy before the cycle's edge, and a grant
+  clears the age ahead of the tick. So a slot granted at stage U in the cycle
+  of a tick is held after it with its age at 0.
 
 The idle bound must lie above the longest gap between two bytes of a live
 channel. On average a DS1 byte comes every 5.18 us (537 core cycles) and an E1
