@@ -616,7 +616,8 @@ Recovery after a mass loss of frame
 After a protection switch all channels of an engine can be OOF at once. The
 slots then work through the channels in batches of ``HUNT_SLOTS`` (pairs for
 ESF), and the recovery time is about the number of batches times the mean
-slot tenure, which is the measured mean from window start to handover above.
+slot tenure T, which is the measured mean from window start to handover above
+(4,241, 18,036 and 1,061 bits).
 AIS channels do not delay it, because they hold a slot for one pass (E1), two
 (SF) or four in each ESF half, and then wait behind the channels with their
 backoff flag clear. A slot held by a channel that is no longer sent returns to
@@ -624,7 +625,17 @@ the pool within the idle bound.
 
 For a test with N channels out of frame and S slots (S/2 pairs for ESF), a
 framed channel must be back in FRAMED or MFRAMED within 2 x ceil(N / S) x T
-plus its confirmation time, with T the tenure below.
+plus its confirmation time, with T the tenure below. The bound is counted from
+the channel's loss of frame and holds under these conditions:
+
+- N counts the channels of the engine that are out of frame and sent. A
+  channel that the demapper no longer sends is not counted.
+- When a slot or the reservation may be held by a channel that is no longer
+  sent, the bound grows by the greatest idle bound, 632 us, once for any number
+  of such holders, because they are all freed within 632 us of their last
+  byte.
+- No GROUP_WRITE and no mode write reaches the engine during the interval.
+  Either one, even of the same type, frees slots and restarts hunts.
 
 .. list-table::
    :header-rows: 1
@@ -637,11 +648,11 @@ plus its confirmation time, with T the tenure below.
      - 2.7 ms
      - 42 batches, about 115 ms
    * - 336 DS1 ESF
-     - 12.1 ms
-     - 84 batches, about 1.0 s
+     - 11.7 ms
+     - 84 batches, about 0.98 s
    * - 252 E1
-     - 0.50 ms
-     - 32 batches, about 16 ms
+     - 0.52 ms
+     - 32 batches, about 17 ms
 
 At 16 slots these times would halve, at the cost in cells given in section
 Cell budget.
@@ -920,7 +931,7 @@ allow for them.
 - Stopped channel. A channel that the demapper stops sending while it hunts
   keeps its slot, or its pair for ESF, for up to 632 us, the idle bound. A
   recovery after a mass loss of frame that starts in that time can therefore
-  end up to 632 us later, against about 16 ms for 252 E1 channels with 8
+  end up to 632 us later, against about 17 ms for 252 E1 channels with 8
   slots. A reserving ESF channel that stops sending holds up every grant of
   its engine for as long.
 - Long pause. A live channel whose bytes pause for more than 474 us while it

@@ -905,12 +905,13 @@ package frm_bench_pkg;
     endtask
 
     // Mass loss of frame within the slot count, bounded at 2 x ceil(N / S) x T plus the confirmation, with T the
-    // E1 tenure of 0.5 ms (1,024 bits) and 3 frames to confirm. The bound runs from the byte that loses frame and
-    // allows for the byte that takes the slot.
+    // E1 tenure of 0.52 ms (1,061 bits) and 3 frames to confirm. The bound runs from the byte that loses frame and
+    // allows for the byte that takes the slot. Every slot is free before it, and no group or mode write comes during
+    // it, so the bound needs no idle term.
     // With full_pool set, every slot must be seen in use during the recovery.
     task e1_mass_reframe(input int channels[4][$], input bit full_pool = 0);
       int bound;
-      bound = 2 + (2 * ((channels[0].size() + hunt_slots - 1) / hunt_slots) * 1024 + 3 * 256) / 8;
+      bound = 2 + (2 * ((channels[0].size() + hunt_slots - 1) / hunt_slots) * 1061 + 3 * 256) / 8;
       for (int e = 0; e < 4; e++)
         foreach (channels[e][i]) begin
           engines[e].channels[channels[e][i]].bound_bytes = bound;
