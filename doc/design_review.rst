@@ -290,3 +290,65 @@ after the freeze.
        the group write where the model allows none, and passes after it. The
        hunt unit bench passes with its idle and group runs. Both ran on the
        RTL only. The netlists of layout run 11 predate the fix.
+   * - P1a
+     - medium
+     - ESF member 3 of group g holds the reservation while single slots of
+       other channels break every pair, and g is written to E1. Its bytes in
+       stage I one and two cycles before the write reach stage U in the
+       window with the old type. The case claimed that such a byte reserves
+       again after the write has ended the reservation, that nothing ends the
+       new one, and that no channel of the engine is granted a slot until its
+       idle bound (up to 632 us).
+     - None needed in the RTL. The write ends the reservation at the edge of
+       the first window cycle, so a byte in that cycle still finds it and
+       does not reserve. The last byte of the old type (in stage I in the
+       cycle of the write) can reserve in the second cycle, and the third
+       cycle ends that reservation. The specification, section Slots freed
+       without their owner, now states this.
+     - Hunt unit bench, run group reservation: the case as given, and with
+       bytes one cycle before and in the cycle of the write, where a second
+       reservation is seen in the window. No reservation may be left after
+       it, and a waiting channel must take the free slot.
+     - Passes on the RTL as it was. A probe with a window of 2 cycles fails
+       the run.
+   * - P1b
+     - low
+     - A free slot whose age has counted to 3 is granted at stage U in the
+       cycle of a tick, and the case claimed the tick frees it in that cycle.
+     - None needed in the RTL. A tick frees only a slot that was busy before
+       the edge, and the grant clears the age ahead of the tick. The
+       specification now states the order.
+     - Hunt unit bench, run tick grant: a slot and an ESF pair, each free for
+       more than three ticks, granted in the cycle of a tick, then held until
+       the fourth tick after their owners' last bytes.
+     - Passes on the RTL as it was. Probes with the release winning over the
+       grant, and with the tick winning over the grant's clear of the age,
+       each fail the run.
+   * - P1c
+     - low
+     - The recovery bound 2 x ceil(N / S) x T plus confirmation had no term
+       for a holder that stops sending. With a stopped ESF channel holding the
+       reservation, an E1 channel that loses frame then waits up to 632 us
+       before its hunt can start.
+     - The specification, section Recovery after a mass loss of frame, adds
+       632 us when a slot or the reservation may be held by a channel no
+       longer sent, counts in N only the channels that are sent, and excludes
+       group and mode writes on the engine during the interval.
+     - Bench runs ``slot_leak`` and ``framing_e1``, whose mass losses of frame
+       start with every slot free and no write in the interval, so the bound
+       without the idle term applies.
+     - Specification and bench comment changed. No RTL change.
+   * - P1d
+     - low
+     - The recovery table gave the ESF tenure as 12.1 ms and the E1 tenure as
+       0.50 ms (the minimum), against its own definition as the measured mean
+       from window start to handover (18,036 bits, 11.7 ms, and 1,061 bits,
+       0.52 ms).
+     - The table takes 11.7 and 0.52 ms, and the batch times follow (about
+       0.98 s for 336 ESF channels and 17 ms for 252 E1 channels at 8 slots).
+       The bench's E1 bound takes 1,061 bits in place of 1,024.
+     - Bench runs ``slot_leak`` and ``framing_e1`` with the new E1 bound.
+     - Passes at seeds 1 and 2.
+
+Rows P1a to P1d come from a review of the change for P1 that read only the
+requirements and the specification.
