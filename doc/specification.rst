@@ -565,6 +565,15 @@ a new window.
   and the last of them can be granted a slot two cycles after the write, so the
   slots of the group are freed in each of the three cycles that follow it. A
   member whose type is unchanged takes a slot again at its next byte.
+- Reservation of a written group. A reservation held by a member is ended in
+  each of the same three cycles. A byte of the old type that reaches stage U
+  while the reservation still stands finds it in place and does not reserve.
+  The last byte of the old type, in stage I in the cycle of the write, can
+  reserve two cycles after the write once the reservation has ended, and the
+  third cycle of the window ends that reservation too. So no reservation made
+  by a byte of the old type outlives the window. A reservation made from the
+  third cycle on comes from a byte that saw the new type, so it belongs to a
+  member still sent as ESF.
 - Idle bound. A prescaler in each engine's hunt ticks once every 16,384 core
   cycles (158.0 us). Each slot has a 2-bit age, cleared at its grant and at
   each byte of its owner in stage I, that counts ticks and stops at 3. The tick
@@ -574,6 +583,10 @@ a new window.
   byte followed it: 49,153 to 65,536 core cycles (474 to 632 us) later. An ESF
   pair goes with its first slot. The reservation ends by the same rule, with
   an age cleared at each byte of the reserving channel in stage U.
+- Grant at a tick. The age of a free slot goes on counting and can stand at 3.
+  A tick frees only a slot that is busy before the cycle's edge, and a grant
+  clears the age ahead of the tick. So a slot granted at stage U in the cycle
+  of a tick is held after it with its age at 0.
 
 The idle bound must lie above the longest gap between two bytes of a live
 channel. On average a DS1 byte comes every 5.18 us (537 core cycles) and an E1
@@ -603,7 +616,8 @@ Recovery after a mass loss of frame
 After a protection switch all channels of an engine can be OOF at once. The
 slots then work through the channels in batches of ``HUNT_SLOTS`` (pairs for
 ESF), and the recovery time is about the number of batches times the mean
-slot tenure, which is the measured mean from window start to handover above.
+slot tenure T, which is the measured mean from window start to handover above
+(4,241, 18,036 and 1,061 bits).
 AIS channels do not delay it, because they hold a slot for one pass (E1), two
 (SF) or four in each ESF half, and then wait behind the channels with their
 backoff flag clear. A slot held by a channel that is no longer sent returns to
@@ -611,7 +625,17 @@ the pool within the idle bound.
 
 For a test with N channels out of frame and S slots (S/2 pairs for ESF), a
 framed channel must be back in FRAMED or MFRAMED within 2 x ceil(N / S) x T
-plus its confirmation time, with T the tenure below.
+plus its confirmation time, with T the tenure below. The bound is counted from
+the channel's loss of frame and holds under these conditions:
+
+- N counts the channels of the engine that are out of frame and sent. A
+  channel that the demapper no longer sends is not counted.
+- When a slot or the reservation may be held by a channel that is no longer
+  sent, the bound grows by the greatest idle bound, 632 us, once for any number
+  of such holders, because they are all freed within 632 us of their last
+  byte.
+- No GROUP_WRITE and no mode write reaches the engine during the interval.
+  Either one, even of the same type, frees slots and restarts hunts.
 
 .. list-table::
    :header-rows: 1
@@ -624,11 +648,11 @@ plus its confirmation time, with T the tenure below.
      - 2.7 ms
      - 42 batches, about 115 ms
    * - 336 DS1 ESF
-     - 12.1 ms
-     - 84 batches, about 1.0 s
+     - 11.7 ms
+     - 84 batches, about 0.98 s
    * - 252 E1
-     - 0.50 ms
-     - 32 batches, about 16 ms
+     - 0.52 ms
+     - 32 batches, about 17 ms
 
 At 16 slots these times would halve, at the cost in cells given in section
 Cell budget.
@@ -907,7 +931,7 @@ allow for them.
 - Stopped channel. A channel that the demapper stops sending while it hunts
   keeps its slot, or its pair for ESF, for up to 632 us, the idle bound. A
   recovery after a mass loss of frame that starts in that time can therefore
-  end up to 632 us later, against about 16 ms for 252 E1 channels with 8
+  end up to 632 us later, against about 17 ms for 252 E1 channels with 8
   slots. A reserving ESF channel that stops sending holds up every grant of
   its engine for as long.
 - Long pause. A live channel whose bytes pause for more than 474 us while it
