@@ -49,7 +49,7 @@ tests-sim tests-bench tests-floorplan tests-scripts:
 endif
 
 .PHONY: all synth equiv equiv-synth equiv-place sim bench flow-place flow-final flow-eco layout layout-timing layout-picture \
-        signoff signoff-early ci \
+        handoff handoff-update signoff signoff-early ci \
         tests-sim tests-bench tests-floorplan tests-scripts
 .DELETE_ON_ERROR:
 
@@ -164,8 +164,88 @@ layout-picture:
 	LAYOUT_DEF=$(ECO_RESULTS)/6_final.def LAYOUT_PNG=$(LAYOUT_REPORTS)/6_final.png QT_QPA_PLATFORM=offscreen \
 	    openroad -no_splash -exit scripts/layout_picture.tcl
 
+# HAND-OFF VIEWS
+# What chip integration reads, built under build/handoff from the layout in the hand-off folder as it stands. Only
+# a missing layout starts a layout run. The small text views are committed in handoff/, which handoff-update
+# renews from a build, and sign-off requires them equal to the built ones. Two steps can run at once (make -j2).
+VIEWS = $(BUILD)/handoff
+VIEW_WORK = $(VIEWS)/work
+VIEW_MODES = func shift bist
+VIEW_CORNERS = slow_1p08V_125C fast_1p32V_m40C typ_1p20V_25C
+TEXT_VIEWS = $(TOP).lef $(foreach corner,$(VIEW_CORNERS),$(TOP)_$(corner).lib) $(foreach mode,$(VIEW_MODES),$(TOP).$(mode).sdc) \
+             $(TOP).scan.toml
+LAYOUT_FILES = $(addprefix $(HANDOFF)/6_final.,odb def gds v)
+SCAN_CHAIN_LIST ?= $(FLOW_RESULTS)/scan_chains.tsv
+OPENROAD_VIEWS = openroad -no_splash -threads $(THREADS) -exit
+
+handoff: $(addprefix $(VIEWS)/,$(TOP).gds $(TOP).v $(TOP).max.spef $(TOP).min.spef $(TEXT_VIEWS))
+
+handoff-update: handoff
+	mkdir -p handoff
+	cp $(addprefix $(VIEWS)/,$(TEXT_VIEWS)) handoff/
+
+$(LAYOUT_FILES) $(SCAN_CHAIN_LIST) &:
+	$(MAKE) layout
+
+# A step also fails on any warning of the timer, which means a constraint that matched nothing or a net that the
+# parasitics missed. $(1) command, $(2) log.
+define view_step
+	mkdir -p $(VIEW_WORK)
+	$(1) > $(2) 2>&1 || { tail -20 $(2); exit 1; }
+	! grep -m5 -E '^\[(WARNING|ERROR) STA-' $(2)
+endef
+
+$(VIEWS)/$(TOP).gds: $(HANDOFF)/6_final.gds
+	mkdir -p $(VIEWS)
+	cp $< $@
+
+$(VIEWS)/$(TOP).v: $(HANDOFF)/6_final.v
+	mkdir -p $(VIEWS)
+	cp $< $@
+
+# Parasitics are extracted once at nominal RC, with sign-off's rules, and scaled in capacitance to the slow and
+# fast corners by the spread that sign-off's extraction gives them.
+RC_MAX = 1.12
+RC_MIN = 0.88
+
+$(VIEW_WORK)/$(TOP).odb $(VIEW_WORK)/$(TOP).nom.spef &: $(HANDOFF)/6_final.def scripts/handoff_parasitics.tcl
+	$(call view_step,LAYOUT_DEF=$< LAYOUT_DB=$(VIEW_WORK)/$(TOP).odb SPEF=$(VIEW_WORK)/$(TOP).nom.spef \
+	    $(OPENROAD_VIEWS) scripts/handoff_parasitics.tcl,$(VIEW_WORK)/parasitics.log)
+
+$(VIEWS)/$(TOP).max.spef: $(VIEW_WORK)/$(TOP).nom.spef
+	sed 's/^\*C_UNIT 1 PF$$/*C_UNIT $(RC_MAX) PF/' $< > $@
+	grep -q '^\*C_UNIT $(RC_MAX) PF$$' $@
+
+$(VIEWS)/$(TOP).min.spef: $(VIEW_WORK)/$(TOP).nom.spef
+	sed 's/^\*C_UNIT 1 PF$$/*C_UNIT $(RC_MIN) PF/' $< > $@
+	grep -q '^\*C_UNIT $(RC_MIN) PF$$' $@
+
+$(VIEWS)/$(TOP).lef: $(HANDOFF)/6_final.odb scripts/handoff_abstract.tcl
+	$(call view_step,LAYOUT_ODB=$< ABSTRACT_LEF=$@ $(LAYOUT_SHELL) -threads $(THREADS) -exit scripts/handoff_abstract.tcl,\
+	    $(VIEW_WORK)/abstract.log)
+
+$(VIEWS)/$(TOP).%.sdc: $(VIEW_WORK)/$(TOP).odb $(VIEWS)/$(TOP).max.spef $(VIEWS)/$(TOP).min.spef $(SDC) scripts/handoff_sdc.tcl
+	$(call view_step,LAYOUT_DB=$(VIEW_WORK)/$(TOP).odb SLOW_SPEF=$(VIEWS)/$(TOP).max.spef FAST_SPEF=$(VIEWS)/$(TOP).min.spef \
+	    SDC_MODE=$* HANDOFF_SDC=$@ $(OPENROAD_VIEWS) scripts/handoff_sdc.tcl,$(VIEW_WORK)/sdc_$*.log)
+
+VIEW_SPEF_slow = $(VIEWS)/$(TOP).max.spef
+VIEW_SPEF_fast = $(VIEWS)/$(TOP).min.spef
+VIEW_SPEF_typ = $(VIEW_WORK)/$(TOP).nom.spef
+
+$(VIEWS)/$(TOP)_%.lib: $(HANDOFF)/6_final.odb $(VIEWS)/$(TOP).func.sdc $(VIEW_SPEF_slow) $(VIEW_SPEF_fast) $(VIEW_SPEF_typ) \
+                       scripts/handoff_liberty.tcl
+	$(call view_step,LAYOUT_ODB=$< SPEF=$(VIEW_SPEF_$(firstword $(subst _, ,$*))) MODEL_CORNER=$(firstword $(subst _, ,$*)) \
+	    HANDOFF_SDC=$(VIEWS)/$(TOP).func.sdc MODEL_SDC=$(VIEW_WORK)/model_$*.sdc LIBERTY=$@ \
+	    $(LAYOUT_SHELL) -threads $(THREADS) -exit scripts/handoff_liberty.tcl,$(VIEW_WORK)/liberty_$*.log)
+
+$(VIEWS)/$(TOP).scan.toml: $(HANDOFF)/6_final.odb $(SCAN_CHAIN_LIST) $(VIEWS)/$(TOP).shift.sdc scripts/handoff_scan.tcl
+	$(call view_step,LAYOUT_ODB=$< SCAN_CHAIN_FILE=$(SCAN_CHAIN_LIST) SHIFT_SDC=$(VIEWS)/$(TOP).shift.sdc SCAN_DESCRIPTION=$@ \
+	    $(LAYOUT_SHELL) -threads $(THREADS) -exit scripts/handoff_scan.tcl,$(VIEW_WORK)/scan.log)
+
 # SIGN-OFF
+# The committed hand-off views are compared with a fresh build of them.
 signoff: layout
+	$(MAKE) handoff
 	signoff run $(SIGNOFF_CONFIG)
 	$(MAKE) tests-scripts
 
