@@ -31,7 +31,13 @@ GATE_LABEL = $(if $(wildcard $(FINAL_NETLIST)),final,placed)
 CLOCK_SPEF = $(shell spef=$$(find $(SIGNOFF_RUN) -name '*slow*.spef' 2>/dev/null | head -1); \
                      [ -n "$$spef" ] && [ "$$spef" -nt $(FINAL_DEF) ] && echo $$spef)
 
-OWN = clock trunk em scan reset util
+# Hand-off views, as 'make handoff' builds them
+VIEWS ?= $(BUILD)/handoff
+VIEW_CHECK = python3 scripts/check_views_sdc.py --db $(VIEWS)/work/$(TOP).odb --slow-spef $(VIEWS)/$(TOP).max.spef \
+             --fast-spef $(VIEWS)/$(TOP).min.spef --project-sdc constraints/$(TOP).sdc --openroad '$(OPENROAD)'
+LEF_CHECK = python3 scripts/check_lef.py --interface doc/interface.rst --config signoff/$(TOP).toml --tech-lef $(TECH_LEF)
+
+OWN = clock trunk em scan reset util views
 
 .PHONY: check-own selftest-own $(addprefix check-,$(OWN)) $(addprefix selftest-,$(OWN))
 
@@ -78,6 +84,17 @@ check-reset:
 # UTILIZATION
 check-util:
 	@LAYOUT_DEF=$(FINAL_DEF) $(RUN_CHECK) utilization 900 $(CHECKS)/util.log $(OPENROAD) scripts/check_util.tcl
+
+# HAND-OFF VIEWS
+# The hand-off SDC of each mode against the project's constraints, by worst slack at both corners, and the LEF
+# abstract against the interface.
+check-views:
+	@status=0; \
+	$(RUN_CHECK) views_sdc 3600 $(CHECKS)/views/sdc.log $(VIEW_CHECK) --handoff-sdc $(VIEWS)/$(TOP).MODE.sdc \
+	    --work $(CHECKS)/views || status=$$?; \
+	$(RUN_CHECK) views_lef 300 $(CHECKS)/views/lef.log $(LEF_CHECK) --lef $(VIEWS)/$(TOP).lef --def $(FINAL_DEF) \
+	    || { code=$$?; [ $$status -ge $$code ] || status=$$code; }; \
+	exit $$status
 
 # SELF-TESTS
 # $(1) self-test, $(2) log, $(3) pattern of the FAIL line that must appear, $(4) the check's command. A check
@@ -147,3 +164,23 @@ selftest-util:
 	$(call expect_failure,util,$(SELFTEST)/util.log,^FAIL utilization [0-9.]+ 40.0 ,\
 	    LAYOUT_DEF=$(SELFTEST_DEF) UTILIZATION_LIMIT=40 \
 	    $(RUN_CHECK) utilization 900 $(SELFTEST)/util.log $(OPENROAD) scripts/check_util.tcl)
+
+# An egress budget 1 ns longer in the func mode's SDC, and a LEF with its VDD pin on TopMetal2 and egress0_valid on
+# the south edge
+selftest-views:
+	@mkdir -p $(SELFTEST)/views
+	@sed 's/ -max 4.6 / -max 5.6 /' $(VIEWS)/$(TOP).func.sdc > $(SELFTEST)/views/$(TOP).func.sdc
+	@! cmp -s $(VIEWS)/$(TOP).func.sdc $(SELFTEST)/views/$(TOP).func.sdc \
+	    || { echo "FAIL selftest_views - - the func SDC has no egress budget of 4.6 ns"; exit 1; }
+	$(call expect_failure,views_sdc,$(SELFTEST)/views_sdc.log,^FAIL views_sdc_func_slow_setup_outputs_core_clk ,\
+	    $(RUN_CHECK) views_sdc 1800 $(SELFTEST)/views_sdc.log $(VIEW_CHECK) --modes func \
+	    --handoff-sdc $(SELFTEST)/views/$(TOP).MODE.sdc --work $(SELFTEST)/views)
+	@sed -e '/^  PIN VDD$$/,/^  END VDD$$/s/LAYER TopMetal1 ;/LAYER TopMetal2 ;/' \
+	    -e '/^  PIN egress0_valid$$/,/^  END egress0_valid$$/s/RECT .*/RECT  144.86 0 145.06 0.72 ;/' \
+	    $(VIEWS)/$(TOP).lef > $(SELFTEST)/views/$(TOP).lef
+	$(call expect_failure,views_lef,$(SELFTEST)/views_lef.log,^FAIL lef_supply ,\
+	    $(RUN_CHECK) views_lef 300 $(SELFTEST)/views_lef.log $(LEF_CHECK) --lef $(SELFTEST)/views/$(TOP).lef)
+	@grep -qE '^FAIL lef_topmetal2 ' $(SELFTEST)/views_lef.log.out \
+	    || { echo "FAIL selftest_views_topmetal2 0 1 the VDD pin on TopMetal2 passed"; exit 1; }
+	@grep -qE '^FAIL lef_edges 1 ' $(SELFTEST)/views_lef.log.out \
+	    || { echo "FAIL selftest_views_edge 0 1 egress0_valid on the south edge passed"; exit 1; }
