@@ -210,3 +210,37 @@ reason = "scan_out is sampled by the tester only in shift, where both clocks com
 # them out as well.
 [decks]
 extra_rules = false
+
+# HAND-OFF VIEWS
+# The views committed in handoff/ equal those that 'make handoff' builds from the layout that sign-off reads.
+[[rebuilt]]
+committed = "handoff/mrigal_frm.lef"
+built = "build/handoff/mrigal_frm.lef"
+
+[[rebuilt]]
+committed = "handoff/mrigal_frm_slow_1p08V_125C.lib"
+built = "build/handoff/mrigal_frm_slow_1p08V_125C.lib"
+
+[[rebuilt]]
+committed = "handoff/mrigal_frm_fast_1p32V_m40C.lib"
+built = "build/handoff/mrigal_frm_fast_1p32V_m40C.lib"
+
+[[rebuilt]]
+committed = "handoff/mrigal_frm_typ_1p20V_25C.lib"
+built = "build/handoff/mrigal_frm_typ_1p20V_25C.lib"
+
+[[rebuilt]]
+committed = "handoff/mrigal_frm.func.sdc"
+built = "build/handoff/mrigal_frm.func.sdc"
+
+[[rebuilt]]
+committed = "handoff/mrigal_frm.shift.sdc"
+built = "build/handoff/mrigal_frm.shift.sdc"
+
+[[rebuilt]]
+committed = "handoff/mrigal_frm.bist.sdc"
+built = "build/handoff/mrigal_frm.bist.sdc"
+
+[[rebuilt]]
+committed = "handoff/mrigal_frm.scan.toml"
+built = "build/handoff/mrigal_frm.scan.toml"
