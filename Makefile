@@ -49,7 +49,7 @@ tests-sim tests-bench tests-floorplan tests-scripts:
 endif
 
 .PHONY: all synth equiv equiv-synth equiv-place sim bench flow-place flow-final flow-eco layout layout-timing layout-picture \
-        handoff handoff-update signoff signoff-early ci \
+        handoff handoff-update signoff signoff-early release ci \
         tests-sim tests-bench tests-floorplan tests-scripts
 .DELETE_ON_ERROR:
 
@@ -248,6 +248,18 @@ signoff: layout
 	$(MAKE) handoff
 	signoff run $(SIGNOFF_CONFIG)
 	$(MAKE) tests-scripts
+	$(MAKE) -f tests/own_checks.mk handoff-reports
+
+# RELEASE
+# The release bars allow nothing open, so signoff/pending and tb/pending must be empty or absent. The run renews
+# runs/signoff.csv, which is committed with the run's record.
+release: layout
+	@for list in signoff/pending tb/pending; do \
+	    if [ -s $$list ] && grep -qvE '^[[:space:]]*(#|$$)' $$list; then echo "release: $$list is not empty" >&2; exit 1; fi; done
+	$(MAKE) handoff
+	signoff run $(SIGNOFF_CONFIG) --release --record
+	$(MAKE) tests-scripts
+	$(MAKE) -f tests/own_checks.mk handoff-reports
 
 signoff-early: $(PLACED_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF)
