@@ -350,5 +350,55 @@ after the freeze.
      - Bench runs ``slot_leak`` and ``framing_e1`` with the new E1 bound.
      - Passes at seeds 1 and 2.
 
+   * - P2
+     - low
+     - Macro clock pins arrived up to 0.21 ns before the mean of their tree's
+       registers at the slow corner, which no measured path asked for (row
+       R11 allows 0.2 ns early only where a path needs it).
+     - After the taps are balanced, each early macro gets a buffer of its own
+       ahead of each leaf net of its clock pins, sized to bring the macro's
+       mean arrival nearest its tree's register mean. The tree's skew bound
+       is unchanged.
+     - The project's clock check, which prints every macro's offset and fails
+       beyond 0.1 ns, with a self-test that shows the failure.
+     - Development layout D1: -0.041 to +0.064 ns with sign-off's slow
+       parasitics, skew 0.294 ns. The release layout's figures are in the
+       run record.
+   * - P3
+     - medium
+     - The sign-off record gave no worst paths and no account of 35,934 cells
+       growing to 47,202, and the grid sizing rested on 150 to 200 mW against
+       72.9 mW measured.
+     - Worst setup and hold path per mode, cell growth by kind and the own
+       checks' table in the sign-off record; the specification's Sizing
+       section re-derived from the measured peak.
+     - ``scripts/worst_paths.py`` and ``scripts/cell_kinds.tcl`` on the
+       release run; the Sizing section.
+     - Done for the release run (runs, sign-off record).
+   * - P4
+     - medium
+     - The constraints source the sign-off command's helper for the mean
+       clock arrival, so a chip team cannot read them alone.
+     - A stand-alone SDC per mode among the hand-off views, with the mean
+       arrival given as a reference pin and the arrivals of both corners in a
+       comment table.
+     - The project's view check: worst setup and hold slack, overall and per
+       clock at the ports, with the project's and the hand-off SDC, within
+       25 ps, at both corners in every mode.
+     - Development layout D1: within 18.2 ps (ring_clk ports, slow corner).
+       The release run's result is in its record.
+   * - P5
+     - low
+     - The faults check was not applicable: no project fault showed that the
+       bench catches the design's own hazards.
+     - Four patches in ``tests/faults``: bypass removed, BIST bit 9 guard
+       removed, overflow word before real events, POLL answered by the wrong
+       node. The overflow fault passed the bench at first, and the bench now
+       requires at least 3 event words between two overflow words of an
+       engine.
+     - Sign-off faults check.
+     - 4 of 4 caught in a faults run before the P1 change; the release run
+       repeats it.
+
 Rows P1a to P1d come from a review of the change for P1 that read only the
 requirements and the specification.
