@@ -91,12 +91,32 @@ placed standard cells over the core. The routing runs 1 to 9 are in the routing 
      - 47,202 cells / 51.43%
      - `clock tree and routing <routing.rst>`__, `sign-off <signoff.rst>`__
    * - D1
-     - 00ee06b (layout scripts)
-     - hand-off, ECO; sign-off's power and ir only
-     - not measured
-     - not measured
-     - not measured
-     - not measured
-     - not measured
+     - 00ee06b (layout scripts), RTL of f1d6003
+     - hand-off, ECO; whole sign-off run (record failed only)
+     - +0.744 (sign-off)
+     - 0
+     - +0.045 (sign-off, shift, fast)
+     - 0
+     - 0 (main rules)
      - 47,513 cells / 51.48%
-     - `peak load on D1 <peak_load_d1.rst>`__
+     - `peak load on D1 <peak_load_d1.rst>`__, `closure <closure.rst>`__
+   * - P1-a
+     - b245e02 (clean clone)
+     - clock tree: stopped (ODB-1200)
+     - not measured
+     - not measured
+     - not measured
+     - not run
+     - not run
+     - not measured
+     - `closure <closure.rst>`__
+   * - P1-b
+     - b245e02 with the layout scripts of 23764bc
+     - hand-off, ECO; hand-off views
+     - +0.932 (nominal RC)
+     - 0
+     - +0.094 (fast, nominal RC)
+     - 0
+     - not run
+     - not measured
+     - `closure <closure.rst>`__
