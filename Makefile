@@ -251,13 +251,14 @@ signoff: layout
 	$(MAKE) -f tests/own_checks.mk handoff-reports
 
 # RELEASE
-# The release bars allow nothing open, so signoff/pending and tb/pending must be empty or absent. The run renews
-# runs/signoff.csv, which is committed with the run's record.
+# The release bars allow nothing open, so signoff/pending and tb/pending must be empty or absent. The release run
+# compares its figures with runs/signoff.csv, which a whole run of its own with --record has written for the same
+# layout.
 release: layout
 	@for list in signoff/pending tb/pending; do \
 	    if [ -s $$list ] && grep -qvE '^[[:space:]]*(#|$$)' $$list; then echo "release: $$list is not empty" >&2; exit 1; fi; done
 	$(MAKE) handoff
-	signoff run $(SIGNOFF_CONFIG) --release --record
+	signoff run $(SIGNOFF_CONFIG) --release
 	$(MAKE) tests-scripts
 	$(MAKE) -f tests/own_checks.mk handoff-reports
 
