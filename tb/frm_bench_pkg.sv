@@ -25,11 +25,13 @@ package frm_bench_pkg;
     int latency;
     int latency_max;
     int core_reset_cycles;
+    longint core_release_cycle;
 
     // ingress schedule, one list of channels a lane
     int schedule [4][$];
     int schedule_position [4];
     int inject [4][$];
+    longint inject_from [4];         // first cycle that may drive the injected bytes
     bit lane_on [4];
     int idle_percent [4];
     int repeat_percent [4];
@@ -82,6 +84,7 @@ package frm_bench_pkg;
       latency_max = 0;
       for (int lane = 0; lane < 4; lane++) begin
         schedule_position[lane] = 0;
+        inject_from[lane] = 0;
         lane_on[lane] = 0;
         idle_percent[lane] = 0;
         repeat_percent[lane] = 0;
@@ -97,6 +100,7 @@ package frm_bench_pkg;
         reframe_total[f] = 0;
       end
       reset_cut_cycle = 0;
+      core_release_cycle = 0;
       core_reset_active = 0;
       overflow_words = 0;
       events_delivered = 0;
@@ -128,7 +132,7 @@ package frm_bench_pkg;
     function int pick_channel(int lane);
       int size;
       if (!lane_on[lane]) return -1;
-      if (inject[lane].size() > 0) return inject[lane].pop_front();
+      if (inject[lane].size() > 0 && cycle >= inject_from[lane]) return inject[lane].pop_front();
       size = schedule[lane].size();
       if (size == 0) return -1;
       if (idle_percent[lane] > 0 && int'($urandom % 100) < idle_percent[lane]) return -1;
@@ -410,6 +414,16 @@ package frm_bench_pkg;
                                exact));
     endtask
 
+    // First cycle at or after this one whose byte is in stage I when the idle prescaler of the hunt ticks. The
+    // prescaler leaves reset with the engine's reset synchronizer, two cycles after the release, and ticks at its
+    // count of 16,383. So the first tick comes 16,385 cycles after the release, and a byte driven in one cycle is
+    // in stage I in the next.
+    function longint tick_drive_cycle(longint after);
+      longint phase;
+      phase = (after - core_release_cycle) % IDLE_TICK_CYCLES;
+      return phase == 0 ? after : after + IDLE_TICK_CYCLES - phase;
+    endfunction
+
     // Every slot of each engine in use, while more channels hunt than there are slots
     task wait_slots_full(input int limit_cycles, input string what);
       for (int e = 0; e < 4; e++) begin
@@ -461,6 +475,7 @@ package frm_bench_pkg;
       vif.ring_rst_n = 1;
       #(3.1);
       vif.core_rst_n = 1;
+      core_release_cycle = cycle;
       wait_cycles(20);
       wait_ready(3000);
       reg_read_expect(NODE_SHARED, 0, 16'h4652, "ID");
@@ -720,17 +735,20 @@ package frm_bench_pkg;
     endtask
 
     // HUNT OUTCOME
-    // Byte index of the handover that the DS1 hunt rules give for a slot taken at the channel's next byte (index 0)
+    // Byte index of the handover that the hunt rules give for a slot taken at the channel's next byte (index 0)
     // with its window starting at the byte after, or -1 for a release. A survivor below offset 384 in the byte
-    // that ends an SF pass leaves the outcome open, so it counts as -1 too.
+    // that ends an SF pass leaves the outcome open, so it counts as -1 too. An E1 window of 64 whole bytes has
+    // no such case.
     function int expected_handover(frm_stream stream, output string why);
       int width;
       int half;
       int half_start;
-      bit candidate[386];
+      bit candidate[512];
       bit [2:0] history[386];
       int tally[64];
-      width = stream.format == FORMAT_SF ? 386 : 772;
+      bit e1;
+      e1 = !is_ds1(stream.format);
+      width = e1 ? 512 : stream.format == FORMAT_SF ? 386 : 772;
       half = 0;
       half_start = 0;
       foreach (tally[p]) tally[p] = 0;
@@ -752,6 +770,18 @@ package frm_bench_pkg;
           x = 8 * (k - 1) + j;
           value = stream.peek_bit(8 * k + j);
           position = x % width;
+          if (e1) begin
+            bit [6:0] last;
+            for (int i = 0; i < 7; i++) last[i] = stream.peek_bit(8 * k + j - i);
+            if (position == 0 && x > 0) begin
+              ending = x / width - 1;
+              ending_period = x / width;
+            end
+            survive = last == 7'b0011011 && (x < width || candidate[position]);
+            candidate[position] = survive;
+            if (survive && x / width < 64) tally[x / width]++;
+            continue;
+          end
           if ((position >= 386) != half) continue;
           offset = position - 386 * half;
           pass = x / width - half_start;
@@ -1607,14 +1637,23 @@ package frm_bench_pkg;
       end_of_test(1, 300);
     endtask
 
-    // HUNT SLOTS OF A REWRITTEN GROUP AND OF A CHANNEL NO LONGER SENT
+    // HUNT SLOTS OF A REWRITTEN GROUP AND OF CHANNELS NO LONGER SENT
     // Each case leaves every slot free for the mass loss of frame that follows. Engines 0 and 1 hunt ESF in the
     // first case and SF in the second, engines 2 and 3 the other way round, so that a pair and a single slot are
     // freed each way. The hunting channels send 40 bytes, too few for a handover, so the model keeps no framed
-    // state of theirs open, which would hold back the event checks for good.
+    // state of theirs open, which would hold back the event checks for good. In the second case channel 108
+    // holds the last slot and pauses as long as the others, but its next byte is in stage I in the cycle of the
+    // tick that frees them, so it keeps its slot and its window. The model holds it to the handover byte of
+    // that window, which a new window would move by at least two passes.
     task run_slot_leak();
       int channels [4][$];
       int held [4];
+      int stopped [$];
+      int fillers [4];
+      int handover [4];
+      string why;
+      longint first_tick;
+      longint kept_tick;
       longint last_byte;
       watchdog_cycles = 220000;
       bring_up();
@@ -1655,23 +1694,66 @@ package frm_bench_pkg;
       e1_mass_reframe(channels, 1);
       for (int e = 0; e < 4; e++) check_slots(e, 0, "recovered from the first mass loss of frame");
 
-      // a hunting channel that the demapper no longer sends, with little other traffic while the bound runs
+      // hunting channels that the demapper no longer sends, with little other traffic while the bound runs
+      stopped = '{100, 102, 103, 104, 105, 106, 107, 112, 113, 114, 115, 116, 117, 118, 119};
       for (int e = 0; e < 4; e++) begin
-        held[e] = e < 2 ? 1 : 2;
-        start_channel(e, 100, e < 2 ? FORMAT_SF : FORMAT_ESF, 0, 0);
-        engines[e].channels[100].no_handover_within(hunt_least_bytes(e < 2 ? FORMAT_SF : FORMAT_ESF));
-        repeat (40) inject[e].push_back(100);
+        held[e] = 0;
+        fillers[e] = 0;
+        while (held[e] < hunt_slots - 1) begin
+          int format;
+          format = fillers[e] == 0 && e >= 2 ? FORMAT_ESF : FORMAT_SF;
+          start_channel(e, stopped[fillers[e]], format, 0, 0);
+          engines[e].channels[stopped[fillers[e]]].no_handover_within(hunt_least_bytes(format));
+          held[e] += format == FORMAT_ESF ? 2 : 1;
+          fillers[e]++;
+        end
+        start_channel(e, 108, FORMAT_E1, 0, 0);
+        handover[e] = expected_handover(engines[e].channels[108].stream, why);
+        if (handover[e] < 20) report_error($sformatf("bench: engine %0d channel 108 has no handover to expect: %s", e, why));
+        engines[e].channels[108].expect_handover(handover[e]);
       end
-      wait_cycles(100);
-      for (int e = 0; e < 4; e++) check_slots(e, held[e], "channel 100 hunting");
-      last_byte = engines[0].channels[100].last_byte_cycle;
+
+      // every first byte in one tick period, the byte of channel 108 last, so that it takes the last slot
+      first_tick = tick_drive_cycle(cycle + 16);
+      wait_cycles(int'(first_tick + 1 - cycle));
+      for (int e = 0; e < 4; e++) begin
+        for (int i = 0; i < fillers[e]; i++) repeat (40) inject[e].push_back(stopped[i]);
+        repeat (handover[e] - 10) inject[e].push_back(108);
+      end
+      wait_cycles(800);
+      for (int e = 0; e < 4; e++) check_slots(e, hunt_slots, "the stopped channels and channel 108 hunting");
+      last_byte = 0;
+      for (int e = 0; e < 4; e++)
+        if (engines[e].channels[108].last_byte_cycle > last_byte) last_byte = engines[e].channels[108].last_byte_cycle;
+      if (last_byte >= first_tick + IDLE_TICK_CYCLES) report_error("bench: the hunting bytes ran past one tick period");
       for (int e = 0; e < 4; e++) idle_percent[e] = 90;
       wait_cycles(int'(last_byte + IDLE_KEPT_CYCLES - 8000 - cycle));
-      for (int e = 0; e < 4; e++) check_slots(e, held[e], "channel 100 not sent for less than the idle bound");
+      for (int e = 0; e < 4; e++) check_slots(e, hunt_slots, "the stopped channels and channel 108 not sent for less than the idle bound");
       if (cycle - last_byte >= IDLE_KEPT_CYCLES) report_error("bench: the slot count came too late to show a kept slot");
-      wait_cycles(int'(last_byte + IDLE_FREED_CYCLES + 100 - cycle));
-      for (int e = 0; e < 4; e++) check_slots(e, 0, "channel 100 not sent for longer than the idle bound");
-      for (int e = 0; e < 4; e++) idle_percent[e] = 5;
+
+      // the fourth tick frees every slot but that of channel 108, whose byte is in stage I then
+      kept_tick = first_tick + IDLE_TICKS * IDLE_TICK_CYCLES;
+      for (int e = 0; e < 4; e++) begin
+        inject_from[e] = kept_tick;
+        inject[e].push_back(108);
+      end
+      wait_cycles(int'(kept_tick + 200 - cycle));
+      for (int e = 0; e < 4; e++) begin
+        inject_from[e] = 0;
+        if (engines[e].channels[108].last_byte_cycle != kept_tick)
+          report_error($sformatf("bench: engine %0d sent channel 108 in cycle %0d, not at the tick", e,
+                                 engines[e].channels[108].last_byte_cycle));
+        check_slots(e, 1, "the stopped channels freed at the tick, channel 108 sent in its cycle");
+      end
+      for (int e = 0; e < 4; e++) begin
+        idle_percent[e] = 5;
+        repeat (4) schedule[e].push_back(108);
+      end
+      for (int e = 0; e < 4; e++) wait_framed(e, '{108}, 20000, "channel 108 after its pause");
+      for (int e = 0; e < 4; e++) begin
+        set_schedule(e, channels[e]);
+        check_slots(e, 0, "the stopped channels not sent for longer than the idle bound, channel 108 framed");
+      end
       e1_mass_reframe(channels, 1);
       for (int e = 0; e < 4; e++) check_slots(e, 0, "recovered from the second mass loss of frame");
       end_of_test(1, 300);
