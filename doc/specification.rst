@@ -949,8 +949,18 @@ event stream, and checks egress bytes, event words and ring answers against
 its reference model. It has twelve runs: ``workload`` (the peak load),
 ``framing_ds1``, ``framing_e1``, ``bypass``, ``core_reset``, ``ring_reset``,
 ``bist``, ``ring``, ``events``, ``mass_lof``, ``modes`` and ``slot_leak`` (a
-group rewritten and a channel stopped while they hold hunt slots, each followed
-by a mass loss of frame). Each unit also has a testbench of its own.
+group rewritten while a member holds a hunt slot, then every slot taken by
+channels that stop, each case followed by a mass loss of frame). Each unit also
+has a testbench of its own.
+
+In the second case of ``slot_leak`` the last slot is held by an E1 channel that
+pauses as long as the others, and its next byte is in stage I in exactly the
+cycle of the tick that frees them. The bench finds that cycle from the release
+of the core reset, because the prescaler leaves reset two cycles later with the
+engine's synchronizer and first ticks 16,385 cycles after the release. The
+channel must keep its slot and its window, so the model holds it to the
+handover byte of that window, computed from its stream as for the placed DS1
+hunts. A new window would move the handover by at least two passes.
 
 Besides the per-word checks, the bench requires at least 3 event words of an
 engine between two of its overflow words. This follows from the FIFO rules in
@@ -997,6 +1007,50 @@ check.
 The ``events`` run caught ``overflow_before_event`` only once the overflow
 word spacing was checked. Before that, the words still added up and every run
 passed.
+
+Mutant survivors
+----------------
+
+The sign-off mutants check on the bench above caught 27 of the 30 mutants
+drawn over all modules and 20 of the 20 in control logic. Each mutant that
+survived the bench at some point is listed here with its answer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Mutant
+     - Answer
+   * - Idle free of a hunt slot taken even with a byte of its owner in stage I
+       (``frm_hunt``, ``!slot_advance[s]`` forced to 1 in ``slot_expire``)
+     - Killed by ``slot_leak``. The slot is freed and the byte takes a slot
+       again at stage U, so the count of slots in use does not change, but
+       the hunt starts a new window. The model then expects forwarding from
+       the handover byte of the first window while the engine still hunts.
+       The drawn mutant sits in slot 7 of engine 1, the last slot, which the
+       kept channel holds in every engine. The same fault in another slot is
+       not tested, because only the last slot has an owner that sends at the
+       tick.
+   * - Active mask of the hunt word forced on when no search runs
+       (``frm_hunt``, ``searching && r_geometry.ram`` forced to 1 in
+       ``active_mask``)
+     - Not visible. The mask reaches state only through the survivor count,
+       which the slot state takes only while ``searching`` is set, and through
+       the updated word, which the result register takes only with
+       ``searching && r_read``. ``r_read`` is the stage I read enable, which
+       implies ``i_lanes.ram``, carried down beside ``r_geometry.ram``, so the
+       condition is already 1 in every cycle whose mask is used. This holds
+       while ``scan_en`` is 0, since at 1 it opens the clock gate of the
+       result register in every cycle.
+   * - Bit 7 of the signaling word address inverted (``frm_sig``, ``f_addr``)
+     - Not visible. The same address feeds the read, the write and the
+       same-word bypass, so words swap in pairs and every timeslot reads back
+       its own signaling.
+   * - Write flag of the hunt bypass forced in ``select_older`` (``frm_hunt``,
+       ``result_write`` forced to 1)
+     - Not visible. Without a write in flight, the result register holds the
+       last word written at its address, which the memory also holds, so the
+       bypass returns the same word.
 
 
 Floorplan
