@@ -144,8 +144,18 @@ proc main {} {
   }
 
   # SEGMENTS
+  # SEGMENTS
+  # The router enters a cell pin at the layer's own width, with a taper that it writes without the net's rule. A
+  # taper counts as a pin neck where the part of it outside the trunk's full-width metal is at most
+  # TRUNK_NECK_LIMIT um long; a longer one, or any other narrow segment, fails the check.
+  set neck_limit 0.5
+  if {[info exists ::env(TRUNK_NECK_LIMIT)] && $::env(TRUNK_NECK_LIMIT) ne ""} {
+    set neck_limit $::env(TRUNK_NECK_LIMIT)
+  }
   set segments 0
   set narrow {}
+  set necks {}
+  set longest_neck 0.0
   set narrowest [dict create]
   set unrouted {}
   set itr [odb::dbWirePathItr]
@@ -157,8 +167,11 @@ proc main {} {
       lappend unrouted [plain_name $net]
       continue
     }
+    set wide [dict create]
+    set thin {}
     $itr begin $wire
     while {[$itr getNextPath $path]} {
+      set taper [expr {[$path cget -rule] eq "NULL"}]
       while {[$itr getNextShape $path_shape]} {
         set shape [$path_shape cget -shape]
         if {[$shape isVia]} {
@@ -167,15 +180,67 @@ proc main {} {
         set layer [$shape getTechLayer]
         set width [expr {min([$shape getDX], [$shape getDY])}]
         set limit [expr {$factor * [$layer getWidth]}]
+        set box [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
         incr segments
-        set name [$layer getName]
+        if {$width >= $limit} {
+          dict lappend wide [$layer getName] $box
+        } else {
+          lappend thin [list [$layer getName] $box $width $limit $taper]
+        }
+      }
+    }
+    foreach item $thin {
+      lassign $item name box width limit taper
+      lassign $box x0 y0 x1 y1
+      set horizontal [expr {$x1 - $x0 >= $y1 - $y0}]
+      set low [expr {$horizontal ? $x0 : $y0}]
+      set high [expr {$horizontal ? $x1 : $y1}]
+      set covers {}
+      foreach cover [expr {[dict exists $wide $name] ? [dict get $wide $name] : {}}] {
+        lassign $cover cx0 cy0 cx1 cy1
+        if {$horizontal && $cy0 <= $y0 && $cy1 >= $y1} {
+          lappend covers [list [expr {max($cx0, $low)}] [expr {min($cx1, $high)}]]
+        } elseif {!$horizontal && $cx0 <= $x0 && $cx1 >= $x1} {
+          lappend covers [list [expr {max($cy0, $low)}] [expr {min($cy1, $high)}]]
+        }
+      }
+      set uncovered 0
+      set reach $low
+      foreach cover [lsort -integer -index 0 $covers] {
+        lassign $cover from to
+        if {$to <= $from} {
+          continue
+        }
+        if {$from > $reach} {
+          incr uncovered [expr {$from - $reach}]
+        }
+        set reach [expr {max($reach, $to)}]
+      }
+      if {$high > $reach} {
+        incr uncovered [expr {$high - $reach}]
+      }
+      if {$uncovered == 0} {
+        continue
+      }
+      set text [format "%s on %s %.3f um wide, %.2f um long, %.2f um outside full-width metal, at (%.2f, %.2f)" \
+        [plain_name $net] $name [expr {double($width) / $dbu}] [expr {double($high - $low) / $dbu}] \
+        [expr {double($uncovered) / $dbu}] [expr {double($x0) / $dbu}] [expr {double($y0) / $dbu}]]
+      if {$taper && double($uncovered) / $dbu <= $neck_limit} {
+        lappend necks $text
+        set longest_neck [expr {max($longest_neck, double($uncovered) / $dbu)}]
+      } else {
+        lappend narrow $text
         if {![dict exists $narrowest $name] || $width < [lindex [dict get $narrowest $name] 0]} {
           dict set narrowest $name [list $width $limit]
         }
-        if {$width < $limit} {
-          lappend narrow [format "%s on %s %.3f um wide, %.2f um long at (%.2f, %.2f)" [plain_name $net] $name \
-            [expr {double($width) / $dbu}] [expr {double(max([$shape getDX], [$shape getDY])) / $dbu}] \
-            [expr {double([$shape xMin]) / $dbu}] [expr {double([$shape yMin]) / $dbu}]]
+      }
+    }
+    foreach {name boxes} $wide {
+      foreach box $boxes {
+        set width [expr {min([lindex $box 2] - [lindex $box 0], [lindex $box 3] - [lindex $box 1])}]
+        set limit [expr {$factor * [[[$block getTech] findLayer $name] getWidth]}]
+        if {![dict exists $narrowest $name] || $width < [lindex [dict get $narrowest $name] 0]} {
+          dict set narrowest $name [list $width $limit]
         }
       }
     }
@@ -202,7 +267,12 @@ proc main {} {
   foreach segment [lrange $narrow 0 19] {
     puts "check_trunk: narrow segment $segment"
   }
-  set note "um on $worst_layer, narrowest of $segments segments by layer: [join $layers {, }] um"
+  foreach neck $necks {
+    puts "check_trunk: pin neck $neck"
+  }
+  set note "um on $worst_layer, narrowest of $segments segments outside the pin necks, by layer: [join $layers {, }] um"
+  append note [format "; %d pin necks at the layer's own width, longest %.2f um outside full-width metal (at most %.2f)" \
+    [llength $necks] $longest_neck $neck_limit]
   if {$narrow eq {}} {
     puts [format "PASS trunk_width %.3f %.3f %s" $worst_width $worst_limit $note]
   } else {

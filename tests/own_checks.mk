@@ -173,6 +173,9 @@ selftest-trunk:
 	$(call expect_failure,trunk,$(SELFTEST)/trunk.log,^FAIL trunk_width 0.200 0.400 ,\
 	    LAYOUT_DEF=tests/cases/trunk_narrow.def \
 	    $(RUN_CHECK) trunk_width 300 $(SELFTEST)/trunk.log $(OPENROAD) scripts/check_trunk.tcl)
+	$(call expect_failure,trunk_neck,$(SELFTEST)/trunk_neck.log,^FAIL trunk_width .* narrow segments such as .* outside full-width metal,\
+	    LAYOUT_DEF=$(SELFTEST_DEF) TRUNK_NECK_LIMIT=0.01 \
+	    $(RUN_CHECK) trunk_width 300 $(SELFTEST)/trunk_neck.log $(OPENROAD) scripts/check_trunk.tcl)
 
 # A Metal1 rail at 50% and a TopVia1 array at 48% of the LEF limit, and a TopVia1 array whose current the solver
 # splits over two resistors, at 48% as well
