@@ -137,12 +137,13 @@ $(ECO_FINAL): $(FINAL_ODB) flow/eco.tcl
 	$(ECO_FLOW) SIGNOFF_MODE=func do-6_report do-gds
 
 # HAND-OFF
-# Sign-off reads the layout from one folder, whatever run made it.
+# Sign-off reads the layout from one folder, whatever run made it. The copies keep their dates, so that views
+# built from them are not built again.
 HANDOFF = $(WORK_HOME)/results/final
 
 layout: flow-eco
 	mkdir -p $(HANDOFF)
-	cp $(foreach f,odb def gds v sdc,$(ECO_RESULTS)/6_final.$(f)) $(HANDOFF)/
+	cp -p $(foreach f,odb def gds v sdc,$(ECO_RESULTS)/6_final.$(f)) $(HANDOFF)/
 
 # LAYOUT REPORTS
 # Timing of the routed design in each mode at both corners, and a picture of it. They report on the layout as it
