@@ -197,10 +197,11 @@ from = ["u_ring.u_port*.resp_status", "u_ring.u_port*.resp_data", "u_ring.u_port
 to = ["u_ring.u_node*.result_status", "u_ring.u_node*.result_data", "u_ring.u_node_shared.result_data"]
 reason = "response data held by the core half while its acknowledge is raised, copied by the ring half on the synchronized acknowledge"
 
-# A chain may end on a ring_clk flop, whose output scan_out then carries outside shift, where nothing reads it.
+# A chain may end on a ring_clk flop, whose output scan_out then carries outside shift, where nothing reads it. The
+# ring_clk flops are the ring's and the ring reset synchronizer's.
 [[crossing]]
 scheme = "other"
-from = ["u_ring.*"]
+from = ["u_ring.*", "u_ring_reset_sync.*"]
 to = ["scan_out*"]
 modes = ["func", "bist"]
 reason = "scan_out is sampled by the tester only in shift, where both clocks come from one tester edge"
