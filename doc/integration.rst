@@ -4,16 +4,16 @@ Mrigal-FRM integration
 
 Mrigal-FRM is the receive framer bank, a hardened block of 5,263.2 by 1,326.78 um
 (6.98 mm2) in IHP SG13G2 with four framer engines, 16 two-port SRAMs and about
-47,500 standard cells. It sits between the demapper and the channel switch.
+48,200 standard cells. It sits between the demapper and the channel switch.
 What is seen at the ports and registers is specified in Mrigal-FRM interface,
 and the block's design in Mrigal-FRM specification.
 
-Each figure names the layout and run it comes from. D1 is the development
-layout built by ``make layout`` with the layout scripts of 00ee06b, with
-sign-off's power and ir checks run on it (run record Peak load on the
-development layout D1). S2 is the whole sign-off run on layout run 11 (run
-record Whole sign-off run on layout run 11). The figures will be renewed from
-the released layout.
+Each figure names the layout and run it comes from. R1 is the release layout,
+built by ``make layout`` from the RTL and layout scripts of f595ad8 on the
+frozen outline (run record Closure after the first full pass, and the sign-off
+record). Its figures come from the whole sign-off run on it, from the
+project's own checks and from ``make handoff-reports`` on that run. The
+earlier layout run 11 is named only where it compares.
 
 
 Placement
@@ -41,7 +41,8 @@ Pins
 All 262 signal pins stand on the die edge, on Metal2 (0.20 by 0.72 um) on the
 north and south edges and on Metal3 (0.72 by 0.20 um) on the east edge. Their
 positions follow from the frozen outline and the macros, so they do not move
-between layouts of this outline. The positions below are pin centres of D1.
+between layouts of this outline. The positions below are pin centres of R1,
+as in the LEF abstract of the hand-off.
 
 .. list-table::
    :header-rows: 1
@@ -121,7 +122,7 @@ The chip lands TopVia2 on each stripe in a square of 30 by 30 um centred at
 mid-height (y = 663.39 um), which is where sign-off fed the block. A landing
 spread further along the stripe can only lower the block's drop. Each landing
 must hold at least 6 TopVia2 cuts, since a cut may carry 4.2 mA at peak (70% of
-the LEF's 10 mA derated to 60%) and the largest tap draws 23.8 mA at 1.25 times
+the LEF's 10 mA derated to 60%) and the largest tap draws 23.9 mA at 1.25 times
 peak with the glitch allowance of the specification (section Sizing). The
 square holds 15 by 15 cuts at the LEF's spacing.
 
@@ -139,40 +140,40 @@ square holds 15 by 15 cuts at the LEF's spacing.
      - 493.82 to 523.82
      - 528.82 to 558.82
      - 508.82, 543.82
-     - 14.15 / 14.41
-     - 17.69 / 18.01
+     - 14.45 / 14.69
+     - 18.06 / 18.36
    * - 1
      - 1,546.46 to 1,576.46
      - 1,581.46 to 1,611.46
      - 1,561.46, 1,596.46
-     - 14.00 / 14.20
-     - 17.50 / 17.75
+     - 13.83 / 14.05
+     - 17.28 / 17.56
    * - 2
      - 2,599.10 to 2,629.10
      - 2,634.10 to 2,664.10
      - 2,614.10, 2,649.10
-     - 11.00 / 11.19
-     - 13.75 / 13.99
+     - 11.52 / 11.71
+     - 14.40 / 14.63
    * - 3
      - 3,651.74 to 3,681.74
      - 3,686.74 to 3,716.74
      - 3,666.74, 3,701.74
-     - 13.71 / 13.54
-     - 17.13 / 16.93
+     - 13.79 / 13.63
+     - 17.23 / 17.04
    * - 4
      - 4,704.38 to 4,734.38
      - 4,739.38 to 4,769.38
      - 4,719.38, 4,754.38
-     - 14.67 / 14.19
-     - 18.34 / 17.73
+     - 14.71 / 14.20
+     - 18.39 / 17.75
 
-The currents are D1's at the peak workload, 72.93 mW at the slow corner, or
-67.5 mA per rail. They leave out glitch power, for which the specification
-allows a factor of 1.30 on every current (estimate), so the largest tap may
-draw 19.1 mA at peak and 23.8 mA at 1.25 times peak. A TopMetal2 strap that
-feeds one tap from one side then needs at least 3.6 um for EM at 1.25 times
-peak, like the TopVia2 count (6.72 mA/um, 70% of the LEF's 16 mA/um derated
-to 60%).
+The currents are R1's at the peak workload, 73.75 mW at the slow corner, or
+68.28 mA per rail. They leave out glitch power, for which the specification
+allows a factor of 1.30 on every current (estimate), so the largest tap (VDD,
+tap 4) may draw 19.1 mA at peak and 23.9 mA at 1.25 times peak. A TopMetal2
+strap that feeds one tap from one side then needs at least 3.6 um for EM at
+1.25 times peak, like the TopVia2 count (6.72 mA/um, 70% of the LEF's 16 mA/um
+derated to 60%).
 
 The static drop is shared between the levels, because the chip's drop to a
 landing and the block's drop from it add. The target is 2% of 1.08 V (21.6 mV)
@@ -185,15 +186,15 @@ at 1.25 times peak.
    * - Drop from the landings to the worst pin
      - VDD
      - VSS
-   * - At peak, D1
-     - 3.59 mV (0.33%)
-     - 3.82 mV (0.35%)
-   * - At 1.25 x peak, D1
-     - 4.49 mV (0.42%)
-     - 4.78 mV (0.44%)
+   * - At peak, R1
+     - 3.58 mV (0.331%)
+     - 3.85 mV (0.356%)
+   * - At 1.25 x peak, R1
+     - 4.47 mV (0.414%)
+     - 4.81 mV (0.445%)
    * - At 1.25 x peak with the glitch allowance (estimate)
-     - 5.83 mV (0.54%)
-     - 6.21 mV (0.58%)
+     - 5.8 mV (0.54%)
+     - 6.3 mV (0.58%)
 
 We reserve 0.6% of the 2% for the block. The chip's grid may therefore drop up
 to 1.4% (15.1 mV) from its supply to the TopVia2 landings at 1.25 times the
@@ -208,22 +209,25 @@ core_clk enters at the centre of the north edge. Its pin is drawn on Metal2
 0.40 um wide, twice the layer's minimum, and 10.14 um long, down to the input
 of the root buffer (``sg13g2_buf_16``) in the top row. The trunk from the pin
 through the root buffer to the four engine taps keeps twice the minimum width
-and spacing (0.400 um on its narrowest segment in layout run 11, by the
-project's trunk check). The chip's clock wire into the pin must keep the same rule (at
-least 0.40 um with double spacing on Metal2 to Metal5, 3.28 um on TopMetal1),
-so that the trunk is double width from its entry into the block. The
-constraints drive the pin with ``sg13g2_buf_4``, so the chip's clock must
-arrive with a slew no worse than that buffer's into the pin.
+and spacing (0.400 um on the narrowest of its 22 segments in R1, by the
+project's trunk check). The one exception is where the router enters the input
+pin of the tap buffer ``core_clk_tap_3``: a Metal3 taper at the layer's own
+0.20 um width, of which 0.14 um lies outside the trunk's full-width metal. The
+chip's clock wire into the pin must keep the same rule (at least 0.40 um with
+double spacing on Metal2 to Metal5, 3.28 um on TopMetal1), so that the trunk is
+double width from its entry into the block. The constraints drive the pin with
+``sg13g2_buf_4``, so the chip's clock must arrive with a slew no worse than
+that buffer's into the pin.
 
 ring_clk enters at the east edge and has a plain tree. The two clocks are
 asynchronous outside scan shift.
 
 The chip balances its clocks against these arrivals at the block's pins. They
 are measured from the clock pin to the clock pins of the registers and macros
-(core_clk 8,183 registers and 32 macro pins, ring_clk 445 registers), without
-the block's 5% derate, by ``scripts/clock_latency.tcl`` on D1
-(``make handoff-reports``). The slow corner uses sign-off's slow parasitics
-(maximum RC), and the fast corner the layout's own extraction at nominal RC.
+(core_clk 8,347 registers and 32 macro pins, ring_clk 445 registers), without
+the block's 5% derate, by ``scripts/clock_latency.tcl`` on R1
+(``make handoff-reports``). Both corners use the parasitics of R1's whole
+sign-off run, maximum RC at the slow corner and minimum RC at the fast corner.
 
 .. list-table::
    :header-rows: 1
@@ -235,32 +239,31 @@ the block's 5% derate, by ``scripts/clock_latency.tcl`` on D1
      - Latest (ns)
      - Spread (ns)
    * - core_clk, slow
-     - 1.731
-     - 1.833
-     - 2.011
-     - 0.280
+     - 1.724
+     - 1.847
+     - 1.944
+     - 0.220
    * - core_clk, fast
-     - 0.849
-     - 0.899
-     - 1.000
-     - 0.151
+     - 0.825
+     - 0.877
+     - 0.933
+     - 0.108
    * - ring_clk, slow
-     - 1.948
-     - 2.037
-     - 2.128
-     - 0.180
+     - 1.621
+     - 1.639
+     - 1.669
+     - 0.048
    * - ring_clk, fast
-     - 0.867
-     - 0.902
-     - 0.942
-     - 0.075
+     - 0.763
+     - 0.792
+     - 0.812
+     - 0.049
 
-S2 gave a core_clk arrival of 1.844 ns at the slow corner and 0.873 ns at the
-fast corner with its own parasitics, and the project's clock check measured
-the latest core_clk arrival of layout run 11 at 2.066 ns, derate included,
-against the 3.0 ns target. Port budgets count from the mean arrival at the
-registers, so the chip times each port path as if the block's register were
-clocked at that mean.
+The project's clock check measured the latest core_clk arrival of R1 at
+2.041 ns and its skew at 0.231 ns, derate included, against targets of 3.0 ns
+and 0.6 ns (layout run 11 gave 2.066 ns and 0.369 ns). Port budgets count from
+the mean arrival at the registers, so the chip times each port path as if the
+block's register were clocked at that mean.
 
 
 Resets and initialization
@@ -313,7 +316,7 @@ shared node (node 4), in the functional clocking:
 
 The packet format and the registers are in Mrigal-FRM interface, sections
 Register ring and Shared registers. BIST passes on the final netlist in gate
-simulation (S2).
+simulation (R1).
 
 
 Scan
@@ -321,7 +324,8 @@ Scan
 
 The block has full scan on 8 chains, from scan_in[i] to scan_out[i]. Chains 2n
 and 2n+1 hold the flops of engine n's region, and their pins stand beside that
-engine's ingress lane. On D1 each chain holds 1,074 to 1,076 elements. A
+engine's ingress lane. The project's scan check on the final netlist of R1
+shifts 1,095 flops through each chain, so a load takes 1,095 shift cycles. A
 lockup latch (``sg13g2_dllrq_1``) stands wherever a chain passes from
 core_clk flops to ring_clk flops, four in all.
 
@@ -336,12 +340,12 @@ Routing layers
 ==============
 
 Signals route on Metal2 to TopMetal1 and Metal1 is used inside the cells. The
-supply grid uses Metal1, Metal4, Metal5 and TopMetal1. The block has nothing
-on TopMetal2, which belongs to the chip. The chip may route TopMetal2 over the
+supply grid uses Metal1, Metal4, Metal5 and TopMetal1. The block has nothing on
+TopMetal2, which belongs to the chip. The chip may route TopMetal2 over the
 whole block, but must land TopVia2 only in the tap landings, because the
-block's signals also use TopMetal1 (19,375 um of wire in layout run 11). The
-chip places nothing of its own inside the die outline below TopMetal2. The
-GDS is filled, so the chip's density checks see the block as finished.
+block's signals also use TopMetal1. The chip places nothing of its own inside
+the die outline below TopMetal2. The GDS is filled, so the chip's density
+checks see the block as finished.
 
 
 Hand-off views
@@ -393,5 +397,8 @@ repository.
      - ``make handoff-reports``
 
 ``make handoff-reports`` reads the power and ir checks of a sign-off run on the
-hand-off layout (``signoff run signoff/mrigal_frm.toml --only power,ir``) and
-refuses a run that did not read that layout or is older than it.
+hand-off layout (``signoff run signoff/mrigal_frm.toml --only power,ir`` at
+least) and refuses a run that did not read that layout or is older than it. The
+clock arrivals take that run's parasitics at each corner. A run without the
+fast corner's parasitics leaves the fast arrivals on an extraction at nominal
+RC, so the figures above come from a whole run.

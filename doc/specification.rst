@@ -1267,10 +1267,11 @@ Sizing
 
 The grid was first sized for an estimated 150 to 200 mW. It is kept as built,
 and its margins are derived here again from the measured peak. Figures marked
-D1 come from the development layout D1 (``make layout`` with the layout
-scripts of 00ee06b), from sign-off's power and ir checks on it (``signoff run
-signoff/mrigal_frm.toml --only power,ir``) and from ``make handoff-reports`` on
-that run. Figures marked estimate rest on the glitch allowance below.
+R1 come from the release layout R1 (``make layout`` with the RTL and layout
+scripts of f595ad8, run record Closure after the first full pass, and the
+sign-off record), from the power and ir checks of the whole sign-off run on it
+and from ``make handoff-reports`` on that run. Figures marked estimate rest on
+the glitch allowance below.
 
 The grid as built:
 
@@ -1300,20 +1301,21 @@ The grid as built:
        TopMetal1 crossing
      -
 
-1. Peak load. Sign-off measured 72.93 mW at the peak workload on D1 (72.86 mW
+1. Peak load. Sign-off measured 73.75 mW at the peak workload on R1 (72.86 mW
    on layout run 11 in the whole run S2), 37.79 mW of it in the macros and
-   35.14 mW in the standard cells, at the slow corner. That is 67.5 mA per rail
-   at 1.08 V.
+   35.96 mW in the standard cells, at the slow corner. That is 68.28 mA per
+   rail at 1.08 V.
 2. Glitch allowance. The power check takes its activity from a simulation
    without cell delays, so glitches are not counted. They add switching on
-   combinational nets and in the cells those nets drive, and the combinational
-   power of the run is 3.66 mW (D1). We allow 30% on all standard-cell power,
-   10.5 mW, which is almost three times the combinational power and covers the
-   XOR trees of the CRC and the compares of stage U, where glitches are most
-   likely. The macros' power comes from their Liberty per access and has no
-   glitch term. Because we do not know where the glitches fall, the allowance
-   is applied to every grid current, a factor of 1.30 (estimate). Applied to
-   the cells alone it would give 83.5 mW for the block.
+   combinational nets and in the cells those nets drive. The combinational
+   power of the run was 3.66 mW on the development layout D1 and was not
+   measured on R1. We allow 30% on all standard-cell power, 10.8 mW, which is
+   almost three times that combinational power and covers the XOR trees of the
+   CRC and the compares of stage U, where glitches are most likely. The macros'
+   power comes from their Liberty per access and has no glitch term. Because we
+   do not know where the glitches fall, the allowance is applied to every grid
+   current, a factor of 1.30 (estimate). Applied to the cells alone it would
+   give 84.5 mW for the block.
 3. Load of each target. EM is judged at peak, so at 1.30 times the measured
    currents. Static drop is judged at 1.25 times peak, so at 1.25 x 1.30 =
    1.625 times the measured drop. Both scale linearly, because the grid is a
@@ -1329,38 +1331,38 @@ limit derated to 60%, against the specification's 70%. Drops are against the
    :widths: 22 20 22 14 22
 
    * - Item
-     - Measured at peak (D1)
+     - Measured at peak (R1)
      - With the allowance (estimate)
      - Limit
      - Margin
    * - Static drop, VDD
-     - 3.59 mV
-     - 5.83 mV at 1.25 x peak
+     - 3.58 mV
+     - 5.8 mV at 1.25 x peak
      - 21.6 mV
      - 3.7 times
    * - Static drop, VSS
-     - 3.82 mV
-     - 6.21 mV at 1.25 x peak
+     - 3.85 mV
+     - 6.3 mV at 1.25 x peak
      - 21.6 mV
      - 3.5 times
    * - Metal1
-     - 22.0%
-     - 28.6%
+     - 20.1%
+     - 26.1%
      - 70%
-     - 2.4 times
+     - 2.7 times
    * - Via1, Via2, Via3
-     - 2.9%
-     - 3.8%
+     - 3.0%
+     - 3.9%
      - 70%
      - 18 times
    * - Metal4
-     - 14.1%
-     - 18.3%
+     - 14.2%
+     - 18.5%
      - 70%
      - 3.8 times
    * - Via4
-     - 6.6%
-     - 8.6%
+     - 6.8%
+     - 8.8%
      - 70%
      - 8 times
    * - Metal5
@@ -1384,10 +1386,10 @@ rail, and the worst vias of each stack and array are judged per part of the
 array, as the grid solver splits it. Metal2 and Metal3 hold only the landings
 of the Via1 to Via3 stacks.
 
-4. Taps. Each rail draws 11.0 to 14.7 mA at a tap at peak (D1). The centre taps
+4. Taps. Each rail draws 11.5 to 14.7 mA at a tap at peak (R1). The centre taps
    carry the least, because the centre gap holds no macro. With the allowance
-   the largest tap draws 19.1 mA at peak and 23.8 mA at 1.25 times peak
-   (estimate).
+   the largest tap (VDD, 14.71 mA) draws 19.1 mA at peak and 23.9 mA at 1.25
+   times peak (estimate).
 5. TopVia2. A cut of the chip's TopVia2 landing may carry 70% of the LEF's
    10 mA derated to 60%, which is 4.2 mA. The largest tap then needs 5 cuts at
    peak, and 6 cover 1.25 times peak as well. The chip's landing on each tap
@@ -1395,16 +1397,17 @@ of the Via1 to Via3 stacks.
    the LEF's spacing.
 6. Macro pins. Each macro has 32 VDD straps (16 on the 512x16) only 47 um tall
    at its pin edge. The 20 um pitch of Metal5 puts two VDD stripes across that
-   band, and the Via4 arrays there carry at most 6.6% (D1).
+   band, and the Via4 arrays there carry at most 6.8%, the worst Via4 load of
+   the grid (R1).
 
-The grid therefore holds every target with at least 2.4 times margin, and it
+The grid therefore holds every target with at least 2.7 times margin, and it
 stays as built. Metal5 takes 30% of its tracks for the two rails. At twice the
 pitch its stripes would carry about 49% with the allowance, and the drop would
-stay below 12.5 mV even if all of it were in Metal5 (estimate), so Metal5 is
-where tracks can be returned to signals if routing ever needs them. Of the 2%
-at 1.25 times peak, the block's own drop with the allowance uses 0.58% (VSS,
-6.21 mV). We reserve 0.6% for the block, which leaves 1.4% (15.1 mV) for the
-chip's grid down to the TopVia2 landings.
+at most double, to about 12.5 mV, even if all of it were in Metal5 (estimate).
+Metal5 is therefore where tracks can be returned to signals if routing ever
+needs them. Of the 2% at 1.25 times peak, the block's own drop with the
+allowance uses 0.58% (VSS, 6.3 mV). We reserve 0.6% for the block, which leaves
+1.4% (15.1 mV) for the chip's grid down to the TopVia2 landings.
 
 
 Clock
