@@ -1156,7 +1156,8 @@ by 1,311.66 um (6.878 mm2, 4:1), with margins of 9.6 um east and west and
 The flow's settings fix the core (``OUTLINE_CORE_SIZE``); the limits bound
 the die at 6,990,000 um2 (goal ``die_area_um2``). On it, the macros take
 2.616 mm2 (38.0%) and the placed cells of layout run 11 took the rest of
-51.43% utilization, within a point of the 52% target. An RTL change after
+51.43% utilization, within a point of the 52% target. The release layout
+R1, with the hunt slot frees, fills it to 51.76%. An RTL change after
 freeze keeps this outline; utilization is then measured on it, not sized
 from it.
 
@@ -1496,11 +1497,11 @@ workload run of the testbench produces that load, for these reasons:
 No mode of operation reaches a higher rate of macro accesses or register
 activity, because the pipeline takes at most one item a cycle and the run
 already fills each cycle. Sign-off measured the power of this run on the
-routed layout (layout run 11 of the run table, slow corner, extracted
-parasitics, activity of the final netlist) at 72.9 mW, 37.8 mW of it in the
-16 macros. That is well under the 150 to 200 mW the grid was first sized for:
-the static drop came out at 0.33% on VDD and 0.35% on VSS against 1.6%, and the
-project's EM check found the worst supply wire at 13.0% of the LEF's DC limit
+release layout R1 (slow corner, extracted parasitics, activity of the final
+netlist) at 73.75 mW, 37.79 mW of it in the 16 macros (72.9 mW on layout run
+11). That is well under the 150 to 200 mW the grid was first sized for: the
+static drop came out at 0.331% on VDD and 0.356% on VSS against 1.6%, and the
+project's EM check found the worst supply wire at 12.1% of the LEF's DC limit
 against 42% (70% of the 60% derating). Section Sizing derives the grid's
 margins from the measured load.
 

@@ -1,5 +1,147 @@
-Whole sign-off run on layout run 11
-===================================
+Sign-off of the release layout
+==============================
+
+The release layout was built by ``make layout`` in a clean clone of f595ad8 (RTL with the hunt slot frees of
+review row P1, macro clock buffers per leaf net, frozen outline), with ``make handoff`` after it. Built again from
+a clean clone of 697762b, it gave the same DEF byte for byte and the same hand-off views, which is how the
+release run below could judge the views committed at f595ad8. The kit's extra DRC rules were left out in both
+runs, as a release of over 10,000 cells leaves them out.
+
+.. image:: routed_release.png
+   :width: 100%
+
+Record run R1
+-------------
+
+``signoff run signoff/mrigal_frm.toml --record -j 8`` on that layout (60 minutes) wrote ``runs/signoff.csv`` and
+ended::
+
+   FAIL  crossings    9 of 11 items passed, 213 s
+           fail unlisted/func: 1 crossings with no [[crossing]] entry: u_ring_reset_sync.sync (ring_clk) to scan_out[4] (core_clk).
+   SIGNOFF FAIL mrigal_frm (not signed off): 30 passed; failed: crossings; not applicable: frozen, levels, record
+
+Scan chain 4 ends with the ring_clk flops of its group, and on this netlist its last flop is the ring reset
+synchronizer's second stage. The configuration already listed chain ends on the ring's own flops (``u_ring.*`` to
+``scan_out*``, func and bist, since the tester reads scan_out only in shift); the entry now names both ring_clk
+groups (08c6fff). ``--only crossings`` on the same layout then passed 11 of 11. Every other check passed in R1.
+
+Release run
+-----------
+
+RELEASE_RESULT
+
+Worst paths
+-----------
+
+From the slack check's reports of R1 (``scripts/worst_paths.py``), each mode at its binding corner. func and bist
+share their worst paths.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 30 12 34
+
+   * - Mode, check
+     - Corner
+     - Path
+     - Slack
+     - What carries the delay
+   * - func and bist, setup
+     - slow
+     - ``u_engine2.u_ctx_pipe.select_ram[2]`` to ``u_engine2.f_sig_bits[7]``
+     - +0.693 ns
+     - 7.87 ns of data path in 20 stages. Three long nets take 3.9 ns: ``u_realign._127_`` (xor2_1, 155 fF,
+       1.21 ns), ``u_crc_mf._0849_`` (nand2_2, 155 fF, 0.66 ns) and ``u_crc_mf._0884_`` (o21ai_1, 146 fF,
+       2.06 ns, with a 2.2 ns slew that raises the flop's setup time to 0.70 ns).
+   * - func and bist, hold
+     - fast
+     - ``u_engine2.bus_rd`` to ``u_engine2.u_ctx_ram_b.u_macro/B_BIST_REN``
+     - +0.071 ns
+     - 0.30 ns of data path (the flop and two inverters) against the macro's hold time, with the macro clocked
+       with its tree's registers.
+   * - shift, setup
+     - slow
+     - ``scan_lockup_6`` to ``u_ring.u_node2.result_data[11]`` (SCD)
+     - +18.02 ns
+     - 0.65 ns of data path at the 40 ns shift period.
+   * - shift, hold
+     - fast
+     - the func and bist hold path above
+     - +0.071 ns
+     - as above; the shift paths proper (lockup latch to flop, flop to flop through SCD) hold by more.
+
+The setup path is limited by wire, not logic: the realignment and the CRC unit drive ``f_sig_bits`` across the
+engine through single small cells, which repair left alone because the path met. With the period cut by 10%
+(8.68 ns) it would miss by about 0.27 ns. The first change would be to buffer or upsize those three nets (repair
+at a tighter target does that) and to place the stage F registers next to the CRC unit; the second, to move the
+signaling-bit select ahead of stage F. Hold does not move with the period. Its worst path is the macro's hold time
+on a BIST read enable, which a hold margin of 0.1 ns at the macro inputs already pads.
+
+Cell growth
+-----------
+
+Synthesis gave 36,704 standard cells (691,207 um2) and the 16 macros. The routed netlist has 48,152 placed cells
+(944,381 um2), by kind (``scripts/cell_kinds.tcl`` on the release layout; taps and fill excluded from the total):
+
+=========================  =======  ==========  ==================================================
+Kind                       Cells    Area (um2)  Source
+=========================  =======  ==========  ==================================================
+logic                      25,173   241,823     synthesis, after repair's resizing and removals
+registers                  8,760    556,446     synthesis (429,583 um2 as plain flops), scan flops
+clock tree                 2,076    51,103      tree builder, trunk, tap and macro clock buffers
+hold delay                 1,741    18,260      hold repair
+timing repair buffers      7,123    52,728      repair of slew, capacitance, fanout and setup
+port buffers               237      1,802       a buffer at every signal port
+scan port buffers          8        116         scan stitching
+scan lockup latches        4        116         scan stitching, where a chain changes clock
+tie cells                  3,028    21,976      scan replacement: a reset pin tied high on each flop without reset
+antenna diodes             2        11          router
+total                      48,152   944,381
+=========================  =======  ==========  ==================================================
+
+The registers drive utilization: 59% of the cell area, and scan replacement alone added 126,863 um2 (half of the
+253,174 um2 of growth). The tree added 51,103 um2 and repair 70,988 um2 with the hold delay cells. Most repair
+buffers (``rebuffer*``) stand in long chains on the reset nets and other high-fanout side paths. Utilization is
+51.76% against the 52% target, with the macros at 38.03%.
+
+Grid sizing
+-----------
+
+The specification's Sizing section is re-derived from the measured peak of R1 (73.75 mW) at 1.25 times, with a
+stated allowance for glitch power. The margins per layer and the TopVia2 cuts at each tap are there and in the
+hand-off EM and IR reports, which ``make -f tests/own_checks.mk handoff-reports`` writes from the run. The static
+drop at peak is 3.58 mV on VDD and 3.85 mV on VSS (0.331% and 0.356% of 1.08 V); at 1.25 times peak 4.47 and
+4.81 mV, a fifth of the 21.6 mV limit.
+
+.. image:: ir_drop_VSS_r1.png
+   :width: 100%
+
+VSS drop at peak on R1, from dark blue (0 mV) to red (3.85 mV); VDD is in ``ir_drop_VDD_r1.png``. The worst pins
+are at the context macros on the south edge between the taps, the farthest from the mid-height tap stripes.
+
+Own checks
+----------
+
+OWN_CHECKS
+
+Violations met on the way
+-------------------------
+
+===============================  ===========================================  =========================================
+Class                            Before                                       After
+===============================  ===========================================  =========================================
+Macro clock early (R11, P2)      down to -0.21 ns (run 11)                    -0.077 to +0.068 ns (R1)
+Tree stage stop (ODB-1200)       layout of b245e02 stopped                    per-net macro clock buffers, completed
+Trunk width (own check)          FAIL 0.200 um, a pin taper read as trunk     PASS 0.400 um, one 0.14 um pin neck
+Crossings (chain end)            FAIL, u_ring_reset_sync.sync to scan_out[4]  PASS 11 of 11
+Record (D1)                      setup moved 0.28 ns from S2's record         renewed by R1
+===============================  ===========================================  =========================================
+
+No setup, hold, slew, capacitance, antenna, DRC, LVS, drop or EM violation was met on these layouts. Uncertainty,
+derates, budgets and hold margins are as the specification sets them.
+
+
+Whole sign-off run on layout run 11 (S2)
+========================================
 
 ``signoff run signoff/mrigal_frm.toml`` was made on layout run 11 (hand-off of ``make layout`` at c1bd890, copied
 aside and named by ``-D handoff=``) with the configuration, RTL and bench of 043daa8, on 8 cores, with
