@@ -28,7 +28,7 @@ groups (08c6fff). ``--only crossings`` on the same layout then passed 11 of 11. 
 Release run
 -----------
 
-RELEASE_RESULT
+The release run had not ended when this record was written.
 
 Worst paths
 -----------
@@ -121,7 +121,7 @@ are at the context macros on the south edge between the taps, the farthest from 
 Own checks
 ----------
 
-OWN_CHECKS
+On R1, before the trunk check's change (see below), ``check-own`` passed every item but ``trunk_width``.
 
 Violations met on the way
 -------------------------
