@@ -362,8 +362,8 @@ after the freeze.
      - The project's clock check, which prints every macro's offset and fails
        beyond 0.1 ns, with a self-test that shows the failure.
      - Development layout D1: -0.041 to +0.064 ns with sign-off's slow
-       parasitics, skew 0.294 ns. The release layout's figures are in the
-       run record.
+       parasitics, skew 0.294 ns. Release layout R1: -0.077 to +0.068 ns,
+       skew 0.231 ns, insertion 2.041 ns.
    * - P3
      - medium
      - The sign-off record gave no worst paths and no account of 35,934 cells
@@ -374,7 +374,7 @@ after the freeze.
        section re-derived from the measured peak.
      - ``scripts/worst_paths.py`` and ``scripts/cell_kinds.tcl`` on the
        release run; the Sizing section.
-     - Done for the release run (runs, sign-off record).
+     - Done on R1 (sign-off record) and in the Sizing section.
    * - P4
      - medium
      - The constraints source the sign-off command's helper for the mean
@@ -386,7 +386,7 @@ after the freeze.
        clock at the ports, with the project's and the hand-off SDC, within
        25 ps, at both corners in every mode.
      - Development layout D1: within 18.2 ps (ring_clk ports, slow corner).
-       The release run's result is in its record.
+       Release layout R1: within 0.5 ps in all 96 items.
    * - P5
      - low
      - The faults check was not applicable: no project fault showed that the
@@ -397,8 +397,8 @@ after the freeze.
        requires at least 3 event words between two overflow words of an
        engine.
      - Sign-off faults check.
-     - 4 of 4 caught in a faults run before the P1 change; the release run
-       repeats it.
+     - 4 of 4 caught, before the P1 change and in the whole run R1 on the
+       release layout.
 
 Rows P1a to P1d come from a review of the change for P1 that read only the
 requirements and the specification.
