@@ -386,7 +386,7 @@ after the freeze.
        clock at the ports, with the project's and the hand-off SDC, within
        25 ps, at both corners in every mode.
      - Development layout D1: within 18.2 ps (ring_clk ports, slow corner).
-       Release layout R1: within 0.5 ps in all 96 items.
+       Release layout R1: within 0.5 ps in all 92 items.
    * - P5
      - low
      - The faults check was not applicable: no project fault showed that the

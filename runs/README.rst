@@ -120,3 +120,13 @@ placed standard cells over the core. The routing runs 1 to 9 are in the routing 
      - not run
      - not measured
      - `closure <closure.rst>`__
+   * - R1
+     - f595ad8 (clean clone)
+     - hand-off, views; whole sign-off run with record (crossings failed, then mended in the configuration)
+     - +0.693 (sign-off)
+     - 0
+     - +0.071 (sign-off, fast)
+     - 0
+     - 0 (main rules)
+     - 48,152 cells / 51.76%
+     - `sign-off <signoff.rst>`__, `closure <closure.rst>`__
