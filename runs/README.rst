@@ -130,3 +130,13 @@ placed standard cells over the core. The routing runs 1 to 9 are in the routing 
      - 0 (main rules)
      - 48,152 cells / 51.76%
      - `sign-off <signoff.rst>`__, `closure <closure.rst>`__
+   * - release 1.0
+     - layout of 697762b, sign-off at 08c6fff (clean clone, empty build)
+     - ``make release``: layout, views, whole sign-off run at the release bars (SIGNOFF PASS), own checks, reports
+     - +0.693 (sign-off)
+     - 0
+     - +0.071 (sign-off, fast)
+     - 0
+     - 0 (main rules)
+     - 48,152 cells / 51.76%
+     - `sign-off <signoff.rst>`__

@@ -28,7 +28,44 @@ groups (08c6fff). ``--only crossings`` on the same layout then passed 11 of 11. 
 Release run
 -----------
 
-The release run had not ended when this record was written.
+``make release`` ran in a clean clone with an empty ``build/`` linked under /var/cache. The clone was made at
+697762b, where ``make layout`` and ``make handoff`` built the layout and the views from nothing in 795 s. It was
+then brought to 08c6fff, whose changes since 697762b touch no input of the layout or the views (the Makefile's
+copy of the layout now keeps its dates, the trunk check, the crossing entry, the record and documents), so
+``make release`` found both up to date and went on to the sign-off run, the project's own checks and the
+hand-off reports; it took 4,696 s, so the release took 92 minutes from the empty build. ``signoff run signoff/mrigal_frm.toml --release`` took 64 minutes on all cores and ended::
+
+   PASS  rebuilt      8 of 8 items passed, 2 s
+   PASS  drc          3 of 3 items passed, 3705 s
+           note: the kit's extra rules were not run: this is a release of over 10,000 cells
+   PASS  faults       4 of 4 items passed, 154 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS mrigal_frm: 32 passed; not applicable: frozen, levels
+
+``frozen`` has nothing to judge (no ECO configuration) and ``levels`` neither (no hardened partition). Release
+1.0 is 08c6fff. Its figures equal R1's, as ``record`` shows:
+
+======================================  ==========================  =================
+Figure                                  Value                       Limit
+======================================  ==========================  =================
+setup slack, func and bist, slow        +0.693 ns                   0
+setup slack, shift, slow                +18.018 ns                  0
+hold slack, every mode, fast            +0.071 ns                   0
+power, peak workload, slow corner       73.75 mW (macros 37.79 mW)
+static drop at peak                     0.331% VDD, 0.356% VSS      1.6%
+synthesized cells                       36,704                      58,000
+placed cell area / utilization          944,381 um2 / 51.76%        52%
+DRC (main rules) / LVS                  0 markers / 12 of 12
+bench throughput / latency              829 Mb/s / 4 cycles         829 / 7
+mutants                                 3 survivors                 85% and 70%
+project faults                          4 of 4 caught
+hand-off views rebuilt                  8 of 8 equal
+======================================  ==========================  =================
+
+Against the README's table before this run (R1's figures) no figure differs. The three surviving mutants are
+the hunt's ``active_mask`` condition, bit 7 of the signaling word address and the hunt's ``select_older`` bypass;
+each is argued invisible at the ports in the specification's Verification section. The idle-free mutant that
+survived R1 is killed by the ``slot_leak`` run since cac195c.
 
 Worst paths
 -----------
@@ -121,7 +158,25 @@ are at the context macros on the south edge between the taps, the farthest from 
 Own checks
 ----------
 
-On R1, before the trunk check's change (see below), ``check-own`` passed every item but ``trunk_width``.
+``make tests-scripts`` (``check-own``) after the release run, on the release layout with its slow-corner
+parasitics and currents:
+
+=====================  ==========================================================  ==========
+Check                  Figure                                                      Limit
+=====================  ==========================================================  ==========
+clock_insertion        2.041 ns                                                    3.0 ns
+clock_skew             0.231 ns over registers, latches and macro clock pins       0.6 ns
+macro_clock_offset     -0.077 ns worst (u_engine0.u_sig_ram), range to +0.068 ns   0.1 ns
+trunk_width            0.400 um on 22 segments, one pin neck of 0.14 um            0.400 um
+em_VDD / em_VSS        12.1% / 11.1% of the LEF DC limit, Metal1 worst             42%
+scan_chain_0 to _7     1,095 shifts each, exactly the chain's length               same
+reset_rtl / _final     0 of 14 control outputs unknown                             0
+utilization            51.76%                                                      52%
+views                  hand-off SDC within 0.5 ps in 92 items; LEF 6 items         25 ps
+=====================  ==========================================================  ==========
+
+The EM figures here are of the LEF limit; against the limit derated to 60%, as the hand-off EM report gives them,
+the worst is 20.1% (VDD, Metal1) against 70%.
 
 Violations met on the way
 -------------------------
