@@ -86,7 +86,7 @@ flow-place: $(PLACED_NETLIST) $(PLACED_DEF)
 FLOW_CLEAN = rm -rf $(foreach d,results logs reports objects,$(WORK_HOME)/$(d)/ihp-sg13g2/$(TOP)/$(FLOW_VARIANT))
 
 # Hooks of the tree, routing and ECO stages leave the placement as it is.
-LAYOUT_HOOKS = flow/clock_trunk.tcl flow/clock_balance.tcl flow/cts_repair.tcl flow/route.tcl flow/eco.tcl
+LAYOUT_HOOKS = flow/clock_trunk.tcl flow/clock_balance.tcl flow/cts_repair.tcl flow/route.tcl flow/decap.tcl flow/eco.tcl
 
 $(PLACED_NETLIST) $(PLACED_DEF) &: $(SYNTH_NETLIST) $(SDC) $(filter-out $(LAYOUT_HOOKS),$(wildcard flow/*))
 	$(FLOW_CLEAN)

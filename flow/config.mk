@@ -75,7 +75,7 @@ export SCAN_LOCKUP_CELL = sg13g2_dllrq_1
 export SCAN_TIE_HIGH = sg13g2_tiehi L_HI
 export SCAN_BUFFER = sg13g2_buf_4
 export SCAN_CHAIN_FILE = $(RESULTS_DIR)/scan_chains.tsv
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place_post.tcl
 
 # PLACEMENT
 export PLACE_DENSITY = 0.45
@@ -105,6 +105,15 @@ export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal1
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route.tcl
 
+# DECAP
+# decap.tcl places the decap before detailed routing, since cells placed after it broke Metal1 spacing next to
+# routed wires. The need is the specification's: 0.659 nC a cycle at the peak workload over a droop of 31 mV.
+# Each cell is given with its gate capacitance in pF at the typical corner.
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/decap.tcl
+export DECAP_TARGET_PF = 21100
+export DECAP_MAX_SHARE = 0.5
+export DECAP_CELLS = sg13g2_decap_8 0.0355 sg13g2_decap_4 0.0179
+
 # FILL
-# Decap cells break Metal1 spacing next to routed wires, so the rows are filled with plain fill alone.
+# What decap leaves of each gap is filled with plain fill.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

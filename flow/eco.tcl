@@ -48,7 +48,12 @@ foreach inst [$block getInsts] {
 }
 
 # REPAIR
-remove_fillers
+# Plain fill makes room for the repairs. Decap stays, since the wires were routed around it.
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] in $::env(FILL_CELLS)} {
+    odb::dbInst_destroy $inst
+  }
+}
 global_route -start_incremental
 repair_design_helper
 repair_timing_helper

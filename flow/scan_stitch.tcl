@@ -33,19 +33,6 @@ proc is_repeater {inst} {
   return [expr {[llength [signal_inputs $inst]] == 1 && [output_of $inst] ne ""}]
 }
 
-# Nets from root through buffers and inverters, root first.
-proc enable_tree {root} {
-  set nets [list $root]
-  for {set index 0} {$index < [llength $nets]} {incr index} {
-    foreach iterm [[lindex $nets $index] getITerms] {
-      if {[$iterm isInputSignal] && [is_repeater [$iterm getInst]]} {
-        lappend nets [[output_of [$iterm getInst]] getNet]
-      }
-    }
-  }
-  return $nets
-}
-
 # Input pins reached from a net through buffers and inverters, each as {iterm inversions}.
 proc reached {net} {
   set found {}
@@ -392,65 +379,6 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 }
 close $report
 puts "scan_stitch: [llength $chains] chains, $latches lockup latches, list in $::env(SCAN_CHAIN_FILE)"
-
-# SCAN ENABLE TREE
-# The enable reaches the scan flops and clock gates through buffers, or through inverter pairs that placement
-# may have added. Any net of that tree with more than eight loads is split under buffers, each taking up to
-# eight loads in order along bands, and so on upwards until the net drives eight or fewer.
-set enable_root [[$block findBTerm scan_en] getNet]
-set split 0
-foreach net [enable_tree $enable_root] {
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      lappend loads [concat [centre [$iterm getInst]] [list $iterm]]
-    }
-  }
-  set level 0
-  while {[llength $loads] > 8} {
-    set ordered [serpentine $loads [expr {round(50 * $dbu)}] 1]
-    set next {}
-    for {set start 0} {$start < [llength $ordered]} {incr start 8} {
-      set group [lrange $ordered $start [expr {$start + 7}]]
-      set x [expr {[tcl::mathop::+ {*}[lmap load $group { lindex $load 0 }]] / [llength $group]}]
-      set y [expr {[tcl::mathop::+ {*}[lmap load $group { lindex $load 1 }]] / [llength $group]}]
-      set name "scan_enable_[$net getId]_${level}_[expr {$start / 8}]"
-      set buffer [new_cell $::env(SCAN_BUFFER) $name $x $y]
-      set branch [new_net $name]
-      [output_of $buffer] connect $branch
-      foreach load $group {
-        set iterm [lindex $load 2]
-        $iterm disconnect
-        $iterm connect $branch
-      }
-      [$buffer findITerm A] connect $net
-      lappend next [list $x $y [$buffer findITerm A]]
-      incr split
-    }
-    set loads $next
-    incr level
-  }
-}
-
-set sinks 0
-set cells 0
-set widest 0
-foreach net [enable_tree $enable_root] {
-  set loads 0
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    incr loads
-    if {[is_repeater [$iterm getInst]]} {
-      incr cells
-    } else {
-      incr sinks
-    }
-  }
-  set widest [expr {max($widest, $loads)}]
-}
-puts "scan_stitch: scan enable reaches $sinks pins through $cells buffers and inverters, $split of them added here, at most $widest loads a net"
 
 # SUPPLY
 global_connect
