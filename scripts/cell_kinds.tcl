@@ -18,8 +18,14 @@ proc kind_of {inst} {
   if {[[$inst getMaster] isBlock]} {
     return macros
   }
-  if {[regexp {^sg13g2_(fill|decap)} $master] || [string match TAP_* $name] || [regexp {tap} $master]} {
+  if {[regexp {^sg13g2_decap} $master]} {
+    return decap
+  }
+  if {[regexp {^sg13g2_fill} $master] || [string match TAP_* $name] || [regexp {tap} $master]} {
     return "taps and fill"
+  }
+  if {[string match spare_* $name]} {
+    return "spare cells"
   }
   if {[regexp {^sg13g2_antenna} $master] || [string match ANTENNA* $name]} {
     return "antenna diodes"
@@ -29,6 +35,9 @@ proc kind_of {inst} {
   }
   if {[string match scan_lockup_* $name]} {
     return "scan lockup latches"
+  }
+  if {[regexp {^sg13g2_(buf|inv)} $master] && [regexp {_tree_} $name]} {
+    return "reset and scan enable trees"
   }
   if {$buffer && [string match hold* $name]} {
     return "hold delay"
@@ -84,8 +93,9 @@ proc main {} {
   }
 
   # TABLE
-  set order {logic registers "clock tree" "hold delay" "timing repair buffers" "port buffers" "scan port buffers"
-             "scan lockup latches" "tie cells" "antenna diodes" macros "taps and fill"}
+  set order {logic registers "clock tree" "reset and scan enable trees" "hold delay" "timing repair buffers"
+             "port buffers" "scan port buffers" "scan lockup latches" "tie cells" "antenna diodes" macros "spare cells"
+             decap "taps and fill"}
   set cells 0
   set cell_area 0.0
   puts ".. list-table::\n   :header-rows: 1\n"
@@ -98,7 +108,7 @@ proc main {} {
       set count [dict get $counts $kind]
       set area [dict get $areas $kind]
     }
-    if {$kind ni {macros "taps and fill"}} {
+    if {$kind ni {macros "spare cells" decap "taps and fill"}} {
       incr cells $count
       set cell_area [expr {$cell_area + $area}]
     }
@@ -109,7 +119,7 @@ proc main {} {
       error "kind $kind left out of the table"
     }
   }
-  puts [format "   * - placed cells, macros, taps and fill excluded\n     - %d\n     - %.0f\n     - %.2f%%" \
+  puts [format "   * - placed cells, macros, spare cells, decap, taps and fill excluded\n     - %d\n     - %.0f\n     - %.2f%%" \
     $cells $cell_area [expr {100.0 * $cell_area / $core_area}]]
 }
 

@@ -205,6 +205,7 @@ proc main {repository} {
 
   set macro_area 0.0
   set cell_area 0.0
+  set spare_area 0.0
   set macros {}
   set cells {}
   foreach inst [$block getInsts] {
@@ -213,13 +214,16 @@ proc main {repository} {
     if {[string match BLOCK* [$master getType]]} {
       set macro_area [expr {$macro_area + $area}]
       lappend macros $inst
+    } elseif {[string match spare_* [$inst getName]]} {
+      set spare_area [expr {$spare_area + $area}]
     } elseif {![$master isFiller] && ![string match *decap* [$master getName]] && [$master getType] ne "CORE_WELLTAP"} {
       set cell_area [expr {$cell_area + $area}]
       lappend cells $inst
     }
   }
   set utilization [expr {100.0 * ($macro_area + $cell_area) / ($width * $height)}]
-  puts [format "     macros %.0f um2, placed cells %.0f um2, core %.0f um2" $macro_area $cell_area [expr {$width * $height}]]
+  puts [format "     macros %.0f um2, placed cells %.0f um2, core %.0f um2, spare cells %.0f um2 (%.2f%% more)" $macro_area \
+    $cell_area [expr {$width * $height}] $spare_area [expr {100.0 * $spare_area / ($width * $height)}]]
   # The outline leaves about a fifth of the cell area for the clock tree and later repair, so a placed design
   # that already fills 52% has outgrown it.
   check {$utilization <= 52.0 && $utilization >= 42.0} [format "utilization %.1f%% against 52%%, inside 42%% to 52%% at placement" $utilization]
@@ -429,12 +433,20 @@ proc main {repository} {
 
   # SCAN CHAINS
   puts "== scan chains"
+  # Spare flops stay out of the chains, their scan inputs tied low
   set flops {}
+  set spare_flops 0
   foreach inst [$block getInsts] {
-    if {[[$inst getMaster] findMTerm SCD] ne "NULL"} {
+    if {[[$inst getMaster] findMTerm SCD] eq "NULL"} {
+      continue
+    }
+    if {[string match spare_* [$inst getName]]} {
+      incr spare_flops
+    } else {
       lappend flops $inst
     }
   }
+  puts "     $spare_flops spare flops left out of the chains"
   set chains {}
   set ends {}
   for {set chain 0} {$chain < 8} {incr chain} {

@@ -1,6 +1,6 @@
 # Usage: openroad -exit scripts/check_util.tcl, with LAYOUT_DEF set to the routed DEF and optionally UTILIZATION_LIMIT
-# in percent (default 52). Counts macros and placed cells, fill, decap and taps excluded, over the core, as the
-# floorplan check does at placement. Exits 1 above the limit and 2 when the check cannot run.
+# in percent (default 52). Counts macros and placed cells, fill, decap, taps and spare cells excluded, over the
+# core, as the floorplan check does at placement, and prints what the spare cells add. Exits 1 above the limit and 2 when the check cannot run.
 proc main {} {
   set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
   set sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
@@ -29,6 +29,8 @@ proc main {} {
   }
   set macro_area 0.0
   set cell_area 0.0
+  set spare_area 0.0
+  set spares 0
   set macros 0
   set cells 0
   set unplaced 0
@@ -41,6 +43,9 @@ proc main {} {
     if {[string match BLOCK* [$master getType]]} {
       set macro_area [expr {$macro_area + $area}]
       incr macros
+    } elseif {[string match spare_* [$inst getName]]} {
+      set spare_area [expr {$spare_area + $area}]
+      incr spares
     } elseif {![$master isFiller] && ![string match *decap* [$master getName]] && [$master getType] ne "CORE_WELLTAP"} {
       set cell_area [expr {$cell_area + $area}]
       incr cells
@@ -57,6 +62,7 @@ proc main {} {
   set passed [expr {$utilization <= $limit}]
   puts [format "%s utilization %.2f %.1f %%, macros %.0f um2 and %d cells %.0f um2 over the core %.0f um2" \
     [expr {$passed ? "PASS" : "FAIL"}] $utilization $limit $macro_area $cells $cell_area $core_area]
+  puts [format "spare cells: %d cells %.0f um2 add %.2f points" $spares $spare_area [expr {100.0 * $spare_area / $core_area}]]
   return $passed
 }
 

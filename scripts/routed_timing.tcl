@@ -41,6 +41,20 @@ foreach corner {slow fast} {
   puts $line
   puts $out $line
 }
+
+# Recovery and removal at the reset pins, the worst of each
+foreach corner {slow fast} {
+  set line [format "mode %-5s corner %-4s" $mode $corner]
+  foreach {check delay} {recovery max removal min} {
+    set paths [find_timing_paths -corner $corner -path_delay $delay -path_group asynchronous -group_path_count 1]
+    if {$paths eq {}} {
+      error "routed_timing.tcl: no $check check in mode $mode at the $corner corner"
+    }
+    append line [format " %s WNS %7.3f" $check [sta::time_sta_ui [[lindex $paths 0] slack]]]
+  }
+  puts $line
+  puts $out $line
+}
 close $out
 foreach corner {slow fast} {
   report_checks -corner $corner -path_delay max -group_path_count 5 -format end >> $report
