@@ -173,7 +173,9 @@ VIEWS = $(BUILD)/handoff
 VIEW_WORK = $(VIEWS)/work
 VIEW_MODES = func shift bist
 VIEW_CORNERS = slow_1p08V_125C fast_1p32V_m40C typ_1p20V_25C
-TEXT_VIEWS = $(TOP).lef $(foreach corner,$(VIEW_CORNERS),$(TOP)_$(corner).lib) $(foreach mode,$(VIEW_MODES),$(TOP).$(mode).sdc) \
+SHIFT_CORNERS = slow_1p08V_125C fast_1p32V_m40C
+TEXT_VIEWS = $(TOP).lef $(foreach corner,$(VIEW_CORNERS),$(TOP)_$(corner).lib) \
+             $(foreach corner,$(SHIFT_CORNERS),$(TOP)_shift_$(corner).lib) $(foreach mode,$(VIEW_MODES),$(TOP).$(mode).sdc) \
              $(TOP).scan.toml
 LAYOUT_FILES = $(addprefix $(HANDOFF)/6_final.,odb def gds v)
 SCAN_CHAIN_LIST ?= $(FLOW_RESULTS)/scan_chains.tsv
@@ -233,11 +235,25 @@ VIEW_SPEF_slow = $(VIEWS)/$(TOP).max.spef
 VIEW_SPEF_fast = $(VIEWS)/$(TOP).min.spef
 VIEW_SPEF_typ = $(VIEW_WORK)/$(TOP).nom.spef
 
-$(VIEWS)/$(TOP)_%.lib: $(HANDOFF)/6_final.odb $(VIEWS)/$(TOP).func.sdc $(VIEW_SPEF_slow) $(VIEW_SPEF_fast) $(VIEW_SPEF_typ) \
-                       scripts/handoff_liberty.tcl
-	$(call view_step,LAYOUT_ODB=$< SPEF=$(VIEW_SPEF_$(firstword $(subst _, ,$*))) MODEL_CORNER=$(firstword $(subst _, ,$*)) \
-	    HANDOFF_SDC=$(VIEWS)/$(TOP).func.sdc MODEL_SDC=$(VIEW_WORK)/model_$*.sdc LIBERTY=$@ \
-	    $(LAYOUT_SHELL) -threads $(THREADS) -exit scripts/handoff_liberty.tcl,$(VIEW_WORK)/liberty_$*.log)
+# One session per mode and corner. $(1) mode, $(2) corner as in the file name.
+define liberty_step
+	$(call view_step,LAYOUT_ODB=$< SPEF=$(VIEW_SPEF_$(firstword $(subst _, ,$(2)))) MODEL_CORNER=$(firstword $(subst _, ,$(2))) \
+	    MODEL_MODE=$(1) HANDOFF_SDC=$(VIEWS)/$(TOP).$(1).sdc MODEL_SDC=$(VIEW_WORK)/model_$(1)_$(2).sdc LIBERTY=$@ \
+	    $(LAYOUT_SHELL) -threads $(THREADS) -exit scripts/handoff_liberty.tcl,$(VIEW_WORK)/liberty_$(1)_$(2).log)
+endef
+
+# The func views keep their names without the mode. Each rule lists its own targets, because a plain pattern for
+# the func names would also match the shift ones.
+FUNC_LIBERTY = $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(corner).lib)
+SHIFT_LIBERTY = $(foreach corner,$(SHIFT_CORNERS),$(VIEWS)/$(TOP)_shift_$(corner).lib)
+
+$(FUNC_LIBERTY): $(VIEWS)/$(TOP)_%.lib: $(HANDOFF)/6_final.odb $(VIEWS)/$(TOP).func.sdc $(VIEW_SPEF_slow) $(VIEW_SPEF_fast) \
+                                        $(VIEW_SPEF_typ) scripts/handoff_liberty.tcl
+	$(call liberty_step,func,$*)
+
+$(SHIFT_LIBERTY): $(VIEWS)/$(TOP)_shift_%.lib: $(HANDOFF)/6_final.odb $(VIEWS)/$(TOP).shift.sdc $(VIEW_SPEF_slow) \
+                                               $(VIEW_SPEF_fast) scripts/handoff_liberty.tcl
+	$(call liberty_step,shift,$*)
 
 $(VIEWS)/$(TOP).scan.toml: $(HANDOFF)/6_final.odb $(SCAN_CHAIN_LIST) $(VIEWS)/$(TOP).shift.sdc scripts/handoff_scan.tcl
 	$(call view_step,LAYOUT_ODB=$< SCAN_CHAIN_FILE=$(SCAN_CHAIN_LIST) SHIFT_SDC=$(VIEWS)/$(TOP).shift.sdc SCAN_DESCRIPTION=$@ \
