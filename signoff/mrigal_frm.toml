@@ -253,6 +253,14 @@ committed = "handoff/mrigal_frm_typ_1p20V_25C.lib"
 built = "build/handoff/mrigal_frm_typ_1p20V_25C.lib"
 
 [[rebuilt]]
+committed = "handoff/mrigal_frm_shift_slow_1p08V_125C.lib"
+built = "build/handoff/mrigal_frm_shift_slow_1p08V_125C.lib"
+
+[[rebuilt]]
+committed = "handoff/mrigal_frm_shift_fast_1p32V_m40C.lib"
+built = "build/handoff/mrigal_frm_shift_fast_1p32V_m40C.lib"
+
+[[rebuilt]]
 committed = "handoff/mrigal_frm.func.sdc"
 built = "build/handoff/mrigal_frm.func.sdc"
 
