@@ -369,7 +369,8 @@ repository.
      - Outline, pins, TopMetal1 supply pins and obstructions
      - ``make handoff``
    * - Liberty
-     - Timing views at the slow, fast and typical corners
+     - Timing views of the ``func`` mode at the slow, fast and typical
+       corners, and of the ``shift`` mode at the slow and fast corners
      - ``make handoff``
    * - Netlist
      - Final netlist with the scan chains
@@ -395,6 +396,40 @@ repository.
      - Earliest, mean and latest arrival per clock at the slow and fast
        corners
      - ``make handoff-reports``
+
+Each Liberty view models the block at its ports in one mode, timed with that
+mode's hand-off SDC. The cell is ``mrigal_frm`` in every view and the library
+name carries the mode and corner (``mrigal_frm_shift_slow_1p08V_125C``), so
+the chip loads the views of a mode only in its timing of that mode.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 12 44
+
+   * - Liberty view
+     - Mode
+     - Chip timing it serves
+   * - ``mrigal_frm_slow_1p08V_125C.lib``,
+       ``mrigal_frm_fast_1p32V_m40C.lib``,
+       ``mrigal_frm_typ_1p20V_25C.lib``
+     - ``func``
+     - Functional operation, and memory BIST at core speed
+   * - ``mrigal_frm_shift_slow_1p08V_125C.lib``,
+       ``mrigal_frm_shift_fast_1p32V_m40C.lib``
+     - ``shift``
+     - Scan shift, with core_clk and ring_clk at 40 ns
+
+No Liberty view is built for ``bist``, because the func views serve it. The
+bist SDC differs from the func SDC only in the value held on the macros' BIST
+enables, which are inside the block, and has the same clocks, port budgets and
+scan controls. When the shift views were added, a bist model written by the
+same script from the bist SDC came out equal to the func model at the slow and
+fast corners, apart from its library name and note of origin.
+
+The shift views hold scan_mode and scan_en at 1, as the shift SDC does, and
+the func views hold both at 0, so neither pin has a timing arc in any view.
+No view covers scan capture or the change of scan_en between shift and
+capture, because the block's constraints define no capture mode.
 
 ``make handoff-reports`` reads the power and ir checks of a sign-off run on the
 hand-off layout (``signoff run signoff/mrigal_frm.toml --only power,ir`` at
