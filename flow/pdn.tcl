@@ -11,8 +11,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # TAP POSITIONS
 # The chip feeds each rail at x = (2i+1)/10 of the die width and mid-height. A wide VDD and VSS strap pair is
-# centred on each tap position, VDD to the west. At 30 um a strap drops about 4 mV from its tap to the core edge
-# at 200 mW, a tenth of its EM limit.
+# centred on each tap position, VDD to the west. The peak load is 73.75 mW, 68.3 mA a rail at 1.08 V, and with the
+# 30% glitch allowance each tap draws at most 19.1 mA at peak and 23.9 mA at 1.25 times peak. The 30 um straps
+# carry under 5% of their derated EM limit with the allowance.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die_width [expr {double([[$block getDieArea] dx]) / $dbu}]
@@ -30,8 +31,10 @@ for {set tap 0} {$tap < 5} {incr tap} {
 }
 
 # CORE GRID
-# Metal5 alone carries the current along the length from the taps, so its share sets the rest of the drop, about
-# 4 mV at 200 mW. Its 20 um pitch puts two VDD straps over every macro's 47 um VDD! pin band.
+# Metal5 alone carries the current along the length from the taps, so it sets most of the drop: 3.9 mV at peak on
+# the worse rail, 6.3 mV at 1.25 times peak with the glitch allowance, against 21.6 mV. With the allowance its
+# straps carry at most 24% of the derated EM limit and Metal1 26%, against 70%. Its 20 um pitch puts two VDD
+# straps over every macro's 47 um VDD! pin band.
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer Metal4 -width 1.6 -pitch 40.0 -offset 10.0
