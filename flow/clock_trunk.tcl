@@ -109,6 +109,10 @@ foreach engine {0 1 2 3} x $tap_x {
 foreach inst [concat [list $root] $taps] {
   $inst setDoNotTouch 1
 }
+
+# Neighbours abutting a tap left the wide trunk no way onto its input pin but a narrow jog of up to 0.86 um, so
+# placement keeps ten sites free on each side of the root and the taps.
+set_placement_padding -instances [lmap inst [concat [list $root] $taps] { $inst getName }] -left 10 -right 10
 foreach net [list $clock_net $trunk] {
   $net setDoNotTouch 1
 }

@@ -99,6 +99,9 @@ export FLOW_CONSTRAINTS = $(FLOW_SDC)
 
 # The SRAM inputs need up to 1 ns of hold delay at the slow corner, and a thin margin is lost by sign-off.
 export HOLD_SLACK_MARGIN = 0.1
+# Sign-off's extraction read setup 0.24 ns worse than the router's own on release 1.0, so repair works on every
+# path with less than 0.3 ns in hand.
+export SETUP_SLACK_MARGIN = 0.3
 
 # ROUTING
 export MIN_ROUTING_LAYER = Metal2

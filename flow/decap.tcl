@@ -58,6 +58,21 @@ foreach blockage [$block getBlockages] {
   }
 }
 
+# TRUNK KEEP-OUT
+# The root and tap buffers keep their free sites, so that the wide trunk reaches their pins.
+set trunk_keepout {}
+foreach inst [$block getInsts] {
+  if {[regexp {^core_clk_(root|tap_[0-3])$} [$inst getName]]} {
+    set box [$inst getBBox]
+    set margin [expr {round(6 * $dbu)}]
+    lappend trunk_keepout [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+                                [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+  }
+}
+if {[llength $trunk_keepout] != 5} {
+  error "decap.tcl: found [llength $trunk_keepout] of the root and four tap buffers"
+}
+
 # SLOTS
 # A slot is a place for one decap cell, scored by the clock cells and registers in its bin and the bins around.
 set slots {}
@@ -73,11 +88,24 @@ foreach row [$block getRows] {
     set start [expr {max($x, min($start, [$row_box xMax]))}]
     if {$start > $x} {
       set free_area [expr {$free_area + double($start - $x) * [$row_box dy] / $dbu / $dbu}]
-      set cursor $x
+      # Blockage edges may fall between sites, so the slots keep to the row's own sites
+      set origin [$row_box xMin]
+      set cursor [expr {$origin + $site_width * int(ceil(double($x - $origin) / $site_width))}]
       set limit [expr {$x + round(($start - $x) * $max_share)}]
       foreach cell $decap_cells {
         lassign $cell master capacitance
         while {$cursor + [$master getWidth] <= $limit} {
+          set kept_out 0
+          foreach area $trunk_keepout {
+            lassign $area kx0 ky0 kx1 ky1
+            if {$cursor < $kx1 && $cursor + [$master getWidth] > $kx0 && $y < $ky1 && $y + [$row_box dy] > $ky0} {
+              set kept_out 1
+            }
+          }
+          if {$kept_out} {
+            incr cursor [$master getWidth]
+            continue
+          }
           set key_x [expr {($cursor + [$master getWidth] / 2) / $bin}]
           set key_y [expr {$y / $bin}]
           set clock 0

@@ -4,19 +4,19 @@ set dbu [$block getDbUnitsPerMicron]
 # Each reset synchronizer and the scan enable drive thousands of pins across a quarter of the die or all of it.
 # Left to repair, such a net became a chain of up to 27 buffers, since the router cuts every long net ahead of a
 # reset pin into pieces of about 125 um against crosstalk. Here each gets a tree before repair: sinks are split
-# by location into groups of at most eight, each group under a buffer at its centre, and the buffers likewise,
-# until a root buffer beside the driver takes eight or fewer. Nets of the tree within a 1,000 um span are held
-# from repair with their buffers. Those over 250 um get double spacing against crosstalk in place of the cuts,
-# and those over 600 um also the strongest buffer. Longer nets are left to repair, to be cut and cured.
+# by location into groups of at most eight, and a group wider than 600 um is split again, each group under a
+# buffer at its centre, and the buffers likewise, until a root buffer beside the driver takes eight or fewer
+# within 600 um. A point far from all others, such as a register placed in the next engine, gets repeaters half
+# way to the root until it is that near. Each driver is sized to its net's span, nets over 250 um get double
+# spacing against crosstalk in place of the cuts, and the tree is held from repair. A net over 1,500 um would be
+# left to repair, but the steps above keep every net within about 1,200 um.
 set ::tree_fanout 8
-set ::leaf_buffer sg13g2_buf_4
-set ::branch_buffer sg13g2_buf_8
-set ::held_span [expr {round(1000 * $dbu)}]
+set ::group_span [expr {round(600 * $dbu)}]
+set ::held_span [expr {round(1500 * $dbu)}]
 set ::spaced_span [expr {round(250 * $dbu)}]
-set ::strong_span [expr {round(600 * $dbu)}]
-set ::strong_buffer sg13g2_buf_16
+set ::driver_by_span [list [expr {round(150 * $dbu)}] sg13g2_buf_2 [expr {round(400 * $dbu)}] sg13g2_buf_4 \
+                           [expr {round(1000 * $dbu)}] sg13g2_buf_8 0 sg13g2_buf_16]
 create_ndr -name tree_branch -spacing *2
-
 proc tree_output {inst} {
   foreach iterm [$inst getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -87,6 +87,27 @@ proc tree_split {points count} {
                  [tree_split [lrange $sorted $cut end] [expr {$count - $first_count}]]]
 }
 
+proc tree_span {points} {
+  set xs [lmap point $points { lindex $point 0 }]
+  set ys [lmap point $points { lindex $point 1 }]
+  return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+}
+
+# Groups of at most eight points, each within the group span where two or more points allow it
+proc tree_groups {points} {
+  set pending [tree_split $points [expr {([llength $points] + $::tree_fanout - 1) / $::tree_fanout}]]
+  set groups {}
+  while {$pending ne {}} {
+    set pending [lassign $pending group]
+    if {[llength $group] > 1 && [tree_span $group] > $::group_span} {
+      lappend pending {*}[tree_split $group 2]
+    } else {
+      lappend groups $group
+    }
+  }
+  return $groups
+}
+
 proc tree_place {inst x y} {
   set block [ord::get_db_block]
   set row [lindex [$block getRows] 0]
@@ -109,8 +130,11 @@ proc tree_hold {driver net points} {
   if {$span > $::spaced_span} {
     assign_ndr -ndr tree_branch -net [$net getName]
   }
-  if {$span > $::strong_span} {
-    $driver swapMaster [[ord::get_db] findMaster $::strong_buffer]
+  foreach {limit master} $::driver_by_span {
+    if {$span <= $limit || $limit == 0} {
+      $driver swapMaster [[ord::get_db] findMaster $master]
+      break
+    }
   }
   return 1
 }
@@ -124,21 +148,58 @@ proc grow_tree {root_net sinks prefix} {
   set level 0
   set added 0
   set held {}
-  while {[llength $points] > $::tree_fanout} {
-    set master [$db findMaster [expr {$level == 0 ? $::leaf_buffer : $::branch_buffer}]]
-    set count [expr {([llength $points] + $::tree_fanout - 1) / $::tree_fanout}]
+  set master [$db findMaster sg13g2_buf_4]
+  set bterms [$root_net getBTerms]
+  if {$bterms ne {}} {
+    set box [[lindex $bterms 0] getBBox]
+  } else {
+    set box [[[lindex [lmap iterm [$root_net getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }] 0] getInst] getBBox]
+  }
+  set root_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set root_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  while {[llength $points] > $::tree_fanout
+         || [tree_span [concat $points [list [list $root_x $root_y]]]] > 2 * $::group_span} {
+    # Each entry of the plan is a new buffer's place and the points that it drives. Points that no grouping
+    # brings together are far apart: each one farther than the group span from the root gets a repeater half way
+    # to it, and the others wait a level, with no place of their own.
+    set plan {}
+    set groups [tree_groups $points]
+    if {[llength $groups] < [llength $points]} {
+      foreach group $groups {
+        lappend plan [list [expr {[tcl::mathop::+ {*}[lmap point $group { lindex $point 0 }]] / [llength $group]}] \
+                           [expr {[tcl::mathop::+ {*}[lmap point $group { lindex $point 1 }]] / [llength $group]}] $group]
+      }
+    } else {
+      set moved 0
+      foreach point $points {
+        lassign $point x y
+        if {abs($x - $root_x) + abs($y - $root_y) > $::group_span} {
+          lappend plan [list [expr {($x + $root_x) / 2}] [expr {($y + $root_y) / 2}] [list $point]]
+          incr moved
+        } else {
+          lappend plan [list "" "" [list $point]]
+        }
+      }
+      if {$moved == 0} {
+        break
+      }
+    }
+
     set next {}
     set index 0
-    foreach group [tree_split $points $count] {
-      set x [expr {[tcl::mathop::+ {*}[lmap point $group { lindex $point 0 }]] / [llength $group]}]
-      set y [expr {[tcl::mathop::+ {*}[lmap point $group { lindex $point 1 }]] / [llength $group]}]
+    foreach entry $plan {
+      lassign $entry x y group
+      if {$x eq ""} {
+        lappend next [lindex $group 0]
+        continue
+      }
       set name "${prefix}_${level}_$index"
       set buffer [odb::dbInst_create $block $master $name]
       if {$buffer eq "NULL"} {
         error "fanout_trees.tcl: instance $name exists"
       }
       tree_place $buffer $x $y
-      set net [odb::dbNet_create $block $name]
+      set net [odb::dbNet_create $block ${name}_net]
       [tree_output $buffer] connect $net
       foreach point $group {
         [lindex $point 2] connect $net
@@ -153,16 +214,10 @@ proc grow_tree {root_net sinks prefix} {
   }
 
   # Root buffer, at the port's pin or beside the driving cell
-  set bterms [$root_net getBTerms]
-  if {$bterms ne {}} {
-    set box [[lindex $bterms 0] getBBox]
-  } else {
-    set box [[[lindex [lmap iterm [$root_net getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }] 0] getInst] getBBox]
-  }
-  set root [odb::dbInst_create $block [$db findMaster $::branch_buffer] ${prefix}_root]
-  tree_place $root [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+  set root [odb::dbInst_create $block $master ${prefix}_root]
+  tree_place $root $root_x $root_y
   [lindex [tree_inputs $root] 0] connect $root_net
-  set net [odb::dbNet_create $block ${prefix}_root]
+  set net [odb::dbNet_create $block ${prefix}_root_net]
   [tree_output $root] connect $net
   foreach point $points {
     [lindex $point 2] connect $net
@@ -206,7 +261,7 @@ proc build_tree {root_net prefix} {
     tree_place $inverter [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 0 }]] / [llength $points]}] \
                          [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 1 }]] / [llength $points]}]
     [lindex [tree_inputs $inverter] 0] connect $root_net
-    set net [odb::dbNet_create $block ${prefix}_inverted]
+    set net [odb::dbNet_create $block ${prefix}_inverted_net]
     [tree_output $inverter] connect $net
     lassign [grow_tree $net $inverted ${prefix}_inverted] more more_held more_levels
     incr added [expr {$more + 1}]

@@ -105,7 +105,7 @@ foreach key [lsort [dict keys $bins]] {
     set tie [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_tie$polarity] $name]
     $tie setLocation [expr {$x - [[$tie getMaster] getWidth] / 2}] $y
     $tie setPlacementStatus PLACED
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block ${name}_net]
     [$tie findITerm [expr {$polarity eq "hi" ? "L_HI" : "L_LO"}]] connect $net
     foreach point $group {
       [lindex $point 2] connect $net
