@@ -627,11 +627,11 @@ proc main {repository} {
   }
   foreach inst [$block getInsts] {
     set pin [$inst findITerm SCE]
-    if {$pin ne "NULL" && ![dict exists $reached_pins $pin]} {
+    if {$pin ne "NULL" && ![dict exists $reached_pins $pin] && ![string match spare_* [$inst getName]]} {
       lappend missing [plain_name $inst]
     }
   }
-  check {$missing eq {}} "scan_en reaches every SCE pin [lrange $missing 0 2]"
+  check {$missing eq {}} "scan_en reaches every SCE pin but the spare flops' [lrange $missing 0 2]"
   check {$widest <= 8} "scan_en tree drives at most 8 loads a net ($widest)"
 }
 

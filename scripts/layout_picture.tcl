@@ -1,5 +1,5 @@
 # Usage: QT_QPA_PLATFORM=offscreen openroad -exit scripts/layout_picture.tcl, with LAYOUT_DEF and LAYOUT_PNG set,
-# and optionally LAYOUT_PNG_WIDTH in pixels.
+# and optionally LAYOUT_PNG_WIDTH in pixels and LAYOUT_HIGHLIGHT, a pattern of instance names to highlight.
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 read_lef $platform/lef/sg13g2_tech.lef
@@ -29,6 +29,10 @@ proc save_layout {resolution file} {
   gui::set_display_controls "Misc/Instances/Names" visible true
   gui::set_display_controls "Misc/Instances/Blockages" visible true
   gui::set_display_controls "Misc/Scale bar" visible true
+  if {[info exists ::env(LAYOUT_HIGHLIGHT)] && $::env(LAYOUT_HIGHLIGHT) ne ""} {
+    gui::set_display_controls "Misc/Instances/Names" visible false
+    select -type Inst -name $::env(LAYOUT_HIGHLIGHT) -highlight 0
+  }
   gui::fit
   save_image -resolution $resolution $file
 }

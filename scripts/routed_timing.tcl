@@ -42,15 +42,19 @@ foreach corner {slow fast} {
   puts $out $line
 }
 
-# Recovery and removal at the reset pins, the worst of each
+# Recovery and removal at the reset pins, the worst of each. In shift the resets come from the ports, whose hold
+# paths are false, so that mode has no removal check.
 foreach corner {slow fast} {
   set line [format "mode %-5s corner %-4s" $mode $corner]
   foreach {check delay} {recovery max removal min} {
     set paths [find_timing_paths -corner $corner -path_delay $delay -path_group asynchronous -group_path_count 1]
-    if {$paths eq {}} {
+    if {$paths ne {}} {
+      append line [format " %s WNS %7.3f" $check [sta::time_sta_ui [[lindex $paths 0] slack]]]
+    } elseif {$mode eq "shift" && $check eq "removal"} {
+      append line " removal none"
+    } else {
       error "routed_timing.tcl: no $check check in mode $mode at the $corner corner"
     }
-    append line [format " %s WNS %7.3f" $check [sta::time_sta_ui [[lindex $paths 0] slack]]]
   }
   puts $line
   puts $out $line

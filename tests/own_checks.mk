@@ -37,7 +37,7 @@ VIEW_CHECK = python3 scripts/check_views_sdc.py --db $(VIEWS)/work/$(TOP).odb --
              --fast-spef $(VIEWS)/$(TOP).min.spef --project-sdc constraints/$(TOP).sdc --openroad '$(OPENROAD)'
 LEF_CHECK = python3 scripts/check_lef.py --interface doc/interface.rst --config signoff/$(TOP).toml --tech-lef $(TECH_LEF)
 
-OWN = clock trunk em scan reset util views
+OWN = clock trunk em scan reset util spares views
 
 .PHONY: check-own selftest-own $(addprefix check-,$(OWN)) $(addprefix selftest-,$(OWN)) handoff-reports \
         selftest-handoff-reports
@@ -116,6 +116,11 @@ check-reset:
 # UTILIZATION
 check-util:
 	@LAYOUT_DEF=$(FINAL_DEF) $(RUN_CHECK) utilization 900 $(CHECKS)/util.log $(OPENROAD) scripts/check_util.tcl
+
+# SPARE CELLS
+# Spare gates and flops within reach of each engine unit's registers
+check-spares:
+	@LAYOUT_DEF=$(FINAL_DEF) $(RUN_CHECK) spares 900 $(CHECKS)/spares.log $(OPENROAD) scripts/check_spares.tcl
 
 # HAND-OFF VIEWS
 # The hand-off SDC of each mode against the project's constraints, by worst slack at both corners, and the LEF
@@ -230,6 +235,12 @@ selftest-handoff-reports:
 	$(call expect_no_run,ir_report_stale,$(IR_CASE)/stale.log,older than the layout,$(IR_REPORT_CASE))
 	$(call expect_no_run,clock_latency_layout,$(IR_CASE)/clock.log,could not run: missing layout,\
 	    LAYOUT_DEF=$(IR_CASE)/none.def CLOCK_CORNER=fast timeout 300 $(OPENROAD) scripts/clock_latency.tcl)
+
+# A reach of 20 um, which no unit's registers meet
+selftest-spares:
+	$(call expect_failure,spares,$(SELFTEST)/spares.log,^FAIL spares_u_engine0.u_hunt ,\
+	    LAYOUT_DEF=$(SELFTEST_DEF) SPARE_REACH_UM=20 \
+	    $(RUN_CHECK) spares 900 $(SELFTEST)/spares.log $(OPENROAD) scripts/check_spares.tcl)
 
 # A limit below the layout's utilization
 selftest-util:
