@@ -67,11 +67,11 @@ set_load 0.02 [all_outputs]
 # Port budgets count from the mean clock arrival at the registers. Each clock's budgets take as
 # -reference_pin the register clock pin nearest that mean at both corners. On this layout, in ns:
 #   clock     mean slow/fast   pin slow/fast    reference pin
-#   core_clk  1.847 / 0.877    1.847 / 0.877    u_engine3.u_hunt.g_slot[7].u_slot.state[1]$_DFF_PN0_/CLK
-#   ring_clk  1.639 / 0.792    1.639 / 0.791    u_ring.u_node2.result_data[13]$_DFF_P_/CLK
+#   core_clk  1.920 / 0.910    1.919 / 0.910    u_event_merge.g_queue[1].u_fifo.g_entry[1].stored[7]$_DFF_P_/CLK
+#   ring_clk  1.611 / 0.752    1.618 / 0.756    u_ring.u_node2.req_arg[3]$_DFF_P_/CLK
 
 # INGRESS FROM THE DEMAPPER
-set_input_delay -clock core_clk -reference_pin [get_pins {u_engine3.u_hunt.g_slot[7].u_slot.state[1]$_DFF_PN0_/CLK}] -max 4.0 [get_ports {
+set_input_delay -clock core_clk -reference_pin [get_pins {u_event_merge.g_queue[1].u_fifo.g_entry[1].stored[7]$_DFF_P_/CLK}] -max 4.0 [get_ports {
     ingress0_chan[*]
     ingress0_data[*]
     ingress0_valid
@@ -85,7 +85,7 @@ set_input_delay -clock core_clk -reference_pin [get_pins {u_engine3.u_hunt.g_slo
     ingress3_data[*]
     ingress3_valid
 }]
-set_input_delay -clock core_clk -reference_pin [get_pins {u_engine3.u_hunt.g_slot[7].u_slot.state[1]$_DFF_PN0_/CLK}] -min 0.0 [get_ports {
+set_input_delay -clock core_clk -reference_pin [get_pins {u_event_merge.g_queue[1].u_fifo.g_entry[1].stored[7]$_DFF_P_/CLK}] -min 0.0 [get_ports {
     ingress0_chan[*]
     ingress0_data[*]
     ingress0_valid
@@ -101,7 +101,7 @@ set_input_delay -clock core_clk -reference_pin [get_pins {u_engine3.u_hunt.g_slo
 }]
 
 # EGRESS TO THE CHANNEL SWITCH
-set_output_delay -clock core_clk -reference_pin [get_pins {u_engine3.u_hunt.g_slot[7].u_slot.state[1]$_DFF_PN0_/CLK}] -max 4.6 [get_ports {
+set_output_delay -clock core_clk -reference_pin [get_pins {u_event_merge.g_queue[1].u_fifo.g_entry[1].stored[7]$_DFF_P_/CLK}] -max 4.6 [get_ports {
     egress0_chan[*]
     egress0_data[*]
     egress0_frame
@@ -127,7 +127,7 @@ set_output_delay -clock core_clk -reference_pin [get_pins {u_engine3.u_hunt.g_sl
     egress3_timeslot[*]
     egress3_valid
 }]
-set_output_delay -clock core_clk -reference_pin [get_pins {u_engine3.u_hunt.g_slot[7].u_slot.state[1]$_DFF_PN0_/CLK}] -min 0.0 [get_ports {
+set_output_delay -clock core_clk -reference_pin [get_pins {u_event_merge.g_queue[1].u_fifo.g_entry[1].stored[7]$_DFF_P_/CLK}] -min 0.0 [get_ports {
     egress0_chan[*]
     egress0_data[*]
     egress0_frame
@@ -155,24 +155,24 @@ set_output_delay -clock core_clk -reference_pin [get_pins {u_engine3.u_hunt.g_sl
 }]
 
 # EVENT STREAM
-set_input_delay -clock core_clk -reference_pin [get_pins {u_engine3.u_hunt.g_slot[7].u_slot.state[1]$_DFF_PN0_/CLK}] -max 5.0 [get_ports event_ready]
-set_input_delay -clock core_clk -reference_pin [get_pins {u_engine3.u_hunt.g_slot[7].u_slot.state[1]$_DFF_PN0_/CLK}] -min 0.0 [get_ports event_ready]
-set_output_delay -clock core_clk -reference_pin [get_pins {u_engine3.u_hunt.g_slot[7].u_slot.state[1]$_DFF_PN0_/CLK}] -max 5.0 [get_ports {event_data[*] event_valid}]
-set_output_delay -clock core_clk -reference_pin [get_pins {u_engine3.u_hunt.g_slot[7].u_slot.state[1]$_DFF_PN0_/CLK}] -min 0.0 [get_ports {event_data[*] event_valid}]
+set_input_delay -clock core_clk -reference_pin [get_pins {u_event_merge.g_queue[1].u_fifo.g_entry[1].stored[7]$_DFF_P_/CLK}] -max 5.0 [get_ports event_ready]
+set_input_delay -clock core_clk -reference_pin [get_pins {u_event_merge.g_queue[1].u_fifo.g_entry[1].stored[7]$_DFF_P_/CLK}] -min 0.0 [get_ports event_ready]
+set_output_delay -clock core_clk -reference_pin [get_pins {u_event_merge.g_queue[1].u_fifo.g_entry[1].stored[7]$_DFF_P_/CLK}] -max 5.0 [get_ports {event_data[*] event_valid}]
+set_output_delay -clock core_clk -reference_pin [get_pins {u_event_merge.g_queue[1].u_fifo.g_entry[1].stored[7]$_DFF_P_/CLK}] -min 0.0 [get_ports {event_data[*] event_valid}]
 
 # REGISTER RING
-set_input_delay -clock ring_clk -reference_pin [get_pins {u_ring.u_node2.result_data[13]$_DFF_P_/CLK}] -max 9.0 [get_ports {ring_in_data[*] ring_in_valid}]
-set_input_delay -clock ring_clk -reference_pin [get_pins {u_ring.u_node2.result_data[13]$_DFF_P_/CLK}] -min 0.0 [get_ports {ring_in_data[*] ring_in_valid}]
-set_output_delay -clock ring_clk -reference_pin [get_pins {u_ring.u_node2.result_data[13]$_DFF_P_/CLK}] -max 9.0 [get_ports {ring_out_data[*] ring_out_valid}]
-set_output_delay -clock ring_clk -reference_pin [get_pins {u_ring.u_node2.result_data[13]$_DFF_P_/CLK}] -min 0.0 [get_ports {ring_out_data[*] ring_out_valid}]
+set_input_delay -clock ring_clk -reference_pin [get_pins {u_ring.u_node2.req_arg[3]$_DFF_P_/CLK}] -max 9.0 [get_ports {ring_in_data[*] ring_in_valid}]
+set_input_delay -clock ring_clk -reference_pin [get_pins {u_ring.u_node2.req_arg[3]$_DFF_P_/CLK}] -min 0.0 [get_ports {ring_in_data[*] ring_in_valid}]
+set_output_delay -clock ring_clk -reference_pin [get_pins {u_ring.u_node2.req_arg[3]$_DFF_P_/CLK}] -max 9.0 [get_ports {ring_out_data[*] ring_out_valid}]
+set_output_delay -clock ring_clk -reference_pin [get_pins {u_ring.u_node2.req_arg[3]$_DFF_P_/CLK}] -min 0.0 [get_ports {ring_out_data[*] ring_out_valid}]
 
 # SCAN
 # Scan data moves only in shift, with 10 ns in and out at 40 ns. In func and bist the tester holds scan_in still and
 # never samples scan_out, and they keep the ingress and egress budgets, which the flops' scan inputs still check.
-set_input_delay -clock core_clk -reference_pin [get_pins {u_engine3.u_hunt.g_slot[7].u_slot.state[1]$_DFF_PN0_/CLK}] -max 4.0 [get_ports {scan_in[*]}]
-set_input_delay -clock core_clk -reference_pin [get_pins {u_engine3.u_hunt.g_slot[7].u_slot.state[1]$_DFF_PN0_/CLK}] -min 0.0 [get_ports {scan_in[*]}]
-set_output_delay -clock core_clk -reference_pin [get_pins {u_engine3.u_hunt.g_slot[7].u_slot.state[1]$_DFF_PN0_/CLK}] -max 4.6 [get_ports {scan_out[*]}]
-set_output_delay -clock core_clk -reference_pin [get_pins {u_engine3.u_hunt.g_slot[7].u_slot.state[1]$_DFF_PN0_/CLK}] -min 0.0 [get_ports {scan_out[*]}]
+set_input_delay -clock core_clk -reference_pin [get_pins {u_event_merge.g_queue[1].u_fifo.g_entry[1].stored[7]$_DFF_P_/CLK}] -max 4.0 [get_ports {scan_in[*]}]
+set_input_delay -clock core_clk -reference_pin [get_pins {u_event_merge.g_queue[1].u_fifo.g_entry[1].stored[7]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_in[*]}]
+set_output_delay -clock core_clk -reference_pin [get_pins {u_event_merge.g_queue[1].u_fifo.g_entry[1].stored[7]$_DFF_P_/CLK}] -max 4.6 [get_ports {scan_out[*]}]
+set_output_delay -clock core_clk -reference_pin [get_pins {u_event_merge.g_queue[1].u_fifo.g_entry[1].stored[7]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_out[*]}]
 
 # RESETS
 # Both resets are asserted asynchronously and released through a two-flop synchronizer of their own domain.
