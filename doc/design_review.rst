@@ -402,3 +402,79 @@ after the freeze.
 
 Rows P1a to P1d come from a review of the change for P1 that read only the
 requirements and the specification.
+
+Review of release 1.0
+=====================
+
+Release 1.0 was rebuilt from a clean checkout and read as a block about to go
+into a chip's tapeout. Rows here are numbered Q. Q1 to Q5 are release 1.1;
+Q6 is the metal-only change that follows it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 7 25 25 18 20
+
+   * - No.
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+     - State
+   * - Q1
+     - high
+     - No spare cell in the base layers, so a late logic fix, such as the
+       group write of an unchanged type in the specification's Weaknesses,
+       needs every mask.
+     - Clusters of 12 gates and a scan flop, inputs tied, planned after global
+       placement by the registers of each engine unit until nearly all see 96
+       gates and 8 flops within 150 um (specification, Spare cells).
+     - ``check-spares`` on the final layout; the release 1.1 run record.
+     - Done: 579 clusters, at least 95.6% of each unit's registers reached
+       (L11-h).
+   * - Q2
+     - medium
+     - The rows hold plain fill alone, so the block has no decoupling
+       capacitance beside its clock buffers and registers.
+     - Decap placed before detailed routing, beside the clock tree first, at
+       most half of each gap, sized against 21.1 nF derived from the peak
+       charge per cycle and the droop that the setup margin allows
+       (specification, Decoupling).
+     - Release 1.1 run record; sign-off's DRC and LVS on the layout with
+       decap.
+     - Done: 3.36 nF, 15.9% of the derived need (L11-h). The rest rests on
+       charge that was not measured.
+   * - Q3
+     - medium
+     - Most of 7,123 repair buffers stand in long chains on reset and other
+       high-fanout side nets, and 3,028 tie cells hold one reset pin each.
+     - A planned tree per synchronizer, reset port and scan_en, held from
+       repair; tie cells shared within 40 um up to the fanout limit of 8.
+     - ``scripts/reset_tie_report.tcl`` and ``routed_timing.tcl`` before and
+       after; the release 1.1 run record.
+     - Done: 2,643 tree buffers, at most 10 on an engine path; 946 tie cells;
+       4,487 repair buffers. The router's crosstalk estimate flags 7 held
+       tree nets, which is open.
+   * - Q4
+     - medium
+     - The Liberty views are of the func mode alone, so a chip top cannot time
+       scan through the block.
+     - Shift-mode views at the slow and fast corners, each written in its own
+       session from an SDC without set_driving_cell.
+     - Two ``[[rebuilt]]`` entries; the integration notes.
+     - Done.
+   * - Q5
+     - low
+     - The grid script's comments size the straps at 200 mW while the
+       Sizing section uses 73.75 mW and its glitch allowance.
+     - Comments give the Sizing section's figures.
+     - Reading.
+     - Done.
+   * - Q6
+     - medium
+     - A GROUP_WRITE of an unchanged type frees every member's hunt slot and
+       ends a reservation, so software that refreshes group types restarts
+       every hunt.
+     - Metal-only ECO on the release 1.1 database with its own sign-off
+       configuration and a frozen table.
+     - The ECO's bench run, failing on the release 1.0 RTL.
+     - Open: the next release.

@@ -34,6 +34,12 @@ Engine 0 is at the west end and engine 3 at the east end. The core is inset by
 9.6 um on the east and west and 7.56 um on the north and south, and the die
 edge is the block's boundary for the chip's placement.
 
+The base layers carry spare cell clusters (instances ``spare_*``) for
+metal-only fixes inside the block, and decap cells (``decap_*``) in about half
+of every gap in the rows. Both are physical only as far as the chip is
+concerned: spare outputs are unconnected, their inputs are tied low inside the
+block, and the final netlist leaves decap and fill out.
+
 
 Pins
 ====
@@ -328,6 +334,9 @@ engine's ingress lane. The project's scan check on the final netlist of R1
 shifts 1,095 flops through each chain, so a load takes 1,095 shift cycles. A
 lockup latch (``sg13g2_dllrq_1``) stands wherever a chain passes from
 core_clk flops to ring_clk flops, four in all.
+
+The spare flops (``spare_*_ff``) are in no chain. Their scan inputs and data
+are tied low and their reset is held, so they shift nothing and capture 0.
 
 In scan shift the tester holds scan_mode and scan_en at 1 and drives core_clk
 and ring_clk together at 40 ns (25 MHz). The scan data pins have 10 ns in and

@@ -1240,6 +1240,128 @@ Ingress enters through the gap beside each engine's context pair in the south
 row. Egress, the event stream and the clock pass through the gaps in the north
 row.
 
+Reset and scan enable trees
+---------------------------
+
+Each engine's reset synchronizer drives 1,713 pins (register resets and the
+logic that holds ports in reset), the shared core and ring synchronizers 306
+and 162, and scan_en reaches 8,921 scan enables and clock gate test enables
+across the whole die. In release 1.0 these nets were left to the flow's repair.
+With the Liberty fanout limit of 8 it built trees of its own, but it also cuts
+every long net ahead of a reset pin into pieces of about 125 um against
+crosstalk, and setup repair later strung more buffers onto the recovery paths.
+The result was 3,065 buffers on these nets with up to 31 on one path (core_rst_n
+and the ring reset), 27 in an engine tree and 23 on scan_en.
+
+Release 1.1 plans the trees after global placement
+(``flow/fanout_trees.tcl``), before any repair:
+
+- Each synchronizer moves to the register nearest the middle of its sinks.
+- Sinks are split by location into groups of at most 8 pins, and a group wider
+  than 600 um is split again. Each group gets a buffer at its centre, and
+  the buffers are grouped the same way, level by level, until a root buffer
+  beside the synchronizer (or the port) drives 8 or fewer.
+- A sink far from all others, such as a register that placement pulled into
+  the next engine's quarter, gets repeaters half way to the root until it is
+  within 600 um of it.
+- Each buffer is sized to the span of its net (buf_2 to 150 um, buf_4 to
+  400 um, buf_8 to 1,000 um, buf_16 beyond), nets longer than 250 um get double
+  spacing, and the whole tree is held from repair.
+
+scan_en gets the same tree, which replaces the split that the scan stitching
+step did in release 1.0. The trees are timed like any other path: recovery and
+removal in every mode at both corners, and shift-mode setup and hold on
+scan_en. On the release 1.1 layout they hold 2,643 buffers, with at most 10 on
+an engine's path and 13 on scan_en.
+
+Tie cells
+---------
+
+Every flop of the kit has a reset pin, so each flop without a reset has its
+reset tied high, and the unused write port and BIST inputs of the macros are
+tied too: 4,235 pins in all. The floorplan step gives each its own tie cell,
+and repair split any shared one again, so release 1.0 had 3,028 tie cells
+(some behind buffer chains that placement had added). After global placement
+``flow/tie_share.tcl`` removes those buffers and shares one tie cell among the
+pins of one polarity inside each 40 um square, up to the Liberty fanout limit
+of 8, with the cell at the middle of its pins. The shared cells are held from
+repair.
+
+Spare cells
+-----------
+
+The next change planned for the block is a metal-only fix of the hunt slot
+frees (section Weaknesses). We size the spare set for a fix of that kind in any
+one unit of an engine: about 100 gates and 8 flops of the hunt, the context
+pipeline with its CRC, the signaling or the engine control, reachable within
+150 um of the registers that the fix touches. Longer wires would cost the fix
+more delay than a typical engine path has in hand.
+
+A cluster holds 12 gates and one flop:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 48
+
+   * - Cell
+     - Count
+     - Use
+   * - sg13g2_inv_2
+     - 2
+     - Inversion and local buffering
+   * - sg13g2_nand2_1, sg13g2_nor2_1
+     - 2 each
+     - Qualifying terms, such as a type compare
+   * - sg13g2_xnor2_1, sg13g2_xor2_1
+     - 1 each
+     - Compares and CRC terms
+   * - sg13g2_mux2_1
+     - 2
+     - Select and bypass
+   * - sg13g2_a21oi_1, sg13g2_o21ai_1
+     - 1 each
+     - Set and clear terms of a state bit
+   * - sg13g2_sdfrbpq_1
+     - 1
+     - A state bit, with scan inputs for a later splice into a chain
+
+Eight clusters give the 96 gates and 8 flops of one fix. The clusters are
+placed after global placement (``flow/spares.tcl``). In each engine a cluster
+is added where the most registers of the four units still see fewer than eight
+clusters within reach, at the register nearest the middle of those it serves,
+until nearly every register of each unit sees eight. The plan uses 130 um and
+96%, so that the final layout holds 150 um and 90% after placement has spread
+the clusters and moved the registers. The set therefore follows the registers'
+density and not a grid. The shared event merge, ring and BIST units get
+clusters by the area that their registers cover, eight to a circle of 150 um
+and at least four.
+
+All inputs of a cluster are tied low through tie cells of its own, the flop's
+reset included, so that the flop holds a known 0 in every simulation and only
+its clock pin toggles. The flop's clock is core_clk of its quarter: the trunk
+script hangs it on the tap of that quarter like any other register. Spare flops
+are out of the scan chains, with SCD and SCE tied low, and a fix that uses one
+can splice it into its chain in metal. They are on core_clk alone and take
+constant data, so they add no crossing. Gates and ties are held from repair;
+the flops stay free, because the tree builder stops on a held flop.
+
+Spare cells are counted apart from the design's cells: utilization and the
+cell table leave them out, and ``check-util`` and ``cell_kinds.tcl`` print
+what they add. ``check-spares`` measures the reach in the final layout. On the
+release 1.1 layout the set is 579 clusters (488 in the engines), 9,843 cells
+with their ties and 127,115 um2, which adds 1.85 points to the 51.75% of the
+design's cells, and at least 95.6% of each unit's registers see 96 gates and 8
+flops within 150 um.
+
+Clock trunk clearance
+---------------------
+
+Spare clusters, tree buffers and their tie nets crowded the trunk taps so
+closely that the wide trunk reached the tap inputs only through narrow jogs of
+up to 0.86 um. Soft blockages of 60 by 30 um at the two branch points and 40
+by 15 um under the root keep placement away, the root and taps keep ten free
+sites on each side, and decap stays 6 um away from them.
+
 
 Power grid
 ==========
@@ -1409,6 +1531,38 @@ Metal5 is therefore where tracks can be returned to signals if routing ever
 needs them. Of the 2% at 1.25 times peak, the block's own drop with the
 allowance uses 0.58% (VSS, 6.3 mV). We reserve 0.6% for the block, which leaves
 1.4% (15.1 mV) for the chip's grid down to the TopVia2 landings.
+
+Decoupling
+----------
+
+The decap is sized from the charge that the peak workload draws in one core
+clock cycle and the supply droop that the timing margin allows.
+
+1. Charge. 73.75 mW at 1.08 V and 103.68 MHz is 0.659 nC a cycle for the
+   block, 0.321 nC of it in the standard cells.
+2. Droop. The worst setup slack of release 1.0 was 0.693 ns at the slow
+   corner, 8.0% of the 8.65 ns that the rest of the cycle gives the path. An
+   inverter chain at the slow corner (``sg13g2_inv_1``, fanout 4, 125 C)
+   slows by 12.4% when its supply drops by 5%, a sensitivity of 2.47
+   (``scripts/decap_figures.sh``, which runs the ngspice decks in
+   ``tests/cases/decap``). The margin therefore allows 3.24% of 1.08 V,
+   35.0 mV, and after the static drop of 3.85 mV at peak, 31 mV.
+3. Need. 0.659 nC over 31 mV is 21.1 nF. This counts no charge from the grid
+   within the cycle and none from the cells' own capacitance, so it is an upper
+   bound.
+4. Cells. Each ``sg13g2_decap_8`` gives 35.5 fF and each ``sg13g2_decap_4``
+   17.9 fF (the same script, small signal at 1.2 V, typical models).
+
+``flow/decap.tcl`` places decap after global routing and ahead of detailed
+routing, where it leaves Metal1 clean, and the ECO rounds keep it. It fills at
+most half of each gap in the rows, so that hold and spare fixes still find room
+beside any cell, gaps beside clock tree cells first and then those where the
+registers stand densest. Decap counts as fill, not as utilization. On the
+release 1.1 layout it is 98,730 cells and 3.36 nF, 15.9% of the need, in
+1.21 mm2 of the 2.56 mm2 free in the rows; 42,842 cells stand within 20 um of a
+clock tree cell. The rest of the need must come from the charge that the grid
+delivers within the cycle and from the cells' own capacitance, neither of which
+was measured.
 
 
 Clock
