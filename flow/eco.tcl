@@ -11,6 +11,7 @@ read_db $::env(RESULTS_DIR)/$::env(ECO_INPUT)
 source $::env(PLATFORM_DIR)/setRC.tcl
 source $::env(FASTROUTE_TCL)
 set block [ord::get_db_block]
+set db [ord::get_db]
 
 set ::clock_tree_built 1
 source $::env(FLOW_CONSTRAINTS)
@@ -41,10 +42,99 @@ proc timing_line {label} {
 }
 timing_line before
 
-# CELLS BEFORE REPAIR
+# CELLS BEFORE THE CHANGES
 set cells_before [dict create]
 foreach inst [$block getInsts] {
   dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+# MACRO CLOCK TRIM
+# The tree stage sizes a buffer in front of each macro's clock pins from estimated wires. On the routed wires some
+# came out up to 0.125 ns from their tree's register mean, so every round sizes those more than 30 ps off again
+# from its extraction, the last one on the wires that the rounds before it left.
+proc trim_sinks {net} {
+  set sinks {}
+  set queue [list $net]
+  while {$queue ne {}} {
+    set queue [lassign $queue net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set output ""
+      set inputs 0
+      foreach pin [$inst getITerms] {
+        if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} {
+          set output $pin
+        } elseif {[$pin isInputSignal]} {
+          incr inputs
+        }
+      }
+      if {$output ne "" && ($inputs == 1 || [$inst findITerm GCLK] ne "NULL")} {
+        lappend queue [$output getNet]
+      } else {
+        lappend sinks "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  return $sinks
+}
+
+proc trim_mean {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [get_property [get_pins $pin] arrival_max_rise]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+
+set trim_masters {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1}
+set trim_limit 0.03
+foreach tap [lsort [lmap inst [$block getInsts] { expr {[regexp {^core_clk_tap_[0-3]$} [$inst getName]] ? $inst : [continue]} }]] {
+  set registers {}
+  set macro_pins [dict create]
+  foreach pin [trim_sinks [[$tap findITerm X] getNet]] {
+    set inst [$block findInst [file dirname $pin]]
+    if {[[$inst getMaster] isBlock]} {
+      dict lappend macro_pins [$inst getName] $pin
+    } else {
+      lappend registers $pin
+    }
+  }
+  set register_mean [trim_mean $registers]
+  foreach macro [lsort [dict keys $macro_pins]] {
+    set pins [dict get $macro_pins $macro]
+    set buffers [lmap inst [$block getInsts] {
+      expr {[string match "${macro}_clock_*" [$inst getName]] ? $inst : [continue]}
+    }]
+    set before [expr {[trim_mean $pins] - $register_mean}]
+    set chosen none
+    set offset $before
+    if {abs($before) > $trim_limit && $buffers ne {}} {
+      set original [[[lindex $buffers 0] getMaster] getName]
+      set chosen $original
+      foreach master $trim_masters {
+        foreach buffer $buffers {
+          $buffer setDoNotTouch 0
+          $buffer swapMaster [$db findMaster $master]
+        }
+        set trial [expr {[trim_mean $pins] - $register_mean}]
+        if {abs($trial) < abs($offset)} {
+          set offset $trial
+          set chosen $master
+        }
+      }
+      foreach buffer $buffers {
+        $buffer swapMaster [$db findMaster $chosen]
+        $buffer setDoNotTouch 1
+      }
+      set offset [expr {[trim_mean $pins] - $register_mean}]
+      set chosen "[llength $buffers] x $original -> $chosen"
+    }
+    puts [format "eco: macro %s clock %+.3f ns from its tree's register mean, %+.3f ns before, %s" \
+      $macro $offset $before $chosen]
+  }
 }
 
 # REPAIR
