@@ -68,7 +68,7 @@ set_load 0.02 [all_outputs]
 # -reference_pin the register clock pin nearest that mean at both corners. On this layout, in ns:
 #   clock     mean slow/fast   pin slow/fast    reference pin
 #   core_clk  1.920 / 0.910    1.919 / 0.910    u_event_merge.g_queue[1].u_fifo.g_entry[1].stored[7]$_DFF_P_/CLK
-#   ring_clk  1.611 / 0.752    1.618 / 0.756    u_ring.u_node2.req_arg[3]$_DFF_P_/CLK
+#   ring_clk  1.610 / 0.752    1.607 / 0.745    u_ring.u_node3.out_valid$_DFF_PN0_/CLK
 
 # INGRESS FROM THE DEMAPPER
 set_input_delay -clock core_clk -reference_pin [get_pins {u_event_merge.g_queue[1].u_fifo.g_entry[1].stored[7]$_DFF_P_/CLK}] -max 4.0 [get_ports {
@@ -161,10 +161,10 @@ set_output_delay -clock core_clk -reference_pin [get_pins {u_event_merge.g_queue
 set_output_delay -clock core_clk -reference_pin [get_pins {u_event_merge.g_queue[1].u_fifo.g_entry[1].stored[7]$_DFF_P_/CLK}] -min 0.0 [get_ports {event_data[*] event_valid}]
 
 # REGISTER RING
-set_input_delay -clock ring_clk -reference_pin [get_pins {u_ring.u_node2.req_arg[3]$_DFF_P_/CLK}] -max 9.0 [get_ports {ring_in_data[*] ring_in_valid}]
-set_input_delay -clock ring_clk -reference_pin [get_pins {u_ring.u_node2.req_arg[3]$_DFF_P_/CLK}] -min 0.0 [get_ports {ring_in_data[*] ring_in_valid}]
-set_output_delay -clock ring_clk -reference_pin [get_pins {u_ring.u_node2.req_arg[3]$_DFF_P_/CLK}] -max 9.0 [get_ports {ring_out_data[*] ring_out_valid}]
-set_output_delay -clock ring_clk -reference_pin [get_pins {u_ring.u_node2.req_arg[3]$_DFF_P_/CLK}] -min 0.0 [get_ports {ring_out_data[*] ring_out_valid}]
+set_input_delay -clock ring_clk -reference_pin [get_pins {u_ring.u_node3.out_valid$_DFF_PN0_/CLK}] -max 9.0 [get_ports {ring_in_data[*] ring_in_valid}]
+set_input_delay -clock ring_clk -reference_pin [get_pins {u_ring.u_node3.out_valid$_DFF_PN0_/CLK}] -min 0.0 [get_ports {ring_in_data[*] ring_in_valid}]
+set_output_delay -clock ring_clk -reference_pin [get_pins {u_ring.u_node3.out_valid$_DFF_PN0_/CLK}] -max 9.0 [get_ports {ring_out_data[*] ring_out_valid}]
+set_output_delay -clock ring_clk -reference_pin [get_pins {u_ring.u_node3.out_valid$_DFF_PN0_/CLK}] -min 0.0 [get_ports {ring_out_data[*] ring_out_valid}]
 
 # SCAN
 # Scan data moves only in shift, with 10 ns in and out at 40 ns. In func and bist the tester holds scan_in still and
