@@ -1,16 +1,16 @@
 name,figure,value
 mrigal_frm,bench_latency_cycles,4
 mrigal_frm,bench_throughput_mbps,829
-mrigal_frm,cell_area_um2,944381
+mrigal_frm,cell_area_um2,1.0715e+06
 mrigal_frm,core_area_um2,6.87835e+06
 mrigal_frm,die_area_um2,6.98311e+06
 mrigal_frm,excepted_endpoints,15996
 mrigal_frm,exceptions,8
-mrigal_frm,hold_slack_ns,0.071494
+mrigal_frm,hold_slack_ns,0.077074
 mrigal_frm,max_delays_ns,49.645
 mrigal_frm,period_ns,9.645
-mrigal_frm,power_mw,73.7464
-mrigal_frm,setup_slack_ns,0.693399
+mrigal_frm,power_mw,76.5113
+mrigal_frm,setup_slack_ns,0.596496
 mrigal_frm,synth_cells,36704
 mrigal_frm,timed_endpoints,80328
-mrigal_frm,wire_length_um,3.65386e+06
+mrigal_frm,wire_length_um,3.83296e+06
