@@ -429,7 +429,7 @@ Q6 is the metal-only change that follows it.
        placement by the registers of each engine unit until nearly all see 96
        gates and 8 flops within 150 um (specification, Spare cells).
      - ``check-spares`` on the final layout; the release 1.1 run record.
-     - Done: 579 clusters, at least 95.6% of each unit's registers reached
+     - Done: 579 clusters, at least 96.8% of each unit's registers reached
        (L11-h).
    * - Q2
      - medium

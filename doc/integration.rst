@@ -8,12 +8,13 @@ Mrigal-FRM is the receive framer bank, a hardened block of 5,263.2 by 1,326.78 u
 What is seen at the ports and registers is specified in Mrigal-FRM interface,
 and the block's design in Mrigal-FRM specification.
 
-Each figure names the layout and run it comes from. R1 is the release layout,
-built by ``make layout`` from the RTL and layout scripts of f595ad8 on the
-frozen outline (run record Closure after the first full pass, and the sign-off
-record). Its figures come from the whole sign-off run on it, from the
-project's own checks and from ``make handoff-reports`` on that run. The
-earlier layout run 11 is named only where it compares.
+Each figure names the layout and run it comes from. L11-j is the release 1.1
+layout, built by ``make layout`` at ddea905 on the frozen outline (run record
+Release 1.1). Its figures come from the whole sign-off run on it, from the
+project's own checks and from ``make handoff-reports`` on that run. R1, the
+release 1.0 layout (f595ad8's scripts), is named where a figure is still its
+own or where it compares; the pins and supply stripes of the two are the
+same.
 
 
 Placement
@@ -128,9 +129,9 @@ The chip lands TopVia2 on each stripe in a square of 30 by 30 um centred at
 mid-height (y = 663.39 um), which is where sign-off fed the block. A landing
 spread further along the stripe can only lower the block's drop. Each landing
 must hold at least 6 TopVia2 cuts, since a cut may carry 4.2 mA at peak (70% of
-the LEF's 10 mA derated to 60%) and the largest tap draws 23.9 mA at 1.25 times
-peak with the glitch allowance of the specification (section Sizing). The
-square holds 15 by 15 cuts at the LEF's spacing.
+the LEF's 10 mA derated to 60%) and the largest tap of L11-j draws 24.7 mA at
+1.25 times peak with the glitch allowance of the specification (section
+Sizing). The square holds 15 by 15 cuts at the LEF's spacing.
 
 .. list-table::
    :header-rows: 1
@@ -146,40 +147,40 @@ square holds 15 by 15 cuts at the LEF's spacing.
      - 493.82 to 523.82
      - 528.82 to 558.82
      - 508.82, 543.82
-     - 14.45 / 14.69
-     - 18.06 / 18.36
+     - 14.76 / 14.98
+     - 18.45 / 18.72
    * - 1
      - 1,546.46 to 1,576.46
      - 1,581.46 to 1,611.46
      - 1,561.46, 1,596.46
-     - 13.83 / 14.05
-     - 17.28 / 17.56
+     - 14.45 / 14.61
+     - 18.06 / 18.26
    * - 2
      - 2,599.10 to 2,629.10
      - 2,634.10 to 2,664.10
      - 2,614.10, 2,649.10
-     - 11.52 / 11.71
-     - 14.40 / 14.63
+     - 11.82 / 12.09
+     - 14.78 / 15.11
    * - 3
      - 3,651.74 to 3,681.74
      - 3,686.74 to 3,716.74
      - 3,666.74, 3,701.74
-     - 13.79 / 13.63
-     - 17.23 / 17.04
+     - 14.63 / 14.52
+     - 18.28 / 18.15
    * - 4
      - 4,704.38 to 4,734.38
      - 4,739.38 to 4,769.38
      - 4,719.38, 4,754.38
-     - 14.71 / 14.20
-     - 18.39 / 17.75
+     - 15.17 / 14.63
+     - 18.96 / 18.29
 
-The currents are R1's at the peak workload, 73.75 mW at the slow corner, or
-68.28 mA per rail. They leave out glitch power, for which the specification
-allows a factor of 1.30 on every current (estimate), so the largest tap (VDD,
-tap 4) may draw 19.1 mA at peak and 23.9 mA at 1.25 times peak. A TopMetal2
-strap that feeds one tap from one side then needs at least 3.6 um for EM at
-1.25 times peak, like the TopVia2 count (6.72 mA/um, 70% of the LEF's 16 mA/um
-derated to 60%).
+The currents are L11-j's at the peak workload, 76.51 mW at the slow corner, or
+70.84 mA per rail (R1: 73.75 mW). They leave out glitch power, for which the
+specification allows a factor of 1.30 on every current (estimate), so the
+largest tap (VDD, tap 4) may draw 19.7 mA at peak and 24.7 mA at 1.25 times
+peak. A TopMetal2 strap that feeds one tap from one side then needs at least
+3.7 um for EM at 1.25 times peak (6.72 mA/um, 70% of the LEF's 16 mA/um derated
+to 60%), and each landing at least 6 TopVia2 cuts.
 
 The static drop is shared between the levels, because the chip's drop to a
 landing and the block's drop from it add. The target is 2% of 1.08 V (21.6 mV)
@@ -192,12 +193,12 @@ at 1.25 times peak.
    * - Drop from the landings to the worst pin
      - VDD
      - VSS
-   * - At peak, R1
-     - 3.58 mV (0.331%)
-     - 3.85 mV (0.356%)
-   * - At 1.25 x peak, R1
-     - 4.47 mV (0.414%)
-     - 4.81 mV (0.445%)
+   * - At peak, L11-j
+     - 3.61 mV (0.335%)
+     - 3.87 mV (0.358%)
+   * - At 1.25 x peak, L11-j
+     - 4.52 mV (0.418%)
+     - 4.84 mV (0.448%)
    * - At 1.25 x peak with the glitch allowance (estimate)
      - 5.8 mV (0.54%)
      - 6.3 mV (0.58%)
@@ -215,7 +216,7 @@ core_clk enters at the centre of the north edge. Its pin is drawn on Metal2
 0.40 um wide, twice the layer's minimum, and 10.14 um long, down to the input
 of the root buffer (``sg13g2_buf_16``) in the top row. The trunk from the pin
 through the root buffer to the four engine taps keeps twice the minimum width
-and spacing (0.400 um on the narrowest of its 22 segments in R1, by the
+and spacing (0.400 um on the narrowest of its 24 segments in L11-j, by the
 project's trunk check). The one exception is where the router enters the input
 pin of the tap buffer ``core_clk_tap_3``: a Metal3 taper at the layer's own
 0.20 um width, of which 0.14 um lies outside the trunk's full-width metal. The
@@ -230,10 +231,11 @@ asynchronous outside scan shift.
 
 The chip balances its clocks against these arrivals at the block's pins. They
 are measured from the clock pin to the clock pins of the registers and macros
-(core_clk 8,347 registers and 32 macro pins, ring_clk 445 registers), without
-the block's 5% derate, by ``scripts/clock_latency.tcl`` on R1
-(``make handoff-reports``). Both corners use the parasitics of R1's whole
-sign-off run, maximum RC at the slow corner and minimum RC at the fast corner.
+(core_clk 8,926 registers, the 579 spare flops among them, and 32 macro pins,
+ring_clk 445 registers), without the block's 5% derate, by
+``scripts/clock_latency.tcl`` on L11-j (``make handoff-reports``). Both corners
+use the parasitics of L11-j's whole sign-off run, maximum RC at the slow corner
+and minimum RC at the fast corner.
 
 .. list-table::
    :header-rows: 1
@@ -245,29 +247,29 @@ sign-off run, maximum RC at the slow corner and minimum RC at the fast corner.
      - Latest (ns)
      - Spread (ns)
    * - core_clk, slow
-     - 1.724
-     - 1.847
-     - 1.944
-     - 0.220
+     - 1.817
+     - 1.920
+     - 2.082
+     - 0.265
    * - core_clk, fast
-     - 0.825
-     - 0.877
-     - 0.933
-     - 0.108
+     - 0.855
+     - 0.910
+     - 1.005
+     - 0.150
    * - ring_clk, slow
-     - 1.621
-     - 1.639
-     - 1.669
-     - 0.048
+     - 1.567
+     - 1.610
+     - 1.683
+     - 0.116
    * - ring_clk, fast
-     - 0.763
-     - 0.792
-     - 0.812
-     - 0.049
+     - 0.733
+     - 0.752
+     - 0.791
+     - 0.058
 
-The project's clock check measured the latest core_clk arrival of R1 at
-2.041 ns and its skew at 0.231 ns, derate included, against targets of 3.0 ns
-and 0.6 ns (layout run 11 gave 2.066 ns and 0.369 ns). Port budgets count from
+The project's clock check measured the latest core_clk arrival of L11-j at
+2.187 ns and its skew at 0.279 ns, derate included, against targets of 3.0 ns
+and 0.6 ns (R1 gave 2.041 ns and 0.231 ns). Port budgets count from
 the mean arrival at the registers, so the chip times each port path as if the
 block's register were clocked at that mean.
 
@@ -322,7 +324,7 @@ shared node (node 4), in the functional clocking:
 
 The packet format and the registers are in Mrigal-FRM interface, sections
 Register ring and Shared registers. BIST passes on the final netlist in gate
-simulation (R1).
+simulation (R1 and L11-j).
 
 
 Scan
@@ -330,7 +332,7 @@ Scan
 
 The block has full scan on 8 chains, from scan_in[i] to scan_out[i]. Chains 2n
 and 2n+1 hold the flops of engine n's region, and their pins stand beside that
-engine's ingress lane. The project's scan check on the final netlist of R1
+engine's ingress lane. The project's scan check on the final netlist of L11-j
 shifts 1,095 flops through each chain, so a load takes 1,095 shift cycles. A
 lockup latch (``sg13g2_dllrq_1``) stands wherever a chain passes from
 core_clk flops to ring_clk flops, four in all.

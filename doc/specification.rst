@@ -1350,7 +1350,7 @@ cell table leave them out, and ``check-util`` and ``cell_kinds.tcl`` print
 what they add. ``check-spares`` measures the reach in the final layout. On the
 release 1.1 layout the set is 579 clusters (488 in the engines), 9,843 cells
 with their ties and 127,115 um2, which adds 1.85 points to the 51.75% of the
-design's cells, and at least 95.6% of each unit's registers see 96 gates and 8
+design's cells, and at least 96.8% of each unit's registers see 96 gates and 8
 flops within 150 um.
 
 Clock trunk clearance

@@ -140,3 +140,103 @@ placed standard cells over the core. The routing runs 1 to 9 are in the routing 
      - 0 (main rules)
      - 48,152 cells / 51.76%
      - `sign-off <signoff.rst>`__
+   * - L11-a
+     - working tree after c1467e4
+     - routing; fill stopped (DPL-0033, decap off the site grid)
+     - not measured
+     - not measured
+     - not measured
+     - 0
+     - not run
+     - not measured
+     - `release 1.1 <release_1_1.rst>`__
+   * - L11-b
+     - working tree after c1467e4
+     - hand-off, ECO
+     - +0.562 (nominal RC)
+     - 0
+     - +0.057 (fast, nominal RC)
+     - 0
+     - not run
+     - 51.87%
+     - `release 1.1 <release_1_1.rst>`__
+   * - L11-c
+     - working tree after c1467e4
+     - hand-off, ECO
+     - +0.282 (nominal RC)
+     - 0
+     - +0.076 (fast, nominal RC)
+     - 0
+     - not run
+     - 51.69%
+     - `release 1.1 <release_1_1.rst>`__
+   * - L11-d
+     - working tree after c1467e4
+     - hand-off, ECO; sign-off --only slack and others
+     - +0.319 (nominal RC)
+     - 0
+     - +0.095 (fast, nominal RC)
+     - 0
+     - not run
+     - 51.71%
+     - `release 1.1 <release_1_1.rst>`__
+   * - L11-e
+     - working tree after c1467e4
+     - hand-off, ECO
+     - +1.081 (nominal RC)
+     - 0
+     - +0.089 (fast, nominal RC)
+     - 0
+     - not run
+     - not measured
+     - `release 1.1 <release_1_1.rst>`__
+   * - L11-f
+     - working tree after c1467e4
+     - routing; dropped (group span of 300 um)
+     - not measured
+     - not measured
+     - not measured
+     - 0
+     - not run
+     - not measured
+     - `release 1.1 <release_1_1.rst>`__
+   * - L11-g
+     - working tree after c1467e4
+     - hand-off, ECO
+     - +0.500 (nominal RC)
+     - 0
+     - +0.092 (fast, nominal RC)
+     - 0
+     - not run
+     - 51.67%
+     - `release 1.1 <release_1_1.rst>`__
+   * - L11-h
+     - b397781
+     - hand-off, views, whole sign-off run with record (SIGNOFF PASS); own clock check failed (macro offset)
+     - +0.596 (sign-off)
+     - 0
+     - +0.077 (sign-off, fast)
+     - 0
+     - 0 (main rules)
+     - 46,184 cells / 51.75%
+     - `release 1.1 <release_1_1.rst>`__
+   * - L11-i
+     - working tree after 22a8711 (macro clock trim in the first ECO round)
+     - ECO, own clock check
+     - +0.896 (nominal RC)
+     - 0
+     - +0.090 (fast, nominal RC)
+     - 0
+     - not run
+     - not measured
+     - `release 1.1 <release_1_1.rst>`__
+   * - L11-j
+     - ddea905
+     - ECO, views, whole sign-off run with record (SIGNOFF PASS), own checks all pass; the release layout
+     - +0.596 (sign-off)
+     - 0
+     - +0.077 (sign-off, fast)
+     - 0
+     - 0 (main rules)
+     - 46,264 cells / 51.76%
+     - `release 1.1 <release_1_1.rst>`__
