@@ -17,8 +17,8 @@ Reset nets and tie cells in release 1.0
 
 We read the nets behind each reset synchronizer, the two reset ports and scan_en in the release 1.0 layout
 (rebuilt from 08c6fff, byte-equal to R1) with ``scripts/reset_tie_report.tcl``. Repair had built trees under the
-fanout limit of 8, then cut every long branch ahead of a reset pin into pieces of about 125 um; the router counts
-such a net as one that switching neighbours could flip (RSZ-9970, 166 nets at the first repair). Setup repair
+fanout limit of 8, then cut every long branch ahead of a reset pin into pieces of about 125 um, because the
+router counts such a net as one that switching neighbours could flip (RSZ-9970 in its placement log). Setup repair
 then added ``rebuffer`` chains on the recovery paths. The longest engine path had 27 buffers, with hops of 60 to
 280 um between them, and the deepest was 31 on core_rst_n and on the ring reset. Placement had also left 1,319
 buffers behind tie cells, which repair removed again while it gave every tied pin a tie cell of its own.
@@ -34,7 +34,8 @@ placement and holds it, and shares tie cells within 40 um squares. What failed o
   with repeaters half way to the root for far sinks.
 - L11-c: setup fell to +0.28 ns at the router's extraction on a path from the CRC logic in the south channel to
   a signaling register across the hunt macro row (an o21ai_1 driving 300 um). Setup repair now works to 0.3 ns
-  (L11-d on), and L11-h has +0.90 ns there.
+  (L11-d on). L11-h has +0.90 ns at the router's extraction and +0.60 ns at sign-off's, on the same kind of path
+  in engine 3.
 - L11-d: sign-off's netlist reader stopped on the final netlist (``Failed to detect width for identifier
   \tie_hi_3_5_0``), because the new nets had the names of their cells. They are now named apart.
 - L11-f: a group span of 300 um in place of 600 gave 12 and 13 levels in the engine trees and more nets that
