@@ -240,3 +240,13 @@ placed standard cells over the core. The routing runs 1 to 9 are in the routing 
      - 0 (main rules)
      - 46,264 cells / 51.76%
      - `release 1.1 <release_1_1.rst>`__
+   * - release 1.1
+     - c014a0d (clean clone, empty build; layout byte-equal to L11-j)
+     - ``make release``: layout, views, whole sign-off run at the release bars (SIGNOFF PASS), own checks, reports
+     - +0.596 (sign-off)
+     - 0
+     - +0.077 (sign-off, fast)
+     - 0
+     - 0 (main rules)
+     - 46,264 cells / 51.76%
+     - `release 1.1 <release_1_1.rst>`__

@@ -212,8 +212,8 @@ the check then left them out as tile-edge markers and passed.
      - 944,381 um2
      - 1,070,736 um2
 
-Power rose by 2.7 mW, mostly in the clock: the 579 spare flops are on the tree and the trees' buffers are larger.
-The spare flops add load to the tree but no timing target moved past its limit.
+Power rose by 2.7 mW. The 579 spare flops on the clock tree and the larger buffers of the planned trees are the
+new switching loads; how the rise splits between them was not measured. No timing target moved past its limit.
 
 Own checks on L11-h
 -------------------
@@ -256,3 +256,24 @@ at least 96.8% of each unit's registers, hand-off SDCs within 11.4 ps of the pro
 
 EM rose from 12.1% of the LEF limit in release 1.0 to 19.2%, still on Metal1 at a cell's own supply pin; we did
 not trace which cell. A clean clone at ddea905 gave a layout byte-equal to L11-j (DEF and netlist).
+
+Release run
+-----------
+
+``make release`` in a clean clone at c014a0d, with an empty ``build/``: the layout came out byte-equal to L11-j, the
+views equal to the committed ones, and ``signoff run signoff/mrigal_frm.toml --release`` ended::
+
+   PASS  drc          3 of 3 items passed, 2929 s
+   PASS  faults       4 of 4 items passed, 124 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS mrigal_frm: 32 passed; not applicable: frozen, levels
+
+with the figures of the record run (setup +0.596 ns, hold +0.077 ns, 76.51 mW, drop 0.358%, 0 DRC markers). The
+own checks after it all passed with the figures above, and ``handoff-reports`` wrote the EM and IR reports and the
+clock arrivals that the integration notes quote.
+
+What stays open: decap covers 15.9% of the derived need; the router's crosstalk estimate flags 7 held tree nets
+(worst 0.6 of the supply), with no crosstalk analysis to judge them; the trees' larger drivers cost 5,800 um2 and
+1.3 uW over the chains they replace, and power rose by 2.7 mW with the spare flops on the clock tree; EM rose to
+32% of the derated limit, on Metal1 inside a decap cell's supply pin, where the solver passes rail current through
+the pin's metal.
