@@ -143,7 +143,9 @@ units, 9,843 cells with their ties, 127,115 um2, 1.85% of the core, counted apar
      - 100%
      - 100%
 
-The first placements failed this check: per-unit k-means clusters (148 in all) reached the bar at 0 to 30% of
+``make -f tests/own_checks.mk selftest-spares`` runs the check with a 20 um reach on the same layout, where it
+fails as it must (``FAIL spares_u_engine0.u_hunt 0.0 90 % of 869 registers``). The first placements failed this
+check: per-unit k-means clusters (148 in all) reached the bar at 0 to 30% of
 registers, clusters by register area (359) at 0 to 81%, and the greedy plan at 150 um and 90% at 72 to 97% after
 placement had moved the registers. The plan at 130 um and 96% passes with the margin above. The spare flops sit on
 core_clk of their quarter and widen no clock target: insertion and skew are in the sign-off section below.
