@@ -49,7 +49,8 @@ tests-sim tests-bench tests-floorplan tests-scripts:
 endif
 
 .PHONY: all synth equiv equiv-synth equiv-place sim bench flow-place flow-final flow-eco layout layout-timing layout-picture \
-        handoff handoff-update signoff signoff-early release ci \
+        handoff handoff-update signoff signoff-early release ci eco eco-source eco-synth eco-sim eco-handoff \
+        eco-handoff-update eco-tests-scripts eco-handoff-reports \
         tests-sim tests-bench tests-floorplan tests-scripts
 .DELETE_ON_ERROR:
 
@@ -183,9 +184,12 @@ OPENROAD_VIEWS = openroad -no_splash -threads $(THREADS) -exit
 
 handoff: $(addprefix $(VIEWS)/,$(TOP).gds $(TOP).v $(TOP).max.spef $(TOP).min.spef $(TEXT_VIEWS))
 
+# The views of the current release are committed in handoff/, and those of release 1.1 in handoff/release_1_1/.
+HANDOFF_COMMITTED = handoff/release_1_1
+
 handoff-update: handoff
-	mkdir -p handoff
-	cp $(addprefix $(VIEWS)/,$(TEXT_VIEWS)) handoff/
+	mkdir -p $(HANDOFF_COMMITTED)
+	cp $(addprefix $(VIEWS)/,$(TEXT_VIEWS)) $(HANDOFF_COMMITTED)/
 
 $(LAYOUT_FILES) $(SCAN_CHAIN_LIST) &:
 	$(MAKE) layout
@@ -259,25 +263,110 @@ $(VIEWS)/$(TOP).scan.toml: $(HANDOFF)/6_final.odb $(SCAN_CHAIN_LIST) $(VIEWS)/$(
 	$(call view_step,LAYOUT_ODB=$< SCAN_CHAIN_FILE=$(SCAN_CHAIN_LIST) SHIFT_SDC=$(VIEWS)/$(TOP).shift.sdc SCAN_DESCRIPTION=$@ \
 	    $(LAYOUT_SHELL) -threads $(THREADS) -exit scripts/handoff_scan.tcl,$(VIEW_WORK)/scan.log)
 
+# RELEASE 1.2: METAL-ONLY ECO
+# The change of release 1.2 is kept as patches of rtl/ and tb/, applied to a copy below build/. Its layout is the
+# routed database of release 1.1 with spare gates reconnected: only the nets whose pins change are routed again,
+# and no cell is added, removed, moved or resized.
+ECO_NAME = group_write_same_type
+ECO_PATCHES = eco/$(ECO_NAME)
+ECO_SOURCE = $(BUILD)/eco/src
+ECO_STAMP = $(ECO_SOURCE)/patched
+ECO_DESIGN = design.eco.json
+ECO_SYNTH_DIR = $(BUILD)/eco/synth
+ECO_SYNTH_NETLIST = $(ECO_SYNTH_DIR)/$(TOP).v
+SPARE_VARIANT = spare_eco
+SPARE_RESULTS = $(WORK_HOME)/results/ihp-sg13g2/$(TOP)/$(SPARE_VARIANT)
+SPARE_FINAL = $(SPARE_RESULTS)/6_final.gds
+ECO_HANDOFF = $(WORK_HOME)/results/final_eco
+ECO_CONFIG = signoff/$(TOP)_eco.toml
+ECO_VIEWS = $(BUILD)/handoff_eco
+SPARE_FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk WORK_HOME=$(WORK_HOME) \
+             FLOW_VARIANT=$(SPARE_VARIANT) SYNTH_NETLIST=$(SYNTH_NETLIST) FLOW_SDC=$(SDC) SIGNOFF_MODE=func $(FLOW_TOOL)
+
+eco-source: $(ECO_STAMP)
+
+$(ECO_STAMP): $(RTL) $(wildcard tb/*.sv) $(ECO_PATCHES)/rtl.patch $(ECO_PATCHES)/tb.patch
+	rm -rf $(ECO_SOURCE)
+	mkdir -p $(ECO_SOURCE)
+	cp -r rtl tb $(ECO_SOURCE)/
+	patch -p1 -s -d $(ECO_SOURCE) < $(ECO_PATCHES)/rtl.patch
+	patch -p1 -s -d $(ECO_SOURCE) < $(ECO_PATCHES)/tb.patch
+	touch $@
+
+# The patched RTL is synthesized as release 1.1's was. Its netlist is the reference of sign-off's equivalence check.
+eco-synth: $(ECO_SYNTH_NETLIST)
+
+$(ECO_SYNTH_NETLIST): DESIGN_JSON = $(ECO_DESIGN)
+$(ECO_SYNTH_NETLIST): SYNTH_DIR = $(ECO_SYNTH_DIR)
+$(ECO_SYNTH_NETLIST): $(ECO_STAMP) $(ECO_DESIGN) $(SDC) tools/synth.tcl
+	rm -rf $(SYNTH_DIR)
+	mkdir -p $(SYNTH_DIR)
+	$(SYNTH) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	$(SYNTH_SUMMARY)
+
+# The bench on the patched copy
+eco-sim: $(ECO_STAMP)
+	BENCH_SOURCE=$(ECO_SOURCE) BENCH_BUILD=$(abspath $(BUILD))/eco/bench bash tests/run_bench.sh \
+	    $$(python3 -c 'import json; print(" ".join(json.load(open("$(ECO_DESIGN)"))["bench"]["plusargs"]))')
+
+$(SPARE_FINAL): $(HANDOFF)/6_final.odb flow/spare_eco.tcl
+	rm -rf $(SPARE_RESULTS) $(WORK_HOME)/logs/ihp-sg13g2/$(TOP)/$(SPARE_VARIANT) $(WORK_HOME)/reports/ihp-sg13g2/$(TOP)/$(SPARE_VARIANT)
+	mkdir -p $(SPARE_RESULTS)
+	cp $(HANDOFF)/6_final.odb $(SPARE_RESULTS)/6_eco_base.odb
+	cp $(HANDOFF)/6_final.sdc $(SPARE_RESULTS)/6_final.sdc
+	$(SPARE_FLOW) ECO_INPUT=6_eco_base.odb ECO_OUTPUT=6_1_fill.odb RUN_SCRIPT=flow/spare_eco.tcl RUN_LOG_NAME_STEM=6_spare_eco run
+	test -f $(SPARE_RESULTS)/6_1_fill.odb
+	cp $(SPARE_RESULTS)/6_final.sdc $(SPARE_RESULTS)/6_1_fill.sdc
+	$(SPARE_FLOW) do-6_report do-gds
+
+eco: $(SPARE_FINAL) $(ECO_SYNTH_NETLIST)
+	mkdir -p $(ECO_HANDOFF)
+	cp -p $(foreach f,odb def gds v sdc,$(SPARE_RESULTS)/6_final.$(f)) $(ECO_HANDOFF)/
+
+# Hand-off views of the ECO layout, built by the same rules into their own folder
+eco-handoff: eco
+	$(MAKE) --no-print-directory handoff HANDOFF=$(ECO_HANDOFF) VIEWS=$(ECO_VIEWS)
+
+eco-handoff-update: eco-handoff
+	$(MAKE) --no-print-directory handoff-update HANDOFF=$(ECO_HANDOFF) VIEWS=$(ECO_VIEWS) HANDOFF_COMMITTED=handoff
+
+# The project's own checks on the ECO layout, with the patched RTL and sign-off's run of the ECO configuration
+ECO_CHECKS = FINAL_DIR=$(ECO_HANDOFF) SIGNOFF_RUN=$(BUILD)/signoff/$(TOP)_eco CHECKS=$(BUILD)/checks_eco \
+             VIEWS=$(ECO_VIEWS) HANDOFF_DIR=$(ECO_VIEWS) DESIGN_JSON=$(ECO_DESIGN) SIGNOFF_CONFIG=$(ECO_CONFIG)
+
+eco-tests-scripts:
+	$(MAKE) --no-print-directory tests-scripts $(ECO_CHECKS)
+
+eco-handoff-reports:
+	$(MAKE) --no-print-directory -f tests/own_checks.mk handoff-reports $(ECO_CHECKS)
+
 # SIGN-OFF
 # The committed hand-off views are compared with a fresh build of them.
-signoff: layout
+signoff: layout eco
 	$(MAKE) handoff
 	signoff run $(SIGNOFF_CONFIG)
 	$(MAKE) tests-scripts
 	$(MAKE) -f tests/own_checks.mk handoff-reports
+	$(MAKE) eco-handoff
+	signoff run $(ECO_CONFIG)
+	$(MAKE) eco-tests-scripts
+	$(MAKE) eco-handoff-reports
 
 # RELEASE
-# The release bars allow nothing open, so signoff/pending and tb/pending must be empty or absent. The release run
-# compares its figures with runs/signoff.csv, which a whole run of its own with --record has written for the same
-# layout.
-release: layout
+# The release bars allow nothing open, so signoff/pending and tb/pending must be empty or absent. Each release run
+# compares its figures with runs/signoff.csv, which a whole run of its own configuration with --record has written
+# for the same layout.
+release: layout eco
 	@for list in signoff/pending tb/pending; do \
 	    if [ -s $$list ] && grep -qvE '^[[:space:]]*(#|$$)' $$list; then echo "release: $$list is not empty" >&2; exit 1; fi; done
 	$(MAKE) handoff
 	signoff run $(SIGNOFF_CONFIG) --release
 	$(MAKE) tests-scripts
 	$(MAKE) -f tests/own_checks.mk handoff-reports
+	$(MAKE) eco-handoff
+	signoff run $(ECO_CONFIG) --release
+	$(MAKE) eco-tests-scripts
+	$(MAKE) eco-handoff-reports
 
 signoff-early: $(PLACED_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF)

@@ -126,7 +126,14 @@ def main():
     expected = interface_ports(args.interface)
     (width, height), pins, obstructions, layers = parse_lef(args.lef)
     running = directions(args.tech_lef)
-    sources = tomllib.loads(Path(args.config).read_text())["power"]["sources"]
+    config = tomllib.loads(Path(args.config).read_text())
+    power = dict(config.get("power", {}))
+    includes = config.get("include", [])
+    for include in [includes] if isinstance(includes, str) else includes:
+        power.update(tomllib.loads(Path(include).read_text()).get("power", {}))
+    if "sources" not in power:
+        raise ValueError(f"{args.config} and its includes give no power.sources")
+    sources = power["sources"]
     results = []
 
     # SIZE

@@ -1,7 +1,8 @@
 # Usage: openroad -exit scripts/check_spares.tcl, with LAYOUT_DEF set to the routed DEF. For the registers of each
 # engine unit, counts the spare gates and flops within SPARE_REACH_UM (default 150) of the register, and fails
 # a unit where fewer than SPARE_SHARE_PCT (default 90) of its registers reach SPARE_GATES (default 96) gates and
-# SPARE_FLOPS (default 8) flops. Exits 1 on a failed unit and 2 when the check cannot run.
+# SPARE_FLOPS (default 8) flops. A spare whose output drives a load has been used by an ECO: it is counted apart
+# and serves no longer. Exits 1 on a failed unit and 2 when the check cannot run.
 proc setting {name default} {
   if {[info exists ::env($name)] && $::env($name) ne ""} {
     return $::env($name)
@@ -35,6 +36,7 @@ proc main {} {
   set registers [dict create]
   set gate_count 0
   set flop_count 0
+  set used_count 0
   foreach inst [$block getInsts] {
     set name [$inst getName]
     set master [[$inst getMaster] getName]
@@ -46,6 +48,20 @@ proc main {} {
         continue
       }
       set flop [regexp {^sg13g2_s?dfr} $master]
+      set used 0
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+          foreach load [[$iterm getNet] getITerms] {
+            if {[$load isInputSignal]} {
+              set used 1
+            }
+          }
+        }
+      }
+      if {$used} {
+        incr used_count
+        continue
+      }
       dict lappend spares [list [expr {$x / $bin}] [expr {$y / $bin}]] [list $x $y $flop]
       if {$flop} {
         incr flop_count
@@ -60,7 +76,7 @@ proc main {} {
   if {$gate_count == 0 || [dict size $registers] != 16} {
     error "found $gate_count spare gates and [dict size $registers] engine units with registers"
   }
-  puts "spares: $gate_count gates and $flop_count flops; reach [expr {$reach / $dbu}] um"
+  puts "spares: $gate_count gates and $flop_count flops free, $used_count used; reach [expr {$reach / $dbu}] um"
 
   # REACH
   set failed 0

@@ -1,5 +1,7 @@
 # Usage: QT_QPA_PLATFORM=offscreen openroad -exit scripts/layout_picture.tcl, with LAYOUT_DEF and LAYOUT_PNG set,
-# and optionally LAYOUT_PNG_WIDTH in pixels and LAYOUT_HIGHLIGHT, a pattern of instance names to highlight.
+# and optionally LAYOUT_PNG_WIDTH in pixels, LAYOUT_HIGHLIGHT, a pattern of instance names to highlight,
+# LAYOUT_HIGHLIGHT_FILE, a file that lists such names first on each line, and LAYOUT_HIGHLIGHT_NETS, a pattern of
+# net names whose wires are highlighted too.
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 read_lef $platform/lef/sg13g2_tech.lef
@@ -32,6 +34,19 @@ proc save_layout {resolution file} {
   if {[info exists ::env(LAYOUT_HIGHLIGHT)] && $::env(LAYOUT_HIGHLIGHT) ne ""} {
     gui::set_display_controls "Misc/Instances/Names" visible false
     select -type Inst -name $::env(LAYOUT_HIGHLIGHT) -highlight 0
+  }
+  if {[info exists ::env(LAYOUT_HIGHLIGHT_FILE)] && $::env(LAYOUT_HIGHLIGHT_FILE) ne ""} {
+    gui::set_display_controls "Misc/Instances/Names" visible false
+    set list [open $::env(LAYOUT_HIGHLIGHT_FILE)]
+    while {[gets $list line] >= 0} {
+      if {[llength $line] > 0} {
+        select -type Inst -name [lindex $line 0] -highlight 0
+      }
+    }
+    close $list
+  }
+  if {[info exists ::env(LAYOUT_HIGHLIGHT_NETS)] && $::env(LAYOUT_HIGHLIGHT_NETS) ne ""} {
+    select -type Net -name $::env(LAYOUT_HIGHLIGHT_NETS) -highlight 1
   }
   gui::fit
   save_image -resolution $resolution $file

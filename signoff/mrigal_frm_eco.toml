@@ -1,11 +1,11 @@
 include = ["signoff/mrigal_frm.limits.toml", "signoff/mrigal_frm.common.toml"]
 name = "mrigal_frm_eco"
-design = "eco/group_write_same_type/design.json"
+design = "design.eco.json"
 
 [vars]
 handoff = "build/flow/results/final_eco"
 synth = "build/eco/synth/mrigal_frm.v"
-start = "build/flow/results/final/6_final.odb"
+start = "build/flow/results/final/6_final.def"
 
 [files]
 synth = "$synth"
@@ -14,13 +14,14 @@ gds = "$handoff/6_final.gds"
 
 # FROZEN BASE LAYERS
 # Release 1.2 is a metal-only change of release 1.1's routed database: the fix is made of spare gates that are
-# already placed, so only wires and vias may differ.
+# already placed, so the base layers stay and only wires and vias may differ. The new wires keep to Metal1 to
+# Metal5, so the top layers, which carry the supply grid, are frozen as well. The start is the DEF that the flow
+# writes of that database, since sign-off's reader takes the router's database in an older schema only.
 [frozen]
 start = "$start"
 keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
-layers = ["Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1",
-          "TopVia2", "TopMetal2"]
-reason = "metal-only ECO on the spare cells of release 1.1"
+layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+reason = "metal-only ECO on the spare cells of release 1.1, routed on Metal1 to Metal5"
 
 # The ECO adds, removes, moves and resizes no cell. Its plan touches the pins of 239 nets: 80 new ones on the
 # spare gates, 61 tie nets that give up spare inputs and 98 nets of the engines' control units and ring ports.
@@ -44,3 +45,53 @@ max = 0
 [[goal]]
 figure = "nets_rerouted"
 max = 300
+
+# PROJECT FAULT
+# The fault takes the type compare out of the patched RTL, so that every group write frees its members' slots
+# again, and the bench run of the change must fail.
+[[fault]]
+name = "type_compare_removed"
+patch = "eco/group_write_same_type/faults/type_compare_removed.patch"
+fails = "bench:run/test=group_write_same_type"
+
+# HAND-OFF VIEWS
+# The views committed in handoff/ equal those that 'make eco-handoff' builds from the ECO layout.
+[[rebuilt]]
+committed = "handoff/mrigal_frm.lef"
+built = "build/handoff_eco/mrigal_frm.lef"
+
+[[rebuilt]]
+committed = "handoff/mrigal_frm_slow_1p08V_125C.lib"
+built = "build/handoff_eco/mrigal_frm_slow_1p08V_125C.lib"
+
+[[rebuilt]]
+committed = "handoff/mrigal_frm_fast_1p32V_m40C.lib"
+built = "build/handoff_eco/mrigal_frm_fast_1p32V_m40C.lib"
+
+[[rebuilt]]
+committed = "handoff/mrigal_frm_typ_1p20V_25C.lib"
+built = "build/handoff_eco/mrigal_frm_typ_1p20V_25C.lib"
+
+[[rebuilt]]
+committed = "handoff/mrigal_frm_shift_slow_1p08V_125C.lib"
+built = "build/handoff_eco/mrigal_frm_shift_slow_1p08V_125C.lib"
+
+[[rebuilt]]
+committed = "handoff/mrigal_frm_shift_fast_1p32V_m40C.lib"
+built = "build/handoff_eco/mrigal_frm_shift_fast_1p32V_m40C.lib"
+
+[[rebuilt]]
+committed = "handoff/mrigal_frm.func.sdc"
+built = "build/handoff_eco/mrigal_frm.func.sdc"
+
+[[rebuilt]]
+committed = "handoff/mrigal_frm.shift.sdc"
+built = "build/handoff_eco/mrigal_frm.shift.sdc"
+
+[[rebuilt]]
+committed = "handoff/mrigal_frm.bist.sdc"
+built = "build/handoff_eco/mrigal_frm.bist.sdc"
+
+[[rebuilt]]
+committed = "handoff/mrigal_frm.scan.toml"
+built = "build/handoff_eco/mrigal_frm.scan.toml"

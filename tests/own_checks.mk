@@ -8,6 +8,8 @@ include tools/tools.mk
 endif
 TOP ?= mrigal_frm
 BUILD ?= build
+DESIGN_JSON ?= design.json
+SIGNOFF_CONFIG ?= signoff/$(TOP).toml
 FLOW_RESULTS ?= $(BUILD)/flow/results/ihp-sg13g2/$(TOP)/base
 PLACED_NETLIST ?= $(FLOW_RESULTS)/3_place.v
 PLACED_DEF ?= $(FLOW_RESULTS)/3_place.def
@@ -35,7 +37,7 @@ CLOCK_SPEF = $(shell spef=$$(find $(SIGNOFF_RUN) -name '*slow*.spef' 2>/dev/null
 VIEWS ?= $(BUILD)/handoff
 VIEW_CHECK = python3 scripts/check_views_sdc.py --db $(VIEWS)/work/$(TOP).odb --slow-spef $(VIEWS)/$(TOP).max.spef \
              --fast-spef $(VIEWS)/$(TOP).min.spef --project-sdc constraints/$(TOP).sdc --openroad '$(OPENROAD)'
-LEF_CHECK = python3 scripts/check_lef.py --interface doc/interface.rst --config signoff/$(TOP).toml --tech-lef $(TECH_LEF)
+LEF_CHECK = python3 scripts/check_lef.py --interface doc/interface.rst --config $(SIGNOFF_CONFIG) --tech-lef $(TECH_LEF)
 
 OWN = clock trunk em scan reset util spares views
 
@@ -76,7 +78,7 @@ HANDOFF_SHAPES = $(CHECKS)/handoff/supply_shapes.tsv
 handoff-reports:
 	@test -f $(FINAL_DEF) || { echo "FAIL handoff_reports - - could not run: missing layout $(FINAL_DEF)"; exit 2; }
 	@mkdir -p $(HANDOFF_DIR) $(CHECKS)/handoff
-	python3 scripts/ir_report.py --config signoff/$(TOP).toml --run $(SIGNOFF_RUN) --layout $(FINAL_DEF) \
+	python3 scripts/ir_report.py --config $(SIGNOFF_CONFIG) --run $(SIGNOFF_RUN) --layout $(FINAL_DEF) \
 	    --lef $(TECH_LEF) --out $(HANDOFF_DIR)
 	@[ $(HANDOFF_SHAPES) -nt $(FINAL_DEF) ] || { LAYOUT_DEF=$(FINAL_DEF) SHAPES_FILE=$(HANDOFF_SHAPES).part \
 	    timeout 900 $(OPENROAD) scripts/supply_shapes.tcl > $(CHECKS)/handoff/shapes.log 2>&1 \
@@ -105,7 +107,7 @@ check-scan:
 # UNKNOWN OUTPUTS AFTER RESET
 check-reset:
 	@status=0; \
-	$(RUN_CHECK) reset_rtl 600 $(CHECKS)/reset_rtl.log python3 scripts/check_reset.py --design design.json \
+	$(RUN_CHECK) reset_rtl 600 $(CHECKS)/reset_rtl.log python3 scripts/check_reset.py --design $(DESIGN_JSON) \
 	    --model tests/models/sg13g2_slgcp_1.sv --label rtl --work $(CHECKS)/reset_rtl --simulator '$(CHECK_SIM)' \
 	    || status=1; \
 	$(RUN_CHECK) reset_$(GATE_LABEL) 900 $(CHECKS)/reset_$(GATE_LABEL).log python3 scripts/check_reset.py \
