@@ -50,7 +50,7 @@ endif
 
 .PHONY: all synth equiv equiv-synth equiv-place sim bench flow-place flow-final flow-eco layout layout-timing layout-picture \
         handoff handoff-update signoff signoff-early release ci eco eco-source eco-synth eco-sim eco-handoff \
-        eco-handoff-update eco-tests-scripts eco-handoff-reports \
+        eco-handoff-update eco-tests-scripts eco-handoff-reports eco-tests-bench \
         tests-sim tests-bench tests-floorplan tests-scripts
 .DELETE_ON_ERROR:
 
@@ -372,9 +372,9 @@ signoff-early: $(PLACED_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF)
 
 # CI
-# The test command: unit benches, the bench and its mutants by sign-off, synthesis, the flow through placement with
-# the equivalence proof of its netlist, the early sign-off run and the floorplan check.
-CI_STEPS = tests-unit tests-bench synth equiv-synth flow-place equiv-place signoff-early tests-floorplan
+# The test command: unit benches, the bench and its mutants by sign-off, the bench of release 1.2, synthesis, the
+# flow through placement with the equivalence proof of its netlist, the early sign-off run and the floorplan check.
+CI_STEPS = tests-unit tests-bench eco-tests-bench synth equiv-synth flow-place equiv-place signoff-early tests-floorplan
 
 ci:
 	bash tests/ci.sh $(CI_STEPS)

@@ -469,38 +469,18 @@ for {set engine 0} {$engine < 4} {incr engine} {
 
   # SELECT
   # In a group write the channel field holds the group in bits 0 to 6, so the root's cone takes bit k-2 where it
-  # took bit k. The existing decode of the operation is 1 for a group write and 0 for a read or a mode write.
-  set select ""
-  set queue [list [list $op0 0]]
-  set seen [dict create]
-  set pair [lsort [list [$op0 getName] [$op1 getName]]]
-  while {$queue ne {} && $select eq ""} {
-    set queue [lassign $queue item]
-    lassign $item net depth
-    if {$depth > 3 || [dict exists $seen [$net getName]]} {
-      continue
-    }
-    dict set seen [$net getName] 1
-    if {$depth > 0 && [lsort [dict keys [support $net]]] eq $pair} {
-      set table {}
-      foreach {a b} {0 0 1 0 0 1 1 1} {
-        lappend table [evaluate $net [dict create [$op0 getName] $a [$op1 getName] $b]]
-      }
-      if {$table eq {1 0 0 1} || $table eq {0 0 0 1}} {
-        set select $net
-        break
-      }
-    }
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal] && ![is_register [$iterm getInst]]} {
-        lappend queue [list [[output_iterm [$iterm getInst]] getNet] [expr {$depth + 1}]]
-      }
-    }
+  # took bit k. The engine sees the ring port's operation less one, so the select, copy_op[0] XNOR copy_op[1], is
+  # 1 for a group write and 0 for a read or a mode write. The ring port decodes the same already, but its net
+  # would then drive ten pins against the library's fanout limit of eight, so the select has a gate of its own.
+  set point [centre [list [driver $op0] [driver $op1]]]
+  set select [spare_gate sg13g2_xnor2_1 $point [list A $op0 B $op1] eco_engine${engine}_group_select]
+  set table {}
+  foreach {a b} {0 0 1 0 0 1 1 1} {
+    lappend table [evaluate $select [dict create [$op0 getName] $a [$op1 getName] $b]]
   }
-  if {$select eq ""} {
-    error "spare_eco.tcl: engine $engine has no decode of a group write's operation"
+  if {$table ne {1 0 0 1}} {
+    error "spare_eco.tcl: engine $engine select gives $table"
   }
-  note "  group write select [$select getName]"
 
   set consumers [lmap iterm [concat {*}[dict values $boundary]] { $iterm getInst }]
   set consumer_centre [centre $consumers]
@@ -585,6 +565,20 @@ for {set engine 0} {$engine < 4} {incr engine} {
   set changed_n [spare_gate sg13g2_nand2_1 $point [list A $group_write B $differs] eco_engine${engine}_group_change_n]
   set changed [spare_gate sg13g2_inv_2 $point [list A $changed_n] eco_engine${engine}_group_change]
   move_pin $hunt_pin $changed
+}
+
+# FANOUT
+# Every net that gained pins keeps to the library's fanout limit of eight.
+dict for {name net} $touched {
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+    }
+  }
+  if {$loads > 8} {
+    error "spare_eco.tcl: net $name drives $loads pins"
+  }
 }
 
 # PLAN

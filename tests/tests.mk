@@ -49,6 +49,10 @@ tests-sim:
 tests-bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 8
 
+# The bench of release 1.2 on the patched copy, with the lock of its configuration
+eco-tests-bench: eco-source
+	signoff run $(ECO_CONFIG) --only lock,design,bench -j 8
+
 # FLOORPLAN AND SCAN TARGETS OF THE PLACED DESIGN
 tests-floorplan: $(PLACED_DEF)
 	mkdir -p $(WORK_HOME)/check
