@@ -456,7 +456,8 @@ unchanged.
      - RESULT_BUSY
      - Poll answer. The access ended busy, because its wait limit ran out
        (it had no effect) or a core reset or BIST came during it (the sweep
-       that follows wipes any effect).
+       that follows wipes any effect, but not the type that a GROUP_WRITE
+       may have written before BIST, section Group write and the hunt).
    * - 14
      - ERROR
      - Poll answer. The access was refused (section Errors).
@@ -484,13 +485,17 @@ collects its result. Its core half takes the request through the handshake
 - A MODE_WRITE sets en, type and opt, clears the rest of the context and frees
   the channel's hunt slot. When it is served with a byte, that byte is dropped.
   Later bytes of the channel see the new context.
-- GROUP_WRITE sets the line type of one group in one core cycle. Enabled
-  members whose type now differs become stale and are cleared at their next
-  byte or access, without an event. The write frees the hunt slots of all
-  members of the group within the next three core cycles, whether or not the
-  type changes, and ends an ESF reservation held by one of them (engine
-  register 0 bits 12:8 and 13). A member of unchanged type that was hunting
-  takes a slot again at its next byte.
+- GROUP_WRITE sets the line type of one group in one core cycle. It changes
+  the type when word 1 bit 0 differs from the group's type in that cycle,
+  which is the type that the writes before it left. Enabled members whose type
+  now differs become stale and are cleared at their next byte or access,
+  without an event. A write that changes the type frees the hunt slots of all
+  members of the group within the next three core cycles and ends an ESF
+  reservation held by one of them (engine register 0 bits 12:8 and 13). A
+  write of the type in force ends DONE as well, but frees no slot and ends no
+  reservation, so the members' hunts go on. Release 1.1 freed the slots and
+  ended the reservation on every group write. Section Group write and the hunt
+  gives the outcome where a group write meets other requests.
 - REG_READ and REG_WRITE are served at once.
 
 Errors
@@ -616,9 +621,9 @@ Hunt slots wanted by several channels
 The first eligible channel to send a byte after a slot frees takes it, and the
 lowest free slot (or aligned pair for ESF) is used. While an ESF reservation
 is held, only the reserving channel is granted a slot. A slot freed by a group
-write or by the idle bound is free from the next core cycle, as after a
-release, and a mode write of its former owner that was already in the engine
-frees nothing more.
+write that changes the type or by the idle bound is free from the next core
+cycle, as after a release, and a mode write of its former owner that was
+already in the engine frees nothing more.
 
 BIST started in traffic
 -----------------------
@@ -631,8 +636,9 @@ ring side, in which case it ends DONE. Items already in the pipeline finish
 within 8 cycles, with their egress words and events. Event words already in
 the FIFOs are still delivered. When BIST ends, each engine runs its
 initialization sweep, so all channels are disabled, while the group types
-keep their values. A start during an initialization sweep ends that sweep, and
-a full sweep runs after BIST.
+keep their values. A GROUP_WRITE is therefore not undone by BIST, and one that
+ends RESULT_BUSY at a BIST start may have written its type. A start during an
+initialization sweep ends that sweep, and a full sweep runs after BIST.
 
 Mode write and group write for one group
 ----------------------------------------
@@ -644,7 +650,99 @@ against the new type. A GROUP_WRITE after a MODE_WRITE that changes the type
 makes that channel stale, and it is cleared at its next byte or access. For
 bytes of the group already past stage I when the group type changes, the
 order is free. Each is processed either with the old type or as stale.
-Bytes that enter stage I after the change see the new type.
+Bytes that enter stage I after the change see the new type. A GROUP_WRITE of
+the type in force after a MODE_WRITE leaves that channel as the mode write
+left it.
+
+Group write and the hunt
+------------------------
+
+A GROUP_WRITE meets the hunt slots of its group's members and the ESF
+reservation. The table gives what is seen at the ports and registers for a
+write of the type in force and for one that changes the type. The second is
+as in release 1.1. The cycles of the write window are in Mrigal-FRM
+specification, section Slots freed without their owner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - Case
+     - Write of the type in force
+     - Write that changes the type
+   * - Member hunting with a slot (a pair for ESF)
+     - Keeps the slot and its window. Register 0 bits 12:8 do not change, and
+       the handover comes at the byte it would have come at without the
+       write. A member whose hunt has found its offset hands over at its next
+       byte.
+     - The slot is freed within three core cycles, and bits 12:8 drop by the
+       member's slots. A found offset not yet handed over is lost. The member
+       is stale at its next byte or access.
+   * - Member in CONFIRM, or framed
+     - Holds no slot. Confirmation, egress and events go on as without the
+       write.
+     - Holds no slot. Stale at its next byte or access: cleared without an
+       event, and its egress stops.
+   * - Member holding the ESF reservation (register 0 bit 13)
+     - The reservation stands, and the member takes the first aligned pair
+       free at one of its visits.
+     - Bit 13 falls within three core cycles.
+   * - Bytes of members sent around the write
+     - Processed as without the write.
+     - Order free for bytes already past stage I, as in section Mode write and
+       group write for one group.
+   * - Idle bound or a release (no survivor, hold limit) freeing a member's
+       slot at the same time
+     - Freed as without the write.
+     - Freed once. Bits 12:8 count it once.
+   * - MODE_WRITE of a member after the write
+     - Checked against the unchanged type. A mode of that type ends DONE,
+       clears the context and frees the member's slot, so its hunt starts
+       again. A mode of the other type ends ERROR, is counted in register 3
+       and leaves the slot and the hunt as they are.
+     - Checked against the new type, with the same outcomes.
+   * - MODE_WRITE with en at 0 before the write
+     - The mode write has freed the member's slot before the node can take
+       the group write. The member stays disabled, since en at 0 is never
+       stale, and its bytes are dropped without a count.
+     - As at left.
+   * - A second GROUP_WRITE of the group: the type in force and then a change,
+       or the reverse
+     - Each takes effect in the order accepted, and the engine serves the
+       second more than 20 core cycles after the first, when nothing of the
+       first is still going on. A change after a write of the type in force
+       frees as any change. A write of the new type after a change frees
+       nothing more.
+     - As at left.
+   * - BIST started right after the write
+     - The write ends DONE or RESULT_BUSY (order free), with the type
+       unchanged either way. BIST frees every slot and the reservation.
+     - The type is written and BIST keeps it. The write ends DONE or
+       RESULT_BUSY (order free), and RESULT_BUSY does not mean that the type
+       was left alone, so the host writes the group again. BIST frees every
+       slot and the reservation.
+   * - Core reset alone right after the write
+     - The write ends DONE or RESULT_BUSY (order free, section Reset during a
+       handshake). Every group is DS1 and every slot free after the reset.
+     - As at left.
+   * - Ring reset alone right after the write
+     - The write is performed or dropped, depending on how far the core half
+       had taken it (order free), with the same state either way. No result
+       is returned, and a poll after the reset answers NONE.
+     - Performed or dropped (order free). Once performed its frees complete
+       as usual. No result is returned, and a poll after the reset answers
+       NONE.
+   * - GROUP_WRITE in the first ring cycle after a reset
+     - BUSY without effect, as every request in the first 7 ring cycles
+       after a ring reset and during a core reset and the sweep after it.
+       After a core reset every group is DS1, so the first DS1 write accepted
+       is one of the type in force.
+     - As at left.
+
+A write of the type in force that was lost in a ring reset or ended
+RESULT_BUSY needs no repeat, since either outcome leaves the same state. For a
+write that changes the type, the host repeats it, which frees nothing if the
+first took effect.
 
 Two nodes' accesses in flight
 -----------------------------

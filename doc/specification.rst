@@ -71,6 +71,16 @@ ring access changes. The framing option is per channel.
   owner), because a member whose bytes have become illegal never visits
   again.
 
+A GROUP_WRITE changes the type when the written bit differs from the group's
+register in the cycle the engine serves it. The node holds one access at a
+time, so that register holds the result of every group write accepted before.
+A write of the type in force ends DONE and does nothing else: it frees no hunt
+slot and ends no ESF reservation, so the hunts of the members go on in their
+own windows. Release 1.1 freed the slots of all members on every group write,
+whatever the type, so software that wrote its group types again restarted
+every hunt in those groups. Release 1.2 changes this one rule, and a write
+that changes the type behaves as in release 1.1.
+
 A mode write (MODE_WRITE) sets the enable, line type and option of one channel
 and clears the other context fields, so the channel restarts in OOF and gives
 up its hunt slot. A mode write that would enable a channel of the other line
@@ -537,43 +547,46 @@ Slot grant
   register holds its channel. While a reservation exists no other channel is
   granted any slot. The reserving channel takes the first aligned pair that is
   free at one of its visits, and the reservation ends. It also ends when the
-  reserving channel is seen in a state other than OOF with ESF, when its
-  group is written, when the channel sends no byte for the idle bound, and
-  after 2^20 core cycles (10.1 ms). Without it, SF and E1 channels with
+  reserving channel is seen in a state other than OOF with ESF, when the type
+  of its group is changed, when the channel sends no byte for the idle bound,
+  and after 2^20 core cycles (10.1 ms). Without it, SF and E1 channels with
   unframed payload, which take single slots as they free, could keep all
   pairs broken so that ESF channels wait forever.
 - A slot is freed at the FOUND handover, at a release, when its owner is
   mode-written or found stale or disabled at a byte or ring access, when the
-  group of its owner is written, when its owner has sent no byte for the idle
-  bound, and by the initialization sweep.
+  type of its owner's group is changed, when its owner has sent no byte for
+  the idle bound, and by the initialization sweep and BIST.
 
 Slots freed without their owner
 -------------------------------
 
-A group write and the idle bound free slots without an item of the owner, so
-that no slot is lost outside reset. Both use the release path. The slot is
-free from the next cycle, and an item of the owner that has already passed
-stage I is handled as after a release: it owns no slot, and a mode write in it
-frees nothing. The context is not touched. Should the channel send again, its
-next byte finds it OOF with its backoff flag clear (taking a slot cleared it)
-and without a slot, so it takes a free slot like any hunting channel and starts
-a new window.
+A group write that changes the type and the idle bound free slots without an
+item of the owner, so that no slot is lost outside reset. Both use the release
+path. The slot is free from the next cycle, and an item of the owner that has
+already passed stage I is handled as after a release: it owns no slot, and a
+mode write in it frees nothing. The context is not touched. Should the channel
+send again, its next byte finds it OOF with its backoff flag clear (taking a
+slot cleared it) and without a slot, so it takes a free slot like any hunting
+channel and starts a new window.
 
-- Group write. A GROUP_WRITE frees the slots of all four members of its group,
-  whether or not the type changes, and ends a reservation held by one of them.
-  Bytes of the group that passed stage I before the write carry the old type,
-  and the last of them can be granted a slot two cycles after the write, so the
-  slots of the group are freed in each of the three cycles that follow it. A
-  member whose type is unchanged takes a slot again at its next byte.
-- Reservation of a written group. A reservation held by a member is ended in
-  each of the same three cycles. A byte of the old type that reaches stage U
-  while the reservation still stands finds it in place and does not reserve.
-  The last byte of the old type, in stage I in the cycle of the write, can
-  reserve two cycles after the write once the reservation has ended, and the
-  third cycle of the window ends that reservation too. So no reservation made
-  by a byte of the old type outlives the window. A reservation made from the
-  third cycle on comes from a byte that saw the new type, so it belongs to a
-  member still sent as ESF.
+- Group write. Let W be the core cycle in which the engine serves a
+  GROUP_WRITE. A write that changes the type frees the slots of all four
+  members of its group and ends a reservation held by one of them. Bytes of
+  the group that passed stage I before the write carry the old type, and the
+  last of them can be granted a slot two cycles after the write, so the slots
+  of the group are freed in each of the cycles W+1 to W+3, the window of the
+  write. A write of the type in force opens no window. Release 1.1 opened it
+  on every group write, so a member whose type had not changed took a slot
+  again at its next byte and started a new window.
+- Reservation of a group whose type changes. A reservation held by a member
+  is ended in each cycle of the window. A byte of the old type that reaches
+  stage U while the reservation still stands finds it in place and does not
+  reserve. The last byte of the old type, in stage I in the cycle of the
+  write, can reserve two cycles after the write once the reservation has
+  ended, and the third cycle of the window ends that reservation too. So no
+  reservation made by a byte of the old type outlives the window. A
+  reservation made from the third cycle on comes from a byte that saw the new
+  type, so it belongs to a member still sent as ESF.
 - Idle bound. A prescaler in each engine's hunt ticks once every 16,384 core
   cycles (158.0 us). Each slot has a 2-bit age, cleared at its grant and at
   each byte of its owner in stage I, that counts ticks and stops at 3. The tick
@@ -603,12 +616,64 @@ could use. The greatest bound, 632 us, is the longest that a stopped channel
 keeps its slot (section Weaknesses). A power of two keeps the prescaler a plain
 counter.
 
+The window is all that a group write does to the hunt, so a write of the type
+in force meets nothing there, and each case below comes out as if it had not
+been sent. For a write that changes the type, the outcome where its window
+meets other requests on the group or its slots follows. A byte in stage I in
+cycle n reaches stage U in cycle n+2. The outcomes at the ring and the
+registers, the MODE_WRITE and status cases included, are in Mrigal-FRM
+interface, section Group write and the hunt.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Case, for a write that changes the type
+     - Outcome
+   * - Byte of a member in stage I in cycle W
+     - It carries the old type and is processed with it. A slot granted to it
+       at stage U, in W+2, is freed in W+3, and a reservation it makes in W+2
+       is ended in W+3.
+   * - Byte of a member in stage I in W+1, W+2 or W+3
+     - It carries the new type. The member is stale and its context is cleared
+       at stage U, or for member 3 of a group now E1 the byte is illegal,
+       dropped and counted. A slot that the member still holds is freed by the
+       window, and none is granted to it.
+   * - Idle tick or release at stage U freeing a member's slot in W+1, W+2 or
+       W+3
+     - Both drive the same release of the slot, which is freed once and is
+       free from the next cycle. An ESF pair goes with its first slot. A
+       release also sets the member's backoff flag, which its next stale visit
+       clears with the context.
+   * - BIST start
+     - The type was written in W and BIST keeps it. The engines leave ready in
+       W+3 at the earliest, when the host cuts the GROUP_WRITE packet to engine
+       0 after word 1 and sends the start in the next packet, and in W+5 or
+       later otherwise. From that cycle BIST frees every slot and the
+       reservation, while the window runs out. A start that reaches the
+       engines before W leaves the write unserved.
+   * - Core reset alone in W to W+3
+     - The reset clears the window, the slots, the reservation and the group
+       types, so nothing of the write is left.
+   * - Ring reset alone in W to W+3
+     - No effect on the window, which runs out and frees as usual. A ring
+       reset asserted in W-3 or earlier stops the write before the engine
+       serves it, because the core half's synchronizer shows the reset in
+       W-1, the cycle in which it would start the access.
+   * - A second GROUP_WRITE of the group
+     - The node takes it only after the first has been acknowledged through
+       both synchronizers and polled, which takes at least 10 ring cycles, so
+       the engine serves it more than 20 core cycles after W, when the window
+       has closed. It is judged against the type that the first left.
+
 The frees add about 290 cells to each engine, counted from the logic added and
 not synthesized: 41 flip-flops (14 in the prescaler, 2 per slot, 9 for the
 group window and 2 for the reservation), 8 compares of a 7-bit group number,
 and the gates of the ages, the frees and the correction of items in flight.
 That is about 1,160 cells in the block, 3% of the first synthesis. The context
-update and its bypass are unchanged.
+update and its bypass are unchanged. Release 1.2 adds the compare of the
+written bit with the group's type bit, built from spare cells (section Spare
+cells).
 
 Recovery after a mass loss of frame
 -----------------------------------
@@ -634,8 +699,10 @@ the channel's loss of frame and holds under these conditions:
   sent, the bound grows by the greatest idle bound, 632 us, once for any number
   of such holders, because they are all freed within 632 us of their last
   byte.
-- No GROUP_WRITE and no mode write reaches the engine during the interval.
-  Either one, even of the same type, frees slots and restarts hunts.
+- No GROUP_WRITE that changes a type and no mode write reaches the engine
+  during the interval. Either one frees slots and restarts hunts. A
+  GROUP_WRITE of the type in force does neither, so it may come at any time
+  (in release 1.1 it freed slots too).
 
 .. list-table::
    :header-rows: 1
@@ -937,8 +1004,26 @@ allow for them.
 - Long pause. A live channel whose bytes pause for more than 474 us while it
   hunts, which the mapping does not produce, loses its slot and starts its
   hunt again at its next byte.
-- Group write of the same type. A GROUP_WRITE that leaves the type as it was
-  still frees the slots of its members, so their hunts start again.
+- Context kept across two type changes. Only a visit or an access finds a
+  context stale, so a member that none reaches while its group has the other
+  type keeps its context when the type returns. This is certain for member 3
+  of a DS1 group written to E1 and back, because its bytes and accesses are
+  refused while the group is E1. A framed member 3 then resumes framed at its
+  old position and forwards bytes until its framing checks drop it. Software
+  must write the mode of every member after it changes a group's type back.
+  We saw this in a simulation of the top-level bench with an SF channel, in a
+  run that is not kept.
+- Group write ended busy by BIST. A GROUP_WRITE served just before a BIST
+  start can end RESULT_BUSY with its type written, since BIST keeps the group
+  types. This needs the start to stop the engines in the last cycle of the
+  write window and the node to see the acknowledge and the loss of the engine
+  on the same ring edge. It follows from the ring node's logic, and no bench
+  run produced it. The host writes the group again after BIST, which frees
+  nothing when the first write took effect.
+
+Release 1.1 also freed the hunt slots of every member on a GROUP_WRITE of the
+type in force. Release 1.2 removes that weakness (section Slots freed without
+their owner).
 
 
 Verification
@@ -952,6 +1037,21 @@ its reference model. It has twelve runs: ``workload`` (the peak load),
 group rewritten while a member holds a hunt slot, then every slot taken by
 channels that stop, each case followed by a mass loss of frame). Each unit also
 has a testbench of its own.
+
+The bench of release 1.2 is built from the patches in
+``eco/group_write_same_type``, applied to a copy of ``rtl/`` and ``tb/``. Its
+model lets a group write free slots only when the write may change the type,
+and a thirteenth run, ``group_write_same_type``, covers the cases of section
+Slots freed without their owner and of Mrigal-FRM interface, section Group
+write and the hunt: members that hunt, confirm or hold the reservation, mode
+writes before and after the write, two writes in a row, the idle tick and an
+AIS release inside the window, and a ring reset, BIST and a core reset inside
+it, each reset followed by a write in its first ring cycle. The run fails on
+the release 1.1 RTL at its first slot count after a write of the type in
+force. The bench cannot see the cycle in which an engine serves an access, so
+it sends each timed write at the ring edge that its model of the crossing
+gives and prints the cycles it planned. We checked those cycles once against
+the engines' own signals, in a simulation outside the bench.
 
 In the second case of ``slot_leak`` the last slot is held by an E1 channel that
 pauses as long as the others, and its next byte is in stage I in exactly the
@@ -1291,7 +1391,8 @@ Spare cells
 -----------
 
 The next change planned for the block is a metal-only fix of the hunt slot
-frees (section Weaknesses). We size the spare set for a fix of that kind in any
+frees, the group write of release 1.2 (section Slots freed without their
+owner). We size the spare set for a fix of that kind in any
 one unit of an engine: about 100 gates and 8 flops of the hunt, the context
 pipeline with its CRC, the signaling or the engine control, reachable within
 150 um of the registers that the fix touches. Longer wires would cost the fix

@@ -2,14 +2,19 @@
 set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)
+# RTL and bench from BENCH_SOURCE, which may be a patched copy, and models from the repository
+if ! source_dir=$(cd "${BENCH_SOURCE:-$root}" 2>/dev/null && pwd); then
+  echo "bench source folder ${BENCH_SOURCE} not found"
+  exit 1
+fi
 cd "$root"
 build=${BENCH_BUILD:-$root/build/bench}
 sram=${PDK_ROOT:?PDK_ROOT is not set}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 period=${PERIOD_NS:-9.645}
 
-bench_files=(tb/frm_bench_if.sv tb/frm_stream_pkg.sv tb/frm_model_pkg.sv tb/frm_ring_pkg.sv tb/frm_event_pkg.sv
-  tb/frm_bench_pkg.sv tb/frm_tb.sv)
-design_files=(rtl/*.sv tests/models/sg13g2_slgcp_1.sv
+bench_files=("$source_dir"/tb/{frm_bench_if,frm_stream_pkg,frm_model_pkg,frm_ring_pkg,frm_event_pkg}.sv
+  "$source_dir"/tb/{frm_bench_pkg,frm_tb}.sv)
+design_files=("$source_dir"/rtl/*.sv tests/models/sg13g2_slgcp_1.sv
   "$sram/RM_IHPSG13_2P_512x32_c2_bm_bist.v" "$sram/RM_IHPSG13_2P_512x16_c2_bm_bist.v"
   "$sram/RM_IHPSG13_2P_1024x32_c2_bm_bist.v" "$sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v")
 runs=("+test=workload" "+test=framing_ds1" "+test=framing_e1" "+test=bypass" "+test=core_reset"
