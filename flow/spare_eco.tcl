@@ -203,25 +203,93 @@ proc attach {iterm net} {
   dict set ::touched [$net getName] $net
 }
 
-# Takes the free spare of the master nearest to the point, joins its inputs to the nets given by pin, and gives its
-# output a new net. Returns the new net.
+# REACH
+# After the fix, nine in ten registers of every engine unit must still see 96 free spare gates within 150 um, as
+# in the specification's Spare cells section. Each register's count is kept here, binned by the reach.
+set reach [expr {150 * $dbu}]
+set reach_gates 96
+set register_bins [dict create]
+foreach inst [$block getInsts] {
+  if {![regexp {^sg13g2_s?dfrbp} [[$inst getMaster] getName]]
+      || ![regexp {^u_engine[0-3]\.(u_hunt|u_ctx_pipe|u_sig|u_ctrl)\.} [$inst getName]]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  dict lappend register_bins [list [expr {$x / $reach}] [expr {$y / $reach}]] [list [$inst getName] $x $y]
+}
+
+# Registers within reach of a point, by name.
+proc registers_near {x y} {
+  set found {}
+  foreach dx {-1 0 1} {
+    foreach dy {-1 0 1} {
+      set key [list [expr {int($x / $::reach) + $dx}] [expr {int($y / $::reach) + $dy}]]
+      if {![dict exists $::register_bins $key]} {
+        continue
+      }
+      foreach register [dict get $::register_bins $key] {
+        lassign $register name rx ry
+        if {hypot($rx - $x, $ry - $y) <= $::reach} {
+          lappend found $name
+        }
+      }
+    }
+  }
+  return $found
+}
+
 set touched [dict create]
 set used {}
+set gates_near [dict create]
+dict for {master gates} $pool {
+  foreach gate $gates {
+    foreach name [registers_near [lindex $gate 1] [lindex $gate 2]] {
+      dict incr gates_near $name
+    }
+  }
+}
+
+# Takes a free spare of the master near the point, joins its inputs to the nets given by pin, and gives its output
+# a new net. Returns the new net. Of the spares within 60 um of the nearest, the one that leaves the fewest
+# registers short of their reach is taken, and of those the nearest.
 proc spare_gate {master point pins net_name} {
   lassign $point x y
-  set best -1
-  set best_distance inf
+  set ranked {}
   set index 0
   foreach gate [dict get $::pool $master] {
-    set distance [expr {abs([lindex $gate 1] - $x) + abs([lindex $gate 2] - $y)}]
-    if {$distance < $best_distance} {
-      set best $index
-      set best_distance $distance
-    }
+    lappend ranked [list [expr {abs([lindex $gate 1] - $x) + abs([lindex $gate 2] - $y)}] $index]
     incr index
   }
-  if {$best < 0} {
+  if {$ranked eq {}} {
     error "spare_eco.tcl: no free $master is left"
+  }
+  set ranked [lsort -real -index 0 $ranked]
+  set window [expr {[lindex $ranked 0 0] + 60 * $::dbu}]
+  set best -1
+  set best_cost inf
+  foreach candidate $ranked {
+    lassign $candidate distance index
+    if {$distance > $window} {
+      break
+    }
+    set gate [lindex [dict get $::pool $master] $index]
+    set cost 0
+    foreach name [registers_near [lindex $gate 1] [lindex $gate 2]] {
+      if {[dict get $::gates_near $name] == $::reach_gates} {
+        incr cost
+      }
+    }
+    if {$cost < $best_cost} {
+      set best $index
+      set best_cost $cost
+      set best_distance $distance
+    }
+  }
+  set gate [lindex [dict get $::pool $master] $best]
+  foreach name [registers_near [lindex $gate 1] [lindex $gate 2]] {
+    dict incr ::gates_near $name -1
   }
   set inst [lindex [dict get $::pool $master] $best 0]
   dict set ::pool $master [lreplace [dict get $::pool $master] $best $best]
