@@ -597,33 +597,39 @@ for {set engine 0} {$engine < 4} {incr engine} {
   }
 
   # CHECK OF THE ROOT
-  # Random groups and types, with the operation of a group write and of a read: the root must give the type of the
-  # group, or of the channel's group, with one polarity for both.
+  # Every group with each operation code, the unused upper channel bits at random, and two type patterns that are
+  # each other's inverse: the root must give the type of the group in a group write, or of the channel's group in
+  # a read or a mode write, with one polarity throughout.
   expr {srand(1 + $engine)}
   set polarity ""
-  for {set trial 0} {$trial < 64} {incr trial} {
-    set leaves [dict create]
-    foreach net $types {
-      dict set leaves [$net getName] [expr {int(rand() * 2)}]
-    }
-    set group_op [expr {$trial % 2}]
-    set index [expr {int(rand() * 84)}]
-    set channel [expr {$group_op ? $index | (int(rand() * 4) << 7) : ($index << 2) | int(rand() * 4)}]
-    for {set bit 0} {$bit < 9} {incr bit} {
-      dict set leaves [lindex $arg_names $bit] [expr {($channel >> $bit) & 1}]
-    }
-    dict set leaves [$op0 getName] [expr {$group_op ? 1 : ($trial / 2) % 2}]
-    dict set leaves [$op1 getName] [expr {$group_op ? 1 : 1 - ($trial / 2) % 2}]
-    set value [evaluate $root $leaves]
-    set type [dict get $leaves [lindex $type_names $index]]
-    set this [expr {$value == $type ? "true" : "inverted"}]
-    if {$polarity eq ""} {
-      set polarity $this
-    } elseif {$polarity ne $this} {
-      error "spare_eco.tcl: engine $engine root gives the wrong type for channel $channel, group operation $group_op"
+  set cases 0
+  for {set index 0} {$index < 84} {incr index} {
+    foreach {op_low op_high group_op} {1 0 0 0 1 0 1 1 1} {
+      set pattern [lmap net $types { expr {int(rand() * 2)} }]
+      foreach flip {0 1} {
+        set leaves [dict create]
+        foreach net $types bit $pattern {
+          dict set leaves [$net getName] [expr {$bit ^ $flip}]
+        }
+        set channel [expr {$group_op ? $index | (int(rand() * 4) << 7) : ($index << 2) | int(rand() * 4)}]
+        for {set bit 0} {$bit < 9} {incr bit} {
+          dict set leaves [lindex $arg_names $bit] [expr {($channel >> $bit) & 1}]
+        }
+        dict set leaves [$op0 getName] $op_low
+        dict set leaves [$op1 getName] $op_high
+        set value [evaluate $root $leaves]
+        set type [dict get $leaves [lindex $type_names $index]]
+        set this [expr {$value == $type ? "true" : "inverted"}]
+        if {$polarity eq ""} {
+          set polarity $this
+        } elseif {$polarity ne $this} {
+          error "spare_eco.tcl: engine $engine root gives the wrong type for channel $channel, operation $op_high$op_low"
+        }
+        incr cases
+      }
     }
   }
-  note "  root checked on 64 random cases: the type, $polarity"
+  note "  root checked on $cases cases, every group in reads, mode writes and group writes: the type, $polarity"
 
   # GATED GROUP WRITE
   set point [centre [list [driver $root] [driver $data0] [driver $group_write] [$hunt_pin getInst]]]
@@ -701,6 +707,7 @@ foreach corner {slow fast} {
   read_spef -corner $corner $spef
 }
 set out [open $::env(REPORTS_DIR)/spare_eco_timing.txt w]
+set negative {}
 foreach corner {slow fast} {
   puts $out [format "%s setup WNS %.3f hold WNS %.3f" $corner [sta::worst_slack -corner $corner -max] \
     [sta::worst_slack -corner $corner -min]]
@@ -709,12 +716,19 @@ for {set engine 0} {$engine < 4} {incr engine} {
   foreach net [list eco_engine${engine}_group_change eco_engine${engine}_type_differs] {
     foreach {corner delay} {slow max fast min} {
       set path [lindex [find_timing_paths -through [get_nets $net] -corner $corner -path_delay $delay] 0]
+      set slack [sta::time_sta_ui [$path slack]]
       puts $out [format "%-32s %-4s %s slack %.3f ns to %s" $net $corner [expr {$delay eq "max" ? "setup" : "hold"}] \
-        [sta::time_sta_ui [$path slack]] [get_full_name [$path pin]]]
+        $slack [get_full_name [$path pin]]]
+      if {$slack < 0} {
+        lappend negative "$net $corner $slack"
+      }
     }
   }
 }
 close $out
 puts [exec cat $::env(REPORTS_DIR)/spare_eco_timing.txt]
+if {$negative ne {}} {
+  error "spare_eco.tcl: the ECO's paths miss timing: [join $negative {, }]"
+}
 
 write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT)
