@@ -8,13 +8,45 @@ Mrigal-FRM is the receive framer bank, a hardened block of 5,263.2 by 1,326.78 u
 What is seen at the ports and registers is specified in Mrigal-FRM interface,
 and the block's design in Mrigal-FRM specification.
 
-Each figure names the layout and run it comes from. L11-j is the release 1.1
-layout, built by ``make layout`` at ddea905 on the frozen outline (run record
-Release 1.1). Its figures come from the whole sign-off run on it, from the
-project's own checks and from ``make handoff-reports`` on that run. R1, the
+Each figure names the layout and run it comes from. L12-c is the release 1.2
+layout, a metal-only ECO of L11-j built by ``make eco``. L11-j is the release
+1.1 layout, built by ``make layout`` at ddea905 on the frozen outline (run
+record Release 1.1). Figures of L11-j come from the whole sign-off run on it,
+from the project's own checks and from ``make handoff-reports`` on that run. R1, the
 release 1.0 layout (f595ad8's scripts), is named where a figure is still its
 own or where it compares; the pins and supply stripes of the two are the
 same.
+
+
+Release 1.2
+===========
+
+Release 1.2 changes one function and no interface. A GROUP_WRITE whose type
+equals the group's current type still ends DONE, but it no longer frees the
+hunt slots of the group's members or ends a member's ESF reservation
+(Mrigal-FRM interface, section Group write and the hunt). Software that
+rewrites every group's type, for example after a restart, therefore no longer
+restarts the hunts of framed groups. A write that changes the type behaves as
+in release 1.1.
+
+The change is a metal-only ECO on release 1.1's routed database (run record
+Release 1.2, layout L12-c). The chip sees it as follows.
+
+- Unchanged: the outline, every pin and its layer, the pin order, the supply
+  stripes and taps, the cells and their places, the clock tree, the scan
+  chains and the scan description.
+- LEF: the same size and pins. Obstruction rectangles on Metal2, Metal3 and
+  Metal4 differ where the ECO's wires run, so the chip's router must read
+  the new abstract.
+- Timing views: the Liberty views and SDC files were built again from L12-c.
+  The SDC files differ from release 1.1's in one comment figure, and the
+  Liberty tables by a few picoseconds. The chip's timing must load the new
+  views, but no budget changed.
+- Netlist, SPEF and GDS: taken from L12-c. The netlist has 84 more connected
+  gates, all of them spare cells that were already placed.
+
+The views of release 1.1 stay in ``handoff/release_1_1/`` for a chip that
+keeps the earlier release.
 
 
 Placement

@@ -70,25 +70,56 @@ The fix in each engine
      - Group write AND type differs, which drives the hunt's pin in place of the group write.
 
 Every pin by which the tree's own gates read a channel net from outside the tree moves to the remade net. The
-tree then gives the group's type during a group write and the channel's group type otherwise, so the legality
-checks of reads and mode writes keep their function. The stage evaluates each engine's tree after the change on
-64 random cases of groups, channels and types, both operations, and stops if any case gives a wrong type.
+tree is taken only if the registers behind it are exactly the 84 type registers and ``copy_arg`` bits 2 to 8,
+so it cannot be the stage I lookup, which is selected by the ingress channel. After the change it gives the type
+of group ``copy_arg[6:0]`` while the copy register holds a GROUP_WRITE or a REG_READ (``copy_op[1:0]`` of 3 or
+0), and the channel's group type while it holds a CTX_READ or a MODE_WRITE (1 or 2). Its output reaches the
+group-write gate and the legality terms of the access sequence, which act only when the engine serves a
+CTX_READ or MODE_WRITE. The stage evaluates each engine's tree after the change on every group with each of the
+three access operations and two inverse type patterns (504 cases), and stops if any case gives a wrong type.
 Sign-off's equivalence check then compares the whole netlist with the resynthesized patched RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Ring request
+     - ``copy_op[1:0]``
+     - Select, and what the tree gives
+   * - CTX_READ
+     - 1
+     - 0, type of the channel's group
+   * - MODE_WRITE
+     - 2
+     - 0, type of the channel's group
+   * - GROUP_WRITE
+     - 3
+     - 1, type of group ``copy_arg[6:0]``
+   * - REG_READ
+     - 0
+     - 1, read by no access sequence term
 
 Spares, nets and timing
 -----------------------
 
 * Spares: 21 gates in each engine, 84 in all, of the 6,948 spare gates of release 1.1 (1 XNOR2, 7 MUX2, 7 INV,
-  4 NOR2, 1 XOR2, 1 NAND2 per engine). Each is the free spare of its kind nearest to the middle of the pins that
-  it serves, at most 108 um away. The clusters planned for each engine's control and hunt units serve it; the
-  select and some of the compare gates come from the ring port's clusters beside the copy registers. No spare
-  flop is used.
+  4 NOR2, 1 XOR2, 1 NAND2 per engine). Each lies within 60 um of the free spare of its kind nearest to the middle
+  of the pins that it serves (see Spare reach below), at most 121 um from that middle. The clusters planned for
+  each engine's control and hunt units serve it, and the select and some of the compare gates come from the ring
+  port's clusters beside the copy registers. No spare flop is used.
 * Nets: 249 nets change their pins (84 new nets on the spare outputs, 63 tie nets that give up spare inputs, and
   102 nets of the control units and ring ports). Only these lose their wires and are routed again. The ECO
   configuration bounds sign-off's ``nets_rerouted`` at 300. The bound was set at a quarter above the first plan,
   which touched 239 nets with the ring port's decode as select; the select gate of its own came after that plan
   broke the fanout limit.
-* Timing: in release 1.1 the group write reaches the hunt's registers with 4.9 ns of setup slack and the tree's
-  paths end with 3.2 to 4.0 ns (slow corner, the flow's extraction). The fix adds a MUX2 ahead of the tree and
-  XOR2, NAND2 and INV after it, about 1 to 1.5 ns in all, so no repair is planned. Unused spare inputs stay on
-  their tie nets.
+* Fanout: every net that gains pins must stay within the library's fanout limit of eight, and the stage
+  stops otherwise. This check was added after sign-off found the ring port's decode at ten pins on the first
+  ECO layout.
+* Timing: in release 1.1 the group write reaches the hunt's registers with 4.9 ns of setup slack, and the tree's
+  paths end at the access registers with 3.2 to 4.0 ns (slow corner, the flow's extraction). The new path runs
+  from the copy registers through a MUX2, the tree, XOR2, NAND2 and INV to the hunt's pin. The stage times every
+  path through the new gates on its own extraction at both corners and stops on a negative slack. On L12-c the
+  worst is 2.52 ns of setup (engine 3) and 0.61 ns of hold. Unused spare inputs stay on their tie nets.
+* Spare reach: of the spares within 60 um of the nearest, the stage takes the one that leaves the fewest
+  registers short of 96 free gates within 150 um. Taking the nearest alone left engine 3's control unit at 88.2%
+  of its registers, under the 90% bar of the specification's Spare cells section.
