@@ -476,5 +476,171 @@ Q6 is the metal-only change that follows it.
        every hunt.
      - Metal-only ECO on the release 1.1 database with its own sign-off
        configuration and a frozen table.
-     - The ECO's bench run, failing on the release 1.0 RTL.
-     - Open: the next release.
+     - Bench run group_write_same_type, failing on release 1.1's RTL with the
+       patched testbench and passing on the patched RTL; the ECO's sign-off
+       configuration.
+     - Done in release 1.2 (layout L12-c); rows Q6a to Q6p below.
+
+Review of release 1.2's change
+==============================
+
+The change for Q6 was reviewed by one reviewer who read only the
+specification, the interface and the ECO plan, and worked cases through them.
+Rows Q6a to Q6p are the findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 7 25 25 18 20
+
+   * - No.
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+     - State
+   * - Q6a
+     - high
+     - The plan judged the new path's timing from the old group write path,
+       which never ran through the type tree, so the slack at the hunt's
+       registers was not predicted.
+     - The stage times every path through the new gates at both corners on
+       its own extraction and stops on a negative slack (seen to stop with
+       the bar raised to 5 ns). The plan gives the measured figures.
+     - The stage's timing report; sign-off slack on the ECO layout.
+     - Done: 2.52 ns setup and 0.61 ns hold at worst on L12-c (flow's
+       extraction); sign-off slack 60 of 60.
+   * - Q6b
+     - medium
+     - The plan did not say what drives the reused tree or that its select
+       follows the copy register, which holds a GROUP_WRITE or REG_READ after
+       it is served. Were the tree the stage I lookup, bytes after a group
+       write would be judged against the written group.
+     - The stage takes the tree only if the registers behind it are exactly
+       the 84 type registers and copy_arg bits 2 to 8. The plan tabulates the
+       select for each ring request and names the tree's readers.
+     - The stage's stop; sign-off's equiv and rtl checks of the ECO netlist
+       against the patched RTL.
+     - Done. No bench step sends bytes after a held GROUP_WRITE or REG_READ;
+       the equivalence proof covers it.
+   * - Q6c
+     - medium
+     - A GROUP_WRITE of group 84 to 127 was left unstated, and the reviewer
+       took the RTL compare to read outside the type vector.
+     - None in the design: the compare reads a 128-bit vector that is zero
+       above bit 83, and the legality term gates the strobe, so such a write
+       ends ERROR and opens no window. The interface says so.
+     - Sign-off's equiv and rtl checks; the interface.
+     - Done (text). The new run sends no illegal group write.
+   * - Q6d
+     - medium
+     - Fanout, drive and counts of the remade nets were checked for the
+       select alone.
+     - The stage stops if any net that gained pins drives more than eight
+       (seen to stop with the bar set to two). Sign-off's electrical check
+       covers slew, capacitance and fanout.
+     - The stage; sign-off electrical on the ECO layout.
+     - Done: electrical 28 of 28 on L12-c.
+   * - Q6e
+     - medium
+     - The bench cannot see the cycle W in which the engine serves a write,
+       so a shift of one cycle would move a timed case from W to W+1
+       unnoticed.
+     - A monitor of the engine's strobe was proposed. The sign-off bench may
+       not reach inside the design, so none was added; the wording of the
+       run's cases is now in cycles.
+     - None.
+     - Open: the timed cases rest on the bench's model of the crossing,
+       confirmed once in a simulation outside the bench.
+   * - Q6f
+     - low
+     - The specification did not say which check of the new run fails on
+       release 1.1's RTL, and a slot count read after the member's next byte
+       could pass there.
+     - The Verification section quotes the failing check: a slot count read
+       right after DS1 group 10 is written DS1 again, with its members paused
+       so that the count cannot recover first.
+     - Bench run group_write_same_type on release 1.1's RTL.
+     - Done: fails at cycle 3806 on release 1.1's RTL.
+   * - Q6g
+     - low
+     - slot_leak's group rewrite must change the type, or it no longer tests
+       the free it was written for.
+     - The Verification section states that the rewrite takes DS1 group 0 to
+       E1.
+     - Reading of the bench.
+     - Done (text). The bench does not assert that the type changed.
+   * - Q6h
+     - low
+     - The RESULT_BUSY case at a BIST start was worded through a window that
+       a same-type write no longer has.
+     - Weaknesses gives the case in cycles: the engine ends every group write
+       at the edge closing W, whatever the type.
+     - Reading.
+     - Done (text).
+   * - Q6i
+     - low
+     - Two MODE_WRITE outcomes were missing: a mode write with en at 0 ends
+       DONE whatever its type, and one that ended RESULT_BUSY at its wait
+       limit leaves the member's slot held.
+     - Interface, Group write and the hunt.
+     - Reading.
+     - Done (text). No bench case for either.
+   * - Q6j
+     - low
+     - 'Needs no repeat' and 'the writes before it' ignored the core reset,
+       which sets every group to DS1.
+     - 'Since the last core reset' added; no repeat is needed only after a
+       ring reset or a BIST start.
+     - Reading.
+     - Done (text).
+   * - Q6k
+     - low
+     - The type-change rows of the interface left out member 3 of a group
+       written to E1, which is never stale.
+     - The exception is added to both rows.
+     - Reading.
+     - Done (text).
+   * - Q6l
+     - low
+     - Register outcomes were worded as fixed values, although other channels
+       may take a freed slot before a read is served.
+     - Outcomes are worded as the write's own effect.
+     - Reading.
+     - Done (text).
+   * - Q6m
+     - low
+     - The ring reset bound of W-3 left out the synchronizer's possible extra
+       edge.
+     - W-4 or earlier stops the write; W-3 normally does, but the write can
+       be served when the reset lands near the edge.
+     - Reading.
+     - Done (text).
+   * - Q6n
+     - low
+     - The specification named the compare alone, not the rebuilt select of
+       the access legality tree, and kept the spare figures of release 1.1.
+     - The specification states the 21 gates per engine and the spare reach
+       after the ECO.
+     - check-spares on L12-c.
+     - Done: at least 91.0% of each engine unit's registers keep their reach
+       (engine 0's control unit), against 96.8% in release 1.1.
+   * - Q6o
+     - low
+     - The select was not given for every request, and the stage's 64 random
+       cases would catch one tree pin left on its old net about a third of
+       the time.
+     - The plan tabulates the select. The stage checks every group with each
+       of the three access operations and two inverse type patterns (504
+       cases per engine).
+     - The stage's check, seen to stop with one boundary pin left on its old
+       net.
+     - Done.
+   * - Q6p
+     - low
+     - Four wordings contradicted other sections (the first ring cycle after
+       a reset, a reservation made after a type change, a mode write before a
+       group write, a mode write already in the engine).
+     - Each is reworded. A member whose context kept the new type across two
+       type changes can also reserve, which the reservation text now names.
+     - Reading.
+     - Done (text).

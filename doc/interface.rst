@@ -485,17 +485,19 @@ collects its result. Its core half takes the request through the handshake
 - A MODE_WRITE sets en, type and opt, clears the rest of the context and frees
   the channel's hunt slot. When it is served with a byte, that byte is dropped.
   Later bytes of the channel see the new context.
-- GROUP_WRITE sets the line type of one group in one core cycle. It changes
-  the type when word 1 bit 0 differs from the group's type in that cycle,
-  which is the type that the writes before it left. Enabled members whose type
-  now differs become stale and are cleared at their next byte or access,
-  without an event. A write that changes the type frees the hunt slots of all
-  members of the group within the next three core cycles and ends an ESF
-  reservation held by one of them (engine register 0 bits 12:8 and 13). A
-  write of the type in force ends DONE as well, but frees no slot and ends no
-  reservation, so the members' hunts go on. Release 1.1 freed the slots and
-  ended the reservation on every group write. Section Group write and the hunt
-  gives the outcome where a group write meets other requests.
+- GROUP_WRITE sets the line type of one group in one core cycle. The group is
+  argument bits 6:0, and bits 8:7 are ignored. It changes the type when word 1
+  bit 0 differs from the group's type in that cycle, which is the type that
+  the writes since the last core reset left (DS1 for a group not written
+  since). Enabled members whose type now differs become stale and are cleared
+  at their next byte or access, without an event. A write that changes the
+  type frees the hunt slots of all members of the group within the next three
+  core cycles and ends an ESF reservation held by one of them (engine register
+  0 bits 12:8 and 13). A write of the type in force ends DONE as well, but
+  frees no slot and ends no reservation, so the members' hunts go on. Release
+  1.1 freed the slots and ended the reservation on every group write. Section
+  Group write and the hunt gives the outcome where a group write meets other
+  requests.
 - REG_READ and REG_WRITE are served at once.
 
 Errors
@@ -505,11 +507,13 @@ An access ends ERROR, without effect, when:
 
 - CTX_READ or MODE_WRITE names channel 336 or above, or member 3 of an E1 group,
 - MODE_WRITE enables a channel with a type other than its group's,
-- GROUP_WRITE names a group of 84 or above,
+- GROUP_WRITE names a group of 84 to 127 (argument bits 6:0),
 - CTX_READ, MODE_WRITE or GROUP_WRITE is sent to the shared node,
 - REG_READ names a register without an entry in the tables below.
 
-Every MODE_WRITE that ends ERROR is counted in engine register 3. A
+A GROUP_WRITE of an illegal group writes no type, frees no hunt slot and ends
+no reservation, whatever argument bits 8:7 hold, in release 1.2 as in release
+1.1. Every MODE_WRITE that ends ERROR is counted in engine register 3. A
 MODE_WRITE with en at 0 is not checked against the group type. REG_READ and
 REG_WRITE use argument bits 3:0 and ignore bits 8:4. A REG_WRITE to any
 register other than shared register 1 ends DONE without effect.
@@ -622,8 +626,10 @@ The first eligible channel to send a byte after a slot frees takes it, and the
 lowest free slot (or aligned pair for ESF) is used. While an ESF reservation
 is held, only the reserving channel is granted a slot. A slot freed by a group
 write that changes the type or by the idle bound is free from the next core
-cycle, as after a release, and a mode write of its former owner that was
-already in the engine frees nothing more.
+cycle, as after a release. A mode write of its former owner that is already in
+the pipeline when the idle bound frees the slot frees nothing more. No mode
+write is in the pipeline when a group write is served, because the node holds
+one access at a time.
 
 BIST started in traffic
 -----------------------
@@ -643,16 +649,16 @@ initialization sweep ends that sweep, and a full sweep runs after BIST.
 Mode write and group write for one group
 ----------------------------------------
 
-Both go through the node of their engine, which holds one access at a time,
-so the second gets BUSY until the first has been polled and they take effect
-in the order they were accepted. A MODE_WRITE after a GROUP_WRITE is checked
-against the new type. A GROUP_WRITE after a MODE_WRITE that changes the type
-makes that channel stale, and it is cleared at its next byte or access. For
-bytes of the group already past stage I when the group type changes, the
-order is free. Each is processed either with the old type or as stale.
-Bytes that enter stage I after the change see the new type. A GROUP_WRITE of
-the type in force after a MODE_WRITE leaves that channel as the mode write
-left it.
+Both go through the node of their engine, which holds one access at a time, so
+the second gets BUSY until the first has been polled and they take effect in
+the order they were accepted. A MODE_WRITE after a GROUP_WRITE is checked
+against the new type. A GROUP_WRITE that changes the group's type after a
+MODE_WRITE that enabled a channel makes that channel stale, and it is cleared
+at its next byte or access. For bytes of the group already past stage I when
+the group type changes, the order is free. Each is processed either with the
+old type or as stale. Bytes that enter stage I after the change see the new
+type. A GROUP_WRITE of the type in force after a MODE_WRITE leaves that
+channel as the mode write left it.
 
 Group write and the hunt
 ------------------------
@@ -671,22 +677,29 @@ specification, section Slots freed without their owner.
      - Write of the type in force
      - Write that changes the type
    * - Member hunting with a slot (a pair for ESF)
-     - Keeps the slot and its window. Register 0 bits 12:8 do not change, and
-       the handover comes at the byte it would have come at without the
-       write. A member whose hunt has found its offset hands over at its next
-       byte.
-     - The slot is freed within three core cycles, and bits 12:8 drop by the
-       member's slots. A found offset not yet handed over is lost. The member
-       is stale at its next byte or access.
+     - Keeps the slot and its window, and the write changes no slot count in
+       register 0 bits 12:8. The handover comes at the byte it would have
+       come at without the write. A member whose hunt has found its offset
+       hands over at its next byte.
+     - The write frees the member's slot within three core cycles, and the
+       slot is open to any eligible channel from the next cycle. A found
+       offset not yet handed over is lost. The member is stale at its next
+       byte or access. Member 3 of a group written to E1 is never found
+       stale. Its bytes are dropped and counted in register 2, its accesses
+       end ERROR, and its context is kept (Mrigal-FRM specification, section
+       Weaknesses).
    * - Member in CONFIRM, or framed
      - Holds no slot. Confirmation, egress and events go on as without the
        write.
      - Holds no slot. Stale at its next byte or access: cleared without an
-       event, and its egress stops.
+       event, and its egress stops. Member 3 of a group written to E1 is
+       illegal and keeps its context, as in the row above.
    * - Member holding the ESF reservation (register 0 bit 13)
      - The reservation stands, and the member takes the first aligned pair
        free at one of its visits.
-     - Bit 13 falls within three core cycles.
+     - The write ends the reservation within three core cycles. Another ESF
+       channel can reserve from the next cycle, so bit 13 may be set again
+       when it is read.
    * - Bytes of members sent around the write
      - Processed as without the write.
      - Order free for bytes already past stage I, as in section Mode write and
@@ -696,16 +709,25 @@ specification, section Slots freed without their owner.
      - Freed as without the write.
      - Freed once. Bits 12:8 count it once.
    * - MODE_WRITE of a member after the write
-     - Checked against the unchanged type. A mode of that type ends DONE,
-       clears the context and frees the member's slot, so its hunt starts
-       again. A mode of the other type ends ERROR, is counted in register 3
-       and leaves the slot and the hunt as they are.
-     - Checked against the new type, with the same outcomes.
+     - Checked against the unchanged type. A mode that enables the member
+       with that type ends DONE, clears the context and frees the member's
+       slot, so its hunt starts again. One that enables it with the other
+       type ends ERROR, is counted in register 3 and leaves the slot and the
+       hunt as they are. A mode with en at 0 is not checked against the type,
+       so it ends DONE, disables the member and frees its slot, and the
+       member's bytes are then dropped without a count.
+     - Checked against the new type, with the same outcomes. Member 3 of a
+       group written to E1 ends ERROR whatever the mode (section Errors).
    * - MODE_WRITE with en at 0 before the write
-     - The mode write has freed the member's slot before the node can take
-       the group write. The member stays disabled, since en at 0 is never
-       stale, and its bytes are dropped without a count.
-     - As at left.
+     - A mode write that ended DONE has freed the member's slot before the
+       node can take the group write. The member stays disabled, since en at
+       0 is never stale, and its bytes are dropped without a count. One that
+       ended RESULT_BUSY at its wait limit had no effect, so the member stays
+       enabled and keeps its slot, and the write leaves it so (release 1.1
+       freed it).
+     - After a mode write that ended DONE, as at left. After one that ended
+       RESULT_BUSY at its wait limit, the member still holds its slot, and
+       the write frees it as for a member hunting with a slot.
    * - A second GROUP_WRITE of the group: the type in force and then a change,
        or the reverse
      - Each takes effect in the order accepted, and the engine serves the
@@ -734,15 +756,19 @@ specification, section Slots freed without their owner.
        NONE.
    * - GROUP_WRITE in the first ring cycle after a reset
      - BUSY without effect, as every request in the first 7 ring cycles
-       after a ring reset and during a core reset and the sweep after it.
-       After a core reset every group is DS1, so the first DS1 write accepted
-       is one of the type in force.
+       after a ring reset and in the sweep after a core reset. A request
+       that reaches a node in the first ring cycles of a core reset can still
+       be ACCEPTED, and it then ends RESULT_BUSY (section Reset during a
+       handshake). After a core reset every group is DS1, so the first DS1
+       write accepted is one of the type in force.
      - As at left.
 
 A write of the type in force that was lost in a ring reset or ended
-RESULT_BUSY needs no repeat, since either outcome leaves the same state. For a
-write that changes the type, the host repeats it, which frees nothing if the
-first took effect.
+RESULT_BUSY at a BIST start needs no repeat, since either outcome leaves the
+same state. A core reset sets every group to DS1, so after it the host writes
+every E1 group again, a write that the reset cut included. For a write that
+changes the type, the host repeats it, which frees nothing if the first took
+effect.
 
 Two nodes' accesses in flight
 -----------------------------

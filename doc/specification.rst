@@ -73,13 +73,18 @@ ring access changes. The framing option is per channel.
 
 A GROUP_WRITE changes the type when the written bit differs from the group's
 register in the cycle the engine serves it. The node holds one access at a
-time, so that register holds the result of every group write accepted before.
+time, so that register holds the result of every group write accepted since
+the last core reset, which sets every group to DS1.
 A write of the type in force ends DONE and does nothing else: it frees no hunt
 slot and ends no ESF reservation, so the hunts of the members go on in their
 own windows. Release 1.1 freed the slots of all members on every group write,
 whatever the type, so software that wrote its group types again restarted
 every hunt in those groups. Release 1.2 changes this one rule, and a write
 that changes the type behaves as in release 1.1.
+
+A GROUP_WRITE takes its group from argument bits 6:0 and ignores bits 8:7. A
+group of 84 to 127 is illegal, and a write of it ends ERROR, writes no type
+and opens no window in the hunt, in release 1.2 as in release 1.1.
 
 A mode write (MODE_WRITE) sets the enable, line type and option of one channel
 and clears the other context fields, so the channel restarts in OOF and gives
@@ -585,8 +590,11 @@ channel and starts a new window.
   write, can reserve two cycles after the write once the reservation has
   ended, and the third cycle of the window ends that reservation too. So no
   reservation made by a byte of the old type outlives the window. A
-  reservation made from the third cycle on comes from a byte that saw the new
-  type, so it belongs to a member still sent as ESF.
+  reservation made in W+3 or later comes from a byte that saw the new type. A
+  member whose context still has the old type is then stale or illegal and
+  reserves nothing, so such a reservation belongs to a channel of another
+  group, or to a member whose context already has the new type (section
+  Weaknesses, Context kept across two type changes), and it stands.
 - Idle bound. A prescaler in each engine's hunt ticks once every 16,384 core
   cycles (158.0 us). Each slot has a 2-bit age, cleared at its grant and at
   each byte of its owner in stage I, that counts ticks and stops at 3. The tick
@@ -638,7 +646,9 @@ interface, section Group write and the hunt.
      - It carries the new type. The member is stale and its context is cleared
        at stage U, or for member 3 of a group now E1 the byte is illegal,
        dropped and counted. A slot that the member still holds is freed by the
-       window, and none is granted to it.
+       window, and none is granted to it. A member whose context already has
+       the new type (section Weaknesses, Context kept across two type changes)
+       is live instead, and a slot it takes from W+3 on stands.
    * - Idle tick or release at stage U freeing a member's slot in W+1, W+2 or
        W+3
      - Both drive the same release of the slot, which is freed once and is
@@ -657,9 +667,13 @@ interface, section Group write and the hunt.
        types, so nothing of the write is left.
    * - Ring reset alone in W to W+3
      - No effect on the window, which runs out and frees as usual. A ring
-       reset asserted in W-3 or earlier stops the write before the engine
-       serves it, because the core half's synchronizer shows the reset in
-       W-1, the cycle in which it would start the access.
+       reset asserted in W-4 or earlier stops the write before the engine
+       serves it, because the core half's synchronizer shows the reset by
+       W-1, the cycle in which the core half would hand the access to the
+       engine. One asserted in W-3 normally stops it too, but near the edge
+       that ends W-3 the synchronizer can resolve an edge late and show the
+       reset only in W, and the write is then served (order free). One
+       asserted in W-2 or later never stops it.
    * - A second GROUP_WRITE of the group
      - The node takes it only after the first has been acknowledged through
        both synchronizers and polled, which takes at least 10 ring cycles, so
@@ -672,7 +686,8 @@ group window and 2 for the reservation), 8 compares of a 7-bit group number,
 and the gates of the ages, the frees and the correction of items in flight.
 That is about 1,160 cells in the block, 3% of the first synthesis. The context
 update and its bypass are unchanged. Release 1.2 adds the compare of the
-written bit with the group's type bit, built from spare cells (section Spare
+written bit with the group's type bit, and to reach that type bit it rebuilds
+the select of the access legality tree, all from spare cells (section Spare
 cells).
 
 Recovery after a mass loss of frame
@@ -1015,11 +1030,14 @@ allow for them.
   run that is not kept.
 - Group write ended busy by BIST. A GROUP_WRITE served just before a BIST
   start can end RESULT_BUSY with its type written, since BIST keeps the group
-  types. This needs the start to stop the engines in the last cycle of the
-  write window and the node to see the acknowledge and the loss of the engine
-  on the same ring edge. It follows from the ring node's logic, and no bench
-  run produced it. The host writes the group again after BIST, which frees
-  nothing when the first write took effect.
+  types. The engine ends every group write at the edge that closes W, of
+  either kind, and the core half raises the acknowledge in W+2. RESULT_BUSY
+  needs the engines to leave ready in W+3, the earliest a start can stop
+  them, so that the loss of the engine follows the acknowledge by less than
+  one ring period, and the node to see both on the same ring edge. It follows
+  from the ring node's logic, and no bench run produced it. The host writes
+  the group again after BIST, which frees nothing when the first write took
+  effect.
 
 Release 1.1 also freed the hunt slots of every member on a GROUP_WRITE of the
 type in force. Release 1.2 removes that weakness (section Slots freed without
@@ -1033,10 +1051,10 @@ The top-level testbench drives the four lanes, the register ring and the
 event stream, and checks egress bytes, event words and ring answers against
 its reference model. It has twelve runs: ``workload`` (the peak load),
 ``framing_ds1``, ``framing_e1``, ``bypass``, ``core_reset``, ``ring_reset``,
-``bist``, ``ring``, ``events``, ``mass_lof``, ``modes`` and ``slot_leak`` (a
-group rewritten while a member holds a hunt slot, then every slot taken by
-channels that stop, each case followed by a mass loss of frame). Each unit also
-has a testbench of its own.
+``bist``, ``ring``, ``events``, ``mass_lof``, ``modes`` and ``slot_leak`` (DS1
+group 0 written to E1, a change of type, while its member 3 holds a hunt slot,
+then every slot taken by channels that stop, each case followed by a mass loss
+of frame). Each unit also has a testbench of its own.
 
 The bench of release 1.2 is built from the patches in
 ``eco/group_write_same_type``, applied to a copy of ``rtl/`` and ``tb/``. Its
@@ -1045,13 +1063,24 @@ and a thirteenth run, ``group_write_same_type``, covers the cases of section
 Slots freed without their owner and of Mrigal-FRM interface, section Group
 write and the hunt: members that hunt, confirm or hold the reservation, mode
 writes before and after the write, two writes in a row, the idle tick and an
-AIS release inside the window, and a ring reset, BIST and a core reset inside
-it, each reset followed by a write in its first ring cycle. The run fails on
-the release 1.1 RTL at its first slot count after a write of the type in
-force. The bench cannot see the cycle in which an engine serves an access, so
-it sends each timed write at the ring edge that its model of the crossing
-gives and prints the cycles it planned. We checked those cycles once against
-the engines' own signals, in a simulation outside the bench.
+AIS release in W+1 to W+3, a ring reset in W+2 (and in W-4, W-2, W and W+2
+for writes that change the type), a BIST start that stops the engines in W+3
+and a core reset in W+2, each reset followed by a write in its first ring
+cycle.
+
+With the patched testbench on the release 1.1 RTL the run fails at its first
+check after a write of the type in force. That check reads engine register 0
+right after DS1 group 10 is written DS1 again, while its paused members hold
+their slots and send no byte that could take a slot again. The first error
+is::
+
+   ERROR cycle 3806: group 10 written DS1 again while its members hold slots: engine 0 has 0 hunt slots in use and ESF reservation 0, expected 4 and 0
+
+The bench cannot see the cycle in which an engine serves an access, so it
+sends each timed write at the ring edge that its model of the crossing gives
+and prints the cycles it planned. We checked those cycles once against the
+engines' own signals, in a simulation outside the bench. A change of the
+crossing that moved a write by one cycle would not be seen by the run itself.
 
 In the second case of ``slot_leak`` the last slot is held by an E1 channel that
 pauses as long as the others, and its next byte is in stage I in exactly the
@@ -1453,6 +1482,17 @@ release 1.1 layout the set is 579 clusters (488 in the engines), 9,843 cells
 with their ties and 127,115 um2, which adds 1.85 points to the 51.75% of the
 design's cells, and at least 96.8% of each unit's registers see 96 gates and 8
 flops within 150 um.
+
+The metal-only ECO of release 1.2 turns 21 spare gates in each engine into
+logic, 84 in all: 1 XNOR2, 7 MUX2, 7 INV, 4 NOR2, 1 XOR2 and 1 NAND2. Besides
+the compare of the written type it rebuilds the select of the access legality
+tree, which picks the type bit of a channel's group for the checks of a read
+or mode write. The new select steers the request's group field into the tree
+for a group write, so the reads and mode writes are now checked through the
+new multiplexers. After the ECO at least 91.0% of each engine unit's
+registers still see 96 free gates and 8 flops within 150 um (``check-spares``
+on layout L12-c, worst engine 0's control unit), against 96.8% in release
+1.1.
 
 Clock trunk clearance
 ---------------------
