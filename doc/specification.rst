@@ -1058,8 +1058,11 @@ of frame). Each unit also has a testbench of its own.
 
 The bench of release 1.2 is built from the patches in
 ``eco/group_write_same_type``, applied to a copy of ``rtl/`` and ``tb/``. Its
-model lets a group write free slots only when the write may change the type,
-and a thirteenth run, ``group_write_same_type``, covers the cases of section
+model lets a group write free slots only when the write may change the type.
+Sign-off allows twelve runs, so the run ``group_write_same_type`` takes the
+place of ``slot_leak``. It first runs every case of ``slot_leak`` with its
+checks, then resets the block and starts new models, and then covers the cases
+of section
 Slots freed without their owner and of Mrigal-FRM interface, section Group
 write and the hunt: members that hunt, confirm or hold the reservation, mode
 writes before and after the write, two writes in a row, the idle tick and an
@@ -1068,13 +1071,13 @@ for writes that change the type), a BIST start that stops the engines in W+3
 and a core reset in W+2, each reset followed by a write in its first ring
 cycle.
 
-With the patched testbench on the release 1.1 RTL the run fails at its first
-check after a write of the type in force. That check reads engine register 0
-right after DS1 group 10 is written DS1 again, while its paused members hold
-their slots and send no byte that could take a slot again. The first error
-is::
+With the patched testbench on the release 1.1 RTL the run passes its
+``slot_leak`` part and fails at its first check after a write of the type in
+force. That check reads engine register 0 right after DS1 group 10 is written
+DS1 again, while its paused members hold their slots and send no byte that
+could take a slot again. The first error is::
 
-   ERROR cycle 3806: group 10 written DS1 again while its members hold slots: engine 0 has 0 hunt slots in use and ESF reservation 0, expected 4 and 0
+   ERROR cycle 112833: group 10 written DS1 again while its members hold slots: engine 0 has 0 hunt slots in use and ESF reservation 0, expected 4 and 0
 
 The bench cannot see the cycle in which an engine serves an access, so it
 sends each timed write at the ring edge that its model of the crossing gives

@@ -40,10 +40,70 @@
          default: begin
            report_error($sformatf("no test named %s", test_name));
            finish();
-@@ -1758,6 +1763,496 @@
-       for (int e = 0; e < 4; e++) check_slots(e, 0, "recovered from the second mass loss of frame");
-       end_of_test(1, 300);
+@@ -622,6 +627,12 @@
+ 
+     // Statistics of reframing and the event balance at the end of a run
+     task end_of_test(input bit complete_events, input int drain_cycles);
++      end_of_part(complete_events, drain_cycles);
++      finish();
++    endtask
++
++    // The same at the end of one part of a run
++    task end_of_part(input bit complete_events, input int drain_cycles);
+       lanes_off();
+       events.set_pattern(0, 100, 0, 0);
+       wait_cycles(drain_cycles);
+@@ -644,7 +655,30 @@
+         $display("NOTE engine %0d: %0d egress bytes, %0d events raised, %0d delivered, %0d reported dropped, %0d ESF false locks",
+                  e, engines[e].egress_count, engines[e].raised_count, engines[e].delivered_count,
+                  engines[e].overflow_reported, engines[e].false_locks);
+-      finish();
++    endtask
++
++    // A later part of a run starts as a run of its own would, after a core and ring reset with the stimulus
++    // cleared and new models. The watchdog counts on from the reset.
++    task next_part(input int watchdog_more);
++      end_of_part(1, 300);
++      $display("NOTE cycle %0d: part ended with %0d errors", cycle, error_count);
++      for (int lane = 0; lane < 4; lane++) begin
++        schedule[lane].delete();
++        schedule_position[lane] = 0;
++        inject[lane].delete();
++        inject_from[lane] = 0;
++        idle_percent[lane] = 0;
++        repeat_percent[lane] = 0;
++        last_channel[lane] = -1;
++      end
++      watchdog_cycles = int'(cycle) + watchdog_more;
++      assert_core_reset();
++      bring_up();
++      core_reset_active = 0;
++      host.forget_nodes();
++      for (int lane = 0; lane < 4; lane++)
++        if (reset_cut_pending[lane]) report_error("bench: the models did not see the reset between the parts");
++      for (int e = 0; e < 4; e++) engines[e] = new(e);
      endtask
+ 
+     // PEAK LOAD
+@@ -1645,7 +1679,7 @@
+     // holds the last slot and pauses as long as the others, but its next byte is in stage I in the cycle of the
+     // tick that frees them, so it keeps its slot and its window. The model holds it to the handover byte of
+     // that window, which a new window would move by at least two passes.
+-    task run_slot_leak();
++    task slot_leak_cases();
+       int channels [4][$];
+       int held [4];
+       int stopped [$];
+@@ -1756,6 +1790,501 @@
+       end
+       e1_mass_reframe(channels, 1);
+       for (int e = 0; e < 4; e++) check_slots(e, 0, "recovered from the second mass loss of frame");
++    endtask
++
++    task run_slot_leak();
++      slot_leak_cases();
++      end_of_test(1, 300);
++    endtask
 +
 +    // GROUP WRITES OF THE TYPE IN FORCE
 +    // Status register of an engine: hunt slots in use, within the model's bound, and the ESF reservation
@@ -192,7 +252,8 @@
 +    endtask
 +
 +    // Every case where a GROUP_WRITE that keeps the type meets the hunt. Such a write must free no slot, end no
-+    // reservation and move no handover, and one that changes the type behaves as before.
++    // reservation and move no handover, and one that changes the type behaves as before. The slot leak cases run
++    // first in this run, because the bench is held to twelve runs, and their errors fail it as well.
 +    task run_group_write_same_type();
 +      int held [4];
 +      int handover;
@@ -203,8 +264,8 @@
 +      longint release_byte;
 +      bit e1;
 +      int fillers[7] = '{101, 102, 108, 109, 110, 112, 104};
-+      watchdog_cycles = 140000;
-+      bring_up();
++      slot_leak_cases();
++      next_part(140000);
 +      foreach (states_met[s]) states_met[s] = 0;
 +      for (int e = 0; e < 4; e++) set_schedule(e, '{});
 +
@@ -532,11 +593,9 @@
 +          check_status(e, 0, 0, "group 40 written DS1 after a core reset");
 +        end
 +      end
-+      end_of_test(1, 300);
-+    endtask
+       end_of_test(1, 300);
+     endtask
    endclass
- 
- endpackage
 --- a/tb/frm_model_pkg.sv
 +++ b/tb/frm_model_pkg.sv
 @@ -656,6 +656,15 @@
