@@ -560,7 +560,7 @@ Rows Q6a to Q6p are the findings.
        right after DS1 group 10 is written DS1 again, with its members paused
        so that the count cannot recover first.
      - Bench run group_write_same_type on release 1.1's RTL.
-     - Done: fails at cycle 3806 on release 1.1's RTL.
+     - Done: fails at cycle 112833 on release 1.1's RTL.
    * - Q6g
      - low
      - slot_leak's group rewrite must change the type, or it no longer tests
