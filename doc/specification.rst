@@ -1140,6 +1140,12 @@ The ``events`` run caught ``overflow_before_event`` only once the overflow
 word spacing was checked. Before that, the words still added up and every run
 passed.
 
+The sign-off configuration of release 1.2 has a fault of its own,
+``type_compare_removed`` in ``eco/group_write_same_type/faults``. It takes the
+type compare out of the patched RTL, so that every group write frees its
+members' slots again, and the run ``group_write_same_type`` must fail. The four
+faults above patch ``rtl/`` and stay with the release 1.1 configuration.
+
 Mutant survivors
 ----------------
 
