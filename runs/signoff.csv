@@ -14,3 +14,18 @@ mrigal_frm,setup_slack_ns,0.596496
 mrigal_frm,synth_cells,36704
 mrigal_frm,timed_endpoints,80328
 mrigal_frm,wire_length_um,3.83296e+06
+mrigal_frm_eco,bench_latency_cycles,4
+mrigal_frm_eco,bench_throughput_mbps,829
+mrigal_frm_eco,cell_area_um2,1.0715e+06
+mrigal_frm_eco,core_area_um2,6.87835e+06
+mrigal_frm_eco,die_area_um2,6.98311e+06
+mrigal_frm_eco,excepted_endpoints,15996
+mrigal_frm_eco,exceptions,8
+mrigal_frm_eco,hold_slack_ns,0.077098
+mrigal_frm_eco,max_delays_ns,49.645
+mrigal_frm_eco,period_ns,9.645
+mrigal_frm_eco,power_mw,76.515
+mrigal_frm_eco,setup_slack_ns,0.596491
+mrigal_frm_eco,synth_cells,37281
+mrigal_frm_eco,timed_endpoints,80328
+mrigal_frm_eco,wire_length_um,3.84369e+06
