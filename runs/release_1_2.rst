@@ -1,5 +1,5 @@
 Release 1.2: metal-only ECO for the group write of an unchanged type
-===================================================================
+====================================================================
 
 Release 1.2 fixes the first weakness of release 1.1's specification: a GROUP_WRITE of the type in force freed
 the hunt slots of every member of the group and ended a member's ESF reservation. The change is kept as patches
