@@ -250,3 +250,35 @@ placed standard cells over the core. The routing runs 1 to 9 are in the routing 
      - 0 (main rules)
      - 46,264 cells / 51.76%
      - `release 1.1 <release_1_1.rst>`__
+   * - L12-a
+     - 33b1fa6 (first spare-cell ECO on L11-j)
+     - ECO stage; sign-off logic, timing and layout groups: electrical failed (operation decode at fanout 10)
+     - +0.896 (nominal RC)
+     - 0
+     - +0.090 (fast, nominal RC)
+     - 0
+     - not run
+     - 46,264 cells / 51.76%, 80 spare gates used
+     - `release 1.2 <release_1_2.rst>`__
+   * - L12-b
+     - 35f20e3 (select of its own)
+     - ECO stage; sign-off logic, timing and layout groups pass; own spare check failed (88.2% in engine 3's
+       control unit)
+     - +0.896 (nominal RC)
+     - 0
+     - +0.090 (fast, nominal RC)
+     - 0
+     - not run
+     - 46,264 cells / 51.76%, 84 spare gates used
+     - `release 1.2 <release_1_2.rst>`__
+   * - L12-c
+     - 5185d14 (spares chosen by reach; b6fb709 rebuilds it byte-equal)
+     - ECO stage, views, whole sign-off run of the ECO configuration with record (SIGNOFF PASS), own checks all
+       pass; the release 1.2 layout
+     - +0.596 (sign-off)
+     - 0
+     - +0.077 (sign-off, fast)
+     - 0
+     - 0 (main rules)
+     - 46,264 cells / 51.76%, 84 spare gates used
+     - `release 1.2 <release_1_2.rst>`__
