@@ -423,8 +423,7 @@ Q6 is the metal-only change that follows it.
    * - Q1
      - high
      - No spare cell in the base layers, so a late logic fix, such as the
-       group write of an unchanged type in the specification's Weaknesses,
-       needs every mask.
+       group write of an unchanged type (row Q6), needs every mask.
      - Clusters of 12 gates and a scan flop, inputs tied, planned after global
        placement by the registers of each engine unit until nearly all see 96
        gates and 8 flops within 150 um (specification, Spare cells).

@@ -394,9 +394,11 @@ checks see the block as finished.
 Hand-off views
 ==============
 
-``make handoff`` builds every view under ``build/handoff/`` from the hand-off
-layout. The small views are also committed in ``handoff/`` at the root of the
-repository.
+``make eco-handoff`` builds every view of release 1.2 under
+``build/handoff_eco/`` from the ECO layout, and ``make handoff`` those of
+release 1.1 under ``build/handoff/`` from its layout, by the same rules. The
+small views of release 1.2 are committed in ``handoff/`` at the root of the
+repository, and those of release 1.1 in ``handoff/release_1_1/``.
 
 .. list-table::
    :header-rows: 1
