@@ -282,3 +282,14 @@ placed standard cells over the core. The routing runs 1 to 9 are in the routing 
      - 0 (main rules)
      - 46,264 cells / 51.76%, 84 spare gates used
      - `release 1.2 <release_1_2.rst>`__
+   * - release 1.2
+     - 5b8c64c (clean clone, empty build; layouts byte-equal to L11-j and L12-c)
+     - ``make release``: both layouts, views, whole sign-off runs of both configurations at the release bars
+       (SIGNOFF PASS, frozen 10 of 10, record 17 of 17), own checks on both layouts, reports
+     - +0.596 (sign-off)
+     - 0
+     - +0.077 (sign-off, fast)
+     - 0
+     - 0 (main rules)
+     - 46,264 cells / 51.76%, 84 spare gates used
+     - `release 1.2 <release_1_2.rst>`__

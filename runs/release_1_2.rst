@@ -152,6 +152,29 @@ parasitics and currents (``make eco-tests-scripts``).
 The cells at synthesis differ because the patched RTL synthesizes its own 84-way selection for the compare; the
 layout keeps release 1.1's cells and realizes the compare through the existing tree.
 
+Release run
+-----------
+
+``make release`` ran in a clean clone of 5b8c64c with an empty ``build/`` (93 minutes, 14:14 to 15:47 on
+2026-12-21). It rebuilt release 1.1's layout byte-equal to L11-j (DEF md5 caa6f3ce...) and the ECO layout
+byte-equal to L12-c (DEF md5 020ac6e9...), and ended::
+
+   SIGNOFF PASS mrigal_frm: 32 passed; not applicable: frozen, levels
+   PASS  frozen       10 of 10 items passed, 340 s
+   PASS  goals        9 of 9 items passed, 0 s
+   PASS  faults       1 of 1 items passed, 84 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS mrigal_frm_eco: 33 passed; not applicable: levels
+
+The record check compared the release run's figures of the ECO configuration with those of the record run above
+(setup +0.596 ns, hold +0.077 ns, 76.515 mW, 253 nets rerouted, cells added and moved 0, drop 0.358%). The rebuilt
+check found the committed views of each release equal to a fresh build. The project's own checks passed on both
+layouts, each with its own configuration's sign-off run; on L12-c: clock insertion 2.186 ns and skew 0.279 ns,
+macros at most +0.061 ns from their tree's mean, trunk 0.40 um, EM 19.2% and 17.8% of the LEF limit, 8 chains of
+1,095 flops, reset 0 of 14 unknown, utilization 51.76%, 6,864 spare gates and 579 flops free with 84 used, at
+least 91.0% of each engine unit's registers within reach (engine 0's control unit), hand-off SDC within 7.4 ps.
+The bench took 20.8 s of simulation on this machine.
+
 Not checked: the kit's extra DRC rules (left out, as at every release of this size); crosstalk on the new nets;
 the bench's cases timed to the cycle W rest on its model of the crossing (review row Q6e); no bench case sends a
 GROUP_WRITE of an illegal group or the two MODE_WRITE outcomes of row Q6i.
