@@ -193,9 +193,3 @@ from = ["u_ring.*", "u_ring_reset_sync.*"]
 to = ["scan_out*"]
 modes = ["func", "bist"]
 reason = "scan_out is sampled by the tester only in shift, where both clocks come from one tester edge"
-
-# DECKS
-# The kit's extra DRC rules run on one core for over an hour on this die; a release of over 10,000 cells leaves
-# them out as well.
-[decks]
-extra_rules = false

@@ -73,3 +73,10 @@ built = "build/handoff/mrigal_frm.bist.sdc"
 [[rebuilt]]
 committed = "handoff/release_1_1/mrigal_frm.scan.toml"
 built = "build/handoff/mrigal_frm.scan.toml"
+
+# DECKS
+# The kit's extra DRC rules run on one core for over an hour on this die; a release of over 10,000 cells leaves
+# them out as well. They run on the layout that the current release hands off in a configuration of their own,
+# signoff/mrigal_frm_drc.toml.
+[decks]
+extra_rules = false
