@@ -643,3 +643,230 @@ Rows Q6a to Q6p are the findings.
        type changes can also reserve, which the reservation text now names.
      - Reading.
      - Done (text).
+
+
+Review of releases 1.1 and 1.2
+==============================
+
+Releases 1.1 and 1.2 and their records were read as a chip team receiving the
+block for tapeout would read them. No flow was run for that reading. Rows S1
+to S4 and T1 to T7 are its findings, and release 1.3 answers them on the
+release 1.2 layout (L12-c).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 7 25 25 18 20
+
+   * - No.
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+     - State
+   * - S1
+     - high
+     - The router's crosstalk estimate flags 7 held reset tree nets, worst
+       0.66 of the supply on engine 0's root net, and no noise analysis was
+       run. A glitch of that size on an asynchronous reset clears an engine's
+       registers in mid-traffic, and one on scan_en in func corrupts capture.
+     - Glitch analysis of every net, held, clock and crossing nets first,
+       with the layout's coupling and each driver's holding resistance,
+       against the receivers' margins (specification, Signal integrity).
+     - Noise check on L12-c.
+     - Open.
+   * - S2
+     - low
+     - The worst supply EM shape (19.2% of the LEF limit, Metal1 inside a
+       decap cell's supply pin) was not traced.
+     - The EM report gives the worst shape of each layer and rail with its
+       place, cell and current path.
+     - check-em on L12-c.
+     - Open.
+   * - S3
+     - low
+     - The decap need counts no intrinsic capacitance of the cells that do
+       not switch, so 15.9% of it states neither a margin nor a shortfall.
+     - The need derived again per engine region with the idle cells' and the
+       grid's capacitance (specification, Decoupling).
+     - Reading; the decap figures script.
+     - Open.
+   * - S4
+     - low
+     - The 579 spare flops sit on the clock tree and add about 2.7 mW while
+       no ECO uses them.
+     - None: it keeps an ECO flop's clock balanced.
+     - Power figure in the release record.
+     - Listed.
+   * - T1
+     - medium
+     - The 246 nets that the ECO changed and the 7 neighbours that the router
+       moved were routed with no crosstalk check.
+     - Judge them as victims and aggressors in the noise check and the delay
+       bound.
+     - Noise check and delay bound on L12-c.
+     - Open.
+   * - T2
+     - medium
+     - No bench case sends a GROUP_WRITE of an illegal group or the two
+       MODE_WRITE outcomes of row Q6i.
+     - The three cases in the ECO's bench run, each seen to fail on a fault.
+     - Bench run group_write_same_type and its faults.
+     - Open.
+   * - T3
+     - low
+     - Engine 0's control unit keeps spare reach for 91.0% of its registers
+       against 90%.
+     - None now. The next metal-only fix plans its spares across neighbouring
+       units.
+     - check-spares.
+     - Listed.
+   * - T4
+     - low
+     - The bench runs take 36.7 to 41.0 s together under load against
+       sign-off's guidance of 40 s.
+     - No case is added without its time.
+     - Release record.
+     - Listed.
+   * - T5
+     - medium
+     - The hand-off Liberty views were never timed against the flat layout,
+       and no view covers scan capture.
+     - A one-instance top with each view and its mode's hand-off SDC, port by
+       port against flat timing, within a derived tolerance. A capture view,
+       or the reason a chip top needs none.
+     - Liberty view check on L12-c; integration notes.
+     - Open.
+   * - T6
+     - medium
+     - The kit's extra DRC rules have never run on any release.
+     - Run the full deck on the handed-off layout and fix every marker at its
+       cause.
+     - Sign-off run of signoff/mrigal_frm_drc.toml.
+     - Open.
+   * - T7
+     - medium
+     - Hold holds by +0.077 ns at the fast corner with every coupling
+       capacitance grounded, and no bound is set for aggressors.
+     - Setup at the slow corner with coupling counted twice and hold at the
+       fast corner with coupling counted zero, every mode.
+     - Delay bound on L12-c.
+     - Open.
+
+
+Review of the signal integrity plan
+===================================
+
+The plan in the specification's Signal integrity section was reviewed before
+its scripts were written by one reviewer who read only the specification and
+the architecture plan, and worked figures from the layout's extraction, the
+kit's Liberty and rules, and ngspice sweeps of ``sg13g2_inv_1``. Rows X1 to X11
+are the findings. Each fix is in the section as it now stands.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 7 25 25 18 20
+
+   * - No.
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+     - State
+   * - X1
+     - high
+     - A lumped victim errs low where the coupling sits far from the driver.
+       On the scan_mode net into the reset bypass multiplexers of engines 0
+       and 1 (319 fF, 104 fF coupled) it gives 0.31 of the supply where the
+       extracted network gives 0.48.
+     - The peak is computed on each net's extracted RC network at every
+       receiver pin.
+     - Noise check; a test case with coupling only at the far end.
+     - Open.
+   * - X2
+     - high
+     - The coupling taken from the rules was halved without a basis, left
+       Metal1 at zero, and would count TopMetal1's listed coupling twice. The
+       root net's coupling doubles to 68 fF without the halving.
+     - Each row is one neighbour's side term, so the bound is
+       Cf(s) - Cf(min). Rows with coupling are kept, Metal1 is an estimate
+       with its length reported, and ground is clipped at zero.
+     - Noise extraction; two-wire cases extracted with the changed rules.
+     - Open.
+   * - X3
+     - high
+     - Nets into synchronizers, such as ``u_ring.ring_alive`` and node 1's
+       ready (0.22 to 0.26 of the supply by the lumped model), are in no
+       class, and a timing window means nothing against an asynchronous
+       capture clock.
+     - Class E for synchronizer inputs and handshake nets, held at either
+       level and judged without windows. Windows only where every aggressor
+       is launched by the victim's capture clock.
+     - Noise check; the check fails on a crossing net without a class.
+     - Open.
+   * - X4
+     - medium
+     - Held values of shift and bist were not judged: scan_en and scan_mode
+       at 1 in shift, the BIST enables at 1 in bist.
+     - Classes A and B are judged in every mode at the mode's value.
+     - Noise check, nets per mode in its report.
+     - Open.
+   * - X5
+     - medium
+     - Skewed models move the switching point of ``sg13g2_inv_1`` by up to
+       47 mV at the slow corner's voltage and temperature.
+     - Margins are the smallest over ss, ff, sf and fs at each corner's
+       voltage and temperature.
+     - Receiver margin table.
+     - Open.
+   * - X6
+     - medium
+     - The bar of 0.75 of the margin was not derived, and class D had no
+       allowance at all.
+     - The margin is reduced by the supply allowance and three standard
+       deviations of mismatch from a Monte Carlo run for every class, and
+       held classes keep 0.8 of the rest.
+     - Receiver margin table; Monte Carlo decks.
+     - Open.
+   * - X7
+     - medium
+     - Reset and scan enable margins were to be taken without a clock edge,
+       although a partial reset during the master to slave transfer can flip
+       a register at a lower level.
+     - Every register, latch and clock gate pin is also swept with a clock
+       edge inside the pulse and the data opposite the stored value.
+     - Receiver margin table.
+     - Open.
+   * - X8
+     - medium
+     - Factors of 2 and 0 do not bound the delay change when an aggressor is
+       much faster than its victim; the factor can approach 3 and -1.
+     - The bound is also timed with 3 and -1, and misses are listed with
+       their paths and slews.
+     - Delay bound.
+     - Open.
+   * - X9
+     - medium
+     - One factor for every net makes the capture clock late on setup and
+       early on hold, which is optimistic for both.
+     - Parasitics are read for late and early timing with different
+       factors, so that the capture clock gets the opposite factor.
+     - Delay bound.
+     - Open.
+   * - X10
+     - medium
+     - The spare clusters hold nothing stronger than ``sg13g2_inv_2``, so a
+       stronger driver cannot be had in metal.
+     - Only metal-only fixes are listed: spacing, a quieter layer, moving the
+       aggressor, a spare repeater or delay. Moved nets are judged again.
+     - Reading.
+     - Done (text).
+   * - X11
+     - low
+     - Macro outputs have their own slew thresholds and derate; the root
+       net's wire resistance was quoted as the sum of all branches; the
+       router's 0.66 was not reconciled.
+     - Slews are converted by each library's thresholds, the largest
+       driver-to-receiver resistance (1.72 kohm) is quoted, and the router's
+       estimate is named as made before detailed routing.
+     - Noise check; reading.
+     - Open.

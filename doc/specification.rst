@@ -1816,16 +1816,17 @@ Signal integrity
 Crosstalk is judged on the final layout in two ways: the glitch that switching
 neighbours couple onto a net that holds its value, and the change of a path's
 delay when neighbours switch with or against it. Both read the layout's
-extraction at sign-off's two RC corners. Neither is a sign-off check, so both
-are the project's own scripts, run after layout by ``make`` with the other own
+extraction at sign-off's RC corners. Neither is a sign-off check, so both are
+the project's own scripts, run after layout by ``make`` with the other own
 checks.
 
 Victims
 -------
 
 Every signal net of the block is a victim. The nets whose glitch the design
-cannot recover from are held nets, and they are judged with every aggressor
-switching together at the same instant and in the same direction.
+cannot recover from are held nets. They are judged with every aggressor
+switching together at the same instant and in the same direction, and with no
+timing window.
 
 .. list-table::
    :header-rows: 1
@@ -1838,87 +1839,105 @@ switching together at the same instant and in the same direction.
      - core_rst_n and ring_rst_n, every reset synchronizer's stages and
        output, the bypass multiplexers, and both reset trees down to every
        asynchronous set or reset pin
-     - Clears registers in mid-traffic (func and bist), or starts a
-       synchronizer's release sequence
+     - Clears registers in mid-traffic, or starts a synchronizer's release
+       sequence
    * - B
-     - scan_en and scan_mode with their trees in func and bist, the BIST
-       enables in func, the outputs of tie cells, and every other net that
-       the timer finds constant in a mode
-     - Corrupts capture (scan_en), opens a reset bypass (scan_mode), or
-       flips a held input
+     - scan_en and scan_mode with their trees, the BIST enables, the outputs
+       of tie cells, and every other net that the timer finds constant in a
+       mode
+     - Turns a shift into a capture or the reverse (scan_en), switches the
+       reset bypass (scan_mode), switches a macro between BIST and
+       functional inputs, or flips a held input
    * - C
      - Every clock net: core_clk from the pin through the trunk, the tap
        buffers and the local trees to every register, latch, clock gate and
        macro clock pin, the gated clocks, and the ring_clk tree
      - An extra edge while the clock is high or low
+   * - E
+     - Every net into the first stage of a synchronizer, and the request,
+       acknowledge and data nets of the handshakes between core_clk and
+       ring_clk
+     - A false request or acknowledge, or a word the ring never sent, since
+       the capturing clock is asynchronous to the aggressors
    * - D
      - Every other net
      - A wrong value at a register only if the glitch is still there at the
        capture edge
 
-Classes A and B are held at one value in the mode that is judged (reset
-released, test controls at 0 in func and bist). A class C net is judged at both
-of its levels, since each level lasts half a period.
+Classes A and B are judged in each mode (func, shift and bist) at the value
+that the mode holds: reset released in every mode, scan_en and scan_mode at 0
+in func and bist and at 1 in shift, the BIST enables at 0 in func and shift
+and at 1 in bist. Classes C and E are judged at both levels.
 
 Noise model
 -----------
 
-Each victim is modelled as one node held by its driver and wire, with all of
-its coupling at the far end:
+The peak of each victim is computed on its extracted RC network, with the
+driver holding it at its rail through the driver's resistance, every
+coupling capacitance driven by its aggressor's ramp, and each receiver's pin
+capacitance at its node. The peak is taken at every receiver pin and judged
+against that receiver's margin. A lumped model with one resistance and one
+capacitance errs low where the coupling sits far from the driver, by up to
+half on the scan_mode net into the reset bypass multiplexers, so it is not
+used.
 
-- Holding resistance R is the driver's resistance from the kit's Liberty at
-  the corner, the slope of the cell delay over load at the smallest input slew
-  divided by ln 2, taken from the rise table for a net held high and from the
-  fall table for a net held low. This is the resistance of a switching
+- Holding resistance is the driver's resistance from the Liberty of the cell
+  at the corner, the slope of the cell delay over load at the smallest input
+  slew divided by ln 2, from the rise table for a net held high and from the
+  fall table for a net held low. It is the resistance of a switching
   transistor, which exceeds that of a transistor held fully on, so it errs
-  high. The largest resistance from the driver to any receiver in the
-  extracted network is added. Examples at the slow and fast corners (rise
-  table): ``sg13g2_buf_1`` 6.29 and 2.57 kohm, ``sg13g2_buf_2`` 3.16 and
-  1.29, ``sg13g2_buf_8`` 0.79 and 0.32, ``sg13g2_buf_16`` 0.39 and 0.16. Tie
-  cells have no timing arc, so their resistance is measured in ngspice with
-  the kit's models.
-- Capacitance. The kit's extraction rules give coupling only between wires at
-  the minimum spacing of their layer, and count a neighbour at any wider
-  spacing as ground capacitance. Sign-off's extraction therefore shows the
-  double-spaced reset and scan_en trees with no coupling at all. The noise
-  script runs the same extraction a second time with a run-time copy of the
-  rules in which a neighbour at spacing s gets a coupling of
-  (Cf(s) - Cf(min)) / 2 per um, Cf being the rules' ground term at that
-  spacing and Cf(min) its value at the minimum spacing, where the neighbours
-  shield the ground most. This bounds the coupling from above. Each net keeps
-  the total capacitance of sign-off's extraction, its coupling comes from the
-  second extraction, and its ground capacitance is the rest, plus the
-  receivers' pin capacitance from the Liberty. Summed over the nets of the
-  release 1.2 layout at nominal RC, this moves the coupling from 122 pF to
-  227 pF of the 541 pF in all. A net that the script cannot find in either
-  extraction, or whose driver it cannot read, fails the check.
-- Aggressors. Each coupled neighbour switches as a full-swing ramp of
-  duration t = slew / 0.6 (the Liberty's slew is measured from 20% to 80%),
-  with the fastest slew the timer gives that net at the corner over its pins
-  and both edges.
-- Peak. With tau = R C for the victim's total capacitance C, an aggressor
-  coupled through Cc lifts the victim by
-  V = Vdd (R Cc / t) (1 - exp(-t / tau)), which tends to
-  Vdd Cc / C for a fast aggressor and to Vdd R Cc / t for a slow one. The
-  peaks of all aggressors are added.
+  high. Examples at the slow and fast corners (rise table):
+  ``sg13g2_buf_1`` 6.29 and 2.57 kohm, ``sg13g2_buf_2`` 3.16 and 1.29,
+  ``sg13g2_buf_8`` 0.79 and 0.32, ``sg13g2_buf_16`` 0.39 and 0.16. Tie cells
+  have no timing arc, so their resistance is measured in ngspice with the
+  kit's models. A macro output uses its own Liberty's tables.
+- Coupling. The kit's extraction rules give coupling between wires on one
+  layer only at the minimum spacing of Metal2 to Metal5 and at the spacings
+  that TopMetal1's table lists. A neighbour at a wider spacing is counted in
+  the wire's ground term, so sign-off's extraction shows the double-spaced
+  reset and scan_en trees with no coupling at all. Each row of the rules
+  gives the side terms of one neighbour: at the minimum spacing of Metal2 the
+  coupling and ground terms add to 0.134 fF/um, which matches Metal1's all
+  ground term of 0.133 fF/um at its own minimum. The noise script therefore
+  runs the same extraction a second time with a run-time copy of the rules in
+  which each row without coupling at spacing s gets a coupling of
+  Cf(s) - Cf(min), Cf(s) being that row's ground term and Cf(min) the ground
+  term of the table's rows with coupling, where the neighbour shields the
+  ground most. This bounds the coupling from above. Rows that have coupling
+  keep it. Metal1's tables have no row with coupling, so their far-spacing
+  ground term stands in for Cf(min), an estimate, and the report gives the
+  Metal1 length of signal wiring to show its weight. Each net keeps the total
+  capacitance of sign-off's extraction, its coupling comes from the second
+  extraction, and its ground capacitance is the rest (never below zero).
+  Summed over the nets of the release 1.2 layout at nominal RC, the coupling
+  rises from 122 pF in sign-off's extraction to 332 pF of 541 pF.
+- Aggressors. Each coupled neighbour switches as a full-swing ramp with the
+  fastest slew that the timer gives that net at the corner over its pins and
+  both edges, converted to a full swing by its library's slew thresholds
+  (20% to 80% for the cells, so t = slew / 0.6, and the macros' own
+  thresholds and derate for their outputs).
 - Corners. Slow is the kit's slow models at 1.08 V and 125 C, the slow
   Liberty and maximum RC (sign-off's 1.12). Fast is the fast models at 1.32 V
-  and -40 C, the fast Liberty and minimum RC (0.88). Driver, aggressors and
-  receivers are taken at the same corner, because they share one die.
+  and -40 C, the fast Liberty and minimum RC (0.88). Driver and aggressors are
+  taken at the same corner, because they share one die. The receiver's margin
+  at each corner is the smallest over the kit's ss, ff, sf and fs models at
+  that corner's voltage and temperature, because an nMOS and pMOS skew moves
+  a cell's switching point by up to 47 mV.
 
-For the engine 0 reset tree's root net, which the router's own estimate put at
-0.66 of the supply, this gives R = 0.39 kohm (``sg13g2_buf_16``, held high)
-plus up to 1.96 kohm of wire, C = 243 fF and Cc = 34 fF at the slow corner,
-so tau is about 0.57 ns. Every aggressor edge is faster than that, so the peak
-approaches the charge share Cc / C, 0.14 of the supply.
+On the engine 0 reset tree's root net, which the router's own estimate put at
+0.66 of the supply before detailed routing, the largest driver-to-receiver
+wire resistance is 1.72 kohm, the driver (``sg13g2_buf_16``) 0.39 kohm, and the
+net 243 fF at the slow corner with 68 fF of coupling by the bound above. A
+charge share alone gives 0.28 of the supply. The router's estimate is made on
+its global routing, before the double spacing is drawn, and the noise check
+replaces it.
 
 Receiver margin
 ---------------
 
 The margin of each receiving pin comes from ngspice with the kit's transistor
-models and the cells' netlists, at each corner's models, voltage and
-temperature. For each kind of cell and each input pin, the other inputs take
-every state in which the output follows the pin:
+models and the cells' netlists. For each kind of cell and each input pin, the
+other inputs take every state in which the output follows the pin:
 
 - A combinational input is swept from its held rail towards the other, and
   its margin is the excursion at which the DC transfer first reaches a gain
@@ -1926,10 +1945,12 @@ every state in which the output follows the pin:
   attenuated by the cell, so noise that passes one receiver does not grow
   along a path.
 - An input of a register, latch or clock gate is held at a level for 2 ns,
-  long against any glitch here, with the clock and the other inputs in the
-  state where that input acts (a clock edge inside the pulse for a data or
-  enable pin), and its margin is the smallest excursion that changes the
-  stored value or the output. Clock pins are judged from both levels.
+  long against any glitch here, with the other inputs in the state where the
+  pin acts, and its margin is the smallest excursion that changes the stored
+  value or the output. Every such pin is also judged with a clock edge inside
+  the pulse and the data opposite the stored value, since a partial reset or
+  scan enable during the transfer from master to slave can flip a register
+  at a lower level. Clock pins are judged from both levels.
 - A macro input is judged at the first stage that the pin drives in the
   macro's netlist from the kit.
 
@@ -1940,25 +1961,35 @@ fails the check.
 Pass bars
 ---------
 
-- Classes A, B and C: the peak must stay within 0.75 of the margin of every
-  receiver. The quarter left covers the supply noise between driver and
-  receiver (the 31 mV droop and 3.85 mV static drop that section Decoupling
-  allows, about a tenth of a 0.35 V margin), the receiver's local mismatch
-  against the global corner models, and the resolution of the sweep.
-- Class D: the peak must stay within the margin of every receiver. A net that
-  misses it is judged by timing windows, because a glitch on a synchronous
-  data net does no harm unless it reaches a register at its capture edge:
-  the glitch can start no earlier than the earliest arrival of its aggressors
-  and has decayed to a tenth of its peak 2.3 tau after their latest arrival.
-  That interval must lie between the victim's hold and setup required times
-  from the timer at the same corner. A class D net that reaches an
-  asynchronous or clock pin does not exist by construction, since such nets
-  are in classes A and C.
+The margin is first reduced by what the glitch does not cause but adds to:
 
-The worst few victims of each class are simulated in ngspice as their
-extracted RC network, with the driver cell's transistors holding the net and
-the aggressors as ramps through their coupling capacitances. The simulated
-peak must not exceed the estimate, which would show the model errs low.
+- 35 mV of supply difference between driver and receiver, the 31 mV droop and
+  3.85 mV static drop that section Decoupling allows.
+- Three standard deviations of the receiver's threshold under local
+  mismatch, from an ngspice Monte Carlo run with the kit's mismatch models on
+  ``sg13g2_inv_1``, the select pin of ``sg13g2_mux2_1`` and the reset pin of
+  ``sg13g2_sdfrbpq_1``, the largest of the three applied to every cell.
+
+Then:
+
+- Classes A, B, C and E: the peak must stay within 0.8 of the reduced margin
+  of every receiver. The fifth left over covers the extraction, whose
+  capacitance the kit's rules give to about a tenth, and the ramp shape of
+  the aggressors.
+- Class D: the peak must stay within the reduced margin of every receiver. A
+  net that misses it is judged by timing windows, because a glitch on a
+  synchronous data net does no harm unless it reaches a register at its
+  capture edge. The glitch starts no earlier than the earliest arrival of its
+  aggressors and has decayed below the bar by the time that the network
+  simulation gives after their latest arrival. That interval must lie between
+  the victim's hold and setup required times from the timer at the same
+  corner. The window is only granted where every aggressor is launched by the
+  clock that captures the victim's receivers.
+
+The worst victims of each class are simulated in ngspice as their extracted RC
+network, with the driver cell's transistors holding the net and the
+aggressors as ramps through their coupling capacitances. The simulated peak
+must not exceed the script's figure, which would show the script errs low.
 
 Crosstalk delay bound
 ---------------------
@@ -1966,31 +1997,41 @@ Crosstalk delay bound
 Sign-off times every path with the coupling capacitance counted once to
 ground. An aggressor switching against a victim slows it, and one switching
 with it speeds it up. The bound times the final netlist with sign-off's
-extraction, libraries and constraints in every mode (func, shift and bist):
-setup at the slow corner with the coupling counted twice, and hold at the fast
-corner with the coupling counted zero times (the timer's coupling reduction
-factor on reading the parasitics). Both must keep non-negative slack. Because
-sign-off's extraction grounds the coupling at wider spacing, the same bound
-is also timed with the noise extraction of section Noise model. That bound is
-pessimistic, since its coupling is an upper bound and every aggressor is taken
-as switching at the worst moment, so a miss there is listed with its paths
-and judged, not fixed unconditionally.
+extraction, libraries and constraints in every mode (func, shift and bist),
+with the parasitics read twice, once for late and once for early timing, at
+different coupling factors (the timer's coupling reduction factor):
+
+- Setup at the slow corner: data and launch clock late with the coupling
+  counted twice, capture clock early with the coupling counted zero times.
+- Hold at the fast corner: data and launch clock early with the coupling
+  counted zero times, capture clock late with the coupling counted twice.
+
+The part of the clock path shared by launch and capture is credited back by
+the timer's common path pessimism removal, as it is at sign-off. Both must
+keep non-negative slack. An aggressor much faster than its victim can push
+the factors towards 3 and -1, so the bound is also timed with those, and with
+the noise extraction in place of sign-off's, whose coupling is an upper
+bound. Misses of these two are listed with their paths and judged against
+the slews of the nets that carry them.
 
 Fixes
 -----
 
-A net or path that misses its bar is fixed where the cause is, in this order:
+Every fix must be metal-only, because the base layers of release 1.2 are
+kept. A net or path that misses its bar is fixed where the cause is:
 
-1. Spacing. The victim is rerouted with a non-default rule of double spacing,
-   or the dominant aggressor is moved away from it.
-2. A quieter or wider layer for the victim, where the coupling comes from a
-   long parallel run on one layer.
-3. A stronger driver or a delay from the spare gates, where the holding
-   resistance or a hold path is the cause.
+1. Spacing. The victim is rerouted with a non-default rule of double
+   spacing, or the dominant aggressor is moved away from it.
+2. A quieter layer for the victim, where the coupling comes from a long
+   parallel run on one layer.
+3. A repeater from the spare gates, where the wire's resistance is the cause,
+   or a delay from the spare gates on a hold path.
 
-Each fix is a metal-only ECO on the routed database of the release it
-changes, with its own sign-off configuration and targets set before its first
-routed run. The router has no shielding command, so a shield is not used.
+A stronger driver cannot be had in metal, because the spare clusters hold
+nothing stronger than ``sg13g2_inv_2``. The router has no shielding command,
+so no shield is drawn. The nets that a reroute moves are judged again. Each
+fix is a metal-only ECO on the routed database of release 1.2, with its own
+sign-off configuration and targets set before its first routed run.
 
 
 References
