@@ -529,7 +529,8 @@ Rows Q6a to Q6p are the findings.
        above bit 83, and the legality term gates the strobe, so such a write
        ends ERROR and opens no window. The interface says so.
      - Sign-off's equiv and rtl checks; the interface.
-     - Done (text). The new run sends no illegal group write.
+     - Done. Release 1.3's bench sends groups 84, 89, 91 and 127, which end
+       ERROR, and its fault group_legality_from_channel_field fails the run.
    * - Q6d
      - medium
      - Fanout, drive and counts of the remade nets were checked for the
@@ -583,7 +584,9 @@ Rows Q6a to Q6p are the findings.
        limit leaves the member's slot held.
      - Interface, Group write and the hunt.
      - Reading.
-     - Done (text). No bench case for either.
+     - Done. Release 1.3's bench sends both, and its faults
+       mode_type_check_without_enable and wait_limit_removed each fail the
+       run.
    * - Q6j
      - low
      - 'Needs no repeat' and 'the writes before it' ignored the core reset,
@@ -711,7 +714,8 @@ release 1.2 layout (L12-c).
        MODE_WRITE outcomes of row Q6i.
      - The three cases in the ECO's bench run, each seen to fail on a fault.
      - Bench run group_write_same_type and its faults.
-     - Open.
+     - Done: bench 16 of 16 and faults 4 of 4 in a sign-off run of the ECO
+       configuration (--only lock,design,bench,faults), run length unchanged.
    * - T3
      - low
      - Engine 0's control unit keeps spare reach for 91.0% of its registers

@@ -419,8 +419,9 @@ Answers
 -------
 
 The addressed node answers by rewriting the op field of the header. A poll
-answered DONE, RESULT_BUSY or ERROR also gets the argument of the access, and a
-DONE poll of a read gets the data words. Fields not named here pass
+answered DONE, RESULT_BUSY or ERROR also gets the argument of the access, all
+nine bits as the request carried them, including bits that the access ignores,
+and a DONE poll of a read gets the data words. Fields not named here pass
 unchanged.
 
 .. list-table::
@@ -455,7 +456,9 @@ unchanged.
    * - 13
      - RESULT_BUSY
      - Poll answer. The access ended busy, because its wait limit ran out
-       (it had no effect) or a core reset or BIST came during it (the sweep
+       (it had no effect, and it is not served later, even if the lane idles
+       or a byte of its channel arrives before the poll) or a core reset or
+       BIST came during it (the sweep
        that follows wipes any effect, but not the type that a GROUP_WRITE
        may have written before BIST, section Group write and the hunt).
    * - 14

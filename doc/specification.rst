@@ -1069,7 +1069,15 @@ writes before and after the write, two writes in a row, the idle tick and an
 AIS release in W+1 to W+3, a ring reset in W+2 (and in W-4, W-2, W and W+2
 for writes that change the type), a BIST start that stops the engines in W+3
 and a core reset in W+2, each reset followed by a write in its first ring
-cycle.
+cycle. Release 1.3 adds three cases to the same run, in stretches where it
+waited idle before, so its length does not change: writes of groups 84 to 127
+with argument bits 8:7 at 0 and set, which end ERROR with the argument as sent
+and change no slot or type; mode writes with en at 0 of either type bit after
+a write of either kind, which end DONE and free the member's slot, and one of
+member 3 of a group written to E1, which ends ERROR; and a mode write that
+ends RESULT_BUSY at its wait limit while the member holds a slot, which keeps
+the slot through a later write of the type in force and frees it at a write
+that changes the type.
 
 With the patched testbench on the release 1.1 RTL the run passes its
 ``slot_leak`` part and fails at its first check after a write of the type in
@@ -1143,8 +1151,14 @@ passed.
 The sign-off configuration of release 1.2 has a fault of its own,
 ``type_compare_removed`` in ``eco/group_write_same_type/faults``. It takes the
 type compare out of the patched RTL, so that every group write frees its
-members' slots again, and the run ``group_write_same_type`` must fail. The four
-faults above patch ``rtl/`` and stay with the release 1.1 configuration.
+members' slots again, and the run ``group_write_same_type`` must fail. Three
+more faults there break one release 1.3 case each, and each makes the same run
+fail: ``group_legality_from_channel_field`` judges a group's legality on
+argument bits 8:2, ``mode_type_check_without_enable`` checks a mode write with
+en at 0 against the group's type, and ``wait_limit_removed`` lets a mode write
+wait past its limit. The second also fails ``modes`` and the third ``ring``.
+The four faults above patch ``rtl/`` and stay with the release 1.1
+configuration.
 
 Mutant survivors
 ----------------
@@ -1189,6 +1203,13 @@ survived the bench at some point is listed here with its answer.
      - Not visible. Without a write in flight, the result register holds the
        last word written at its address, which the memory also holds, so the
        bypass returns the same word.
+   * - An access that ended RESULT_BUSY at its wait limit kept pending until
+       its poll (a probe of release 1.3 on the patched RTL of release 1.2,
+       not a drawn mutant)
+     - Survives every run. The engine holds an ended access for one cycle
+       only, so the difference shows only if the lane is idle in exactly the
+       cycle after the limit, which the interface does not state and no case
+       arranges. Listed.
 
 
 Floorplan

@@ -54,6 +54,24 @@ name = "type_compare_removed"
 patch = "eco/group_write_same_type/faults/type_compare_removed.patch"
 fails = "bench:run/test=group_write_same_type"
 
+# A group write of group 84 to 127 is judged legal on bits 8:2 and ends DONE, so the illegal group case must fail.
+[[fault]]
+name = "group_legality_from_channel_field"
+patch = "eco/group_write_same_type/faults/group_legality_from_channel_field.patch"
+fails = "bench:run/test=group_write_same_type"
+
+# A mode write with en at 0 is checked against the group type, so the case of either type bit must fail.
+[[fault]]
+name = "mode_type_check_without_enable"
+patch = "eco/group_write_same_type/faults/mode_type_check_without_enable.patch"
+fails = "bench:run/test=group_write_same_type"
+
+# A mode write at a full lane waits past its limit and frees the member's slot, so the wait limit case must fail.
+[[fault]]
+name = "wait_limit_removed"
+patch = "eco/group_write_same_type/faults/wait_limit_removed.patch"
+fails = "bench:run/test=group_write_same_type"
+
 # HAND-OFF VIEWS
 # The views committed in handoff/ equal those that 'make eco-handoff' builds from the ECO layout.
 [[rebuilt]]

@@ -94,7 +94,7 @@
        int channels [4][$];
        int held [4];
        int stopped [$];
-@@ -1756,6 +1790,501 @@
+@@ -1756,6 +1790,596 @@
        end
        e1_mass_reframe(channels, 1);
        for (int e = 0; e < 4; e++) check_slots(e, 0, "recovered from the second mass loss of frame");
@@ -251,6 +251,60 @@
 +      end
 +    endtask
 +
++    // Writes of groups 84 to 127, with argument bits 8:7 at 0 and set, end ERROR with the argument as sent. Groups
++    // 84, 89 and 91 share bits 5:0 with group 20, whose type the caller probes, and with groups 25 and 27, whose
++    // members hold the reservation and five slots. A write of group 25 with bits 8:7 set is the type in force and
++    // ends DONE.
++    task illegal_group_writes(input int engine);
++      int arguments[4] = '{84, 89, {2'b11, 7'd91}, {2'b10, 7'd127}};
++      bit types[4] = '{1, 1, 1, 0};
++      int status;
++      int argument;
++      bit [47:0] data;
++      foreach (arguments[i]) begin
++        ring_access(engine, OP_GROUP_WRITE, arguments[i], {15'h0000, types[i]}, 2000, status, argument, data);
++        if (status != ST_ERROR || argument != arguments[i])
++          report_error($sformatf("GROUP_WRITE of group field %0d (argument %03h) to engine %0d ended %0d with argument %03h, expected ERROR with the argument sent",
++                                 arguments[i] % 128, arguments[i], engine, status, argument));
++      end
++      engines[engine].group_write_begin(25, 0, cycle);
++      ring_access(engine, OP_GROUP_WRITE, {2'b10, 7'd25}, 16'h0000, 2000, status, argument, data);
++      if (status != ST_DONE)
++        report_error($sformatf("GROUP_WRITE of DS1 group 25 with argument bits 8:7 set to engine %0d ended %0d", engine,
++                               status));
++      engines[engine].group_write_end(25, cycle);
++    endtask
++
++    // A mode write to a channel that sends nothing, while a byte of another channel fills the lane in every cycle,
++    // ends RESULT_BUSY at the wait limit and has no effect. The handshake takes about 20 cycles, so the limit has
++    // passed 100 cycles after the request. The lane is then left idle until the poll, so that a write still
++    // pending in the engine would be served.
++    task mode_write_at_wait_limit(input int engine, input int channel, input bit [2:0] mode);
++      int status;
++      int argument;
++      int epoch;
++      bit lost;
++      bit [47:0] data;
++      longint start;
++      epoch = engines[engine].mode_write_begin(channel, mode, cycle);
++      host.request(engine, OP_MODE_WRITE, channel, {13'h0000, mode}, status, lost);
++      start = cycle;
++      if (lost || status != ST_ACCEPTED)
++        report_error($sformatf("MODE_WRITE engine %0d channel %0d at a full lane ended %0d, expected ACCEPTED", engine,
++                               channel, lost ? ST_LOST : status));
++      wait_cycles(WAIT_LIMIT + 100);
++      set_schedule(engine, '{});
++      wait_cycles(50);
++      do begin
++        host.poll(engine, status, argument, data, lost);
++        if (status == ST_PENDING) repeat (50) @(posedge vif.ring_clk);
++      end while (!lost && status == ST_PENDING && cycle - start < WAIT_LIMIT + 3000);
++      if (lost || status != ST_RESULT_BUSY || argument != channel)
++        report_error($sformatf("MODE_WRITE engine %0d channel %0d mode %b ended %0d with argument %0d at the wait limit, expected RESULT_BUSY",
++                               engine, channel, mode, lost ? ST_LOST : status, argument));
++      engines[engine].mode_write_end(channel, epoch, cycle, status == ST_DONE ? WRITE_APPLIED : WRITE_REFUSED);
++    endtask
++
 +    // Every case where a GROUP_WRITE that keeps the type meets the hunt. Such a write must free no slot, end no
 +    // reservation and move no handover, and one that changes the type behaves as before. The slot leak cases run
 +    // first in this run, because the bench is held to twelve runs, and their errors fail it as well.
@@ -302,14 +356,29 @@
 +        mode_write(e, 43, mode_of(FORMAT_SF), ST_DONE, 0);
 +        held[e]--;
 +        check_status(e, held[e], 0, "member 3 of group 10 written SF again");
++
++        // en at 0 is not checked against the type, so the E1 type bit disables the member and frees its slot
++        mode_write(e, 40, 3'b011, ST_DONE, 0);
++        held[e]--;
++        check_status(e, held[e], 0, "member 0 of DS1 group 10 disabled by a mode with the E1 type bit");
++        repeat (4) inject[e].push_back(40);
++        wait_cycles(DELAY + 20);
++        check_status(e, held[e], 0, "bytes of the disabled member 0 of group 10");
++        reg_read_range(e, 2, engines[e].illegal_bytes.low, engines[e].illegal_bytes.high,
++                       "illegal bytes after bytes of a disabled member");
++        engines[e].illegal_bytes.clear();
 +      end
 +
 +      // a write that changes the type at once followed by one of the new type: the first frees every slot of the
-+      // group, the second nothing more, and member 3 is illegal
++      // group, the second nothing more, and member 3 is illegal, so its mode write ends ERROR even with en at 0
 +      for (int e = 0; e < 4; e++) begin
 +        group_write(e, 10, 1);
 +        group_write(e, 10, 1);
 +        check_status(e, 0, 0, "group 10 written E1 twice");
++        mode_write(e, 41, 3'b001, ST_DONE, 0);
++        mode_write(e, 43, 3'b010, ST_ERROR, 0);
++        reg_read_expect(e, 3, 16'(mode_errors[e]), "rejected mode writes with en at 0 after group 10 was written E1");
++        mode_errors[e] = 0;
 +        repeat (3) begin
 +          inject[e].push_back(40);
 +          inject[e].push_back(41);
@@ -373,6 +442,11 @@
 +      wait_cycles(50);
 +      for (int e = 0; e < 4; e++) begin
 +        check_status(e, 7, 1, "ESF member 0 of group 25 finding no aligned pair");
++        illegal_group_writes(e);
++        check_status(e, 7, 1, "writes of groups 84 to 127 while group 25 holds the reservation and two slots");
++        reg_read_expect(e, 3, 16'(mode_errors[e]), "rejected mode writes after writes of illegal groups");
++        probe_group_type(e, 20, "group 20 after a write of group field 84", e1);
++        if (e1) report_error($sformatf("engine %0d: group 20 is E1 after a write of group field 84", e));
 +        group_write(e, 25, 0);
 +        check_status(e, 7, 1, "group 25 written DS1 again while its members hold the reservation and two slots");
 +        group_write(e, 25, 0);
@@ -397,6 +471,27 @@
 +        mode_write(e, 106, mode_of(FORMAT_E1), ST_DONE, 0);
 +        set_schedule(e, '{});
 +      end
++
++      // While the tick is awaited, a mode write that would disable member 0 of DS1 group 28 ends RESULT_BUSY at its
++      // wait limit. The member keeps its slot through a write of the type in force, and a change of type frees it.
++      for (int e = 0; e < 4; e++) begin
++        idle_percent[e] = 0;
++        set_schedule(e, '{200, 201});
++      end
++      fork
++        mode_write_at_wait_limit(0, 112, 3'b000);
++        mode_write_at_wait_limit(1, 112, 3'b000);
++        mode_write_at_wait_limit(2, 112, 3'b000);
++        mode_write_at_wait_limit(3, 112, 3'b000);
++      join
++      for (int e = 0; e < 4; e++) begin
++        check_status(e, 5, 0, "member 0 of group 28 after a mode write that ended RESULT_BUSY at its wait limit");
++        group_write(e, 28, 0);
++        check_status(e, 5, 0, "group 28 written DS1 again after the mode write that ended RESULT_BUSY");
++        group_write(e, 28, 1);
++        check_status(e, 4, 0, "group 28 written E1 after the mode write that ended RESULT_BUSY");
++      end
++      if (cycle > tick - 600) report_error("bench: the cases before the idle tick ran past it");
 +      wait_cycles(int'(tick - 600 - cycle));
 +      for (int e = 0; e < 4; e++) begin
 +        int edges;
