@@ -684,15 +684,21 @@ release 1.2 layout (L12-c).
      - The EM report gives the worst shape of each layer and rail with its
        place, cell and current path.
      - check-em on L12-c.
-     - Open.
+     - Done: Metal1 19.2% (VDD) is a stub of a decap pin that the grid
+       solver ties across the rail, an artefact, and the real rail load is
+       about 10%. The other layers' worst shapes feed the context macros
+       from the taps (specification, Worst supply shapes).
    * - S3
      - low
      - The decap need counts no intrinsic capacitance of the cells that do
        not switch, so 15.9% of it states neither a margin nor a shortfall.
      - The need derived again per engine region with the idle cells' and the
        grid's capacitance (specification, Decoupling).
-     - Reading; the decap figures script.
-     - Open.
+     - make decap-need on L12-c.
+     - Done: a shortfall in every region. The block's own capacitance holds
+       18.3% of a cycle's charge within 31 mV (engine 1 8.9%), and no decap
+       in this outline meets the bound. Listed with what a later release
+       changes (specification, Decoupling).
    * - S4
      - low
      - The 579 spare flops sit on the clock tree and add about 2.7 mW while

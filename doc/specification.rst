@@ -1675,10 +1675,10 @@ limit derated to 60%, against the specification's 70%. Drops are against the
      - 70%
      - 14 times
 
-The worst Metal1 load is the current in a cell's own supply pin, not in the
-rail, and the worst vias of each stack and array are judged per part of the
-array, as the grid solver splits it. Metal2 and Metal3 hold only the landings
-of the Via1 to Via3 stacks.
+The worst vias of each stack and array are judged per part of the array, as
+the grid solver splits it. Metal2 and Metal3 hold only the landings of the Via1
+to Via3 stacks. The worst Metal1 load lies in a cell's pin stub, not in the
+rail, which section Worst supply shapes explains.
 
 4. Taps. Each rail draws 11.5 to 14.7 mA at a tap at peak (R1). The centre taps
    carry the least, because the centre gap holds no macro. With the allowance
@@ -1703,37 +1703,435 @@ needs them. Of the 2% at 1.25 times peak, the block's own drop with the
 allowance uses 0.58% (VSS, 6.3 mV). We reserve 0.6% for the block, which leaves
 1.4% (15.1 mV) for the chip's grid down to the TopVia2 landings.
 
+Worst supply shapes
+-------------------
+
+The EM check judges every resistor of the grid solver's model, with the
+currents of sign-off's ir check at the peak workload. The EM report
+(``make handoff-reports``) and the log of ``check-em`` now name, for each
+layer and rail, the layout shape that holds the worst resistor, the cell whose
+pin it is, and what the shape feeds: for a Metal1 resistor the rail segment
+between its two via stacks and the cells along it, for a via stack the rail
+it lands on, for a stripe or macro pin the nearest tap stripe and macro. The
+currents of the cells come from the instance power of the same sign-off run.
+
+The worst shapes on L12-c (``check-em`` with the ECO's settings, on the
+currents of release 1.2's sign-off run), in percent of the LEF's DC limit
+against the specification's 42%:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 6 7 17 24 36
+
+   * - Layer
+     - Rail
+     - Load
+     - Place (um)
+     - Shape and cell
+     - What it feeds, and why
+   * - Metal1
+     - VDD
+     - 19.2%
+     - 4,636.03, 798.25
+     - Stub of the VDD pin of ``decap_30765`` (``sg13g2_decap_8``), 0.26 um
+       wide
+     - Rail at y 797.58 between the stacks at x 4,599.60 and 4,639.60,
+       which feeds 28 cells drawing 10.0 uA in all. The resistor carries
+       49.9 uA, so most of it is not the segment's load. Solver artefact, see
+       below
+   * - Metal1
+     - VSS
+     - 17.8%
+     - 3,388.12, 786.24
+     - Stub of the VSS pin of ``rebuffer12982`` (``sg13g2_buf_1``), 0.25 um
+       wide
+     - Rail at y 786.24 between the stacks at x 3,379.60 and 3,419.60,
+       26 cells drawing 12.7 uA. The resistor carries 44.4 uA. Same artefact
+   * - Via1 to Via3
+     - VDD
+     - 1.5%
+     - 3,679.60, 487.62
+     - Stack of 4 cuts under tap stripe 3, south channel
+     - The cells within 20 um draw 3.4 uA and the stack carries 23.4 uA.
+       Under the tap stripe the grid stands highest, so the stack passes
+       current into the rail, which carries it to the next stacks alongside
+       the upper layers (16.4 uA in the diagnostic solve with rail pieces
+       only, below)
+   * - Via1 to Via3
+     - VSS
+     - 1.8%
+     - 539.60, 483.84
+     - Stack of 4 cuts, south channel of engine 0
+     - Feeds ``clkbuf_leaf_0_core_clk_tap_0_net`` (``sg13g2_buf_16``,
+       44.6 uA) and 12 other cells, 54.0 uA, of which this stack carries
+       28.4 uA. A real load
+   * - Metal4
+     - VDD
+     - 8.8%
+     - 4,239.60, 532.98
+     - Stripe of 1.6 um, 16 um west of engine 3's ``u_hunt_ram``
+     - Carries 0.28 mA north from the channel's Metal5 stripes (y 500.56 and
+       520.56) to those over the macro's pin band (y 540.56 and 560.56),
+       which feed the macro's pins from its west end
+   * - Metal4
+     - VSS
+     - 8.5%
+     - 4,763.27, 110.56
+     - VSS pin of engine 3's ``u_ctx_ram_a`` (2.81 um), 9 um east of tap
+       stripe 4
+     - The macro draws 5.48 mA, the most of any macro. Its pin takes the
+       current of tap stripe 4 from the Metal5 stripe at y 110.56 and
+       spreads it along the macro
+   * - Via4
+     - VDD
+     - 4.2%
+     - 507.71, 659.36
+     - Array of 54 cuts onto a VDD pin of engine 0's ``u_hunt_ram``, under
+       the middle of tap stripe 0
+     - The macro draws 0.23 mA, but its Metal4 pins run under the tap, so
+       they carry the tap's current north and south like a grid stripe
+   * - Via4
+     - VSS
+     - 2.8%
+     - 1,588.08, 109.36
+     - Array of 54 cuts onto a VSS pin of engine 1's ``u_ctx_ram_a``, 8 um
+       west of tap stripe 1
+     - Feeds the macro, 5.49 mA, from the tap
+   * - Metal5
+     - VDD
+     - 11.3%
+     - 522.26, 220.56
+     - Stripe at y 220.56, along the pin edge of the south row, 17 um east
+       of tap stripe 0
+     - Carries 0.68 mA from the tap's TopVia1 east into the pins of engine
+       0's ``u_ctx_ram_a`` (5.49 mA)
+   * - Metal5
+     - VSS
+     - 6.3%
+     - 4,767.82, 110.56
+     - Stripe at y 110.56, 16 um east of tap stripe 4
+     - Carries 0.38 mA from the tap stripe into engine 3's ``u_ctx_ram_a``
+   * - TopVia1
+     - VDD
+     - 2.0%
+     - 4,705.10, 660.56
+     - Array of 105 cuts at tap 4, 3 um from the tap
+     - The tap's current enters Metal5 at the tap
+   * - TopVia1
+     - VSS
+     - 2.1%
+     - 4,740.10, 110.56
+     - Array of 105 cuts on tap stripe 4, 553 um south of the tap
+     - Feeds the Metal5 stripe over engine 3's ``u_ctx_ram_a``
+   * - TopMetal1
+     - VDD
+     - 2.3%
+     - 3,676.82, 639.72
+     - Tap stripe 3, 14 um south of the tap
+     - 10.5 mA leave the tap southwards, towards the context macros
+   * - TopMetal1
+     - VSS
+     - 2.4%
+     - 3,711.82, 629.72
+     - Tap stripe 3, 24 um south of the tap
+     - 10.6 mA, the same path on VSS
+
+Every load except Metal1 is a current that the layout explains: the
+``u_ctx_ram_a`` macros draw 5.48 mA each and stand under four of the five
+taps, so the TopMetal1 stripes, the Metal5 stripes along the pin edges and the
+macros' own Metal4 pins carry the most. The worst Via1 to Via3 load on VSS feeds a leaf buffer of the clock
+tree.
+
+The Metal1 figure is not a rail current. The grid solver merges each cell's
+pin shapes with the rail and cuts the merged metal into slices at every pin
+edge. A slice where a pin stub crosses the rail is taller than it is wide, so
+the solver treats it as a wire running across the rail, and it ties all shapes
+of one pin together through the pin's terminal at 1 mOhm each. A decap cell
+draws no current, yet its VDD pin then joins points of the rail up to 2.8 um
+apart (0.85 Ohm of Metal1) at 2 mOhm, and current that flows along the rail
+takes that path and crosses the stub slices on its way. The evidence:
+
+- The solver's node in the stub of ``decap_30765`` joins two listed
+  resistors, of 1.5 uA and 49.9 uA. The rest arrives through the pin's
+  terminal, which the current file does not list.
+- The whole rail segment between its two via stacks feeds 10.0 uA, a fifth of
+  the resistor's current.
+- The check divides the current by the stub's width of 0.26 um, because the
+  resistor runs between two slice edges at different heights, while the
+  metal that carries it there is the rail, 0.44 um, merged with the stub.
+- A diagnostic solve in a scratch copy during release 1.3, with the grid
+  solver, the same currents, sources and layer resistances, and not kept as a
+  project script, gave 12.6% on VDD Metal1 with the 98,730 decap cells
+  removed from a copy of the layout, with the worst in the VDD pin stub of the
+  flop ``u_engine0.u_sig.older_data[15]``. Every other layer moved by at most
+  0.1 point.
+- With every standard cell's supply pins cut down to their rail piece, which
+  is how the rail carries current past a cell, the same diagnostic solve gave
+  9.4% on VDD and 9.7% on VSS Metal1, on the 0.44 um rail beside
+  ``clkbuf_0_core_clk_tap_1_net``, the 62.8 uA root buffer of engine 1's
+  clock tree. The other layers stayed within 0.4 point of the table, Metal4
+  VDD rising to 9.2% and Via1 to Via3 to 1.8% (VDD) and 1.9% (VSS).
+
+The Metal1 load at peak is therefore about 10% of the LEF limit (estimate
+from the diagnostic solve), at the rails that feed the clock tree's root
+buffers, and the check's 19.2% errs high because of the solver's pin model.
+That figure moves with the cells that happen to sit on a steep part of a rail
+rather than with the load, so it can change between releases far more than
+the power does. The check keeps judging the solver's figure, and the report
+names the shape, so that the figure can be read against the segment's own
+load.
+
 Decoupling
 ----------
 
-The decap is sized from the charge that the peak workload draws in one core
-clock cycle and the supply droop that the timing margin allows.
+The charge that a region draws in one core clock cycle must come, within the
+supply droop that the timing margin allows, either from capacitance between
+VDD and VSS in that region or through the five taps within the cycle. We
+count four kinds of local capacitance: the placed decap, the cells that do not
+switch in the cycle, the nets that those cells hold high, and the grid itself.
+Where they fall short of the cycle's charge, the taps must deliver the rest
+within the cycle, which is a demand on the chip's supply.
 
-1. Charge. 73.75 mW at 1.08 V and 103.68 MHz is 0.659 nC a cycle for the
-   block, 0.321 nC of it in the standard cells.
-2. Droop. The worst setup slack of release 1.0 was 0.693 ns at the slow
+Figures are from layout L12-c and release 1.2's sign-off run on it (power
+check and extraction), computed by ``scripts/decap_need.py``, which runs the
+ngspice decks through ``scripts/decap_figures.sh``.
+
+1. Regions. Each engine owns a quarter of the core's length, and the shared
+   logic, the clock root and the trunk stand in the centre gap between the
+   macros of engines 1 and 2. A cell belongs to the region that holds its
+   centre.
+
+   .. list-table::
+      :header-rows: 1
+      :widths: 16 60 12 12
+
+      * - Region
+        - Boxes (um)
+        - Area (mm2)
+        - Decap cells
+      * - Engine 0
+        - x 9.60 to 1,320.60, full height
+        - 1.720
+        - 30,590
+      * - Engine 1
+        - x 1,320.60 to 2,522.34 below y 227.33 (south macro row), to
+          2,318.93 above
+        - 1.354
+        - 9,501
+      * - Shared
+        - x 2,522.34 to 2,740.86 below y 227.33, 2,318.93 to 2,944.27 above
+        - 0.731
+        - 19,714
+      * - Engine 2
+        - x 2,740.86 to 3,942.60 below y 227.33, from 2,944.27 above
+        - 1.354
+        - 17,908
+      * - Engine 3
+        - x 3,942.60 to 5,253.60, full height
+        - 1.720
+        - 21,017
+
+2. Charge. The power check reports each instance's power at the slow corner
+   (1.08 V, 125 C) with the peak workload's activity and the extracted
+   parasitics, 76.51 mW in all, 37.79 mW of it in the macros. At 1.08 V and
+   103.68 MHz that is 0.683 nC a cycle for the block, 0.165 nC for engine 0
+   and 0.041 nC for the shared area.
+3. Droop. The worst setup slack of release 1.0 was 0.693 ns at the slow
    corner, 8.0% of the 8.65 ns that the rest of the cycle gives the path. An
    inverter chain at the slow corner (``sg13g2_inv_1``, fanout 4, 125 C)
-   slows by 12.4% when its supply drops by 5%, a sensitivity of 2.47
-   (``scripts/decap_figures.sh``, which runs the ngspice decks in
-   ``tests/cases/decap``). The margin therefore allows 3.24% of 1.08 V,
-   35.0 mV, and after the static drop of 3.85 mV at peak, 31 mV.
-3. Need. 0.659 nC over 31 mV is 21.1 nF. This counts no charge from the grid
-   within the cycle and none from the cells' own capacitance, so it is an upper
-   bound.
-4. Cells. Each ``sg13g2_decap_8`` gives 35.5 fF and each ``sg13g2_decap_4``
-   17.9 fF (the same script, small signal at 1.2 V, typical models).
+   slows by 12.4% when its supply drops by 5%, a sensitivity of 2.47. The
+   margin therefore allows 3.24% of 1.08 V, 35.0 mV, and after the static
+   drop of 3.85 mV at peak, 31 mV.
+4. Need. The need of a region is its charge over 31 mV, 22.04 nF for the
+   block. It assumes that the taps deliver nothing within the cycle, so it
+   is an upper bound.
+5. Cell capacitance. The decks measure the small-signal capacitance between
+   VDD and VSS at 1.2 V with typical models, with each input held high on the
+   cell's own supply or low on ground, in every input state. The flop is
+   measured holding 0 and 1 at both clock levels and both data levels, with
+   Q checked after each operating point.
+
+   .. list-table::
+      :header-rows: 1
+      :widths: 40 12 24 24
+
+      * - Cell
+        - States
+        - Mean (fF)
+        - Range (fF)
+      * - ``sg13g2_decap_8``, ``sg13g2_decap_4``
+        - 1
+        - 35.46, 17.92
+        -
+      * - ``sg13g2_sdfrbpq_1``
+        - 8
+        - 30.84
+        - 29.91 to 32.21
+      * - ``sg13g2_inv_1``, ``inv_2``
+        - 2
+        - 2.34, 4.05
+        - 2.22 to 4.34
+      * - ``sg13g2_buf_1``, ``buf_2``, ``buf_4``, ``buf_8``, ``buf_16``
+        - 2
+        - 4.09, 6.11, 10.45, 21.01, 41.00
+        - 4.06 to 42.55
+      * - ``sg13g2_nand2_1``, ``nor2_1``, ``and2_1``
+        - 4
+        - 3.77, 3.74, 5.29
+        - 2.27 to 6.14
+      * - ``sg13g2_xnor2_1``, ``xor2_1``
+        - 4
+        - 8.14, 8.33
+        - 6.71 to 10.11
+      * - ``sg13g2_o21ai_1``, ``a21oi_1``, ``mux2_1``
+        - 8
+        - 6.21, 5.51, 10.84
+        - 3.84 to 11.71
+      * - ``sg13g2_a22oi_1``
+        - 16
+        - 6.98
+        - 4.53 to 8.59
+      * - ``sg13g2_tielo``, ``tiehi``
+        - 1
+        - 3.70, 3.76
+        -
+
+   The measured cells hold 90% of the logic cells' area. The others count
+   at the measured combinational cells' mean of 0.685 fF per um2 (estimate,
+   0.068 nF of the block's total).
+6. Idle cells. A cell counts at its mean capacitance times the part of the
+   cycles in which its output does not change, one minus its transitions per
+   cycle in the peak workload's activity, which sign-off's power check also
+   uses. The clock input and the two clock inverters of a flop drive 28.8% of
+   its gate width and switch whenever its clock runs, so that part is left
+   out in the cycles in which it runs. On average 92.7% of the logic cells
+   keep their output in a cycle, and a flop's clock runs in 59% of the
+   cycles, the rest being gated.
+7. Held nets. A net held high hangs its wire capacitance between the rails
+   through its driver's pull-up. Each net of the typical-corner extraction
+   counts with its driver's share of time high and its idle part.
+8. Grid. The supply nets are not extracted, so the grid's own capacitance is
+   estimated as parallel plates from the kit's interconnect stack: VDD and
+   VSS stripes that cross on adjacent layers, and the VDD stripes of Metal4,
+   Metal5 and TopMetal1 over the silicon, which is tied to VSS (estimate).
+   The Metal1 rails lie over the well or substrate of their own rail and add
+   nothing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 9 9 10 9 9 9 10 9 14
+
+   * - Region
+     - Charge (nC)
+     - Need (nF)
+     - Idle cells (nF)
+     - Held nets (nF)
+     - Decap (nF)
+     - Grid (nF)
+     - Supply (nF)
+     - Supply / need
+     - Short (nF)
+   * - Engine 0
+     - 0.165
+     - 5.32
+     - 0.108
+     - 0.034
+     - 1.051
+     - 0.003
+     - 1.195
+     - 22.5%
+     - 4.13
+   * - Engine 1
+     - 0.156
+     - 5.02
+     - 0.098
+     - 0.038
+     - 0.309
+     - 0.002
+     - 0.446
+     - 8.9%
+     - 4.57
+   * - Shared
+     - 0.041
+     - 1.31
+     - 0.075
+     - 0.018
+     - 0.678
+     - 0.002
+     - 0.773
+     - 58.8%
+     - 0.54
+   * - Engine 2
+     - 0.158
+     - 5.10
+     - 0.099
+     - 0.036
+     - 0.607
+     - 0.002
+     - 0.743
+     - 14.6%
+     - 4.36
+   * - Engine 3
+     - 0.164
+     - 5.29
+     - 0.115
+     - 0.038
+     - 0.711
+     - 0.003
+     - 0.866
+     - 16.4%
+     - 4.42
+   * - Block
+     - 0.683
+     - 22.04
+     - 0.494
+     - 0.163
+     - 3.355
+     - 0.010
+     - 4.023
+     - 18.3%
+     - 18.02
+
+Every region falls short of the bound. The block's own capacitance holds
+18.3% of a cycle's charge within 31 mV, against the 15.9% that the decap alone
+gave in release 1.1. The idle cells and held nets add 0.66 nF to the decap's
+3.36 nF and the grid adds 0.01 nF. The rest, 0.558 nC a cycle (82%), must come
+through the taps within the cycle, so the droop depends on the chip's supply
+at the TopVia2 landings as much as on the block. Engine 1 is the worst region
+at 8.9%, with the least decap, 9,501 cells against 17,908 in engine 2, whose
+region is the same size. Engine 2 follows at 14.6%. The shared area meets
+58.8% of a small charge.
+
+Two capacitances are not counted, so the supply errs low: the capacitance
+inside the macros, and the junction between the n-wells and the substrate.
+The kit gives no value for that junction, since its cell netlists hold no such
+device and its extraction rules leave the n-well open. The cell capacitances
+are at 1.2 V and typical models, while the charge and the droop are at the
+slow corner.
+
+Shortfalls, and what a later release changes:
+
+- Engine 1 and engine 2 (8.9% and 14.6%). Decap in all of their remaining
+  fill sites would add at most 0.69 and 0.38 nF and raise both to about 22%.
+  That gives up the half of each gap that hold and spare fixes keep, so it
+  suits a release with no metal-only change planned.
+- Engine 0 and engine 3 (22.5% and 16.4%). Their remaining fill sites would
+  add at most 0.82 and 1.13 nF.
+- Block. Decap in every remaining fill site would add 3.78 nF and bring the
+  block to 7.8 nF, 35% of the bound, so no amount of decap in this outline
+  meets it. The bound must give way to a droop measured with the current's
+  profile within the cycle and the chip's supply impedance at the five taps.
+  Neither sign-off nor the project's own checks run a transient analysis of
+  the grid today. Until one does, the integration notes must state, per tap,
+  the charge that the chip's supply delivers within a cycle with no more than
+  31 mV of droop at the landings.
 
 ``flow/decap.tcl`` places decap after global routing and ahead of detailed
 routing, where it leaves Metal1 clean, and the ECO rounds keep it. It fills at
 most half of each gap in the rows, so that hold and spare fixes still find room
 beside any cell, gaps beside clock tree cells first and then those where the
-registers stand densest. Decap counts as fill, not as utilization. On the
-release 1.1 layout it is 98,730 cells and 3.36 nF, 15.9% of the need, in
-1.21 mm2 of the 2.56 mm2 free in the rows; 42,842 cells stand within 20 um of a
-clock tree cell. The rest of the need must come from the charge that the grid
-delivers within the cycle and from the cells' own capacitance, neither of which
-was measured.
+registers stand densest. Decap counts as fill, not as utilization. On L12-c it
+is 90,401 ``sg13g2_decap_8`` and 8,329 ``sg13g2_decap_4``, 3.36 nF.
 
 
 Clock

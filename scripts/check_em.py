@@ -4,6 +4,8 @@ import math
 import os
 import sys
 
+import em_trace
+
 CURRENT_COLUMNS = ["Node0 Layer", "Node0 X location", "Node0 Y location", "Node1 Layer", "Node1 X location",
                    "Node1 Y location", "Current"]
 SHAPE_COLUMNS = ["kind", "net", "layer", "top_layer", "x0", "y0", "x1", "y1", "cuts"]
@@ -46,7 +48,7 @@ def read_lef_limits(path):
 
 
 def read_shapes(path):
-    """Supply wires and pins by (net, layer), and vias by (net, bottom, top)."""
+    """Supply wires and pins by (net, layer), and vias by (net, bottom, top), binned and as lists."""
     if not os.path.isfile(path):
         raise CheckError(f"missing supply shapes {path}")
     wires = {}
@@ -62,8 +64,9 @@ def read_shapes(path):
             if row[0] == "via":
                 vias.setdefault((row[1], row[2], row[3]), []).append((box, int(row[8])))
             else:
-                wires.setdefault((row[1], row[2]), []).append(box)
-    return index(wires), index(vias)
+                wires.setdefault((row[1], row[2]), []).append((*box, row[0]))
+    shapes = {key: [(item[4], item[:4]) for item in items] for key, items in wires.items()}
+    return index(wires), index(vias), shapes, vias
 
 
 def index(shapes):
@@ -89,7 +92,7 @@ def near(grid, x, y):
 
 
 def wire_width(grid, x0, y0, x1, y1):
-    """Width across the current of the widest shape that holds the resistor, or None."""
+    """Width across the current of the widest shape that holds the resistor, with that shape, or None."""
     holding = [box for box in near(grid, x0, y0) if inside(box, x0, y0) and inside(box, x1, y1)]
     if not holding:
         holding = [box for box in near(grid, x0, y0) + near(grid, x1, y1)
@@ -98,8 +101,8 @@ def wire_width(grid, x0, y0, x1, y1):
         return None
     along_x = abs(x1 - x0) >= abs(y1 - y0)
     if x0 == x1 and y0 == y1:
-        return max(min(box[2] - box[0], box[3] - box[1]) for box in holding)
-    return max((box[3] - box[1]) if along_x else (box[2] - box[0]) for box in holding)
+        return max((min(box[2] - box[0], box[3] - box[1]), box) for box in holding)
+    return max(((box[3] - box[1]) if along_x else (box[2] - box[0]), box) for box in holding)
 
 
 def box_distance(box, x, y):
@@ -122,12 +125,12 @@ def via_cuts(grid, x0, y0, x1, y1):
     return best[1] if best else None
 
 
-def judge(worst, limits, layer, load, unit, where, x, y):
+def judge(worst, limits, layer, load, unit, where, x, y, record):
     if limits[layer] is None:
         raise CheckError(f"the LEF gives no DCCURRENTDENSITY for {layer}")
     ratio = load / limits[layer]
     if layer not in worst or ratio > worst[layer][0]:
-        worst[layer] = (ratio, load, unit, where, x, y)
+        worst[layer] = (ratio, load, unit, where, x, y, record)
 
 
 def check_net(net, path, layers, wires, vias, derate, share, layout):
@@ -160,11 +163,12 @@ def check_net(net, path, layers, wires, vias, derate, share, layout):
             milliamperes = abs(amperes) * 1000.0
             where = f"{first} ({x0:.2f}, {y0:.2f})"
             if first == second:
-                width = wire_width(wires.get((net, first), {}), x0, y0, x1, y1)
+                width, box = wire_width(wires.get((net, first), {}), x0, y0, x1, y1) or (None, None)
                 if width is None or width <= 0:
                     unmatched.append(f"line {number} {where}")
                     continue
                 layer, load, unit = first, milliamperes / width, f"mA/um on {width:.2f} um"
+                record = {"nodes": (x0, y0, x1, y1), "shape": (box[4], box[:4]), "milliamperes": milliamperes}
             else:
                 low, high = sorted((first, second), key=order.index)
                 between = [name for name in order[order.index(low) + 1:order.index(high)] if kinds[name] == "CUT"]
@@ -174,13 +178,14 @@ def check_net(net, path, layers, wires, vias, derate, share, layout):
                     continue
                 key = (low, high, via[0])
                 via_resistors[key] = via_resistors.get(key, 0) + 1
-                via_loads.append((between[0], key, via[1], milliamperes, where, x0, y0))
+                via_loads.append((between[0], key, via, milliamperes, where, (x0, y0, x1, y1), (low, high)))
                 continue
-            judge(worst, limits, layer, load, unit, where, x0, y0)
-    for layer, key, cuts, milliamperes, where, x0, y0 in via_loads:
-        share_cuts = cuts / via_resistors[key]
-        judge(worst, limits, layer, milliamperes / share_cuts, f"mA per cut over {share_cuts:.3g} of {cuts} cuts",
-              where, x0, y0)
+            judge(worst, limits, layer, load, unit, where, x0, y0, record)
+    for layer, key, via, milliamperes, where, nodes, pair in via_loads:
+        share_cuts = via[1] / via_resistors[key]
+        record = {"nodes": nodes, "via": via, "layers": pair, "share": share_cuts, "milliamperes": milliamperes}
+        judge(worst, limits, layer, milliamperes / share_cuts, f"mA per cut over {share_cuts:.3g} of {via[1]} cuts",
+              where, nodes[0], nodes[1], record)
     if rows == 0:
         raise CheckError(f"{path} holds no resistors")
     if unmatched:
@@ -189,7 +194,7 @@ def check_net(net, path, layers, wires, vias, derate, share, layout):
     bound = derate * share
     ratio, layer = max((values[0], name) for name, values in worst.items())
     passed = ratio <= bound
-    _, load, unit, where, _, _ = worst[layer]
+    _, load, unit, where, _, _, _ = worst[layer]
     layers_text = ", ".join(f"{name} {values[0] * 100:.1f}" for name, values in sorted(worst.items(),
                                                                                     key=lambda item: order.index(item[0])))
     print(f"{'PASS' if passed else 'FAIL'} em_{net} {ratio * 100:.1f} {bound * 100:.1f} "
@@ -198,8 +203,29 @@ def check_net(net, path, layers, wires, vias, derate, share, layout):
     return passed, worst, rows
 
 
-def write_report(path, results, layers, derate, share, sources, layout):
-    """Worst load of each rail on each layer, as a share of the derated limit, in reStructuredText."""
+def trace_worst(results, order, arguments, shapes, vias):
+    """Shape, cell and current path of the worst resistor of each rail on each layer."""
+    first = arguments.current[0].partition("=")[2]
+    power = arguments.power or os.path.normpath(os.path.join(os.path.dirname(first), os.pardir, "power",
+                                                             "instances.tsv"))
+    lefs = arguments.cell_lef or em_trace.cell_lefs(arguments.lef)
+    print(f"check_em: tracing the worst shapes in {arguments.layout} with the cells of {', '.join(lefs)} and the "
+          f"instance power of {power}", flush=True)
+    layout = em_trace.Layout(arguments.layout, lefs, em_trace.macro_dir())
+    tracer = em_trace.Tracer(layout, em_trace.read_power(power), arguments.volts, shapes, vias)
+    traces = {}
+    for net, (worst, _) in results.items():
+        for layer in sorted(worst, key=order.index):
+            record = worst[layer][6]
+            traces[net, layer] = tracer.trace(net, layer, record)
+            x0, y0, x1, y1 = record["nodes"]
+            print(f"check_em: worst {net} {layer} ({x0:.2f}, {y0:.2f}) to ({x1:.2f}, {y1:.2f}): "
+                  f"{'; '.join(traces[net, layer])}", flush=True)
+    return traces, power
+
+
+def write_report(path, results, layers, derate, share, sources, layout, traces, power, volts):
+    """Worst load of each rail on each layer, as a share of the derated limit, with its shape, in reStructuredText."""
     order = [layer["name"] for layer in layers]
     kinds = {layer["name"]: layer["type"] for layer in layers}
     limits = {layer["name"]: layer["limit"] for layer in layers}
@@ -214,7 +240,7 @@ def write_report(path, results, layers, derate, share, sources, layout):
         table = [("Layer", "Kind", "Worst load", "Derated limit", "Of derated limit", "Limit", "x (um)", "y (um)",
                   "Verdict")]
         for name in sorted(worst, key=order.index):
-            ratio, load, unit, _, x, y = worst[name]
+            ratio, load, unit, _, x, y, _ = worst[name]
             wire = kinds[name] == "ROUTING"
             table.append((name, "wire" if wire else "via", f"{load:.4g} {unit}",
                           f"{limits[name] * derate:.4g} {'mA/um' if wire else 'mA per cut'}",
@@ -226,6 +252,16 @@ def write_report(path, results, layers, derate, share, sources, layout):
         bare = [name for name in span if name not in worst]
         lines += ["", f"{rows} resistors, cell and macro supply pins included."
                   + (f" No resistor of the solver's model lies on {', '.join(bare)}." if bare else ""), ""]
+        table = [("Layer", "From (um)", "To (um)", "Shape", "Cell", "Current path")]
+        for name in sorted(worst, key=order.index):
+            x0, y0, x1, y1 = worst[name][6]["nodes"]
+            table.append((name, f"{x0:.2f}, {y0:.2f}", f"{x1:.2f}, {y1:.2f}", *traces[net, name]))
+        lines += [f"Worst shape of each layer on {net}:", ""] + rst_table(table) + [""]
+    lines += [f"A shape is the supply wire, pin or via of the layout that holds the worst resistor, and a pin is "
+              f"named by its instance. A cell's current is its power at peak in {power} over {volts} V. The grid "
+              f"solver joins all shapes of one cell pin through the pin's terminal, so a resistor inside a pin can "
+              f"carry rail current that passes through the pin, and the draw of the rail segment is given beside it "
+              f"for comparison.", ""]
     with open(path, "w") as text:
         text.write("\n".join(lines))
 
@@ -247,6 +283,9 @@ def main():
     parser.add_argument("--derate", type=float, default=0.6, help="lifetime derating of the LEF limit")
     parser.add_argument("--share", type=float, default=0.7, help="part of the derated limit allowed")
     parser.add_argument("--report", help="table of the worst load by rail and layer, in reStructuredText")
+    parser.add_argument("--power", help="instance power at peak (default: the power folder of the currents' run)")
+    parser.add_argument("--cell-lef", action="append", help="cell LEF (default: the kit's, beside the technology LEF)")
+    parser.add_argument("--volts", type=float, default=1.08, help="supply voltage of the instance power")
     arguments = parser.parse_args()
 
     status = 0
@@ -256,7 +295,7 @@ def main():
             f"{layer['name']} {layer['limit'] * arguments.derate * arguments.share:.4g}" for layer in layers
             if layer["limit"] is not None) + " (mA/um, or mA per cut), at "
             f"{arguments.share:.0%} of {arguments.derate:.0%} of the LEF's DCCURRENTDENSITY", flush=True)
-        wires, vias = read_shapes(arguments.shapes)
+        wires, vias, shape_lists, via_lists = read_shapes(arguments.shapes)
     except CheckError as error:
         for item in arguments.current:
             print(f"FAIL em_{item.split('=')[0]} - - could not run: {error}")
@@ -277,10 +316,29 @@ def main():
             print(f"FAIL em_{net} - - crashed: {type(error).__name__}: {error}", flush=True)
             status = 2
 
-    # A report is written only when every rail could be judged, so that a partial table never stands as complete.
+    # The worst shapes are traced in the layout, which the self-test does not give.
+    traces = power = None
+    if arguments.layout and status < 2:
+        try:
+            traces, power = trace_worst(results, [layer["name"] for layer in layers], arguments, shape_lists, via_lists)
+        except em_trace.TraceError as error:
+            print(f"FAIL em_trace - - could not run: {error}", flush=True)
+            status = 2
+        except Exception as error:
+            print(f"FAIL em_trace - - crashed: {type(error).__name__}: {error}", flush=True)
+            status = 2
+    elif status < 2:
+        print("check_em: no layout given, so the worst shapes are not traced", flush=True)
+
+    # A report is written only when every rail could be judged and traced, so that a partial table never stands as
+    # complete.
     if arguments.report and status < 2:
+        if traces is None:
+            print("FAIL em_trace - - could not run: a report needs the layout to trace its worst shapes", flush=True)
+            sys.exit(2)
         write_report(arguments.report, results, layers, arguments.derate, arguments.share,
-                     [item.partition("=")[2] for item in arguments.current], arguments.layout)
+                     [item.partition("=")[2] for item in arguments.current], arguments.layout, traces, power,
+                     arguments.volts)
         print(f"check_em: report {arguments.report}", flush=True)
     sys.exit(status)
 

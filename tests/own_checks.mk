@@ -41,7 +41,7 @@ LEF_CHECK = python3 scripts/check_lef.py --interface doc/interface.rst --config 
 
 OWN = clock trunk em scan reset util spares views
 
-.PHONY: check-own selftest-own $(addprefix check-,$(OWN)) $(addprefix selftest-,$(OWN)) handoff-reports \
+.PHONY: decap-need check-own selftest-own $(addprefix check-,$(OWN)) $(addprefix selftest-,$(OWN)) handoff-reports \
         selftest-handoff-reports
 
 check-own:
@@ -66,6 +66,16 @@ check-em:
 	@$(RUN_CHECK) em 900 $(CHECKS)/em/em.log python3 scripts/check_em.py --lef $(TECH_LEF) \
 	    --shapes $(CHECKS)/em/supply_shapes.tsv --layout $(FINAL_DEF) \
 	    --current VDD=$(SIGNOFF_RUN)/ir/VDD.current.csv --current VSS=$(SIGNOFF_RUN)/ir/VSS.current.csv
+
+# DECAP NEED
+# The charge a cycle and the capacitance between the rails per region, from the power and ir checks of a sign-off
+# run on the same layout. A figure for the specification's Decoupling section, with no bar of its own.
+decap-need:
+	@test -f $(CHECKS)/em/supply_shapes.tsv || { echo "decap-need: run check-em first for $(CHECKS)"; exit 2; }
+	python3 scripts/decap_need.py --def $(FINAL_DEF) --power $(SIGNOFF_RUN)/power/instances.tsv \
+	    --activity $(SIGNOFF_RUN)/activity/activity.tcl --shapes $(CHECKS)/em/supply_shapes.tsv \
+	    --spef $(SIGNOFF_RUN)/parasitics/typ_1p20V_25C.spef > $(CHECKS)/decap_need.txt
+	cat $(CHECKS)/decap_need.txt
 
 # HAND-OFF REPORTS
 # EM and IR at peak load for the chip team, from the power and ir checks of a sign-off run on the hand-off layout
