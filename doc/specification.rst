@@ -2427,11 +2427,14 @@ different coupling factors (the timer's coupling reduction factor):
 
 The part of the clock path shared by launch and capture is credited back by
 the timer's common path pessimism removal, as it is at sign-off. Both must
-keep non-negative slack. An aggressor much faster than its victim can push
-the factors towards 3 and -1, so the bound is also timed with those, and with
-the noise extraction in place of sign-off's, whose coupling is an upper
-bound. Misses of these two are listed with their paths and judged against
-the slews of the nets that carry them.
+keep non-negative slack. The parasitics are read with their coupling kept
+(``-keep_capacitive_coupling``), because without it the timer takes any
+factor other than zero as one. An aggressor much faster than its victim can
+push the factors towards 3 and -1, so the bound is also timed with 3, and
+with the noise extraction in place of sign-off's, whose coupling is an upper
+bound. The timer refuses a negative factor, so the early side of that run
+stays at zero. Misses of these two are listed with their paths and judged
+against the slews of the nets that carry them.
 
 Fixes
 -----
