@@ -184,7 +184,8 @@ OPENROAD_VIEWS = openroad -no_splash -threads $(THREADS) -exit
 
 handoff: $(addprefix $(VIEWS)/,$(TOP).gds $(TOP).v $(TOP).max.spef $(TOP).min.spef $(TEXT_VIEWS))
 
-# The views of the current release are committed in handoff/, and those of release 1.1 in handoff/release_1_1/.
+# The views of the current release are committed in handoff/, and those of releases 1.1 and 1.2 in
+# handoff/release_1_1/ and handoff/release_1_2/.
 HANDOFF_COMMITTED = handoff/release_1_1
 
 handoff-update: handoff
@@ -328,7 +329,7 @@ eco-handoff: eco
 	$(MAKE) --no-print-directory handoff HANDOFF=$(ECO_HANDOFF) VIEWS=$(ECO_VIEWS)
 
 eco-handoff-update: eco-handoff
-	$(MAKE) --no-print-directory handoff-update HANDOFF=$(ECO_HANDOFF) VIEWS=$(ECO_VIEWS) HANDOFF_COMMITTED=handoff
+	$(MAKE) --no-print-directory handoff-update HANDOFF=$(ECO_HANDOFF) VIEWS=$(ECO_VIEWS) HANDOFF_COMMITTED=handoff/release_1_2
 
 # The project's own checks on the ECO layout, with the patched RTL and sign-off's run of the ECO configuration
 ECO_CHECKS = FINAL_DIR=$(ECO_HANDOFF) SIGNOFF_RUN=$(BUILD)/signoff/$(TOP)_eco CHECKS=$(BUILD)/checks_eco \
