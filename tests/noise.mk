@@ -1,0 +1,115 @@
+# CROSSTALK GLITCH CHECK
+# Every net is judged on its extracted network against its receivers' margins. The coupling comes from a second
+# run of sign-off's extraction whose rules bound the coupling of widely spaced neighbours. The timing facts come
+# from the noise-timing target.
+
+BUILD ?= build
+TOP ?= mrigal_frm
+FINAL_DIR ?= $(BUILD)/flow/results/final
+FINAL_DEF ?= $(FINAL_DIR)/6_final.def
+FINAL_NETLIST ?= $(FINAL_DIR)/6_final.v
+SIGNOFF_RUN ?= $(BUILD)/signoff/$(TOP)
+CHECKS ?= $(BUILD)/checks
+OPENROAD ?= openroad -no_splash -threads 4 -exit
+RUN_CHECK ?= scripts/run_check.sh
+
+NOISE_PROCESSES ?= 8
+NOISE_WORK = $(CHECKS)/noise
+NOISE_RULES = $(NOISE_WORK)/noise.rules
+NOISE_SPEF = $(NOISE_WORK)/noise.spef
+NOISE_TIMING ?= $(BUILD)/noise/timing_MODE_CORNER.tsv
+# The layout before the release 1.2 ECO, whose routing the report compares with the layout judged
+NOISE_PREVIOUS_DEF ?= $(BUILD)/flow/results/final/6_final.def
+NOISE_TABLES = tests/cases/noise
+KIT_RULES = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+NOISE_INPUTS = --sdc constraints/$(TOP).sdc --rtl rtl --margins $(NOISE_TABLES)/receiver_margins.tsv \
+               --mismatch $(NOISE_TABLES)/mismatch.tsv --tie-resistance $(NOISE_TABLES)/driver_resistance.tsv
+NOISE_CHECK = python3 scripts/noise_check.py $(NOISE_INPUTS) --processes $(NOISE_PROCESSES)
+NOISE_SELFTEST = $(NOISE_WORK)/selftest
+FAR_END = tests/cases/noise/far_end
+
+.PHONY: noise-extract noise-two-wires check-noise selftest-noise
+
+noise-extract: $(NOISE_SPEF)
+
+$(NOISE_SPEF): $(SIGNOFF_RUN)/layout/final.odb $(KIT_RULES) scripts/noise_rules.py scripts/noise_extract.tcl
+	@mkdir -p $(NOISE_WORK)
+	python3 scripts/noise_rules.py $(KIT_RULES) $(NOISE_RULES)
+	SIGNOFF_RUN=$(SIGNOFF_RUN) NOISE_RULES=$(NOISE_RULES) NOISE_SPEF=$@.part timeout 1800 $(OPENROAD) \
+	    scripts/noise_extract.tcl > $(NOISE_WORK)/extract.log 2>&1 \
+	    || { grep '^FAIL' $(NOISE_WORK)/extract.log || tail -5 $(NOISE_WORK)/extract.log; exit 2; }
+	mv $@.part $@
+
+# Pairs of parallel wires on Metal1, Metal2 and TopMetal1, extracted with the kit's rules and with the bound
+TWO_WIRES = $(NOISE_WORK)/two_wires
+noise-two-wires:
+	@mkdir -p $(TWO_WIRES)
+	@python3 scripts/noise_rules.py $(KIT_RULES) $(TWO_WIRES)/noise.rules > /dev/null
+	@for rules in $(KIT_RULES) $(TWO_WIRES)/noise.rules; do \
+	    name=$$(basename $$rules .rules); \
+	    NOISE_DEF=tests/cases/noise/two_wires.def NOISE_RULES=$$rules NOISE_SPEF=$(TWO_WIRES)/$$name.spef \
+	        timeout 300 $(OPENROAD) scripts/noise_extract.tcl > $(TWO_WIRES)/$$name.log 2>&1 \
+	        || { echo "FAIL noise_rules - - could not run: see $(TWO_WIRES)/$$name.log"; exit 2; }; \
+	done
+	@python3 scripts/noise_rules.py $(KIT_RULES) --verify tests/cases/noise/two_wires.tsv \
+	    $(TWO_WIRES)/IHP_rcx_patterns.spef $(TWO_WIRES)/noise.spef
+
+check-noise:
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) noise-two-wires
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) noise-extract > /dev/null \
+	    || { echo "FAIL noise - - could not run: no noise extraction, see $(NOISE_WORK)/extract.log"; exit 2; }
+	@$(RUN_CHECK) noise 1800 $(NOISE_WORK)/noise.log $(NOISE_CHECK) --signoff-run $(SIGNOFF_RUN) \
+	    --noise-spef $(NOISE_SPEF) --netlist $(FINAL_NETLIST) --timing $(NOISE_TIMING) --layout $(FINAL_DEF) \
+	    --previous-layout $(NOISE_PREVIOUS_DEF) --report-net u_engine0_u_reset_sync_tree_root_net --work $(NOISE_WORK)
+
+# The two-wire case with the kit's rules in place of the bound; the scan_mode branch into engine 0's reset bypass
+# multiplexer driven by sg13g2_buf_1 in place of its sg13g2_buf_4; a victim coupled only at the far end of 2.5 kohm of
+# wire, which one lumped node passes; that case with a net missing from the timing facts; and a missing margin table.
+# No reset tree net fails even with sg13g2_buf_1 as its driver, so the scan_mode branch stands in for them.
+WEAK_DRIVER_NET = net15256
+selftest-noise: noise-extract noise-two-wires
+	@mkdir -p $(NOISE_SELFTEST)
+	@status=0; python3 scripts/noise_rules.py $(KIT_RULES) --verify tests/cases/noise/two_wires.tsv \
+	    $(TWO_WIRES)/IHP_rcx_patterns.spef $(TWO_WIRES)/IHP_rcx_patterns.spef > $(NOISE_SELFTEST)/two_wires.out \
+	    || status=$$?; \
+	if [ $$status -eq 1 ] && grep -q '^FAIL noise_rules_a_b 0.000 ' $(NOISE_SELFTEST)/two_wires.out; \
+	then echo "PASS selftest_noise_rules 1 1 failed as it must: $$(grep -m1 '^FAIL' $(NOISE_SELFTEST)/two_wires.out | cut -c1-140)"; \
+	else echo "FAIL selftest_noise_rules $$status 1 did not fail as it must, see $(NOISE_SELFTEST)/two_wires.out"; exit 1; fi
+	@sed 's/^ sg13g2_buf_4 load_slew15349 (/ sg13g2_buf_1 load_slew15349 (/' $(FINAL_NETLIST) > $(NOISE_SELFTEST)/weak_driver.v
+	@! cmp -s $(FINAL_NETLIST) $(NOISE_SELFTEST)/weak_driver.v \
+	    || { echo "FAIL selftest_noise_weak_driver - - no sg13g2_buf_4 load_slew15349 in $(FINAL_NETLIST)"; exit 1; }
+	@status=0; $(RUN_CHECK) noise 1800 $(NOISE_SELFTEST)/weak_driver.log $(NOISE_CHECK) --signoff-run $(SIGNOFF_RUN) \
+	    --noise-spef $(NOISE_SPEF) --netlist $(NOISE_SELFTEST)/weak_driver.v --timing $(NOISE_TIMING) --confirm 0 \
+	    --victims '^$(WEAK_DRIVER_NET)$$' --work $(NOISE_SELFTEST)/weak_driver > $(NOISE_SELFTEST)/weak_driver.out 2>&1 \
+	    || status=$$?; \
+	if [ $$status -eq 1 ] && grep -q '^FAIL noise_class_B .* $(WEAK_DRIVER_NET) ' $(NOISE_SELFTEST)/weak_driver.out; \
+	then echo "PASS selftest_noise_weak_driver 1 1 failed as it must: $$(grep -m1 '^FAIL noise_class_B' $(NOISE_SELFTEST)/weak_driver.out | cut -c1-140)"; \
+	else echo "FAIL selftest_noise_weak_driver $$status 1 did not fail as it must, see $(NOISE_SELFTEST)/weak_driver.out"; exit 1; fi
+	@status=0; $(RUN_CHECK) noise 300 $(NOISE_SELFTEST)/far_end.log $(NOISE_CHECK) --signoff-run $(FAR_END)/signoff_run \
+	    --noise-spef $(FAR_END)/noise.spef --netlist $(FAR_END)/netlist.v --timing $(FAR_END)/timing_MODE_CORNER.tsv \
+	    --rtl $(FAR_END) --modes func --confirm 0 --processes 2 --report-net victim --work $(NOISE_SELFTEST)/far_end \
+	    > $(NOISE_SELFTEST)/far_end.out 2>&1 || status=$$?; \
+	if [ $$status -eq 1 ] && grep -q '^FAIL noise_class_D .* worst victim ' $(NOISE_SELFTEST)/far_end.out \
+	    && awk '/^noise: victim / { gsub(",", ""); for (i = 1; i <= NF; i++) { if ($$i == "network") network = $$(i + 1); \
+	        if ($$i == "lumped") lumped = $$(i + 1); if ($$i == "bar") bar = $$(i + 1) } \
+	        if (lumped + 0 < bar + 0 && network + 0 > bar + 0) found = 1 } END { exit !found }' \
+	        $(NOISE_SELFTEST)/far_end.log; \
+	then echo "PASS selftest_noise_far_end 1 1 failed as it must, where one lumped node passes: $$(grep -m1 '^noise: victim' $(NOISE_SELFTEST)/far_end.log | cut -c1-150)"; \
+	else echo "FAIL selftest_noise_far_end $$status 1 did not fail as it must, or the lumped node did not pass, see $(NOISE_SELFTEST)/far_end.out"; exit 1; fi
+	@mkdir -p $(NOISE_SELFTEST)/unlisted
+	@for corner in slow_1p08V_125C fast_1p32V_m40C; do \
+	    grep -v '^net	aggressor	' $(FAR_END)/timing_func_$$corner.tsv > $(NOISE_SELFTEST)/unlisted/timing_func_$$corner.tsv; done
+	@status=0; $(RUN_CHECK) noise 300 $(NOISE_SELFTEST)/unlisted.log $(NOISE_CHECK) --signoff-run $(FAR_END)/signoff_run \
+	    --noise-spef $(FAR_END)/noise.spef --netlist $(FAR_END)/netlist.v --rtl $(FAR_END) --modes func --confirm 0 \
+	    --timing $(NOISE_SELFTEST)/unlisted/timing_MODE_CORNER.tsv --processes 2 --work $(NOISE_SELFTEST)/unlisted \
+	    > $(NOISE_SELFTEST)/unlisted.out 2>&1 || status=$$?; \
+	if [ $$status -eq 1 ] && grep -q '^FAIL noise_classes [0-9]* 0 .*aggressor' $(NOISE_SELFTEST)/unlisted.out; \
+	then echo "PASS selftest_noise_unlisted 1 1 failed as it must: $$(grep -m1 '^FAIL noise_classes' $(NOISE_SELFTEST)/unlisted.out | cut -c1-140)"; \
+	else echo "FAIL selftest_noise_unlisted $$status 1 did not fail as it must, see $(NOISE_SELFTEST)/unlisted.out"; exit 1; fi
+	@status=0; $(NOISE_CHECK) --signoff-run $(FAR_END)/signoff_run --noise-spef $(FAR_END)/noise.spef \
+	    --netlist $(FAR_END)/netlist.v --rtl $(FAR_END) --modes func --timing $(FAR_END)/timing_MODE_CORNER.tsv \
+	    --margins $(NOISE_SELFTEST)/none.tsv --work $(NOISE_SELFTEST)/missing > $(NOISE_SELFTEST)/missing.out 2>&1 \
+	    || status=$$?; \
+	if [ $$status -eq 2 ] && grep -q '^FAIL noise - - could not run: missing .*none.tsv' $(NOISE_SELFTEST)/missing.out; \
+	then echo "PASS selftest_noise_missing 2 2 refused as it must: $$(grep -m1 '^FAIL noise' $(NOISE_SELFTEST)/missing.out | cut -c1-140)"; \
+	else echo "FAIL selftest_noise_missing $$status 2 did not refuse its input, see $(NOISE_SELFTEST)/missing.out"; exit 1; fi
