@@ -745,7 +745,10 @@ release 1.2 layout (L12-c).
        port against flat timing, within a derived tolerance. A capture view,
        or the reason a chip top needs none.
      - Liberty view check on L12-c; integration notes.
-     - Open.
+     - Done: 2,558 port slacks paired, worst 0.034 ns against 0.075 ns at
+       inputs and 0.025 ns at outputs, after the view writer corrected the
+       ports bounded by latency-free max delays (they were 1.82 ns
+       optimistic). No capture view; the integration notes give the reason.
    * - T6
      - medium
      - The kit's extra DRC rules have never run on any release.

@@ -473,8 +473,280 @@ fast corners, apart from its library name and note of origin.
 
 The shift views hold scan_mode and scan_en at 1, as the shift SDC does, and
 the func views hold both at 0, so neither pin has a timing arc in any view.
-No view covers scan capture or the change of scan_en between shift and
-capture, because the block's constraints define no capture mode.
+Scan capture is timed with the shift views, as the subsection below explains.
+
+Liberty views against the flat layout
+-------------------------------------
+
+We time each Liberty view as a chip would and compare it with flat timing of
+the layout. ``make check-liberty-views`` builds a top with the block's ports
+and one instance of mrigal_frm, reads one view there with the hand-off SDC of
+its mode, and takes the worst setup and hold slack of every port bit for each
+pair of launch and capture clocks. A second session times the flat layout in
+the same mode at the same corner as sign-off does, with the kit's Liberty of
+cells and SRAMs at that corner, sign-off's layout and parasitics and the
+project's constraints. Each session loads one corner. The check pairs the
+slacks port by port and fails on a port that it cannot pair.
+
+The hand-off SDC cannot be read unchanged where the block is its Liberty view,
+because it names pins inside the block. The timer stops at the first port
+budget with STA-0130 (pin not found). A chip applies the SDC with two changes,
+and the check makes the same ones:
+
+- The case analysis on the macros' BIST enables is left out. The view was
+  written with it.
+- Each port budget counts from a register's clock pin (``-reference_pin``).
+  The reference is dropped and the budget is moved by that register's clock
+  arrival, each ``-max`` delay by the late arrival and each ``-min`` delay by
+  the early one. The arrival is added to input delays and subtracted from
+  output delays. Late and early are the mean arrival with the block's 5%
+  derate, 1.05 and 0.95 times the mean.
+
+Every other line applies at the top's ports as it stands. The check takes the
+arrivals from its flat session, so that they add nothing to the comparison.
+The hand-off SDC states the mean at the slow and fast corners in its comment,
+within 7 ps of these figures, and none at the typical corner.
+
+.. list-table:: Budget reference arrivals on L12-c, in ns
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Corner
+     - core_clk early
+     - core_clk late
+     - ring_clk early
+     - ring_clk late
+   * - slow
+     - 1.824
+     - 2.016
+     - 1.527
+     - 1.688
+   * - typical
+     - 1.214
+     - 1.342
+     - 1.011
+     - 1.117
+   * - fast
+     - 0.864
+     - 0.955
+     - 0.715
+     - 0.790
+
+Tolerance
+~~~~~~~~~
+
+A view and flat timing differ for the reasons below. Each figure bounds the
+difference on L12-c's views and parasitics, at input or output ports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 10 58
+
+   * - Source
+     - Inputs (ps)
+     - Outputs (ps)
+     - Bound
+   * - Table interpolation
+     - 3
+     - 18
+     - The timer interpolates linearly between table points. The error is at
+       most h²/8 times the curvature, taken from the second differences of
+       every table over slews up to 0.35 ns and loads up to 0.45 pF. The delay
+       tables of the slow views are the most curved (12 ps typical, 6 ps fast).
+   * - Driving cell and load
+     - 65
+     - 0
+     - At the top the SDC's driving cell (``sg13g2_buf_4``) sees the port net
+       as one capacitance, the view's pin capacitance, while the flat timing
+       drives the net's RC network. The change in the driver's delay and the
+       net's own delay is bounded by the net's Elmore delay, 65 ps on
+       ring_in_data[15] at the slow corner (58 ps typical, 51 ps fast). At an
+       output the view's pin capacitance is the net inside the block, and the
+       SDC's 20 fF is added to it, so the driver sees the flat load.
+   * - Clock latency in the view
+     - 1
+     - 1
+     - The clock tree lies inside every arc, whose tables are indexed by the
+       slew at the clock pin. The nets of both clock pins have Elmore delays
+       below 1 ps. The budget reference adds nothing, as said above.
+   * - OCV derates
+     - 3
+     - 0
+     - The writer timed the setup and hold arcs with the block's derates. The
+       clock-to-output arcs are nominal, and the top's derate lines derate them
+       as the flat timing derates every cell and net on the path. Left over is
+       5% of the input net's delay above.
+   * - Setup and hold, both edges
+     - 0
+     - 4
+     - Every port is single data rate on rising edges. The view keeps the rise
+       and fall constraints of each input apart, and both timings take the
+       worse. Each clock-to-output arc is given twice, early (with
+       ``sdf_cond``) and late, and the timer takes the late one for setup and
+       the early one for hold. A timer that took one for both would be off by
+       their spread, at most 3.8 ps on a clocked path.
+   * - Sum
+     - 72
+     - 23
+     -
+
+We add the bounds and round them up, so the check allows 0.075 ns at input
+ports and 0.025 ns at output ports.
+
+Results on L12-c
+~~~~~~~~~~~~~~~~
+
+The figures come from ``make check-liberty-views`` on L12-c, with the
+parasitics of sign-off's whole run of the ECO configuration. The check found
+all 2,558 paired slacks within these tolerances, 2,536 of clocked port paths
+and 22 of the bounded paths in the next subsection. The table gives the
+largest difference of each view on clocked paths (the view's slack minus the
+flat one, so a negative figure is pessimistic). Output ports stay within 5 ps
+in every view. Half of all differences are below 1 ps and 95% below 12 ps.
+The largest ones are on the longest port nets (ring_in_data) and on
+ingress1_valid, as the driving-cell bound predicts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - View
+     - Worst setup difference (ns)
+     - Worst hold difference (ns)
+   * - func, slow
+     - −0.034 (ring_in_data[15])
+     - −0.034 (ingress1_valid)
+   * - func, typical
+     - −0.027 (ring_in_data[15])
+     - +0.024 (ring_in_data[15])
+   * - func, fast
+     - −0.020 (ring_in_data[15])
+     - +0.018 (ring_in_data[15])
+   * - shift, slow
+     - −0.034 (ring_in_data[15])
+     - −0.034 (ingress1_valid)
+   * - shift, fast
+     - −0.020 (ring_in_data[15])
+     - +0.018 (ring_in_data[15])
+
+Latency-free bounds
+~~~~~~~~~~~~~~~~~~~
+
+Two kinds of port path are bounded by ``set_max_delay -ignore_clock_latency``
+rather than by a clock: the release of core_rst_n and ring_rst_n in every mode,
+and in func and bist the four scan_out bits whose chains end in ring_clk flops
+(scan_out[1], [3], [4] and [6]), which cross into a core_clk budget. Such a
+bound counts no clock latency inside the block. A Liberty arc relates a port
+to the block's clock pin with the clock tree inside it, so the model's setup
+arcs of the resets have the capture latency taken off, and its clock-to-output
+arcs of the four scan_out bits hold the launch latency. A chip also moves the
+scan_out budget by the reference arrival, as it does every budget, while the
+block's bound never adds that arrival. Left as the model writer wrote them,
+the views gave up to 1.82 ns more slack than the block has (core_rst_n in func
+at the slow corner).
+
+The view writer therefore moves these arcs after the model is written:
+
+- A port is corrected where its worst path to or from a clock is a
+  ``set_max_delay`` path whose slack does not change with the clock latency.
+  The writer finds these ports by timing every port in its own session.
+- A setup arc gets back the capture latency that the model took off. Each
+  table row stands for one clock slew at the block's pin and is timed at that
+  slew, so the corrected arc no longer depends on the clock slew.
+- A late clock-to-output arc loses the launch latency and gains the nominal
+  arrival at the budget's reference pin, taken with the ports' driving cells.
+  The top derates the arc with the block's late derate, so the arc then holds
+  the same late arrival by which the chip moves the budget.
+- Each row is first timed as the model writer times it, and the writer stops
+  where that figure and the model's differ by more than 1 ps (5 ps for a late
+  clock-to-output arc).
+
+Hold and removal arcs and the early clock-to-output arcs are left as written,
+because both bounds limit setup alone. The resets have no hold relation, and
+ring_clk to core_clk has none outside shift. The note at the head of each view
+lists the moved tables with their change at the first and the last row. At
+zero clock slew the setup arcs of core_rst_n in func move by 1.774 ns (slow),
+1.180 ns (typical) and 0.846 ns (fast), and the late arcs of scan_out[6] by
+0.430, 0.275 and 0.192 ns.
+
+A chip must keep both latency-free bounds of the hand-off SDC at its ports,
+since the moved arcs hold the bounded figure only under them. Note that the
+early and late clock-to-output arcs of the four scan_out bits now differ by up
+to 0.43 ns in func, so a timer that takes one of them for both setup and hold
+cannot time these bits.
+
+.. list-table:: Bounded port paths on L12-c, in ns
+   :header-rows: 1
+   :widths: 22 10 34 34
+
+   * - Port
+     - Mode
+     - Flat slack, slow / typical / fast
+     - View minus flat, slow / typical / fast
+   * - core_rst_n
+     - func
+     - 7.84 / 8.49 / 8.86
+     - −0.001 / −0.001 / −0.000
+   * - ring_rst_n
+     - func
+     - 8.54 / 8.93 / 9.16
+     - −0.002 / −0.001 / −0.001
+   * - core_rst_n
+     - shift
+     - 35.75 / no view / 38.22
+     - +0.003 / no view / +0.001
+   * - ring_rst_n
+     - shift
+     - 37.06 / no view / 38.71
+     - −0.002 / no view / −0.001
+   * - scan_out, 4 bits
+     - func
+     - 3.47 / 4.05 / 4.36 at worst
+     - +0.000 to +0.002 / +0.001 to +0.003 / −0.002 to −0.001
+
+scan_out carries nothing outside shift, and the tester samples it only in
+shift, where the four bits are clocked and their arcs stay as written.
+
+Scan capture
+~~~~~~~~~~~~
+
+In capture the tester holds scan_mode at 1 and scan_en at 0 and drives both
+clocks from one edge at 40 ns. scan_mode reaches only the reset
+synchronizers, which it bypasses, so that both resets go straight to the
+flops' reset pins. scan_en reaches every flop's scan enable and every clock
+gate's test enable.
+
+No capture view is built, because it would equal the shift view at every
+port:
+
+- The func and shift views of one corner have the same arcs, and every arc
+  agrees within 0.4 ps (check lines ``liberty_views_capture_slow`` and
+  ``_fast``, which allow 1 ps), except those of the two resets and the late
+  clock-to-output arcs of the four scan_out bits that func bounds. The check
+  leaves out every table that either view's note lists as moved. The views
+  differ in both controls, so neither control changes the arc of a data port.
+- The reset ports' arcs follow scan_mode, which capture holds at 1 as shift
+  does.
+- A Liberty arc does not depend on the clock period, so the shift views serve
+  at the tester's period in capture as in shift.
+
+No session times capture's own pair of values (scan_mode at 1 with scan_en at
+0). The reason rests on the two views above, which set both controls the same
+way.
+
+A chip times the capture cycle with the shift views and its own constraints
+for capture (both clocks from one tester edge at 40 ns, scan_mode at 1, scan_en
+at 0). The reset ports' setup arcs in the shift views hold the latency-free
+figure, in capture as in shift, so the chip's capture constraints must bound
+the release without clock latency too.
+
+No view times scan_en as data, since every mode holds it still. The check
+times its change between shift and capture on the flat layout, from a core_clk
+edge at the block's pin. scan_en may change from 0.18 ns after one edge (hold
+at a core_clk flop, fast corner) up to 37.70 ns after it (setup at the test
+enable of a ring_clk clock gate, slow corner), which leaves 2.30 ns before the
+next edge. A tester that changes scan_en half a period from the edges keeps
+more than 17 ns on both sides.
 
 ``make handoff-reports`` reads the power and ir checks of a sign-off run on the
 hand-off layout (``signoff run signoff/mrigal_frm.toml --only power,ir`` at

@@ -279,3 +279,24 @@ selftest-views:
 	    || { echo "FAIL selftest_views_topmetal2 0 1 the VDD pin on TopMetal2 passed"; exit 1; }
 	@grep -qE '^FAIL lef_edges 1 ' $(SELFTEST)/views_lef.log.out \
 	    || { echo "FAIL selftest_views_edge 0 1 egress0_valid on the south edge passed"; exit 1; }
+
+# SIGNAL INTEGRITY AND LIBERTY VIEWS
+# The view check runs on every layout that has views. The crosstalk checks judge the layout that the release hands
+# off, on that layout's sign-off run: the timing facts first, then the glitch check, whose noise extraction the
+# delay bound also reads.
+include tests/views_check.mk tests/xtalk_delay.mk tests/noise.mk tests/receiver_margins.mk
+
+SI_TIMING = $(CHECKS)/noise_timing
+SI_VARIABLES = NOISE_DIR=$(SI_TIMING) NOISE_TIMING=$(SI_TIMING)/timing_MODE_CORNER.tsv
+
+.PHONY: check-si selftest-si
+
+check-si:
+	@failed=0; for target in noise-timing check-noise check-xtalk-delay; do \
+	    $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$target $(SI_VARIABLES) || failed=1; done; \
+	exit $$failed
+
+selftest-si:
+	@failed=0; for target in selftest-noise selftest-xtalk-delay; do \
+	    $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$target $(SI_VARIABLES) || failed=1; done; \
+	exit $$failed
