@@ -29,6 +29,8 @@ CLOCK_PORTS = ("core_clk", "ring_clk")
 SCAN_PORTS = ("scan_en", "scan_mode")
 SRAMS = ("RM_IHPSG13_2P_512x32_c2_bm_bist", "RM_IHPSG13_2P_512x16_c2_bm_bist", "RM_IHPSG13_2P_1024x32_c2_bm_bist")
 BIST_ENABLE_PINS = ("A_BIST_EN", "B_BIST_EN")
+# The tester drives both clocks from one edge in shift, so a path between them is synchronous there.
+SHIFT_CLOCKS = ("core_clk", "ring_clk")
 
 
 class CheckError(Exception):
@@ -200,7 +202,7 @@ def read_liberty(path):
 
 def read_cell(group, templates):
     pins = {}
-    cell = {"pins": pins, "clear": set(), "preset": set(), "clocks": set(), "sequential": None,
+    cell = {"pins": pins, "clear": set(), "preset": set(), "clocks": set(), "sequential": None, "statetable": None,
             "gating": "clock_gating_integrated_cell" in group["attrs"]}
 
     def add_pin(names, attrs, timings, defaults):
@@ -253,6 +255,14 @@ def read_cell(group, templates):
                                 ("clocked_on", cell["clocks"]), ("enable", cell["clocks"])):
                 if attrs.get(key):
                     target.update(re.findall(r"[A-Za-z_]\w*", attrs[key]))
+        elif sub["type"] == "statetable":
+            columns = [word.strip().strip('"').split() for word in sub["args"].split(",")]
+            rows = []
+            for row in sub["attrs"].get("table", "").split(","):
+                fields = [field.split() for field in row.split(":")]
+                if len(fields) == 3 and len(fields[0]) == len(columns[0]):
+                    rows.append((fields[0], fields[2][0] if fields[2] else "-"))
+            cell["statetable"] = {"inputs": columns[0], "rows": rows}
     for name, pin in pins.items():
         if pin["clock"] or pin["gate_clock"]:
             cell["clocks"].add(name)
@@ -314,6 +324,41 @@ def evaluate(expression, values):
 
 def expression_inputs(expression):
     return sorted(set(re.findall(r"[A-Za-z_]\w*", expression)))
+
+
+def follows(cell, pin, held):
+    """Whether some state of the free inputs lets the pin change the cell's outputs or next state while the held
+    inputs keep their values. Clock, set and reset pins, and pins that no function names, always count."""
+    if pin in cell["clocks"] or pin in cell["clear"] or pin in cell["preset"]:
+        return True
+    table = cell["statetable"]
+    if table is not None:
+        if pin not in table["inputs"]:
+            return True
+        names = list(table["inputs"])
+
+        def outcome(values):
+            for levels, state in table["rows"]:
+                if all(level == "-" or (level == "H") == bool(values[name]) for name, level in zip(names, levels)):
+                    return state
+            return None
+    else:
+        expressions = [entry["function"] for entry in cell["pins"].values()
+                       if entry["direction"] == "output" and entry["function"]]
+        if cell["sequential"] and cell["sequential"]["data"]:
+            expressions.append(cell["sequential"]["data"])
+        names = sorted({name for expression in expressions for name in expression_inputs(expression)})
+        if pin not in names:
+            return True
+
+        def outcome(values):
+            return tuple(evaluate(expression, values) for expression in expressions)
+    free = [name for name in names if name != pin and name not in held]
+    for values in itertools.product((0, 1), repeat=len(free)):
+        state = dict(held, **dict(zip(free, values)))
+        if outcome(dict(state, **{pin: 0})) != outcome(dict(state, **{pin: 1})):
+            return True
+    return False
 
 
 def cell_kind(cell):
@@ -1238,15 +1283,20 @@ def classify(connectivity, syncs, facts, victims, modes, corners):
         # C and E from the timer, beside the traced clock nets and synchronizer inputs
         timer_clocks = {net for corner in corners for net, row in facts[mode][corner]["nets"].items() if row[5]}
         crossing = {}
+        separate = set()
+        launched = set()
         for corner in corners:
             pins = facts[mode][corner]["pins"]
             for net, row in facts[mode][corner]["nets"].items():
                 launch = row[3]
                 if not launch:
                     continue
+                launched.add(net)
                 for instance, pin in connectivity.loads(net):
                     capture = pins.get(f"{instance}/{pin}", (None, None, frozenset()))[2]
                     if capture and launch - capture:
+                        separate.add(net)
+                    if capture and edge_group(mode, launch) - edge_group(mode, capture):
                         crossing[net] = f"launched by {','.join(sorted(launch))}, captured at {instance}/{pin} by " \
                                         f"{','.join(sorted(capture))}"
                         break
@@ -1255,23 +1305,75 @@ def classify(connectivity, syncs, facts, victims, modes, corners):
         for corner in corners:
             known |= set(facts[mode][corner]["nets"])
         chosen = {}
+        one_edge = []
         for net in victims:
+            # A synchronizer input launched by one tester clock and captured by the other is synchronous in shift.
+            asynchronous = net in first_stages and (mode != "shift" or net in crossing or net not in launched)
             if net in reset_values:
                 chosen[net] = ("A", (reset_values[net],), "untraced" if net in untraced else "reset")
             elif net in held:
                 chosen[net] = ("B", (held[net],), "+".join(sorted(sources[net])))
             elif net in clock_nets or net in timer_clocks:
                 chosen[net] = ("C", (0, 1), "clock")
-            elif net in first_stages:
+            elif asynchronous:
                 chosen[net] = ("E", (0, 1), f"into {first_stages[net]}")
             elif net in crossing:
                 chosen[net] = ("E", (0, 1), crossing[net])
             elif net in known:
                 chosen[net] = ("D", (0, 1), "")
+                if net in first_stages or net in separate:
+                    one_edge.append(net)
             else:
                 chosen[net] = (None, (0, 1), "not in the timing facts")
-        classes[mode] = {"nets": chosen, "bypassed": bypassed}
+        classes[mode] = {"nets": chosen, "bypassed": bypassed, "one_edge": one_edge}
     return classes, problems, sorted(untraced)
+
+
+def edge_group(mode, clocks):
+    """Clocks as the mode relates them, with both tester clocks as one in shift."""
+    if mode != "shift":
+        return clocks
+    return frozenset("tester" if clock in SHIFT_CLOCKS else clock for clock in clocks)
+
+
+def blocked_receivers(connectivity, facts, modes, corners):
+    """Receiver pins per mode whose effect a held input of the same cell blocks, with the held inputs needed.
+
+    A pin whose cell cannot follow it while the timer's constants hold the other inputs (a scan flop's SCD with SCE
+    at 0, a multiplexer input that its held select leaves out) is not a receiver in that mode. A held input on the
+    pin's own net blocks nothing, because the glitch moves it too."""
+    cells = connectivity.cells
+    answers = {}
+    blocked = {}
+    for mode in modes:
+        held = {}
+        for net, row in facts[mode][corners[0]]["nets"].items():
+            if row[4] is not None and all(facts[mode][corner]["nets"].get(net, (None,) * 6)[4] == row[4]
+                                          for corner in corners[1:]):
+                held[net] = row[4]
+        found = {}
+        for instance, name in connectivity.netlist["instances"].items():
+            cell = cells[name]
+            inputs = {pin: net for pin, net in connectivity.instance_pins[instance].items()
+                      if cell["pins"].get(pin, {}).get("direction") == "input"}
+            held_inputs = {pin: held[net] for pin, net in inputs.items() if net in held}
+            if not held_inputs:
+                continue
+            for pin, net in inputs.items():
+                others = tuple(sorted((other, value) for other, value in held_inputs.items() if inputs[other] != net))
+                if not others:
+                    continue
+                key = (name, pin, others)
+                if key not in answers:
+                    answers[key] = None
+                    if not follows(cell, pin, dict(others)):
+                        needed = tuple(item for item in others
+                                       if follows(cell, pin, dict(other for other in others if other != item)))
+                        answers[key] = needed or others
+                if answers[key] is not None:
+                    found[f"{instance}/{pin}"] = answers[key]
+        blocked[mode] = found
+    return blocked
 
 
 def clock_step(connectivity, instance, pin):
@@ -1322,7 +1424,7 @@ def window(model, mode, corner, receiver, switching, decay):
         row = facts["nets"].get(names[aggressor])
         if row is None or row[1] is None or row[2] is None or not row[3]:
             return False, f"no arrival on aggressor {names[aggressor]}"
-        if not row[3] <= capture:
+        if not edge_group(mode, row[3]) <= edge_group(mode, capture):
             return False, f"aggressor {names[aggressor]} is launched by {','.join(sorted(row[3]))}"
         starts.append(row[1])
         ends.append(row[2])
@@ -1361,13 +1463,17 @@ def judge(index):
                     outputs.append((port, mode, corner, level, float(peaks[len(receivers) + position])))
                 bars = np.full(len(peaks), np.inf)
                 judged = []
+                left_out = SHARED["blocked"][mode]
                 for row, receiver in enumerate(receivers):
                     node, instance, pin, cell = receiver
+                    # A held input of the cell keeps a glitch at this pin from reaching its output in this mode.
+                    if f"{instance}/{pin}" in left_out:
+                        continue
                     margin = margin_of(corner, cell, pin, levels if kind in ("C", "D", "E", None) else (level,))
                     if margin is None:
                         judged.append({"receiver": f"{instance}/{pin}", "cell": cell, "peak": float(peaks[row]),
                                        "margin": None, "reduced": None, "bar": None, "passed": False,
-                                       "ratio": math.inf, "note": "no margin for this receiver"})
+                                       "ratio": math.inf, "note": "no margin for this receiver", "row": row})
                         continue
                     reduced = margin - SUPPLY_ALLOWANCE - mismatch[corner]
                     bar = reduced if kind == "D" else HELD_BAR * reduced
@@ -1376,14 +1482,15 @@ def judge(index):
                     judged.append({"receiver": f"{instance}/{pin}", "cell": cell, "peak": float(peaks[row]),
                                    "time": float(times[row]), "margin": margin, "reduced": reduced, "bar": bar,
                                    "passed": passed, "ratio": float(peaks[row] / reduced) if reduced > 0 else math.inf,
-                                   "note": ""})
-                missed = [row for row, entry in enumerate(judged) if not entry["passed"] and entry["bar"] is not None]
+                                   "note": "", "row": row})
+                missed = [entry for entry in judged if not entry["passed"] and entry["bar"] is not None]
                 if kind == "D" and missed:
                     _, _, decays = respond(model, prepared, corner, switching, SHARED["ramps"][corner], vdd, [bars])
-                    for row in missed:
+                    for entry in missed:
+                        row = entry["row"]
                         granted, reason = window(model, mode, corner, receivers[row], switching, decays[0][row])
-                        judged[row]["passed"] = granted
-                        judged[row]["note"] = ("window granted: " if granted else "no window: ") + reason
+                        entry["passed"] = granted
+                        entry["note"] = ("window granted: " if granted else "no window: ") + reason
                 for entry in judged:
                     entry.update({"corner": corner, "level": level})
                 rows[mode].extend(judged)
@@ -1397,8 +1504,9 @@ def judge(index):
             worst = dict(worst)
             worst["lumped"] = lumped_peak(model, worst["corner"], worst["level"], switching,
                                           SHARED["ramps"][worst["corner"]], CORNERS[worst["corner"]]["vdd"])
+        blocked = sum(1 for _, instance, pin, _ in receivers if f"{instance}/{pin}" in SHARED["blocked"][mode])
         summary[mode] = {"class": kind, "worst": worst, "failed": [entry for entry in judged if not entry["passed"]],
-                         "receivers": len(judged),
+                         "receivers": len(judged), "blocked": blocked, "emptied": bool(receivers) and blocked == len(receivers),
                          "windows": sum(1 for entry in judged if entry["note"].startswith("window granted"))}
     return index, summary, outputs
 
@@ -1777,6 +1885,9 @@ def run(args, started):
     connectivity = Connectivity(netlist, libraries[corners[0]])
     syncs = synchronizers(args.rtl, netlist)
     classes, class_problems, untraced = classify(connectivity, syncs, facts, names, modes, corners)
+    blocked = blocked_receivers(connectivity, facts, modes, corners)
+    note("noise: receiver pins blocked by a held input of their cell: "
+         + ", ".join(f"{len(blocked[mode])} in {mode}" for mode in modes))
     index_of = {name: index for index, name in enumerate(names)}
     per_mode = {mode: [classes[mode]["nets"][name] for name in names] for mode in modes}
 
@@ -1809,7 +1920,7 @@ def run(args, started):
     if not selected:
         raise CheckError(f"no net matches {args.victims}")
     SHARED.update({"models": models, "classes": per_mode, "modes": modes, "mismatch": mismatch, "margins": margins,
-                   "switching": switching, "ramps": ramps, "facts": facts, "names": names})
+                   "switching": switching, "ramps": ramps, "facts": facts, "names": names, "blocked": blocked})
     with multiprocessing.get_context("fork").Pool(args.processes) as pool:
         judged = [item for part in pool.map(judge_chunk, chunks(selected, args.processes * 16)) for item in part]
     note(f"noise: {len(selected)} nets judged in {time.time() - started:.0f} s")
@@ -1895,8 +2006,11 @@ def finish(args, started, modes, corners, names, index_of, models, per_mode, cla
         for index, summary in results.items():
             entry = summary[mode]
             kind = entry["class"] or "none"
-            tally = tallies.setdefault((kind, mode), {"victims": 0, "failed": [], "worst": [], "windows": 0})
+            tally = tallies.setdefault((kind, mode), {"victims": 0, "failed": [], "worst": [], "windows": 0,
+                                                      "blocked": 0, "emptied": 0})
             tally["victims"] += 1
+            tally["blocked"] += entry["blocked"]
+            tally["emptied"] += entry["emptied"]
             if entry["failed"]:
                 tally["failed"].append(index)
             if entry["worst"] is not None:
@@ -1950,6 +2064,8 @@ def finish(args, started, modes, corners, names, index_of, models, per_mode, cla
                                           SHARED["ramps"][corner], CORNERS[corner]["vdd"])
                     best = None
                     for row, (node, instance, pin, cell) in enumerate(model["receivers"]):
+                        if f"{instance}/{pin}" in SHARED["blocked"][mode]:
+                            continue
                         margin = margin_of(corner, cell, pin, levels if kind in ("C", "D", "E", None) else (level,))
                         if margin is None:
                             continue
@@ -2168,8 +2284,43 @@ def write_report(args, started, modes, corners, names, index_of, models, per_mod
         for mode in modes:
             tally = tallies.get((kind, mode))
             if tally:
-                rows.append([kind, mode, tally["victims"], len(tally["failed"]), tally["windows"]])
-    table(["class", "mode", "victims", "failing", "receivers passed by window"], rows)
+                rows.append([kind, mode, tally["victims"], len(tally["failed"]), tally["windows"], tally["blocked"],
+                             tally["emptied"]])
+    table(["class", "mode", "victims", "failing", "receivers passed by window", "receivers blocked",
+           "nets with every receiver blocked"], rows)
+
+    lines.append("RECEIVERS BLOCKED BY A HELD INPUT OF THEIR CELL")
+    lines.append("A receiver pin is left out in a mode where the timer holds another input of its cell at a value "
+                 "that keeps the cell from following the pin, as the Liberty function gives it. It is judged in "
+                 "the other modes.")
+    blocked = SHARED["blocked"]
+    rows = []
+    groups = collections.Counter()
+    for mode in modes:
+        pins = nets = emptied = 0
+        for index, model in enumerate(models):
+            count = 0
+            for _, instance, pin, cell in model["receivers"]:
+                needed = blocked[mode].get(f"{instance}/{pin}")
+                if needed is not None:
+                    count += 1
+                    groups[(mode, cell, pin, " ".join(f"{other}={value}" for other, value in needed))] += 1
+            pins += count
+            nets += count > 0
+            emptied += count > 0 and count == len(model["receivers"])
+        rows.append([mode, pins, nets, emptied])
+    table(["mode", "receiver pins", "nets with a blocked receiver", "nets with every receiver blocked"], rows)
+    table(["mode", "cell", "pin", "held inputs", "receiver pins"],
+          [[mode, cell, pin, held, count] for (mode, cell, pin, held), count in
+           sorted(groups.items(), key=lambda item: (modes.index(item[0][0]), -item[1], item[0]))])
+
+    for mode in modes:
+        moved = classes[mode].get("one_edge", [])
+        if moved:
+            lines.append(f"In {mode}, {len(moved)} nets launched by one of {' and '.join(SHIFT_CLOCKS)} and captured "
+                         "by the other are judged as class D, because the tester drives both clocks from one edge, "
+                         "and an aggressor launched by either clock counts as launched by the capturing clock.")
+            lines.append("")
 
     for kind in CLASSES:
         lines.append(f"WORST VICTIMS OF CLASS {kind}")
@@ -2227,8 +2378,11 @@ def write_report(args, started, modes, corners, names, index_of, models, per_mod
             index = index_of[net]
             if index not in results:
                 continue
-            best = max(((results[index][mode]["worst"], mode) for mode in modes
-                        if results[index][mode]["worst"] is not None), key=lambda item: item[0]["ratio"])
+            judged_modes = [(results[index][mode]["worst"], mode) for mode in modes
+                            if results[index][mode]["worst"] is not None]
+            if not judged_modes:
+                continue
+            best = max(judged_modes, key=lambda item: item[0]["ratio"])
             rows.append((best[0]["ratio"], describe(index, best[1], best[0]) + [results[index][best[1]]["class"]]))
         rows.sort(key=lambda item: -item[0])
         lines.append("As victims, the ten worst:")
@@ -2246,8 +2400,10 @@ def write_report(args, started, modes, corners, names, index_of, models, per_mod
             touched = changed_index.intersection(int(a) for a in model["cc_aggressor"])
             if not touched:
                 continue
-            best = max(((summary[mode]["worst"], mode) for mode in modes if summary[mode]["worst"] is not None),
-                       key=lambda item: item[0]["ratio"])
+            judged_modes = [(summary[mode]["worst"], mode) for mode in modes if summary[mode]["worst"] is not None]
+            if not judged_modes:
+                continue
+            best = max(judged_modes, key=lambda item: item[0]["ratio"])
             share = sum(value for aggressor, value in zip(model["cc_aggressor"], model["cc_value"])
                         if int(aggressor) in touched) / max(model["cc_value"].sum(), 1e-30)
             aggressed.append((best[0]["ratio"], describe(index, best[1], best[0]) + [f"{share:.2f}"]))

@@ -1,7 +1,8 @@
 # Usage: openroad -exit scripts/noise_timing.tcl, with SIGNOFF_RUN, NOISE_MODE (func, shift or bist), NOISE_CORNER
 # (slow or fast) and NOISE_TIMING (the file to write) set. Writes the timer's slews, arrivals, constants and clocks of
 # every net, and the required times and capturing clocks of every receiver, from a session that loads the layout as
-# sign-off does. Exits 2 when it cannot, or when a net of the database is left out.
+# sign-off does. A receiver whose paths end at an output port is captured by the clock of that port's
+# set_output_delay. Exits 2 when it cannot, or when a net of the database is left out.
 source [file join [file dirname [info script]] signoff_session.tcl]
 
 proc refuse {message} {
@@ -95,6 +96,10 @@ proc fanout_clocks {vertex} {
     set to [$edge to]
     if {[info exists ::captured($to)]} {
       lappend clocks {*}$::captured($to)
+    } elseif {[[$to pin] is_top_level_port] && [dict exists $::capture $to]} {
+      # A path to an output port ends there with the clock of its set_output_delay, and the sweep below never
+      # reaches a port because port pins are on no net's pin list.
+      lappend clocks {*}[dict keys [dict get $::capture $to]]
     }
   }
   return [lsort -unique $clocks]

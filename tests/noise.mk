@@ -17,7 +17,8 @@ NOISE_PROCESSES ?= 8
 NOISE_WORK = $(CHECKS)/noise
 NOISE_RULES = $(NOISE_WORK)/noise.rules
 NOISE_SPEF = $(NOISE_WORK)/noise.spef
-NOISE_TIMING ?= $(BUILD)/noise/timing_MODE_CORNER.tsv
+NOISE_DIR ?= $(BUILD)/noise
+NOISE_TIMING ?= $(NOISE_DIR)/timing_MODE_CORNER.tsv
 # The layout before the release 1.2 ECO, whose routing the report compares with the layout judged
 NOISE_PREVIOUS_DEF ?= $(BUILD)/flow/results/final/6_final.def
 NOISE_TABLES = tests/cases/noise
@@ -64,9 +65,12 @@ check-noise:
 
 # The two-wire case with the kit's rules in place of the bound; the scan_mode branch into engine 0's reset bypass
 # multiplexer driven by sg13g2_buf_1 in place of its sg13g2_buf_4; a victim coupled only at the far end of 2.5 kohm of
-# wire, which one lumped node passes; that case with a net missing from the timing facts; and a missing margin table.
+# wire, which one lumped node passes; that case with a net missing from the timing facts; that victim into a
+# multiplexer input, failing where the held select takes it and left out where the select is held away; and a missing
+# margin table.
 # No reset tree net fails even with sg13g2_buf_1 as its driver, so the scan_mode branch stands in for them.
 WEAK_DRIVER_NET = net15256
+HELD_SELECT = $(NOISE_SELFTEST)/held_select
 selftest-noise: noise-extract noise-two-wires
 	@mkdir -p $(NOISE_SELFTEST)
 	@status=0; python3 scripts/noise_rules.py $(KIT_RULES) --verify tests/cases/noise/two_wires.tsv \
@@ -106,6 +110,30 @@ selftest-noise: noise-extract noise-two-wires
 	if [ $$status -eq 1 ] && grep -q '^FAIL noise_classes [0-9]* 0 .*aggressor' $(NOISE_SELFTEST)/unlisted.out; \
 	then echo "PASS selftest_noise_unlisted 1 1 failed as it must: $$(grep -m1 '^FAIL noise_classes' $(NOISE_SELFTEST)/unlisted.out | cut -c1-140)"; \
 	else echo "FAIL selftest_noise_unlisted $$status 1 did not fail as it must, see $(NOISE_SELFTEST)/unlisted.out"; exit 1; fi
+	@mkdir -p $(HELD_SELECT)/signoff_run/parasitics
+	@sed -e 's/^module far_end (vic_in,/module far_end (select_in,\n    vic_in,/' \
+	    -e 's/^ input vic_in;/ input select_in;\n input vic_in;/' -e 's/\.Y(victim_out)/.X(victim_out)/' \
+	    -e 's/^ sg13g2_inv_1 victim_receiver (.A(victim),/ sg13g2_mux2_1 victim_receiver (.A0(agg_in),\n    .A1(victim),\n    .S(select_in),/' \
+	    $(FAR_END)/netlist.v > $(HELD_SELECT)/netlist.v
+	@for spef in noise.spef signoff_run/parasitics/slow_1p08V_125C.spef signoff_run/parasitics/fast_1p32V_m40C.spef; do \
+	    sed -e 's/^\*I \*4:A I \*D sg13g2_inv_1$$/*I *4:A1 I *D sg13g2_mux2_1/' -e 's/ \*4:A 10$$/ *4:A1 10/' \
+	        $(FAR_END)/$$spef > $(HELD_SELECT)/$$spef; done
+	@grep -q 'sg13g2_mux2_1' $(HELD_SELECT)/noise.spef && grep -q '\.S(select_in)' $(HELD_SELECT)/netlist.v \
+	    || { echo "FAIL selftest_noise_held_select - - the far-end case no longer has its victim_receiver on A"; exit 1; }
+	@for corner in slow_1p08V_125C fast_1p32V_m40C; do for select in take:1 leave:0; do \
+	    mkdir -p $(HELD_SELECT)/$${select%:*}; \
+	    { cat $(FAR_END)/timing_func_$$corner.tsv; printf 'net\tselect_in\t-\t-\t-\t-\t%s\t0\n' $${select#*:}; } \
+	        > $(HELD_SELECT)/$${select%:*}/timing_func_$$corner.tsv; done; done
+	@for select in take leave; do status=0; $(RUN_CHECK) noise 300 $(HELD_SELECT)/$$select.log $(NOISE_CHECK) \
+	    --signoff-run $(HELD_SELECT)/signoff_run --noise-spef $(HELD_SELECT)/noise.spef --netlist $(HELD_SELECT)/netlist.v \
+	    --rtl $(FAR_END) --modes func --confirm 0 --timing $(HELD_SELECT)/$$select/timing_MODE_CORNER.tsv --processes 2 \
+	    --work $(HELD_SELECT)/$$select > $(HELD_SELECT)/$$select.out 2>&1 || status=$$?; echo $$status > $(HELD_SELECT)/$$select.status; done
+	@if [ $$(cat $(HELD_SELECT)/take.status) -eq 1 ] \
+	    && grep -q '^FAIL noise_class_D .* worst victim at victim_receiver/A1 ' $(HELD_SELECT)/take.out \
+	    && [ $$(cat $(HELD_SELECT)/leave.status) -eq 1 ] && grep -q '^PASS noise_class_D ' $(HELD_SELECT)/leave.out \
+	    && grep -Eq '^func +sg13g2_mux2_1 +A1 +S=0 +1$$' $(HELD_SELECT)/leave/noise_report.txt; \
+	then echo "PASS selftest_noise_held_select 1 1 failed as it must where the select takes the victim, and left it out where the select is held away: $$(grep -m1 '^FAIL noise_class_D' $(HELD_SELECT)/take.out | cut -c1-110)"; \
+	else echo "FAIL selftest_noise_held_select $$(cat $(HELD_SELECT)/take.status) 1 did not fail as it must with the select taking the victim, or did not leave it out with the select held away, see $(HELD_SELECT)/take.out and leave.out"; exit 1; fi
 	@status=0; $(NOISE_CHECK) --signoff-run $(FAR_END)/signoff_run --noise-spef $(FAR_END)/noise.spef \
 	    --netlist $(FAR_END)/netlist.v --rtl $(FAR_END) --modes func --timing $(FAR_END)/timing_MODE_CORNER.tsv \
 	    --margins $(NOISE_SELFTEST)/none.tsv --work $(NOISE_SELFTEST)/missing > $(NOISE_SELFTEST)/missing.out 2>&1 \

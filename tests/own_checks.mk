@@ -291,10 +291,16 @@ SI_VARIABLES = NOISE_DIR=$(SI_TIMING) NOISE_TIMING=$(SI_TIMING)/timing_MODE_CORN
 
 .PHONY: check-si selftest-si
 
+# A miss that signoff/pending lists under its check's item name (a key without a colon) is printed as open and does
+# not stop the run. The release refuses any such row.
 check-si:
+	@mkdir -p $(CHECKS)
 	@failed=0; for target in noise-timing check-noise check-xtalk-delay; do \
-	    $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$target $(SI_VARIABLES) || failed=1; done; \
-	exit $$failed
+	    status=0; $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$target $(SI_VARIABLES) \
+	        > $(CHECKS)/$$target.out 2>&1 || status=$$?; \
+	    cat $(CHECKS)/$$target.out; \
+	    [ $$status -eq 0 ] || scripts/pending_misses.sh $(CHECKS)/$$target.out signoff/pending || failed=1; \
+	done; exit $$failed
 
 selftest-si:
 	@failed=0; for target in selftest-noise selftest-xtalk-delay; do \
