@@ -2286,7 +2286,17 @@ timing window.
 Classes A and B are judged in each mode (func, shift and bist) at the value
 that the mode holds: reset released in every mode, scan_en and scan_mode at 0
 in func and bist and at 1 in shift, the BIST enables at 0 in func and shift
-and at 1 in bist. Classes C and E are judged at both levels.
+and at 1 in bist. Classes C and E are judged at both levels. In shift the
+tester drives core_clk and ring_clk from one edge, so a class E net that is
+launched by one of them and captured by the other is judged there as class D.
+
+A receiver pin is not judged in a mode where the timer's constants hold
+another input of its cell at a value that keeps the cell from following the
+pin, as the cell's Liberty function shows. Examples are the scan data pin of a
+scan flop while its scan enable is held at 0 in func and bist, its D pin while
+the scan enable is held at 1 in shift, and a multiplexer input that a held
+select leaves out. An input held on the pin's own net blocks nothing, because
+the glitch moves it too. Clock, set and reset pins are always judged.
 
 Noise model
 -----------
@@ -2402,8 +2412,11 @@ Then:
   aggressors and has decayed below the bar by the time that the network
   simulation gives after their latest arrival. That interval must lie between
   the victim's hold and setup required times from the timer at the same
-  corner. The window is only granted where every aggressor is launched by the
-  clock that captures the victim's receivers.
+  corner. A receiver whose paths end at an output port is captured by the
+  clock of that port's output delay. The window is only granted where every
+  aggressor is launched by the clock that captures the victim's receivers, and
+  in shift either clock counts as the other, because the tester drives both
+  from one edge.
 
 The worst victims of each class are simulated in ngspice as their extracted RC
 network, with the driver cell's transistors holding the net and the
