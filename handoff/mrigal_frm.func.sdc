@@ -68,7 +68,7 @@ set_load 0.02 [all_outputs]
 # -reference_pin the register clock pin nearest that mean at both corners. On this layout, in ns:
 #   clock     mean slow/fast   pin slow/fast    reference pin
 #   core_clk  1.920 / 0.910    1.919 / 0.911    u_event_merge.g_queue[1].u_fifo.g_entry[1].stored[10]$_DFF_P_/CLK
-#   ring_clk  1.611 / 0.752    1.608 / 0.745    u_ring.u_node3.out_valid$_DFF_PN0_/CLK
+#   ring_clk  1.610 / 0.752    1.607 / 0.744    u_ring.u_node3.out_valid$_DFF_PN0_/CLK
 
 # INGRESS FROM THE DEMAPPER
 set_input_delay -clock core_clk -reference_pin [get_pins {u_event_merge.g_queue[1].u_fifo.g_entry[1].stored[10]$_DFF_P_/CLK}] -max 4.0 [get_ports {

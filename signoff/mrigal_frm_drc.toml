@@ -1,14 +1,17 @@
 # THE KIT'S FULL DRC DECK ON THE HANDED-OFF LAYOUT
-# The main and the extra rules of the kit's deck, on the layout that the current release hands off (release 1.2's
-# ECO layout, which release 1.3 keeps unless its own ECO replaces it). Only the drc group is run from this file:
-#     signoff run signoff/mrigal_frm_drc.toml --only drc --out build/signoff/mrigal_frm_drc
-# Every other check of the same layout runs from signoff/mrigal_frm_eco.toml.
+# The main and the extra rules of the kit's deck, on the layout that the current release hands off (release 1.3's
+# ECO layout). Only the drc group is run from this file:
+#     make signoff-drc
+# Every other check of the same layout runs from signoff/mrigal_frm_xtalk.toml.
 include = ["signoff/mrigal_frm.limits.toml", "signoff/mrigal_frm.common.toml"]
 name = "mrigal_frm_drc"
 design = "design.eco.json"
+# The front-end part of the extra rules runs flat on one core and had not finished after 180 minutes on release
+# 1.2's layout, sign-off's time-out at the default patience, so this run allows eight times the time-outs.
+patience = 8
 
 [vars]
-handoff = "build/flow/results/final_eco"
+handoff = "build/flow/results/final_xtalk"
 synth = "build/eco/synth/mrigal_frm.v"
 
 [files]
