@@ -675,8 +675,10 @@ release 1.2 layout (L12-c).
      - Glitch analysis of every net, held, clock and crossing nets first,
        with the layout's coupling and each driver's holding resistance,
        against the receivers' margins (specification, Signal integrity).
-     - Noise check on L12-c.
-     - Open.
+     - Noise check on L12-c and L13-a.
+     - Done for resets, clocks and crossings: on L13-a no class A, C or E net
+       misses its bar, and the engine 0 root net peaks at 0.21 of its reduced
+       margin. One held net and 299 data nets still miss (signoff/pending).
    * - S2
      - low
      - The worst supply EM shape (19.2% of the LEF limit, Metal1 inside a
@@ -713,7 +715,9 @@ release 1.2 layout (L12-c).
      - Judge them as victims and aggressors in the noise check and the delay
        bound.
      - Noise check and delay bound on L12-c.
-     - Open.
+     - Done: as victims 4 of the 253 nets miss, all data nets, and as
+       aggressors they reach 52 failing victims, one of which takes most of
+       its coupling from them. Release 1.3's ECO spaced the worst of them.
    * - T2
      - medium
      - No bench case sends a GROUP_WRITE of an illegal group or the two
@@ -755,15 +759,20 @@ release 1.2 layout (L12-c).
      - Run the full deck on the handed-off layout and fix every marker at its
        cause.
      - Sign-off run of signoff/mrigal_frm_drc.toml.
-     - Open.
+     - Open: on L12-c the main rules and five of the six parts of the extra
+       rules (every metal and via rule) gave no marker; the front-end part
+       had not finished at sign-off's 180-minute time-out. The run on L13-a
+       allows eight times the time-outs.
    * - T7
      - medium
      - Hold holds by +0.077 ns at the fast corner with every coupling
        capacitance grounded, and no bound is set for aggressors.
      - Setup at the slow corner with coupling counted twice and hold at the
        fast corner with coupling counted zero, every mode.
-     - Delay bound on L12-c.
-     - Open.
+     - Delay bound on L12-c and L13-a.
+     - Done: L12-c missed setup by 0.369 ns (one endpoint) and hold by
+       0.028 ns (two); release 1.3's ECO gives +0.322 and +0.004 ns on
+       L13-a in every mode.
 
 
 Review of the signal integrity plan
@@ -794,7 +803,8 @@ are the findings. Each fix is in the section as it now stands.
      - The peak is computed on each net's extracted RC network at every
        receiver pin.
      - Noise check; a test case with coupling only at the far end.
-     - Open.
+     - Done: the far-end case fails on the network (0.504 V against a
+       0.362 V bar) where one lumped node gives 0.098 V.
    * - X2
      - high
      - The coupling taken from the rules was halved without a basis, left
@@ -804,7 +814,8 @@ are the findings. Each fix is in the section as it now stands.
        Cf(s) - Cf(min). Rows with coupling are kept, Metal1 is an estimate
        with its length reported, and ground is clipped at zero.
      - Noise extraction; two-wire cases extracted with the changed rules.
-     - Open.
+     - Done: five two-wire cases give exactly their rows' coupling; the
+       layout has no Metal1 signal wiring.
    * - X3
      - high
      - Nets into synchronizers, such as ``u_ring.ring_alive`` and node 1's
@@ -814,15 +825,15 @@ are the findings. Each fix is in the section as it now stands.
      - Class E for synchronizer inputs and handshake nets, held at either
        level and judged without windows. Windows only where every aggressor
        is launched by the victim's capture clock.
-     - Noise check; the check fails on a crossing net without a class.
-     - Open.
+     - Noise check; the check fails on a net without a class.
+     - Done: 512 class E nets; 4 missed on L12-c and none on L13-a.
    * - X4
      - medium
      - Held values of shift and bist were not judged: scan_en and scan_mode
        at 1 in shift, the BIST enables at 1 in bist.
      - Classes A and B are judged in every mode at the mode's value.
      - Noise check, nets per mode in its report.
-     - Open.
+     - Done.
    * - X5
      - medium
      - Skewed models move the switching point of ``sg13g2_inv_1`` by up to
@@ -830,7 +841,7 @@ are the findings. Each fix is in the section as it now stands.
      - Margins are the smallest over ss, ff, sf and fs at each corner's
        voltage and temperature.
      - Receiver margin table.
-     - Open.
+     - Done: every minimum comes from the sf or fs models.
    * - X6
      - medium
      - The bar of 0.75 of the margin was not derived, and class D had no
@@ -839,7 +850,8 @@ are the findings. Each fix is in the section as it now stands.
        deviations of mismatch from a Monte Carlo run for every class, and
        held classes keep 0.8 of the rest.
      - Receiver margin table; Monte Carlo decks.
-     - Open.
+     - Done: three sigma 25.2 mV (slow) and 25.3 mV (fast), on 200 samples
+       of each of the three cells.
    * - X7
      - medium
      - Reset and scan enable margins were to be taken without a clock edge,
@@ -848,7 +860,8 @@ are the findings. Each fix is in the section as it now stands.
      - Every register, latch and clock gate pin is also swept with a clock
        edge inside the pulse and the data opposite the stored value.
      - Receiver margin table.
-     - Open.
+     - Done: the clock edge inside the pulse lowers the reset margin from
+       0.523 to 0.485 V (slow corner, sf).
    * - X8
      - medium
      - Factors of 2 and 0 do not bound the delay change when an aggressor is
@@ -856,7 +869,8 @@ are the findings. Each fix is in the section as it now stands.
      - The bound is also timed with 3 and -1, and misses are listed with
        their paths and slews.
      - Delay bound.
-     - Open.
+     - Done: the timer refuses a negative factor, so the run is 3/0; on
+       L13-a setup misses at 3/0 on 10 endpoints (-0.350 ns), listed.
    * - X9
      - medium
      - One factor for every net makes the capture clock late on setup and
@@ -864,7 +878,7 @@ are the findings. Each fix is in the section as it now stands.
      - Parasitics are read for late and early timing with different
        factors, so that the capture clock gets the opposite factor.
      - Delay bound.
-     - Open.
+     - Done.
    * - X10
      - medium
      - The spare clusters hold nothing stronger than ``sg13g2_inv_2``, so a
@@ -882,4 +896,4 @@ are the findings. Each fix is in the section as it now stands.
        driver-to-receiver resistance (1.72 kohm) is quoted, and the router's
        estimate is named as made before detailed routing.
      - Noise check; reading.
-     - Open.
+     - Done.

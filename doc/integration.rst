@@ -8,14 +8,40 @@ Mrigal-FRM is the receive framer bank, a hardened block of 5,263.2 by 1,326.78 u
 What is seen at the ports and registers is specified in Mrigal-FRM interface,
 and the block's design in Mrigal-FRM specification.
 
-Each figure names the layout and run it comes from. L12-c is the release 1.2
-layout, a metal-only ECO of L11-j built by ``make eco``. L11-j is the release
+Each figure names the layout and run it comes from. L13-a is the release 1.3
+layout, a metal-only ECO of L12-c built by ``make xtalk-eco``. L12-c is the
+release 1.2 layout, a metal-only ECO of L11-j built by ``make eco``. L11-j is the release
 1.1 layout, built by ``make layout`` at ddea905 on the frozen outline (run
 record Release 1.1). Figures of L11-j come from the whole sign-off run on it,
 from the project's own checks and from ``make handoff-reports`` on that run. R1, the
 release 1.0 layout (f595ad8's scripts), is named where a figure is still its
 own or where it compares; the pins and supply stripes of the two are the
 same.
+
+
+Release 1.3
+===========
+
+Release 1.3 changes no function and no interface. It fixes on release 1.2's
+routed database what the project's crosstalk checks found there (run record
+Release 1.3, layout L13-a): seven spare gates become repeaters on a long
+weak path and buffers in front of three macro pins, two reset synchronizers
+take their tie from a nearer tie cell, and 96 nets are routed again with double
+spacing.
+
+- Unchanged: the outline, every pin and its layer, the pin order, the supply
+  stripes and taps, the cells and their places, the clock tree, the scan
+  chains and the scan description.
+- LEF: the same size and pins. Obstructions on Metal2 to Metal5 differ where
+  the new wires run.
+- Timing views: built again from L13-a. The views of every release now carry
+  the block's real figure on the ports that latency-free max delays bound
+  (section Liberty views against the flat layout), so a chip that keeps
+  release 1.1 or 1.2 should load their rewritten views as well.
+- Netlist, SPEF and GDS: taken from L13-a.
+
+The views of releases 1.1 and 1.2 stay in ``handoff/release_1_1/`` and
+``handoff/release_1_2/``.
 
 
 Release 1.2
@@ -379,6 +405,34 @@ scan description of the hand-off lists every element of each chain in order,
 with its cell and clock.
 
 
+Signal integrity
+================
+
+The project's glitch check and crosstalk delay bound judge L13-a
+(specification, Signal integrity). Their results for the chip team:
+
+- Delay bound. With the coupling counted twice on late and zero times on
+  early timing, setup keeps +0.322 ns (func and bist, slow corner) and hold
+  +0.004 ns (every mode, fast corner), against +0.643 and +0.077 ns at
+  sign-off. The block's port paths are inside these figures.
+- Glitches. No reset, clock or crossing net misses its bar. One held net
+  (``u_engine0.bus_en`` in bist) and 299 data nets miss by the project's
+  estimate (the block's open items, signoff/pending), all inside the block.
+- Output ports. The check gives the peak at each output with the
+  specification's 20 fF load but does not judge it, since the receiver is
+  the chip's. The largest are scan_out[6] 0.47 V, scan_out[2] 0.42 V and
+  ring_out_data[4] 0.40 V (func, fast corner, held high). A chip receiver of
+  these pins with less margin must be timed by the chip's own noise analysis.
+- The hand-off folder holds the check's report (``noise_report.txt``).
+
+The decap and the block's own capacitance hold 18.3% of a cycle's charge
+within the 31 mV droop that the timing margin allows (specification,
+Decoupling), so about 0.56 nC a cycle, 82%, must arrive through the five
+taps within the cycle. That is about 0.11 nC per tap and rail in each 9.645 ns
+cycle, which the chip's supply must deliver at the landings with no more than
+31 mV of droop. No transient analysis of the block's grid has been run.
+
+
 Routing layers
 ==============
 
@@ -394,11 +448,12 @@ checks see the block as finished.
 Hand-off views
 ==============
 
-``make eco-handoff`` builds every view of release 1.2 under
-``build/handoff_eco/`` from the ECO layout, and ``make handoff`` those of
-release 1.1 under ``build/handoff/`` from its layout, by the same rules. The
-small views of release 1.2 are committed in ``handoff/`` at the root of the
-repository, and those of release 1.1 in ``handoff/release_1_1/``.
+``make xtalk-handoff`` builds every view of release 1.3 under
+``build/handoff_xtalk/`` from its layout, ``make eco-handoff`` those of release
+1.2 under ``build/handoff_eco/`` and ``make handoff`` those of release 1.1
+under ``build/handoff/``, by the same rules. The small views of release 1.3 are
+committed in ``handoff/`` at the root of the repository, and those of releases
+1.1 and 1.2 in ``handoff/release_1_1/`` and ``handoff/release_1_2/``.
 
 .. list-table::
    :header-rows: 1

@@ -1,0 +1,195 @@
+Release 1.3: crosstalk, the kit's full DRC deck and the views against the layout
+================================================================================
+
+Release 1.3 checks on release 1.2's layout (L12-c) what its sign-off left out, and fixes what failed by a second
+metal-only ECO. The checks are the project's own: a crosstalk glitch check of every net, a crosstalk delay bound
+on setup and hold, and a check of every hand-off Liberty view against flat timing. The specification's Signal
+integrity section is the plan, reviewed before its scripts were written (design review rows X1 to X11). The ECO
+(``flow/xtalk_eco.tcl``, ``make xtalk-eco``) writes layout L13-a from L12-c's routed database, and
+``signoff/mrigal_frm_xtalk.toml`` signs it off with the same limits, release 1.2's RTL and bench, and a [frozen]
+table that starts from L12-c. The RTL and ``tb/`` are unchanged. The bench patch of release 1.2 gained three
+cases (design review row T2).
+
+.. image:: spares_release_1_3.png
+   :width: 100%
+
+The new wires of the ECO on L13-a (highlighted): the two repeated crossings of engine 1's hunt macro row and the
+hold buffers in front of its data pins.
+
+Method in brief
+---------------
+
+- Noise extraction. The kit's extraction rules give coupling only at the minimum spacing of Metal2 to Metal5 and
+  ground the rest, so sign-off's extraction shows the double-spaced reset and scan_en trees with no coupling. A
+  second extraction with a run-time copy of the rules bounds the coupling at wider spacings from above
+  (``scripts/noise_rules.py``). Summed over the nets at nominal RC, the coupling goes from 121.8 pF to 332.5 pF of
+  541.2 pF. Five two-wire cases extract with exactly the coupling that their rules rows give.
+- Glitch check (``scripts/noise_check.py``, ``make check-si``). Each net's peak is simulated on its extracted RC
+  network at every receiver, with the driver's Liberty resistance holding it and every aggressor ramping at its
+  fastest slew at once. Receivers' margins come from ngspice DC and pulse sweeps of every receiving cell and pin
+  over the four model skews (``scripts/receiver_margins.py``, 1,480 decks, 29 minutes), reduced by 35 mV of supply
+  and 25.3 mV of mismatch (three standard deviations from 200 Monte Carlo samples). Held, clock and crossing
+  nets keep 0.8 of the reduced margin, data nets the whole of it with timing windows where every aggressor is
+  launched by the capturing clock. The worst three victims of each class are simulated again with the driver's
+  transistors, and the script must not err low.
+- Delay bound (``scripts/xtalk_delay.tcl``). Sign-off's netlist, extraction and constraints in every mode, with
+  the parasitics read for late timing at coupling factor 2 and for early timing at 0, so that the capture clock
+  gets the opposite factor of the data. The timer takes any factor other than zero as one unless the coupling is
+  kept (``-keep_capacitive_coupling``), which the first runs showed.
+- View check (``scripts/check_liberty_views.py``). A one-instance top with each of the five Liberty views and its
+  mode's hand-off SDC, port by port against flat timing of the layout at the same corner and mode.
+
+Results on L12-c and L13-a
+--------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Check
+     - L12-c (release 1.2)
+     - L13-a (release 1.3)
+     - Bar
+   * - Delay bound, setup, func and bist (slow, 2/0)
+     - -0.369 ns, 1 endpoint
+     - +0.322 ns
+     - 0
+   * - Delay bound, hold, every mode (fast, 0/2)
+     - -0.028 ns, 2 endpoints
+     - +0.004 ns
+     - 0
+   * - Delay bound, setup at 3/0 (listed)
+     - -2.482 ns, 65 endpoints
+     - -0.350 ns, 10 endpoints
+     - listed
+   * - Glitch, class A (resets)
+     - 0 of 1,293 nets fail
+     - 0 of 1,293
+     - 0.8 of reduced margin
+   * - Glitch, class B (held nets)
+     - 4 of 4,679
+     - 1 of 4,677
+     - 0.8 of reduced margin
+   * - Glitch, class C (clocks)
+     - 0 of 2,264
+     - 0 of 2,264
+     - 0.8 of reduced margin
+   * - Glitch, class E (crossings)
+     - 4 of 512
+     - 0 of 512
+     - 0.8 of reduced margin
+   * - Glitch, class D (data)
+     - 343 of 40,998
+     - 299 of 41,005
+     - reduced margin, then windows
+   * - Sign-off setup / hold
+     - +0.596 / +0.077 ns
+     - +0.643 / +0.077 ns
+     - 0
+
+The glitch figures are those of the check as committed at 4670989, before circuit-level judging (below). The
+engine 0 reset root net that the router's estimate had put at 0.66 of the supply peaks at 0.117 V against a bar
+of 0.438 V (fast corner), 0.21 of its reduced margin. The worst class A victim reaches 0.83 of its bar.
+
+.. code-block:: text
+
+   PASS noise_class_A 0.83 1.00 worst net13014 at u_engine3.u_reset_sync.sync$_DFF_PN0_/D (func, slow, held 1)
+   FAIL noise_class_B 1.11 1.00 worst u_engine0.bus_en at rebuffer6576/A (bist, fast, held 1): 0.433 V against 0.388 V
+   PASS noise_class_C 0.53 1.00 worst clknet_0_u_engine3_u_hunt_g_slot_5__u_slot__003_ (func, slow, held 1)
+   PASS noise_class_E 0.92 1.00 worst u_ring._009_ at u_ring.u_node1._196_/B1 (func, slow, held 1)
+   FAIL noise_class_D 1.73 1.00 worst u_engine0._0638_ at u_engine0.u_ctrl._1316_/A2 (func, slow, held 1): 0.609 V against 0.352 V
+   PASS noise_confirmation 0.961 1.05 largest ratio of the transistor-level peak to the network figure over 15 victims
+
+The release 1.2 ECO's 253 nets (T1) were found by comparing the routing of L11-j and L12-c. As victims, 4 of
+them fail on L12-c, all data nets (worst ``_055_`` at 1.15 of its reduced margin). As aggressors they couple to
+2,444 victims, of which 52 fail, and only one takes most of its coupling from them (``u_ring.u_node2._074_``).
+
+The ECO
+-------
+
+``flow/xtalk_eco.tcl`` plans from the reports and stops where the netlist differs from its plan:
+
+- Setup miss in engine 1. The nand2_1 to o21ai_1 chain into ``f_sig_bits[7]`` crosses the hunt macro row twice
+  round its west end, about 300 um each, driven by weak gates and switching against each other side by side.
+  Each crossing gets a spare inverter pair, one at each end of the row gap, and its wires double spacing.
+- Hold misses. Three macro data and address pins cleared hold by less than the coupling moves the capture clock.
+  A spare mux2_1 with its select and second input on their tie-low nets serves as a buffer in front of each.
+- Two reset synchronizers' first stages took their D from tie-high cells 1,802 um and 708 um away. Each now uses
+  a tie-high 46 um and 94 um away.
+- Double spacing on every failing class B and E net, the eight weak long nets of the 3/0 run in engine 0's hunt,
+  and the worst 70 class D nets.
+
+.. code-block:: text
+
+   8 held and crossing nets and 70 of 343 data nets taken
+   96 nets spaced, 0 of them by a rule of their own, 351 nets listed by the glitch check
+     u_engine0.u_crc_mf._0193_ keeps its route, which reaches the frozen top layers
+   7 spare gates, 104 nets with changed pins or a new rule
+
+No cell was added, removed, moved or resized, and the router rerouted 424 nets against the bound of 520 set before
+the first routed run. The first plan spaced all 351 listed nets, and the router then moved about four neighbours
+for each, 1,589 in all, past the bound, so the plan was cut to the worst 70 data nets. Of those 70, 56 pass on
+L13-a. A second round with a spare repeater in the middle of ``u_engine0.bus_en``'s 970 um run routed clean but
+was not signed off in this release, so it is not in the script.
+
+Sign-off of L13-a, ``signoff run signoff/mrigal_frm_xtalk.toml --only parasitics,slack,electrical,frozen,goals,drc,lvs``
+(35 minutes): setup +0.643 ns (func and bist, slow), hold +0.077 ns (every mode, fast), slack 60 of 60, electrical
+28 of 28, DRC 0 markers on the main rules, LVS 12 of 12, frozen 10 of 10, and the five ECO goals met.
+
+Views against the layout
+------------------------
+
+On L12-c every port's slack through each view agreed with flat timing within 0.034 ns, against the tolerance of
+0.075 ns at inputs and 0.025 ns at outputs that the integration notes derive, after one fix. The ports bounded by
+``set_max_delay -ignore_clock_latency`` (both resets, and the four scan_out bits of ring_clk chains in func) had
+been up to 1.82 ns optimistic in the views, because a timing model's arc has the block's clock latency taken off.
+``scripts/handoff_liberty.tcl`` now moves those arcs by the latency that the bound ignores, and the committed views
+of releases 1.1, 1.2 and 1.3 were written again.
+
+The kit's full DRC deck
+-----------------------
+
+``signoff run signoff/mrigal_frm_drc.toml --only drc`` on L12-c, with the extra rules on (3 h 15 min): the main
+rules and five of the six parts of the extra rules gave no marker, among them every metal and via rule. The part
+with the front-end rules (wells, active, poly and their fill) runs flat on one core and had not finished when
+sign-off's time-out of 180 minutes stopped it, so the check ended in error. Both ECOs change metal and vias only,
+so that part reads the same shapes on L11-j, L12-c and L13-a. The configuration now allows eight times the
+time-outs, and the same run on L13-a was started at 19:39.
+
+Bench
+-----
+
+The three cases of row T2 sit inside the run ``group_write_same_type`` in stretches where it waited idle, so its
+length is unchanged (193,315 core cycles). Each has a fault that fails the run, and the whole sign-off run of the
+ECO configuration with ``--record`` on L12-c at 4170b9c passed with bench 16 of 16 and faults 4 of 4 (67 minutes
+under load from other runs). A probe, an access that ended RESULT_BUSY at its wait limit kept pending until its
+poll, survives every run and is listed in the specification's Mutant survivors.
+
+Power integrity
+---------------
+
+- EM (S2). The 19.2% worst shape on Metal1 is a stub of a decap cell's VDD pin that the grid solver ties across the
+  rail, an artefact; the rail itself carries about 10% of the LEF limit (a diagnostic solve in a scratch copy). The
+  other layers' worst shapes feed the context macros from the taps (specification, Worst supply shapes).
+- Decap (S3). With idle cells, held nets and the grid, the block holds 18.3% of a cycle's charge within 31 mV
+  (engine 1 8.9%), a shortfall in every region that no decap in this outline can close (specification,
+  Decoupling).
+
+What failed on the way
+----------------------
+
+- The first delay-bound runs timed 2 and 3 as 1: without ``-keep_capacitive_coupling`` the timer takes any
+  factor other than zero as one. The timer refuses a negative factor, so the 3/-1 run is timed as 3/0.
+- The first view check failed on the latency-free bounds above, which was the finding, not a fault of the check.
+- The first ECO plan spaced 351 nets and moved 1,589 neighbours, past its bound.
+- A whole sign-off run empties its folder, and the checks that read it refused while it ran, as they must.
+
+Not checked
+-----------
+
+- Glitches that propagate through several stages are not added up. Each receiver is judged at its DC margin,
+  below which a cell attenuates a glitch.
+- The macros' inputs are judged at their first stage only, and the macro fast corner is simulated at -40 C
+  against its Liberty's -55 C.
+- Inductive coupling, and supply noise beyond the 35 mV allowance.
+- Scan capture (scan_en at 0 on the tester clock) is not a mode of the glitch check.
