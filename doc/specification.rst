@@ -2418,10 +2418,45 @@ Then:
   in shift either clock counts as the other, because the tester drives both
   from one edge.
 
-The worst victims of each class are simulated in ngspice as their extracted RC
-network, with the driver cell's transistors holding the net and the
-aggressors as ramps through their coupling capacitances. The simulated peak
-must not exceed the script's figure, which would show the script errs low.
+Circuit-level judgement
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The peak in these bars is first the network estimate of the noise model. Its
+holding resistance is that of a switching transistor, so the estimate errs
+high, most of all for weak cells with several inputs. A net whose estimate
+passes, window included, is not judged further. A net that misses is
+simulated in ngspice in every mode, corner and held level where it misses,
+with:
+
+- its extracted RC network, with the ground and coupling capacitance of the
+  noise model;
+- the driver cell's transistors from the kit's netlist, holding the net at
+  the judged level (a register is clocked and cleared into its state first,
+  and a macro output keeps its Liberty resistance);
+- every aggressor that switches in the mode as a ramp through its coupling
+  capacitances at its fastest slew;
+- each receiver as its pin capacitance;
+- the corner's models, supply and temperature.
+
+A combinational driver can often hold one level in several input states,
+through different transistors. Each state's current back towards the rail is
+found with a DC sweep of the output over 0.6 of the supply, and every state
+that holds less current than the others somewhere in the sweep is simulated.
+A state that holds at least as much current as another over the whole sweep
+is left out, because its glitch cannot be the larger one.
+
+The simulated peak at every receiver is judged against the same bar. In class
+D, a receiver above its bar is then given the same window test, with the
+decay below the bar taken from the simulated waveform. A net passes only if
+its simulated peaks pass at every receiver in every case where the estimate
+missed. A deck that does not run or gives no peak means the check could not
+run, and the estimate is never used in its place.
+
+The worst victims of each class by the estimate are also simulated in the
+same way, in every kept holding state. No simulated peak may exceed the
+estimate by more than 5%, because that would show the estimate erring low,
+and the nets that it passes could then not be trusted.
+
 
 Crosstalk delay bound
 ---------------------

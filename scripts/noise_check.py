@@ -1405,6 +1405,23 @@ def margin_of(corner, cell, pin, levels):
     return min(found)
 
 
+def receiver_bars(model, mode, corner, kind, levels, level):
+    """Receivers of one net judged in one mode, as (row, margin, reduced margin, bar), the margin None where no
+    table gives one."""
+    judged = []
+    for row, (node, instance, pin, cell) in enumerate(model["receivers"]):
+        # A held input of the cell keeps a glitch at this pin from reaching its output in this mode.
+        if f"{instance}/{pin}" in SHARED["blocked"][mode]:
+            continue
+        margin = margin_of(corner, cell, pin, levels if kind in ("C", "D", "E", None) else (level,))
+        if margin is None:
+            judged.append((row, None, None, None))
+            continue
+        reduced = margin - SUPPLY_ALLOWANCE - SHARED["mismatch"][corner]
+        judged.append((row, margin, reduced, reduced if kind == "D" else HELD_BAR * reduced))
+    return judged
+
+
 def window(model, mode, corner, receiver, switching, decay):
     """Whether the glitch at a class D receiver lies between its hold and setup required times.
 
@@ -1440,7 +1457,6 @@ def judge(index):
     model = SHARED["models"][index]
     classes = SHARED["classes"]
     modes = SHARED["modes"]
-    mismatch = SHARED["mismatch"]
     levels_needed = sorted({level for mode in modes for level in classes[mode][index][1]})
     rows = {mode: [] for mode in modes}
     outputs = []
@@ -1463,20 +1479,13 @@ def judge(index):
                     outputs.append((port, mode, corner, level, float(peaks[len(receivers) + position])))
                 bars = np.full(len(peaks), np.inf)
                 judged = []
-                left_out = SHARED["blocked"][mode]
-                for row, receiver in enumerate(receivers):
-                    node, instance, pin, cell = receiver
-                    # A held input of the cell keeps a glitch at this pin from reaching its output in this mode.
-                    if f"{instance}/{pin}" in left_out:
-                        continue
-                    margin = margin_of(corner, cell, pin, levels if kind in ("C", "D", "E", None) else (level,))
+                for row, margin, reduced, bar in receiver_bars(model, mode, corner, kind, levels, level):
+                    node, instance, pin, cell = receivers[row]
                     if margin is None:
                         judged.append({"receiver": f"{instance}/{pin}", "cell": cell, "peak": float(peaks[row]),
                                        "margin": None, "reduced": None, "bar": None, "passed": False,
                                        "ratio": math.inf, "note": "no margin for this receiver", "row": row})
                         continue
-                    reduced = margin - SUPPLY_ALLOWANCE - mismatch[corner]
-                    bar = reduced if kind == "D" else HELD_BAR * reduced
                     bars[row] = bar
                     passed = reduced > 0 and peaks[row] <= bar
                     judged.append({"receiver": f"{instance}/{pin}", "cell": cell, "peak": float(peaks[row]),
@@ -1659,8 +1668,27 @@ def holding_state(cell, output, level):
     return None if best is None else best[1]
 
 
-def write_deck(path, title, model, corner, level, switching, ramps, driver_lines, linear_driver=None):
-    """Transient deck of one victim network with its aggressors as ramps, and the measures of each receiver."""
+def holding_states(cell, output, level):
+    """Every input state that holds a combinational output at level. A register, latch, clock gate or tie keeps
+    one, because its output stage is driven by the stored value whatever its inputs do after the edge."""
+    kind, _ = cell_kind(cell)
+    if cell["gating"] or cell["sequential"] or kind in ("tie0", "tie1"):
+        state = holding_state(cell, output, level)
+        return [] if state is None else [state]
+    function = cell["pins"][output]["function"]
+    names = expression_inputs(function)
+    states = []
+    for values in itertools.product((0, 1), repeat=len(names)):
+        state = dict(zip(names, values))
+        if bool(evaluate(function, state)) == bool(level):
+            states.append(state)
+    return states
+
+
+def write_deck(path, title, model, corner, level, switching, ramps, driver_lines, linear_driver=None, step="1p",
+               tail=6.0, waveform=None):
+    """Transient deck of one victim network with its aggressors as ramps, and the measures of each receiver.
+    Returns the number of receivers and the times (ns) at which the ramps start and the run stops."""
     setting = CORNERS[corner]
     vdd = setting["vdd"]
     # The ramps wait for the driver's clock edge, at 1 ns, and for the net to settle after it.
@@ -1699,30 +1727,53 @@ def write_deck(path, title, model, corner, level, switching, ramps, driver_lines
     for node, value in enumerate(capacitance):
         if value > 1e-9:
             lines.append(f"Cg{node} n{node} 0 {value:.6g}p")
-    stop = start + longest + 6.0
-    lines += [f".tran 1p {stop:.3f}n", ".control", "run"]
+    stop = start + longest + tail
+    lines += [f".tran {step} {stop:.3f}n", ".control", "run"]
     watched = list(model["receiver_nodes"])
     extreme = "max" if (level == 0 or linear_driver is not None) else "min"
     for row, node in enumerate(watched):
         lines.append(f"meas tran base{row} find v(n{node}) at={start}n")
         lines.append(f"meas tran extreme{row} {extreme} v(n{node}) from={start}n to={stop:.3f}n")
+    if waveform:
+        lines += ["set wr_singlescale", "set wr_vecnames",
+                  f"wrdata {waveform} " + " ".join(f"v(n{node})" for node in watched)]
     lines += [".endc", ".end"]
     with open(path, "w") as deck:
         deck.write("\n".join(lines) + "\n")
-    return len(watched)
+    return len(watched), start, stop
+
+
+def simulator_folder(place, spiceinit):
+    """Folder for decks, with a run-time copy of the kit's simulator start-up file."""
+    os.makedirs(place, exist_ok=True)
+    with open(spiceinit) as source:
+        start_up = source.read()
+    # The simulator takes two threads by default. One keeps the process count equal to the cores taken.
+    with open(os.path.join(place, ".spiceinit"), "w") as copy:
+        copy.write(start_up + "\nset num_threads=1\n")
+
+
+def simulate(path, strict=False):
+    """Runs one deck in its folder and keeps its output beside it as .log."""
+    folder = os.path.dirname(path)
+    environment = dict(os.environ, PDK="ihp-sg13g2")
+    try:
+        result = subprocess.run([SHARED.get("simulator", "ngspice"), "-b", os.path.basename(path)], cwd=folder,
+                                env=environment, capture_output=True, text=True, timeout=900)
+    except (OSError, subprocess.TimeoutExpired) as error:
+        return None, f"the circuit simulator did not run: {error}"
+    with open(path[:-4] + ".log", "w") as log:
+        log.write(result.stdout + result.stderr)
+    if strict and result.returncode != 0:
+        return None, f"the circuit simulator exited {result.returncode}, see {path[:-4]}.log"
+    return result, ""
 
 
 def run_deck(job):
     path, count, rail = job
-    folder = os.path.dirname(path)
-    environment = dict(os.environ, PDK="ihp-sg13g2")
-    try:
-        result = subprocess.run(["ngspice", "-b", os.path.basename(path)], cwd=folder, env=environment,
-                                capture_output=True, text=True, timeout=900)
-    except (OSError, subprocess.TimeoutExpired) as error:
-        return path, None, f"ngspice did not run: {error}"
-    with open(path[:-4] + ".log", "w") as log:
-        log.write(result.stdout + result.stderr)
+    result, error = simulate(path)
+    if result is None:
+        return path, None, error
     values = dict(re.findall(r"^(base\d+|extreme\d+)\s*=\s*(\S+)", result.stdout, re.M))
     peaks = []
     for row in range(count):
@@ -1733,6 +1784,288 @@ def run_deck(job):
             return path, None, f"receiver {row} sits at {base:.3f} V, not at the held rail {rail:.2f} V, see {path[:-4]}.log"
         peaks.append(abs(float(values[f"extreme{row}"]) - base))
     return path, peaks, ""
+
+
+# WEAKEST HOLDING STATE
+# A combinational driver can hold its output at one level in several input states, through different transistors.
+# Each state's current back towards the rail is swept over the excursion, and the states that hold less than
+# another at some point of the sweep are kept. A state that holds at least as much as a kept one everywhere is
+# dropped, because its glitch cannot be the larger.
+SWEEP_SHARE = 0.6  # excursion of the sweep, as a share of the supply
+SWEEP_POINTS = 30
+
+
+def state_deck(path, cell_name, pin, level, corner, states, kit_pins):
+    setting = CORNERS[corner]
+    vdd = setting["vdd"]
+    rail = vdd if level else 0.0
+    far = rail - SWEEP_SHARE * vdd if level else SWEEP_SHARE * vdd
+    lines = [f"* Holding current of {cell_name} {pin} at {level} in each of its {len(states)} input states, "
+             f"{corner} corner",
+             f".lib cornerMOSlv.lib {setting['models']}", ".include sg13g2_stdcell.spice", f".temp {setting['temp']}",
+             f"Vsupply vdd 0 {vdd}", f"Vsweep sweep 0 {rail}"]
+    for number, state in enumerate(states):
+        connections = []
+        for name in kit_pins[cell_name]:
+            if name == pin:
+                connections.append(f"out{number}")
+            elif name == "VDD":
+                connections.append("vdd")
+            elif name == "VSS":
+                connections.append("0")
+            else:
+                connections.append("vdd" if state.get(name) else "0")
+        lines.append(f"Xstate{number} {' '.join(connections)} {cell_name}")
+        lines.append(f"Vmeter{number} out{number} sweep 0")
+    lines.append(f".dc Vsweep {rail:.6g} {far:.6g} {(far - rail) / SWEEP_POINTS:.6g}")
+    meters = " ".join(f"i(Vmeter{number})" for number in range(len(states)))
+    lines += [".control", "run", "set wr_singlescale", "set wr_vecnames",
+              f"wrdata {os.path.basename(path)[:-4]}.dat {meters}", ".endc", ".end"]
+    with open(path, "w") as deck:
+        deck.write("\n".join(lines) + "\n")
+
+
+def run_state_deck(job):
+    key, path, count = job
+    result, error = simulate(path, strict=True)
+    if result is None:
+        return key, None, error
+    try:
+        data = np.loadtxt(path[:-4] + ".dat", skiprows=1, ndmin=2)
+    except (OSError, ValueError) as error:
+        return key, None, f"no holding currents ({error}), see {path[:-4]}.log"
+    if data.shape[0] < SWEEP_POINTS or data.shape[1] != count + 1:
+        return key, None, f"{data.shape[0]} points of {data.shape[1] - 1} currents, not {count}, see {path[:-4]}.log"
+    return key, np.abs(data[1:, 1:]), ""
+
+
+def weakest_states(keys, libraries, kit_pins, folder, processes):
+    """Kept input states of each driver (cell, pin, level, corner) of the kit, with their mean holding current
+    (uA) over the sweep, the weakest first."""
+    found = {}
+    jobs = []
+    shutil.rmtree(folder, ignore_errors=True)
+    for key in sorted(set(keys)):
+        cell_name, pin, level, corner = key
+        states = holding_states(libraries[corner][cell_name], pin, level)
+        if not states:
+            raise CheckError(f"no input state of {cell_name} holds {pin} at {level}")
+        if len(states) == 1:
+            found[key] = {"states": states, "currents": [None], "count": 1}
+            continue
+        place = os.path.join(folder, f"{cell_name}_{pin}_{level}_{corner}")
+        simulator_folder(place, SHARED["spiceinit"])
+        deck = os.path.join(place, "holding.cir")
+        state_deck(deck, cell_name, pin, level, corner, states, kit_pins)
+        found[key] = {"states": states, "count": len(states)}
+        jobs.append((key, deck, len(states)))
+    if jobs:
+        with multiprocessing.get_context("fork").Pool(max(1, min(processes, len(jobs)))) as pool:
+            answers = pool.map(run_state_deck, jobs)
+        for key, currents, error in answers:
+            if currents is None:
+                raise CheckError(f"the holding states of {key[0]} {key[1]} at {key[2]} ({key[3]}) did not simulate: "
+                                 f"{error}")
+            order = np.argsort(currents.mean(axis=0))
+            kept = []
+            for state in order:
+                if any(np.all(currents[:, other] <= currents[:, state]) for other in kept):
+                    continue
+                kept.append(state)
+            entry = found[key]
+            entry["states"] = [entry["states"][state] for state in kept]
+            entry["currents"] = [float(currents[:, state].mean() * 1e6) for state in kept]
+    return found
+
+
+def state_text(state):
+    return ", ".join(f"{name}={value[0] if isinstance(value, tuple) else value}"
+                     for name, value in sorted(state.items())) or "no inputs"
+
+
+def driver_key(model, level, corner, port_cell, port_pin, kit_pins):
+    kind, node, instance, cell = model["driver"]
+    pin = port_pin if kind == "port" else node.rsplit("/", 1)[1]
+    cell = port_cell if kind == "port" else cell
+    return (cell, pin, level, corner) if cell in kit_pins else None
+
+
+def kit_files():
+    pdk_root = os.environ["PDK_ROOT"]
+    kit = f"{pdk_root}/ihp-sg13g2/libs.ref/sg13g2_stdcell/spice/sg13g2_stdcell.spice"
+    spiceinit = f"{pdk_root}/ihp-sg13g2/libs.tech/ngspice/.spiceinit"
+    for path in (kit, spiceinit):
+        if not os.path.isfile(path):
+            raise CheckError(f"missing {path}")
+    return subcircuit_pins(kit), spiceinit
+
+
+# CIRCUIT-LEVEL JUDGEMENT
+# Every net that misses its bar by the network estimate, in a mode, corner and held level, is simulated there with
+# its driver's transistors, and the simulated peaks take the place of the estimate. The waveform of every receiver
+# is written out, so that the class D window takes the decay below each bar from the simulation.
+CIRCUIT_STEP = "5p"  # peaks of twelve decks within 0.1 mV of a 1 ps step
+CIRCUIT_TAIL = 6.0  # ns after the slowest ramp, at least
+CIRCUIT_TAIL_LIMIT = 20.0
+
+
+def run_circuit_deck(job):
+    """Peak of every receiver from the start of the ramps, and the last time above each of its bars."""
+    path, count, rail, start, stop, thresholds = job
+    result, error = simulate(path, strict=True)
+    if result is None:
+        return path, None, None, error
+    try:
+        data = np.loadtxt(path[:-4] + ".dat", skiprows=1, ndmin=2)
+        os.remove(path[:-4] + ".dat")
+    except (OSError, ValueError) as error:
+        return path, None, None, f"no waveform ({error}), see {path[:-4]}.log"
+    if data.shape[1] != count + 1 or data.shape[0] < 3:
+        return path, None, None, f"the waveform has {data.shape[1] - 1} receivers, not {count}, see {path[:-4]}.log"
+    time_ns = data[:, 0] * 1e9
+    if time_ns[-1] < stop - 1e-3:
+        return path, None, None, f"the run stopped at {time_ns[-1]:.3f} ns of {stop:.3f} ns, see {path[:-4]}.log"
+    after = time_ns >= start
+    peaks = []
+    decays = []
+    for row in range(count):
+        trace = data[:, row + 1]
+        base = float(np.interp(start, time_ns, trace))
+        if abs(base - rail) > 0.02:
+            return path, None, None, (f"receiver {row} sits at {base:.3f} V, not at the held rail {rail:.2f} V, "
+                                      f"see {path[:-4]}.log")
+        excursion = np.abs(trace - base)
+        peaks.append(float(excursion[after].max()))
+        ends = {}
+        for bar in thresholds[row]:
+            above = np.flatnonzero(after & (excursion >= bar))
+            if not len(above):
+                ends[bar] = 0.0
+            elif above[-1] + 1 >= len(time_ns):
+                ends[bar] = math.inf
+            else:
+                last = above[-1]
+                share = (excursion[last] - bar) / max(excursion[last] - excursion[last + 1], 1e-12)
+                ends[bar] = float(time_ns[last] + share * (time_ns[last + 1] - time_ns[last]) - start)
+        decays.append(ends)
+    return path, peaks, decays, ""
+
+
+def judge_circuit(args, modes, names, models, results, libraries, port_cell, port_pin, kit_pins, states):
+    """Circuit-level peaks of every mode, corner and held level in which a net misses by the estimate."""
+    folder = os.path.join(args.work, "circuit")
+    shutil.rmtree(folder, ignore_errors=True)
+    simulator_folder(folder, SHARED["spiceinit"])
+    classes = SHARED["classes"]
+    groups = circuit_groups(modes, models, results)
+    jobs = []
+    decks = []
+    index_lines = ["deck\tnet\tcorner\theld\tmodes\tdriver"]
+    for number, ((index, corner, level, _), group_modes) in enumerate(groups.items()):
+        model = models[index]
+        switching = SHARED["switching"][group_modes[0]]
+        prepared = prepare(model, corner, level)
+        vdd = CORNERS[corner]["vdd"]
+        estimate, _, _ = respond(model, prepared, corner, switching, SHARED["ramps"][corner], vdd)
+        thresholds = [set() for _ in model["receivers"]]
+        for mode in group_modes:
+            kind, levels, _ = classes[mode][index]
+            for row, margin, reduced, bar in receiver_bars(model, mode, corner, kind, levels, level):
+                if bar is not None:
+                    thresholds[row].add(bar)
+        tail = min(CIRCUIT_TAIL_LIMIT, max(CIRCUIT_TAIL, 5.0 / float(prepared["rates"].min())))
+        key = driver_key(model, level, corner, port_cell, port_pin, kit_pins)
+        candidates = states[key]["states"] if key is not None else [None]
+        for choice, state in enumerate(candidates):
+            lines, driver_text = driver_lines(model, level, libraries, corner, port_cell, port_pin, kit_pins, state)
+            name = f"c{number:05d}_{choice}"
+            deck = os.path.join(folder, name + ".cir")
+            title = (f"Glitch on {model['name']}, {','.join(group_modes)} mode, {corner} corner, held {level}, "
+                     f"driver {driver_text}")
+            count, start, stop = write_deck(deck, title, model, corner, level, switching, SHARED["ramps"][corner],
+                                            lines, step=CIRCUIT_STEP, tail=tail, waveform=name + ".dat")
+            cost = (len(model["nodes"]) + len(model["cc_node"]) + 20 * len(lines)) * stop
+            jobs.append((cost, (deck, count, vdd * level, start, stop, [sorted(bars) for bars in thresholds])))
+            decks.append({"deck": deck, "index": index, "corner": corner, "level": level, "modes": group_modes,
+                          "driver": driver_text, "estimate": estimate[:count]})
+            index_lines.append(f"{name}\t{model['name']}\t{corner}\t{level}\t{','.join(group_modes)}\t{driver_text}")
+    with open(os.path.join(folder, "decks.tsv"), "w") as listing:
+        listing.write("\n".join(index_lines) + "\n")
+    note(f"noise: {len(decks)} circuit-level decks for {len({deck['index'] for deck in decks})} nets")
+
+    answers = {}
+    if jobs:
+        jobs.sort(key=lambda item: -item[0])
+        with multiprocessing.get_context("fork").Pool(max(1, min(args.processes, len(jobs)))) as pool:
+            for path, peaks, decays, error in pool.imap_unordered(run_circuit_deck, [job for _, job in jobs]):
+                answers[path] = (peaks, decays, error)
+
+    errors = []
+    for deck in decks:
+        index, corner, level = deck["index"], deck["corner"], deck["level"]
+        model = models[index]
+        peaks, decays, error = answers[deck["deck"]]
+        if peaks is None:
+            errors.append(f"{model['name']}: {error}")
+        for mode in deck["modes"]:
+            kind, levels, _ = classes[mode][index]
+            case = {"corner": corner, "level": level, "driver": deck["driver"], "deck": deck["deck"], "entries": []}
+            results[index][mode].setdefault("circuit", []).append(case)
+            if peaks is None:
+                case["error"] = error
+                case["entries"].append({"receiver": "-", "cell": "-", "peak": math.nan, "estimate": math.nan,
+                                        "margin": None, "reduced": None, "bar": None, "passed": False,
+                                        "ratio": math.inf, "note": f"could not run: {error}", "corner": corner,
+                                        "level": level, "driver": deck["driver"]})
+                continue
+            switching = SHARED["switching"][mode]
+            for row, margin, reduced, bar in receiver_bars(model, mode, corner, kind, levels, level):
+                if margin is None:
+                    continue
+                node, instance, pin, cell = model["receivers"][row]
+                peak = peaks[row]
+                entry = {"receiver": f"{instance}/{pin}", "cell": cell, "peak": peak,
+                         "estimate": float(deck["estimate"][row]), "margin": margin, "reduced": reduced, "bar": bar,
+                         "passed": reduced > 0 and peak <= bar,
+                         "ratio": peak / reduced if reduced > 0 else math.inf, "note": "", "corner": corner,
+                         "level": level, "driver": deck["driver"], "row": row}
+                if kind == "D" and not entry["passed"]:
+                    granted, reason = window(model, mode, corner, model["receivers"][row], switching,
+                                             decays[row][bar])
+                    entry["passed"] = granted
+                    entry["note"] = ("window granted: " if granted else "no window: ") + reason
+                case["entries"].append(entry)
+
+    # The estimate's misses give way to the circuit-level ones. A receiver without a margin stays failed.
+    for summary in results.values():
+        for mode in modes:
+            entry = summary[mode]
+            entry["estimate_failed"] = entry["failed"]
+            if not entry.get("circuit"):
+                continue
+            failed = [item for item in entry["failed"] if item["margin"] is None]
+            for case in entry["circuit"]:
+                failed += [item for item in case["entries"] if not item["passed"]]
+            entry["failed"] = failed
+    return {"decks": len(decks), "errors": errors, "folder": folder}
+
+
+def circuit_groups(modes, models, results):
+    """Cases that miss by the estimate, as (net, corner, level, switching aggressors) with their modes. Modes whose
+    aggressors switch alike share one deck."""
+    groups = {}
+    for index in sorted(results):
+        model = models[index]
+        for mode in modes:
+            failed = results[index][mode]["failed"]
+            if not failed:
+                continue
+            switching = SHARED["switching"][mode]
+            aggressors = tuple(sorted({int(a) for a in model["cc_aggressor"] if switching[a]}))
+            for corner, level in sorted({(entry["corner"], entry["level"]) for entry in failed
+                                         if entry["bar"] is not None}):
+                groups.setdefault((index, corner, level, aggressors), []).append(mode)
+    return groups
 
 
 # MAIN
@@ -1785,6 +2118,7 @@ def main():
     parser.add_argument("--corners", default="slow,fast")
     parser.add_argument("--confirm", type=int, default=3, help="victims of each class simulated with transistors")
     parser.add_argument("--victims", help="judge only the nets whose names match this expression")
+    parser.add_argument("--simulator", default="ngspice", help="circuit simulator, run as SIMULATOR -b DECK")
     parser.add_argument("--report-net", action="append", default=[], help="a net whose figures the report lists")
     args = parser.parse_args()
     started = time.time()
@@ -1824,9 +2158,9 @@ def run(args, started):
     for (mode, corner), path in timing.items():
         if os.path.getmtime(path) < os.path.getmtime(spefs[corner]) - 60:
             raise CheckError(f"the timing facts {path} are older than sign-off's extraction {spefs[corner]}")
-    for tool in ("ngspice",):
-        if args.confirm and shutil.which(tool) is None:
-            raise CheckError(f"{tool} is not on the path")
+    if shutil.which(args.simulator) is None:
+        raise CheckError(f"{args.simulator} is not on the path")
+    SHARED["simulator"] = args.simulator
     pdk_root = os.environ.get("PDK_ROOT")
     flow_home = os.environ.get("FLOW_HOME")
     if not pdk_root or not flow_home:
@@ -1937,8 +2271,9 @@ def top_aggressors(model, corner, names, count=3):
     return coupling.most_common(count)
 
 
-def driver_lines(model, level, libraries, corner, port_cell, port_pin, kit_pins):
-    """Subcircuit call of the driver cell holding the victim, or its Liberty resistance for a macro."""
+def driver_lines(model, level, libraries, corner, port_cell, port_pin, kit_pins, state):
+    """Subcircuit call of the driver cell holding the victim in one input state, or its Liberty resistance for a
+    macro."""
     kind, node, instance, cell = model["driver"]
     pin = port_pin if kind == "port" else node.rsplit("/", 1)[1]
     cell = port_cell if kind == "port" else cell
@@ -1946,9 +2281,6 @@ def driver_lines(model, level, libraries, corner, port_cell, port_pin, kit_pins)
     if cell not in kit_pins:
         resistance = model["resistance"][corner][level]
         return [f"Rdriver n{model['driver_node']} {rail} {resistance * 1000.0:.6g}"], f"{cell} as {resistance:.2f} kohm"
-    state = holding_state(libraries[corner][cell], pin, level)
-    if state is None:
-        raise CheckError(f"no input state of {cell} holds {pin} at {level}")
     lines = []
     connections = []
     for name in kit_pins[cell]:
@@ -1972,8 +2304,7 @@ def driver_lines(model, level, libraries, corner, port_cell, port_pin, kit_pins)
         else:
             connections.append("0")
     lines.append(f"Xdriver {' '.join(connections)} {cell}")
-    held = ", ".join(f"{name}={value[0] if isinstance(value, tuple) else value}" for name, value in sorted(state.items()))
-    return lines, f"{cell} ({held or 'no inputs'})"
+    return lines, f"{cell} ({state_text(state)})"
 
 
 def finish(args, started, modes, corners, names, index_of, models, per_mode, classes, syncs, untraced, judged,
@@ -1981,6 +2312,20 @@ def finish(args, started, modes, corners, names, index_of, models, per_mode, cla
     verdicts = []
     results = {index: summary for index, summary, _ in judged}
     output_peaks = [row for _, _, outputs in judged for row in outputs]
+
+    # CIRCUIT LEVEL
+    kit_pins, SHARED["spiceinit"] = kit_files()
+    chosen = confirmation_victims(args, modes, results) if args.confirm > 0 else []
+    keys = [driver_key(models[index], row["level"], row["corner"], port_cell, port_pin, kit_pins)
+            for _, _, index, _, row in chosen]
+    for index, corner, level, _ in circuit_groups(modes, models, results):
+        keys.append(driver_key(models[index], level, corner, port_cell, port_pin, kit_pins))
+    states = weakest_states([key for key in keys if key is not None], libraries, kit_pins,
+                            os.path.join(args.work, "holding"), args.processes)
+    note(f"noise: holding states of {len(states)} drivers in {time.time() - started:.0f} s")
+    circuit = judge_circuit(args, modes, names, models, results, libraries, port_cell, port_pin, kit_pins, states)
+    circuit["states"] = states
+    note(f"noise: {circuit['decks']} circuit-level decks run in {time.time() - started:.0f} s")
 
     def verdict(passed, name, figure, limit, text=""):
         verdicts.append(f"{'PASS' if passed else 'FAIL'} {name} {figure} {limit}" + (f" {text}" if text else ""))
@@ -1996,29 +2341,50 @@ def finish(args, started, modes, corners, names, index_of, models, per_mode, cla
             "nets without a class or with conflicting held values" +
             (f", such as {(unclassified + problems)[0]}" if unclassified or problems else ""))
     no_margin = sorted({(entry["cell"], entry["receiver"].rsplit("/", 1)[1]) for summary in results.values()
-                        for mode in modes for entry in summary[mode]["failed"] if entry["margin"] is None})
+                        for mode in modes for entry in summary[mode]["estimate_failed"] if entry["margin"] is None})
     verdict(not no_margin, "noise_margins", len(no_margin), 0,
             "receiver pins without a margin" + (f", such as {no_margin[0][0]} {no_margin[0][1]}" if no_margin else ""))
 
     # CLASS FIGURES
+    def share(row):
+        return row["peak"] / row["bar"] if row["bar"] and row["bar"] > 0 else math.inf
+
+    def judged_worst(entry):
+        """Worst receiver as judged: the circuit level's where the net was simulated, else the estimate's."""
+        if not entry.get("circuit"):
+            return entry["worst"], False
+        rows = [row for case in entry["circuit"] for row in case["entries"]]
+        rows += [row for row in entry["failed"] if row["margin"] is None and "driver" not in row]
+        return max(rows, key=lambda row: (not row["passed"], share(row))), True
+
     tallies = {}
     for mode in modes:
         for index, summary in results.items():
             entry = summary[mode]
             kind = entry["class"] or "none"
             tally = tallies.setdefault((kind, mode), {"victims": 0, "failed": [], "worst": [], "windows": 0,
-                                                      "blocked": 0, "emptied": 0})
+                                                      "blocked": 0, "emptied": 0, "estimate_failed": [],
+                                                      "simulated": [], "circuit_windows": 0})
             tally["victims"] += 1
             tally["blocked"] += entry["blocked"]
             tally["emptied"] += entry["emptied"]
             if entry["failed"]:
                 tally["failed"].append(index)
+            if entry["estimate_failed"]:
+                tally["estimate_failed"].append(index)
+            if entry.get("circuit"):
+                tally["simulated"].append(index)
+                tally["circuit_windows"] += sum(1 for case in entry["circuit"] for row in case["entries"]
+                                                if row["note"].startswith("window granted"))
             if entry["worst"] is not None:
                 tally["worst"].append((entry["worst"]["ratio"], index))
             tally["windows"] += entry["windows"]
+    class_counts = {}
     for kind in CLASSES:
         worst = None
         failed = set()
+        estimate_failed = set()
+        simulated = set()
         members = {index for index, summary in results.items() if any(summary[mode]["class"] == kind for mode in modes)}
         count = len(members)
         for mode in modes:
@@ -2026,22 +2392,41 @@ def finish(args, started, modes, corners, names, index_of, models, per_mode, cla
             if tally is None:
                 continue
             failed.update(tally["failed"])
+            estimate_failed.update(tally["estimate_failed"])
+            simulated.update(tally["simulated"])
+        for mode in modes:
+            tally = tallies.get((kind, mode))
+            if tally is None:
+                continue
             for ratio, index in tally["worst"]:
-                row = results[index][mode]["worst"]
-                share = row["peak"] / row["bar"] if row["bar"] and row["bar"] > 0 else math.inf
-                if worst is None or share > worst[0]:
-                    worst = (share, index, mode, row)
+                row, circuit_level = judged_worst(results[index][mode])
+                # A failing case is named before any that passes, whatever their figures.
+                rank = (bool(results[index][mode]["failed"]), share(row))
+                if worst is None or rank > worst[0]:
+                    worst = (rank, index, mode, row, circuit_level)
+        passing = simulated - failed
+        class_counts[kind] = {"victims": count, "estimate_failed": len(estimate_failed), "simulated": len(simulated),
+                              "passing": len(passing), "failed": len(failed)}
         if worst is None:
             if not args.victims:
                 verdict(False, f"noise_class_{kind}", "-", "1.00", "no victims in this class")
             continue
-        share, index, mode, row = worst
-        text = (f"worst {names[index]} at {row['receiver']} ({mode}, {row['corner']}, held {row['level']}): "
-                f"{row['peak']:.3f} V against {row['bar']:.3f} V; {len(failed)} of {count} nets fail in some mode")
-        verdict(not failed, f"noise_class_{kind}", f"{share:.2f}", "1.00", text)
+        (_, figure), index, mode, row, circuit_level = worst
+        peak = "-" if row["peak"] is None or math.isnan(row["peak"]) else f"{row['peak']:.3f}"
+        bar = "-" if row["bar"] is None else f"{row['bar']:.3f}"
+        text = (f"worst {names[index]} at {row['receiver']} ({mode}, {row['corner']}, held {row['level']}"
+                f"{', circuit level' if circuit_level else ''}): {peak} V against {bar} V; {len(failed)} of {count} "
+                f"nets fail in some mode; {len(estimate_failed)} miss by the estimate, {len(simulated)} simulated at "
+                f"circuit level, {len(passing)} pass there")
+        verdict(not failed, f"noise_class_{kind}", f"{figure:.2f}", "1.00", text)
+    if circuit["errors"]:
+        verdict(False, "noise_circuit", "-", "-", f"could not run: {len(circuit['errors'])} of {circuit['decks']} "
+                f"circuit-level decks gave no peak, such as {circuit['errors'][0]}")
+    else:
+        verdict(True, "noise_circuit", 0, 0, f"circuit-level decks that gave no peak, of {circuit['decks']} run")
 
     # CONFIRMATION
-    confirmation = confirm(args, modes, names, models, results, libraries, port_cell, port_pin)
+    confirmation = confirm(args, chosen, names, models, libraries, port_cell, port_pin, kit_pins, states)
     for line in confirmation["verdicts"]:
         verdicts.append(line)
 
@@ -2086,28 +2471,16 @@ def finish(args, started, modes, corners, names, index_of, models, per_mode, cla
                     note(f"noise: {text}")
     write_report(args, started, modes, corners, names, index_of, models, per_mode, classes, syncs, untraced, results,
                  tallies, output_peaks, mismatches, unclassified, problems, no_margin, mismatch, mismatch_column,
-                 confirmation, layout_notes, verdicts, reported)
+                 confirmation, layout_notes, verdicts, reported, circuit, class_counts)
     for line in verdicts:
         print(line)
+    if circuit["errors"]:
+        return 2
     return 0 if all(line.startswith("PASS") for line in verdicts) else 1
 
 
-def confirm(args, modes, names, models, results, libraries, port_cell, port_pin):
-    """Worst victims of each class in the circuit simulator with the driver's transistors, and one network
-    with a linear driver against the integrator."""
-    outcome = {"rows": [], "verdicts": [], "integrator": None}
-    if args.confirm <= 0:
-        return outcome
-    pdk_root = os.environ["PDK_ROOT"]
-    kit = f"{pdk_root}/ihp-sg13g2/libs.ref/sg13g2_stdcell/spice/sg13g2_stdcell.spice"
-    spiceinit = f"{pdk_root}/ihp-sg13g2/libs.tech/ngspice/.spiceinit"
-    for path in (kit, spiceinit):
-        if not os.path.isfile(path):
-            raise CheckError(f"missing {path}")
-    kit_pins = subcircuit_pins(kit)
-    folder = os.path.join(args.work, "decks")
-    shutil.rmtree(folder, ignore_errors=True)
-
+def confirmation_victims(args, modes, results):
+    """Worst victims of each class by the estimate, as (class, rank, net, mode, judged row)."""
     chosen = []
     for kind in CLASSES:
         ranked = []
@@ -2123,6 +2496,17 @@ def confirm(args, modes, names, models, results, libraries, port_cell, port_pin)
         ranked.sort(key=lambda item: -item[0])
         for rank, (ratio, index, mode, row) in enumerate(ranked[:args.confirm], start=1):
             chosen.append((kind, rank, index, mode, row))
+    return chosen
+
+
+def confirm(args, chosen, names, models, libraries, port_cell, port_pin, kit_pins, states):
+    """Worst victims of each class in the circuit simulator with the driver's transistors, in each of its kept
+    holding states, and one network with a linear driver against the integrator."""
+    outcome = {"rows": [], "verdicts": [], "integrator": None}
+    if not chosen:
+        return outcome
+    folder = os.path.join(args.work, "decks")
+    shutil.rmtree(folder, ignore_errors=True)
 
     jobs = []
     for kind, rank, index, mode, row in chosen:
@@ -2131,17 +2515,21 @@ def confirm(args, modes, names, models, results, libraries, port_cell, port_pin)
         switching = SHARED["switching"][mode]
         prepared = prepare(model, corner, level)
         peaks, _, _ = respond(model, prepared, corner, switching, SHARED["ramps"][corner], CORNERS[corner]["vdd"])
-        lines, driver_text = driver_lines(model, level, libraries, corner, port_cell, port_pin, kit_pins)
-        place = os.path.join(folder, f"{kind}{rank}")
-        os.makedirs(place, exist_ok=True)
-        shutil.copy(spiceinit, os.path.join(place, ".spiceinit"))
-        deck = os.path.join(place, "glitch.cir")
-        title = f"Glitch on {model['name']}, {mode} mode, {corner} corner, held {level}, driver {driver_text}"
-        count = write_deck(deck, title, model, corner, level, switching, SHARED["ramps"][corner], lines)
-        jobs.append((deck, count, CORNERS[corner]["vdd"] * level))
+        key = driver_key(model, level, corner, port_cell, port_pin, kit_pins)
+        candidates = states[key]["states"] if key is not None else [None]
+        decks = []
+        for choice, state in enumerate(candidates):
+            lines, driver_text = driver_lines(model, level, libraries, corner, port_cell, port_pin, kit_pins, state)
+            place = os.path.join(folder, f"{kind}{rank}" + (f"_{choice}" if len(candidates) > 1 else ""))
+            simulator_folder(place, SHARED["spiceinit"])
+            deck = os.path.join(place, "glitch.cir")
+            title = f"Glitch on {model['name']}, {mode} mode, {corner} corner, held {level}, driver {driver_text}"
+            count, _, _ = write_deck(deck, title, model, corner, level, switching, SHARED["ramps"][corner], lines)
+            jobs.append((deck, count, CORNERS[corner]["vdd"] * level))
+            decks.append((deck, driver_text))
         outcome["rows"].append({"class": kind, "rank": rank, "net": model["name"], "mode": mode, "corner": corner,
-                                "level": level, "driver": driver_text, "deck": deck, "receiver": row["receiver"],
-                                "script": peaks[:count], "judged": row})
+                                "level": level, "driver": decks[0][1], "deck": decks[0][0], "decks": decks,
+                                "receiver": row["receiver"], "script": peaks[:count], "judged": row})
 
     # Integrator against the same linear network, on the engine 0 reset root or else the first victim
     target = next((row for row in outcome["rows"] if row["net"] == "u_engine0_u_reset_sync_tree_root_net"),
@@ -2155,9 +2543,9 @@ def confirm(args, modes, names, models, results, libraries, port_cell, port_pin)
         place = os.path.join(folder, "linear")
         os.makedirs(place, exist_ok=True)
         deck = os.path.join(place, "linear.cir")
-        count = write_deck(deck, f"Linear network of {model['name']}, {corner} corner, driver as "
-                                 f"{model['resistance'][corner][level]:.3f} kohm", model, corner, level, switching,
-                           SHARED["ramps"][corner], [], linear_driver=model["resistance"][corner][level])
+        count, _, _ = write_deck(deck, f"Linear network of {model['name']}, {corner} corner, driver as "
+                                       f"{model['resistance'][corner][level]:.3f} kohm", model, corner, level,
+                                 switching, SHARED["ramps"][corner], [], linear_driver=model["resistance"][corner][level])
         jobs.append((deck, count, 0.0))
         outcome["integrator"] = {"net": model["name"], "deck": deck, "script": peaks[:count]}
 
@@ -2167,15 +2555,19 @@ def confirm(args, modes, names, models, results, libraries, port_cell, port_pin)
     worst = 0.0
     failures = []
     for row in outcome["rows"]:
-        peaks, error = answers[row["deck"]]
-        if peaks is None:
-            failures.append(f"{row['net']}: {error}")
-            row["simulated"] = None
-            continue
-        row["simulated"] = peaks
-        ratios = [simulated / script for simulated, script in zip(peaks, row["script"]) if script > 1e-3]
-        row["ratio"] = max(ratios) if ratios else 0.0
-        worst = max(worst, row["ratio"])
+        row["simulated"] = None
+        for deck, driver_text in row["decks"]:
+            peaks, error = answers[deck]
+            if peaks is None:
+                failures.append(f"{row['net']}: {error}")
+                row["simulated"] = None
+                break
+            ratios = [simulated / script for simulated, script in zip(peaks, row["script"]) if script > 1e-3]
+            ratio = max(ratios) if ratios else 0.0
+            if row["simulated"] is None or ratio > row["ratio"]:
+                row.update({"simulated": peaks, "ratio": ratio, "driver": driver_text, "deck": deck})
+        if row["simulated"] is not None:
+            worst = max(worst, row["ratio"])
     if failures:
         outcome["verdicts"].append(f"FAIL noise_confirmation - {1 + CONFIRM_TOLERANCE:.2f} could not run: {failures[0]}")
     elif outcome["rows"]:
@@ -2234,7 +2626,7 @@ def layout_figures(args, names, models, results, modes, corners):
 
 def write_report(args, started, modes, corners, names, index_of, models, per_mode, classes, syncs, untraced, results,
                  tallies, output_peaks, mismatches, unclassified, problems, no_margin, mismatch, mismatch_column,
-                 confirmation, layout, verdicts, reported):
+                 confirmation, layout, verdicts, reported, circuit, class_counts):
     lines = []
 
     def table(header, rows):
@@ -2270,7 +2662,8 @@ def write_report(args, started, modes, corners, names, index_of, models, per_mod
                  f"{SUPPLY_ALLOWANCE * 1000:.0f} mV of supply and by the largest three-sigma mismatch "
                  + ", ".join(f"{mismatch[corner] * 1000:.1f} mV at {corner}" for corner in corners)
                  + f". Bars: {HELD_BAR} of the reduced margin for A, B, C and E; the reduced margin for D, then "
-                 "timing windows.")
+                 "timing windows. A net that misses by the estimate is judged by its circuit-level peaks in every "
+                 "mode, corner and held level where it misses.")
     if args.victims:
         lines.append(f"Only nets matching '{args.victims}' were judged.")
     lines.append(f"Run time {time.time() - started:.0f} s on {args.processes} processes.")
@@ -2284,10 +2677,11 @@ def write_report(args, started, modes, corners, names, index_of, models, per_mod
         for mode in modes:
             tally = tallies.get((kind, mode))
             if tally:
-                rows.append([kind, mode, tally["victims"], len(tally["failed"]), tally["windows"], tally["blocked"],
+                rows.append([kind, mode, tally["victims"], len(tally["estimate_failed"]), len(tally["simulated"]),
+                             len(tally["failed"]), tally["windows"], tally["circuit_windows"], tally["blocked"],
                              tally["emptied"]])
-    table(["class", "mode", "victims", "failing", "receivers passed by window", "receivers blocked",
-           "nets with every receiver blocked"], rows)
+    table(["class", "mode", "victims", "failing by the estimate", "simulated", "failing", "receivers passed by window",
+           "by window at circuit level", "receivers blocked", "nets with every receiver blocked"], rows)
 
     lines.append("RECEIVERS BLOCKED BY A HELD INPUT OF THEIR CELL")
     lines.append("A receiver pin is left out in a mode where the timer holds another input of its cell at a value "
@@ -2439,6 +2833,42 @@ def write_report(args, started, modes, corners, names, index_of, models, per_mod
                      "estimated Metal1 bound.")
         lines.append("")
 
+    lines.append("NETS SIMULATED AT CIRCUIT LEVEL")
+    lines.append("Every net that misses its bar by the estimate is simulated in each mode, corner and held level where "
+                 "it misses, as its extracted network with the driver cell's transistors in each kept holding state, "
+                 "every switching aggressor as a ramp through its coupling and the receivers as pin capacitances. The "
+                 "simulated peak of every receiver is judged against the same bar, and for class D the timing window "
+                 "takes the decay from the simulation. "
+                 f"{circuit['decks']} decks were run in {circuit['folder']} (step {CIRCUIT_STEP}).")
+    lines.append("")
+    table(["class", "victims", "failing by the estimate", "simulated", "passing at circuit level", "failing"],
+          [[kind, counts["victims"], counts["estimate_failed"], counts["simulated"], counts["passing"], counts["failed"]]
+           for kind, counts in class_counts.items()])
+    lines.append("Holding states of the drivers simulated. A state that holds at least as much current as a kept one "
+                 f"over a sweep of the output to {SWEEP_SHARE} of the supply from its rail is dropped.")
+    rows = []
+    for (cell, pin, level, corner), entry in sorted(circuit["states"].items()):
+        kept = "; ".join(state_text(state) + ("" if current is None else f" ({current:.1f} uA)")
+                         for state, current in zip(entry["states"], entry["currents"]))
+        rows.append([cell, pin, level, corner, entry["count"], len(entry["states"]), kept])
+    table(["cell", "pin", "held", "corner", "states", "kept", "kept states (mean holding current)"], rows)
+    rows = []
+    for index, summary in sorted(results.items()):
+        for mode in modes:
+            for case in summary[mode].get("circuit", []):
+                judged = [row for row in case["entries"]]
+                row = max(judged, key=lambda item: (not item["passed"], item["ratio"])) if judged else None
+                if row is None:
+                    continue
+                failed = any(not item["passed"] for item in judged)
+                rows.append([names[index], summary[mode]["class"] or "none", mode, case["corner"], case["level"],
+                             case["driver"], row["receiver"], f"{row['estimate']:.3f}", f"{row['peak']:.3f}",
+                             "-" if row["bar"] is None else f"{row['bar']:.3f}", "fail" if failed else "pass",
+                             row["note"]])
+    rows.sort(key=lambda row: (row[1], row[10] == "pass", -float(row[8]) if row[8] != "nan" else 0.0))
+    table(["net", "class", "mode", "corner", "held", "driver", "worst receiver", "estimate V", "simulated V", "bar V",
+           "circuit level", "note"], rows)
+
     lines.append("FAILING NETS AND CAUSES")
     rows = []
     for index, summary in sorted(results.items()):
@@ -2455,13 +2885,14 @@ def write_report(args, started, modes, corners, names, index_of, models, per_mod
                      f"{layer[1][1]:.2f} um pitch" if layer else f"{aggressor} {coupling:.1f} fF, no parallel run found")
         else:
             where = "-"
+        estimate = entry.get("estimate", entry["peak"])
         rows.append([names[index], ",".join(failing), "/".join(sorted({summary[mode]["class"] or "none" for mode in failing})),
                      len({entry["receiver"] for entry in entries}), entry["corner"], entry["level"], entry["receiver"],
-                     f"{entry['peak']:.3f}", "-" if entry["bar"] is None else f"{entry['bar']:.3f}", entry["note"],
-                     where])
-    rows.sort(key=lambda row: (row[2], -float(row[7])))
-    table(["net", "modes", "class", "receivers", "corner", "held", "worst receiver", "peak V", "bar V", "note",
-           "dominant aggressor"], rows)
+                     f"{estimate:.3f}", f"{entry['peak']:.3f}" if "driver" in entry else "-",
+                     "-" if entry["bar"] is None else f"{entry['bar']:.3f}", entry["note"], where])
+    rows.sort(key=lambda row: (row[2], -float(row[7]) if row[7] != "nan" else 0.0))
+    table(["net", "modes", "class", "receivers", "corner", "held", "worst receiver", "estimate V", "simulated V",
+           "bar V", "note", "dominant aggressor"], rows)
 
     lines.append("CONFIRMATION IN THE CIRCUIT SIMULATOR")
     rows = []

@@ -1,7 +1,7 @@
 # CROSSTALK GLITCH CHECK
-# Every net is judged on its extracted network against its receivers' margins. The coupling comes from a second
-# run of sign-off's extraction whose rules bound the coupling of widely spaced neighbours. The timing facts come
-# from the noise-timing target.
+# Every net is judged on its extracted network against its receivers' margins, and a net that misses there is judged
+# again by its peaks in the circuit simulator. The coupling comes from a second run of sign-off's extraction whose
+# rules bound the coupling of widely spaced neighbours. The timing facts come from the noise-timing target.
 
 BUILD ?= build
 TOP ?= mrigal_frm
@@ -64,11 +64,14 @@ check-noise:
 	    --previous-layout $(NOISE_PREVIOUS_DEF) --report-net u_engine0_u_reset_sync_tree_root_net --work $(NOISE_WORK)
 
 # The two-wire case with the kit's rules in place of the bound; the scan_mode branch into engine 0's reset bypass
-# multiplexer driven by sg13g2_buf_1 in place of its sg13g2_buf_4; a victim coupled only at the far end of 2.5 kohm of
-# wire, which one lumped node passes; that case with a net missing from the timing facts; that victim into a
-# multiplexer input, failing where the held select takes it and left out where the select is held away; and a missing
-# margin table.
-# No reset tree net fails even with sg13g2_buf_1 as its driver, so the scan_mode branch stands in for them.
+# multiplexer driven by sg13g2_buf_1 in place of its sg13g2_buf_4 and with its coupling doubled, failing at circuit
+# level; a victim coupled only at the far end of 2.5 kohm of wire, which one lumped node passes; that case with a net
+# missing from the timing facts; that victim into a multiplexer input, failing where the held select takes it and left
+# out where the select is held away; that case with a circuit simulator that gives no waveform; and a missing margin
+# table.
+# No reset tree net fails even with sg13g2_buf_1 as its driver, so the scan_mode branch stands in for them. With
+# sg13g2_buf_1 alone it passes at circuit level (0.437 V against 0.447 V on release 1.3's layout), so its coupling is
+# doubled as well.
 WEAK_DRIVER_NET = net15256
 HELD_SELECT = $(NOISE_SELFTEST)/held_select
 selftest-noise: noise-extract noise-two-wires
@@ -82,12 +85,17 @@ selftest-noise: noise-extract noise-two-wires
 	@sed 's/^ sg13g2_buf_4 load_slew15349 (/ sg13g2_buf_1 load_slew15349 (/' $(FINAL_NETLIST) > $(NOISE_SELFTEST)/weak_driver.v
 	@! cmp -s $(FINAL_NETLIST) $(NOISE_SELFTEST)/weak_driver.v \
 	    || { echo "FAIL selftest_noise_weak_driver - - no sg13g2_buf_4 load_slew15349 in $(FINAL_NETLIST)"; exit 1; }
+	@awk -v net=$(WEAK_DRIVER_NET) '$$1 == "*NAME_MAP" { names = 1 } names && $$2 == net { id = $$1 } \
+	    $$1 == "*D_NET" { inside = ($$2 == id); section = "" } inside && /^\*CAP/ { section = "cap" } \
+	    inside && /^\*RES/ { section = "" } inside && section == "cap" && NF == 4 { $$4 = $$4 * 2; doubled++ } \
+	    { print } END { exit !doubled }' $(NOISE_SPEF) > $(NOISE_SELFTEST)/weak_driver.spef \
+	    || { echo "FAIL selftest_noise_weak_driver - - no coupling of $(WEAK_DRIVER_NET) in $(NOISE_SPEF)"; exit 1; }
 	@status=0; $(RUN_CHECK) noise 1800 $(NOISE_SELFTEST)/weak_driver.log $(NOISE_CHECK) --signoff-run $(SIGNOFF_RUN) \
-	    --noise-spef $(NOISE_SPEF) --netlist $(NOISE_SELFTEST)/weak_driver.v --timing $(NOISE_TIMING) --confirm 0 \
+	    --noise-spef $(NOISE_SELFTEST)/weak_driver.spef --netlist $(NOISE_SELFTEST)/weak_driver.v --timing $(NOISE_TIMING) --confirm 0 \
 	    --victims '^$(WEAK_DRIVER_NET)$$' --work $(NOISE_SELFTEST)/weak_driver > $(NOISE_SELFTEST)/weak_driver.out 2>&1 \
 	    || status=$$?; \
-	if [ $$status -eq 1 ] && grep -q '^FAIL noise_class_B .* $(WEAK_DRIVER_NET) ' $(NOISE_SELFTEST)/weak_driver.out; \
-	then echo "PASS selftest_noise_weak_driver 1 1 failed as it must: $$(grep -m1 '^FAIL noise_class_B' $(NOISE_SELFTEST)/weak_driver.out | cut -c1-140)"; \
+	if [ $$status -eq 1 ] && grep -q '^FAIL noise_class_B .* $(WEAK_DRIVER_NET) .*circuit level' $(NOISE_SELFTEST)/weak_driver.out; \
+	then echo "PASS selftest_noise_weak_driver 1 1 failed at circuit level as it must: $$(grep -m1 '^FAIL noise_class_B' $(NOISE_SELFTEST)/weak_driver.out | cut -c1-160)"; \
 	else echo "FAIL selftest_noise_weak_driver $$status 1 did not fail as it must, see $(NOISE_SELFTEST)/weak_driver.out"; exit 1; fi
 	@status=0; $(RUN_CHECK) noise 300 $(NOISE_SELFTEST)/far_end.log $(NOISE_CHECK) --signoff-run $(FAR_END)/signoff_run \
 	    --noise-spef $(FAR_END)/noise.spef --netlist $(FAR_END)/netlist.v --timing $(FAR_END)/timing_MODE_CORNER.tsv \
@@ -134,6 +142,14 @@ selftest-noise: noise-extract noise-two-wires
 	    && grep -Eq '^func +sg13g2_mux2_1 +A1 +S=0 +1$$' $(HELD_SELECT)/leave/noise_report.txt; \
 	then echo "PASS selftest_noise_held_select 1 1 failed as it must where the select takes the victim, and left it out where the select is held away: $$(grep -m1 '^FAIL noise_class_D' $(HELD_SELECT)/take.out | cut -c1-110)"; \
 	else echo "FAIL selftest_noise_held_select $$(cat $(HELD_SELECT)/take.status) 1 did not fail as it must with the select taking the victim, or did not leave it out with the select held away, see $(HELD_SELECT)/take.out and leave.out"; exit 1; fi
+	@status=0; $(RUN_CHECK) noise 300 $(NOISE_SELFTEST)/no_waveform.log $(NOISE_CHECK) --signoff-run $(FAR_END)/signoff_run \
+	    --noise-spef $(FAR_END)/noise.spef --netlist $(FAR_END)/netlist.v --timing $(FAR_END)/timing_MODE_CORNER.tsv \
+	    --rtl $(FAR_END) --modes func --confirm 0 --processes 2 --simulator false --work $(NOISE_SELFTEST)/no_waveform \
+	    > $(NOISE_SELFTEST)/no_waveform.out 2>&1 || status=$$?; \
+	if [ $$status -eq 2 ] && grep -q '^FAIL noise_circuit - - could not run: ' $(NOISE_SELFTEST)/no_waveform.out \
+	    && ! grep -q '^PASS noise_class_D ' $(NOISE_SELFTEST)/no_waveform.out; \
+	then echo "PASS selftest_noise_no_waveform 2 2 refused as it must: $$(grep -m1 '^FAIL noise_circuit' $(NOISE_SELFTEST)/no_waveform.out | cut -c1-140)"; \
+	else echo "FAIL selftest_noise_no_waveform $$status 2 did not refuse a circuit simulator without a waveform, see $(NOISE_SELFTEST)/no_waveform.out"; exit 1; fi
 	@status=0; $(NOISE_CHECK) --signoff-run $(FAR_END)/signoff_run --noise-spef $(FAR_END)/noise.spef \
 	    --netlist $(FAR_END)/netlist.v --rtl $(FAR_END) --modes func --timing $(FAR_END)/timing_MODE_CORNER.tsv \
 	    --margins $(NOISE_SELFTEST)/none.tsv --work $(NOISE_SELFTEST)/missing > $(NOISE_SELFTEST)/missing.out 2>&1 \
