@@ -676,9 +676,10 @@ release 1.2 layout (L12-c).
        with the layout's coupling and each driver's holding resistance,
        against the receivers' margins (specification, Signal integrity).
      - Noise check on L12-c and L13-a.
-     - Done for resets, clocks and crossings: on L13-a no class A, C or E net
-       misses its bar, and the engine 0 root net peaks at 0.21 of its reduced
-       margin. One held net and 299 data nets still miss (signoff/pending).
+     - Done for resets, held nets, clocks and crossings: on L13-a no class A,
+       B, C or E net misses its bar, and the engine 0 root net peaks at 0.21
+       of its reduced margin. 10 data nets still miss at circuit level
+       (signoff/pending).
    * - S2
      - low
      - The worst supply EM shape (19.2% of the LEF limit, Metal1 inside a

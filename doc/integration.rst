@@ -415,9 +415,9 @@ The project's glitch check and crosstalk delay bound judge L13-a
   early timing, setup keeps +0.322 ns (func and bist, slow corner) and hold
   +0.004 ns (every mode, fast corner), against +0.643 and +0.077 ns at
   sign-off. The block's port paths are inside these figures.
-- Glitches. No reset, clock or crossing net misses its bar. One held net
-  (``u_engine0.bus_en`` in bist) and 299 data nets miss by the project's
-  estimate (the block's open items, signoff/pending), all inside the block.
+- Glitches. No reset, held, clock or crossing net misses its bar. 10 data
+  nets inside the block miss at circuit level (the block's open items,
+  signoff/pending), seven of them with an aggressor on the other clock.
 - Output ports. The check gives the peak at each output with the
   specification's 20 fF load but does not judge it, since the receiver is
   the chip's. The largest are scan_out[6] 0.47 V, scan_out[2] 0.42 V and

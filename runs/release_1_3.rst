@@ -87,7 +87,28 @@ Results on L12-c and L13-a
      - +0.643 / +0.077 ns
      - 0
 
-The glitch figures are those of the check as committed at 4670989, before circuit-level judging (below). The
+The glitch figures in the table are the estimate's, from the check as committed at 4670989. The check at 1088ae4
+simulates every net whose estimate misses with its driver's transistors (specification, Circuit-level judgement),
+and on L13-a 290 of those 300 nets pass there: the held net ``u_engine0.bus_en`` (0.378 V against 0.388 V) and
+289 data nets. Ten data nets still miss, seven of them with an aggressor on the other clock, so that no timing
+window applies:
+
+.. code-block:: text
+
+   net                      corner  estimate V  simulated V  bar V  reason
+   u_ring.u_node2._066_     slow    0.563       0.436        0.362  aggressor on core_clk
+   u_ring.u_node2._084_     slow    0.478       0.398        0.362  aggressor on core_clk
+   u_engine2._0121_         slow    0.471       0.393        0.363  aggressor on ring_clk
+   u_engine3._0605_         slow    0.470       0.373        0.362  window outside
+   u_engine3.u_hunt._2111_  slow    0.465       0.369        0.356  window outside
+   u_engine1.u_ctrl._0436_  slow    0.452       0.365        0.352  aggressor on ring_clk
+   u_engine3.u_hunt._0898_  slow    0.451       0.363        0.358  window outside
+   u_engine1.u_sig._0345_   slow    0.431       0.368        0.362  aggressor on ring_clk
+   u_engine1.bus_addr[9]    slow    0.428       0.367        0.358  aggressor on ring_clk
+   net10083                 fast    0.570       0.489        0.485  aggressor on ring_clk
+
+They stand in ``signoff/pending``, so ``make release`` refuses release 1.3 and ``make signoff`` prints them as open.
+Each needs spacing or a spare repeater in a later metal-only fix. The
 engine 0 reset root net that the router's estimate had put at 0.66 of the supply peaks at 0.117 V against a bar
 of 0.438 V (fast corner), 0.21 of its reduced margin. The worst class A victim reaches 0.83 of its bar.
 
