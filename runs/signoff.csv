@@ -29,3 +29,18 @@ mrigal_frm_eco,setup_slack_ns,0.596491
 mrigal_frm_eco,synth_cells,37281
 mrigal_frm_eco,timed_endpoints,80328
 mrigal_frm_eco,wire_length_um,3.84369e+06
+mrigal_frm_xtalk,bench_latency_cycles,4
+mrigal_frm_xtalk,bench_throughput_mbps,829
+mrigal_frm_xtalk,cell_area_um2,1.0715e+06
+mrigal_frm_xtalk,core_area_um2,6.87835e+06
+mrigal_frm_xtalk,die_area_um2,6.98311e+06
+mrigal_frm_xtalk,excepted_endpoints,15996
+mrigal_frm_xtalk,exceptions,8
+mrigal_frm_xtalk,hold_slack_ns,0.076773
+mrigal_frm_xtalk,max_delays_ns,49.645
+mrigal_frm_xtalk,period_ns,9.645
+mrigal_frm_xtalk,power_mw,76.4946
+mrigal_frm_xtalk,setup_slack_ns,0.643014
+mrigal_frm_xtalk,synth_cells,37281
+mrigal_frm_xtalk,timed_endpoints,80328
+mrigal_frm_xtalk,wire_length_um,3.84721e+06
