@@ -295,8 +295,8 @@ placed standard cells over the core. The routing runs 1 to 9 are in the routing 
      - `release 1.2 <release_1_2.rst>`__
    * - L13-a
      - 4670989 (release 1.3's metal-only crosstalk ECO on L12-c)
-     - ECO stage, views, sign-off with ``--only parasitics,slack,electrical,frozen,goals,drc,lvs`` (all pass),
-       own checks, delay bound (pass), glitch check (1 held and 299 data nets miss, open)
+     - ECO stage, views, whole sign-off run of its configuration with record (SIGNOFF PASS), own checks, delay
+       bound (pass), glitch check (10 data nets miss at circuit level, open)
      - +0.643 (sign-off)
      - 0
      - +0.077 (sign-off, fast)

@@ -153,9 +153,20 @@ for each, 1,589 in all, past the bound, so the plan was cut to the worst 70 data
 L13-a. A second round with a spare repeater in the middle of ``u_engine0.bus_en``'s 970 um run routed clean but
 was not signed off in this release, so it is not in the script.
 
-Sign-off of L13-a, ``signoff run signoff/mrigal_frm_xtalk.toml --only parasitics,slack,electrical,frozen,goals,drc,lvs``
-(35 minutes): setup +0.643 ns (func and bist, slow), hold +0.077 ns (every mode, fast), slack 60 of 60, electrical
-28 of 28, DRC 0 markers on the main rules, LVS 12 of 12, frozen 10 of 10, and the five ECO goals met.
+The whole sign-off run of the release 1.3 configuration with ``--record`` on L13-a at 4670989 (37 minutes, bench,
+gate simulation, mutants and faults included) ended:
+
+.. code-block:: text
+
+   PASS  frozen       10 of 10 items passed, 406 s
+   PASS  goals        9 of 9 items passed, 0 s
+   PASS  faults       4 of 4 items passed, 151 s
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS mrigal_frm_xtalk: 32 passed; not applicable: levels, record
+
+Its figures: setup +0.643 ns (func and bist, slow), hold +0.077 ns (every mode, fast), 76.49 mW, 0 DRC markers on
+the main rules, LVS 12 of 12, and the ECO goals met (no cell added, removed, moved or resized, 424 nets rerouted
+against 520).
 
 Views against the layout
 ------------------------
