@@ -168,6 +168,27 @@ Its figures: setup +0.643 ns (func and bist, slow), hold +0.077 ns (every mode, 
 the main rules, LVS 12 of 12, and the ECO goals met (no cell added, removed, moved or resized, 424 nets rerouted
 against 520).
 
+``make xtalk-tests-scripts`` and ``make xtalk-handoff-reports`` on L13-a with that run (at ca8433f, 29 minutes)
+ended without error: every own check passes (clock insertion 2.188 ns and skew 0.279 ns, macro offset +0.061 ns,
+trunk 0.40 um, EM 19.2% and 17.8% of the LEF limit, 8 chains of 1,095, reset 0 of 14, utilization 51.76%, spare
+reach at least 91.0%, hand-off SDC within 7.3 ps, every Liberty view within 0.034 ns of flat timing), the delay
+bound passes in every mode, and the glitch check's one miss is printed as open:
+
+.. code-block:: text
+
+   PASS xtalk_setup_func 0.3223 0 factors 2/0, 0 failing endpoints, TNS 0.0000 ns, sign-off 0.643014 ns
+   PASS xtalk_hold_func 0.0043 0 factors 2/0, 0 failing endpoints, TNS 0.0000 ns, sign-off 0.076773 ns
+   INFO xtalk_setup_func_wide -0.3498 0 signoff parasitics, factors 3/0, 10 failing endpoints, TNS -1.6618 ns
+   INFO xtalk_setup_func_noise -3.5989 0 noise parasitics, factors 2/0, 1130 failing endpoints, TNS -710.7325 ns
+   INFO xtalk_hold_func_noise -0.1249 0 noise parasitics, factors 2/0, 156 failing endpoints, TNS -6.2102 ns
+   FAIL noise_class_D 1.21 1.00 worst u_ring.u_node2._066_ at u_ring.u_node2._233_/A (func, slow, held 1, circuit level): 0.436 V against 0.362 V
+   PASS noise_circuit 0 0 circuit-level decks that gave no peak, of 558 run
+   OPEN noise_class_D listed in signoff/pending
+
+The two listed runs are far more pessimistic than the bound: the 3/0 run doubles the opposing aggressors'
+effect once more, and the noise-extraction run doubles a coupling that is itself an upper bound, with slews of
+up to 4.9 ns on its worst paths. Their misses were not judged path by path.
+
 Views against the layout
 ------------------------
 
@@ -225,3 +246,6 @@ Not checked
   against its Liberty's -55 C.
 - Inductive coupling, and supply noise beyond the 35 mV allowance.
 - Scan capture (scan_en at 0 on the tester clock) is not a mode of the glitch check.
+- Data nets that the estimate passes by their timing window are not simulated at circuit level, and the window
+  then rests on the estimate's decay.
+- The misses of the delay bound's 3/0 and noise-extraction runs are listed, not judged path by path.
