@@ -228,6 +228,15 @@ Power integrity
   (engine 1 8.9%), a shortfall in every region that no decap in this outline can close (specification,
   Decoupling).
 
+Clean rebuild
+-------------
+
+``make signoff`` in a clean clone of 6359b22 with an empty ``build/`` (started 20:18) rebuilt the three layouts
+byte-equal to those judged here (DEF md5 caa6f3ce for L11-j, 020ac6e9 for L12-c and 7e410000 for L13-a), and its
+whole sign-off runs of the first two configurations ended ``SIGNOFF PASS mrigal_frm: 32 passed; not applicable:
+frozen, levels`` and ``SIGNOFF PASS mrigal_frm_eco: 33 passed; not applicable: levels``. Its run of the release
+1.3 configuration and the crosstalk checks were still running when this record was written.
+
 What failed on the way
 ----------------------
 
