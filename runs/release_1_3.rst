@@ -242,8 +242,19 @@ whole sign-off runs of the three configurations ended:
    SIGNOFF PASS mrigal_frm_xtalk: 33 passed; not applicable: levels
 
 The release 1.3 configuration's record check compared the clean run's figures with those of the record run
-above. The own checks and the crosstalk checks of that clean run were still running when this record was
-written.
+above (17 of 17). The run then passed every own check on all three layouts and the crosstalk delay bound on
+L13-a, and ended with exit 0 after 2 h 6 min, its one failed item printed as open:
+
+.. code-block:: text
+
+   PASS noise_class_B 0.97 1.00 worst u_engine0.bus_en at rebuffer6576/A (bist, fast, held 1, circuit level): 0.378 V against 0.388 V
+   FAIL noise_class_D 1.21 1.00 worst u_ring.u_node2._066_ at u_ring.u_node2._233_/A (func, slow, held 1, circuit level): 0.436 V against 0.362 V
+   OPEN noise_class_D listed in signoff/pending
+   PASS xtalk_setup_func 0.3223 0 factors 2/0, 0 failing endpoints, TNS 0.0000 ns, sign-off 0.643014 ns
+   PASS xtalk_hold_func 0.0043 0 factors 2/0, 0 failing endpoints, TNS 0.0000 ns, sign-off 0.076773 ns
+   PASS liberty_views 0.0341 0.075 worst against its tolerance: shift_slow inputs_hold ingress1_valid, over 5 views
+
+``make release`` was not run, because it refuses the open row.
 
 The kit's full deck on L13-a (``signoff run signoff/mrigal_frm_drc.toml --only drc``, started 19:39): the main
 rules and five of the six parts of the extra rules gave no marker, as on L12-c (the latch-up part took 1 h 50 min);
