@@ -1764,6 +1764,25 @@ def simulate(path, strict=False):
         return None, f"the circuit simulator did not run: {error}"
     with open(path[:-4] + ".log", "w") as log:
         log.write(result.stdout + result.stderr)
+    # The trapezoidal rule can stall on a stiff network ("Timestep too small"). Such a deck is run once more with
+    # Gear integration, whose log replaces the first; the first stays beside it as .trap.log and a .gear file marks
+    # the deck, so that the report counts it. A second failure stands.
+    if result.returncode != 0 and "Timestep too small" in result.stdout + result.stderr:
+        os.replace(path[:-4] + ".log", path[:-4] + ".trap.log")
+        with open(path) as deck:
+            lines = deck.read().split("\n")
+        lines.insert(1, ".options method=gear")
+        with open(path, "w") as deck:
+            deck.write("\n".join(lines))
+        try:
+            result = subprocess.run([SHARED.get("simulator", "ngspice"), "-b", os.path.basename(path)], cwd=folder,
+                                    env=environment, capture_output=True, text=True, timeout=900)
+        except (OSError, subprocess.TimeoutExpired) as error:
+            return None, f"the circuit simulator did not run with Gear integration: {error}"
+        with open(path[:-4] + ".log", "w") as log:
+            log.write(result.stdout + result.stderr)
+        with open(path[:-4] + ".gear", "w") as mark:
+            mark.write("run again with .options method=gear after the trapezoidal rule stalled\n")
     if strict and result.returncode != 0:
         return None, f"the circuit simulator exited {result.returncode}, see {path[:-4]}.log"
     return result, ""
@@ -2047,7 +2066,8 @@ def judge_circuit(args, modes, names, models, results, libraries, port_cell, por
             for case in entry["circuit"]:
                 failed += [item for item in case["entries"] if not item["passed"]]
             entry["failed"] = failed
-    return {"decks": len(decks), "errors": errors, "folder": folder}
+    gear = len([name for name in os.listdir(folder) if name.endswith(".gear")])
+    return {"decks": len(decks), "errors": errors, "folder": folder, "gear": gear}
 
 
 def circuit_groups(modes, models, results):
@@ -2423,7 +2443,8 @@ def finish(args, started, modes, corners, names, index_of, models, per_mode, cla
         verdict(False, "noise_circuit", "-", "-", f"could not run: {len(circuit['errors'])} of {circuit['decks']} "
                 f"circuit-level decks gave no peak, such as {circuit['errors'][0]}")
     else:
-        verdict(True, "noise_circuit", 0, 0, f"circuit-level decks that gave no peak, of {circuit['decks']} run")
+        verdict(True, "noise_circuit", 0, 0, f"circuit-level decks that gave no peak, of {circuit['decks']} run"
+                f" ({circuit['gear']} of them with Gear integration after the trapezoidal rule stalled)")
 
     # CONFIRMATION
     confirmation = confirm(args, chosen, names, models, libraries, port_cell, port_pin, kit_pins, states)
@@ -2839,7 +2860,8 @@ def write_report(args, started, modes, corners, names, index_of, models, per_mod
                  "every switching aggressor as a ramp through its coupling and the receivers as pin capacitances. The "
                  "simulated peak of every receiver is judged against the same bar, and for class D the timing window "
                  "takes the decay from the simulation. "
-                 f"{circuit['decks']} decks were run in {circuit['folder']} (step {CIRCUIT_STEP}).")
+                 f"{circuit['decks']} decks were run in {circuit['folder']} (step {CIRCUIT_STEP}); "
+                 f"{circuit['gear']} stalled with the trapezoidal rule and were run again with Gear integration.")
     lines.append("")
     table(["class", "victims", "failing by the estimate", "simulated", "passing at circuit level", "failing"],
           [[kind, counts["victims"], counts["estimate_failed"], counts["simulated"], counts["passing"], counts["failed"]]
