@@ -1,9 +1,11 @@
 # Metal-only fix of release 1.2's crosstalk misses: the delay bound's setup miss into engine 1's signaling bits,
 # its hold misses at three macro data and address pins, and the nets that fail the glitch check. The routed
 # database keeps every cell where it is. Repeaters and hold delays are spare gates, and victims are routed again
-# with double spacing. It runs through the flow's Makefile (target run, RUN_SCRIPT), so that the flow's settings
-# apply. ECO_INPUT and ECO_OUTPUT name databases in the results folder, and XTALK_SPACED_NETS names the list of
-# failing nets. With ECO_PLAN_ONLY set to 1 the stage stops after the plan, before any routing.
+# with double spacing or get a stronger driver of spare gates. It runs through the flow's Makefile (target run,
+# RUN_SCRIPT), so that the flow's settings apply. ECO_INPUT and ECO_OUTPUT name databases in the results folder,
+# XTALK_SPACED_NETS names the list of failing nets of release 1.2's layout and XTALK_REPEATED_NETS the data nets
+# that still failed on this ECO's first layout. With ECO_PLAN_ONLY set to 1 the stage stops after the plan, before
+# any routing.
 source $::env(SCRIPTS_DIR)/load.tcl
 
 # DESIGN
@@ -492,6 +494,56 @@ foreach item $chosen {
 note "  [llength $held] held and crossing nets and [expr {min($data_nets_spaced, [llength $data])}] of [llength $data]\
       data nets taken"
 
+# NETS THAT STILL FAIL WITH SPACING
+# The data nets that the glitch check failed at circuit level on the first layout of this ECO, after spacing, are
+# long nets held by a weak gate, most with their worst aggressor already one track away. Spacing gains little more
+# there, since the noise extraction bounds the coupling of wider gaps from above. Each gets a stronger driver: a pair
+# of spare sg13g2_inv_2 at the free spares nearest its driver, which then drives only the pair and its near loads,
+# while the pair drives the far ones. XTALK_REPEATED_NETS names the list. A net without far loads stops the stage.
+note "nets repeated near their driver"
+set near_loads [expr {50 * $dbu}]
+set repeated_nets {}
+set list_file [open $::env(XTALK_REPEATED_NETS)]
+set index 0
+while {[gets $list_file line] >= 0} {
+  if {[string match #* $line] || [string trim $line] eq ""} {
+    continue
+  }
+  lassign [split $line \t] name class peak bar
+  if {$class ne "D" || ![string is double -strict $peak] || ![string is double -strict $bar] || $bar <= 0} {
+    stop "unparsed line in $::env(XTALK_REPEATED_NETS): $line"
+  }
+  set net [find_net $name]
+  set driver [driver_iterm $net]
+  if {$driver eq "" || [string match spare_* [[$driver getInst] getName]]} {
+    stop "$name has no driver that a pair could take over"
+  }
+  set from [centre [$driver getInst]]
+  set far {}
+  foreach load [loads $net] {
+    if {[distance $from [pin_centre $load]] > $near_loads} {
+      lappend far $load
+    }
+  }
+  if {$far eq {}} {
+    stop "$name has no load beyond [um $near_loads] um of its driver"
+  }
+  incr index
+  note "  $name from [pin_name $driver] ([master_of [$driver getInst]]), [format %.3f $peak] V against\
+        [format %.3f $bar] V, [llength $far] of [llength [loads $net]] loads beyond [um $near_loads] um"
+  set inverted [spare_gate sg13g2_inv_2 $from [list A $net] xtalk_repeat_${index}_n]
+  set first [[driver_iterm $inverted] getInst]
+  set repeated [spare_gate sg13g2_inv_2 [centre $first] [list A $inverted] xtalk_repeat_${index}]
+  foreach load $far {
+    move_pin $load $repeated
+  }
+  lappend repeated_nets [list $name [pin_name [driver_iterm $repeated]]]
+}
+close $list_file
+if {$repeated_nets eq {}} {
+  stop "$::env(XTALK_REPEATED_NETS) lists no net"
+}
+
 # SPACING RULE
 # Double spacing on every layer, as the reset and scan enable trees have. A net that has a rule already keeps it.
 # The top layers carry the supply grid and are frozen, so a net with wire there keeps its route and is listed.
@@ -625,6 +677,21 @@ foreach {end corner delay} {
     $slack [get_full_name [get_property $path startpoint]]]
   if {$slack < 0} {
     lappend negative "$end $corner $slack"
+  }
+}
+foreach item $repeated_nets {
+  lassign $item name output
+  foreach {corner delay} {slow max fast min} {
+    set path [lindex [find_timing_paths -through [get_pins $output] -corner $corner -path_delay $delay] 0]
+    if {$path eq ""} {
+      stop "no timing path through $output"
+    }
+    set slack [sta::time_sta_ui [$path slack]]
+    puts $out [format "%-40s %-4s %-5s slack %.3f ns through the pair that repeats %s" $output $corner \
+      [expr {$delay eq "max" ? "setup" : "hold"}] $slack $name]
+    if {$slack < 0} {
+      lappend negative "$output $corner $slack"
+    }
   }
 }
 close $out
