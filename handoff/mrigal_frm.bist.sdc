@@ -67,11 +67,11 @@ set_load 0.02 [all_outputs]
 # Port budgets count from the mean clock arrival at the registers. Each clock's budgets take as
 # -reference_pin the register clock pin nearest that mean at both corners. On this layout, in ns:
 #   clock     mean slow/fast   pin slow/fast    reference pin
-#   core_clk  1.920 / 0.910    1.919 / 0.911    u_event_merge.g_queue[1].u_fifo.g_entry[1].stored[10]$_DFF_P_/CLK
-#   ring_clk  1.610 / 0.752    1.607 / 0.744    u_ring.u_node3.out_valid$_DFF_PN0_/CLK
+#   core_clk  1.920 / 0.910    1.919 / 0.910    u_event_merge.g_queue[1].u_fifo.g_entry[1].stored[21]$_DFF_P_/CLK
+#   ring_clk  1.610 / 0.752    1.608 / 0.745    u_ring.u_node3.out_valid$_DFF_PN0_/CLK
 
 # INGRESS FROM THE DEMAPPER
-set_input_delay -clock core_clk -reference_pin [get_pins {u_event_merge.g_queue[1].u_fifo.g_entry[1].stored[10]$_DFF_P_/CLK}] -max 4.0 [get_ports {
+set_input_delay -clock core_clk -reference_pin [get_pins {u_event_merge.g_queue[1].u_fifo.g_entry[1].stored[21]$_DFF_P_/CLK}] -max 4.0 [get_ports {
     ingress0_chan[*]
     ingress0_data[*]
     ingress0_valid
@@ -85,7 +85,7 @@ set_input_delay -clock core_clk -reference_pin [get_pins {u_event_merge.g_queue[
     ingress3_data[*]
     ingress3_valid
 }]
-set_input_delay -clock core_clk -reference_pin [get_pins {u_event_merge.g_queue[1].u_fifo.g_entry[1].stored[10]$_DFF_P_/CLK}] -min 0.0 [get_ports {
+set_input_delay -clock core_clk -reference_pin [get_pins {u_event_merge.g_queue[1].u_fifo.g_entry[1].stored[21]$_DFF_P_/CLK}] -min 0.0 [get_ports {
     ingress0_chan[*]
     ingress0_data[*]
     ingress0_valid
@@ -101,7 +101,7 @@ set_input_delay -clock core_clk -reference_pin [get_pins {u_event_merge.g_queue[
 }]
 
 # EGRESS TO THE CHANNEL SWITCH
-set_output_delay -clock core_clk -reference_pin [get_pins {u_event_merge.g_queue[1].u_fifo.g_entry[1].stored[10]$_DFF_P_/CLK}] -max 4.6 [get_ports {
+set_output_delay -clock core_clk -reference_pin [get_pins {u_event_merge.g_queue[1].u_fifo.g_entry[1].stored[21]$_DFF_P_/CLK}] -max 4.6 [get_ports {
     egress0_chan[*]
     egress0_data[*]
     egress0_frame
@@ -127,7 +127,7 @@ set_output_delay -clock core_clk -reference_pin [get_pins {u_event_merge.g_queue
     egress3_timeslot[*]
     egress3_valid
 }]
-set_output_delay -clock core_clk -reference_pin [get_pins {u_event_merge.g_queue[1].u_fifo.g_entry[1].stored[10]$_DFF_P_/CLK}] -min 0.0 [get_ports {
+set_output_delay -clock core_clk -reference_pin [get_pins {u_event_merge.g_queue[1].u_fifo.g_entry[1].stored[21]$_DFF_P_/CLK}] -min 0.0 [get_ports {
     egress0_chan[*]
     egress0_data[*]
     egress0_frame
@@ -155,10 +155,10 @@ set_output_delay -clock core_clk -reference_pin [get_pins {u_event_merge.g_queue
 }]
 
 # EVENT STREAM
-set_input_delay -clock core_clk -reference_pin [get_pins {u_event_merge.g_queue[1].u_fifo.g_entry[1].stored[10]$_DFF_P_/CLK}] -max 5.0 [get_ports event_ready]
-set_input_delay -clock core_clk -reference_pin [get_pins {u_event_merge.g_queue[1].u_fifo.g_entry[1].stored[10]$_DFF_P_/CLK}] -min 0.0 [get_ports event_ready]
-set_output_delay -clock core_clk -reference_pin [get_pins {u_event_merge.g_queue[1].u_fifo.g_entry[1].stored[10]$_DFF_P_/CLK}] -max 5.0 [get_ports {event_data[*] event_valid}]
-set_output_delay -clock core_clk -reference_pin [get_pins {u_event_merge.g_queue[1].u_fifo.g_entry[1].stored[10]$_DFF_P_/CLK}] -min 0.0 [get_ports {event_data[*] event_valid}]
+set_input_delay -clock core_clk -reference_pin [get_pins {u_event_merge.g_queue[1].u_fifo.g_entry[1].stored[21]$_DFF_P_/CLK}] -max 5.0 [get_ports event_ready]
+set_input_delay -clock core_clk -reference_pin [get_pins {u_event_merge.g_queue[1].u_fifo.g_entry[1].stored[21]$_DFF_P_/CLK}] -min 0.0 [get_ports event_ready]
+set_output_delay -clock core_clk -reference_pin [get_pins {u_event_merge.g_queue[1].u_fifo.g_entry[1].stored[21]$_DFF_P_/CLK}] -max 5.0 [get_ports {event_data[*] event_valid}]
+set_output_delay -clock core_clk -reference_pin [get_pins {u_event_merge.g_queue[1].u_fifo.g_entry[1].stored[21]$_DFF_P_/CLK}] -min 0.0 [get_ports {event_data[*] event_valid}]
 
 # REGISTER RING
 set_input_delay -clock ring_clk -reference_pin [get_pins {u_ring.u_node3.out_valid$_DFF_PN0_/CLK}] -max 9.0 [get_ports {ring_in_data[*] ring_in_valid}]
@@ -169,10 +169,10 @@ set_output_delay -clock ring_clk -reference_pin [get_pins {u_ring.u_node3.out_va
 # SCAN
 # Scan data moves only in shift, with 10 ns in and out at 40 ns. In func and bist the tester holds scan_in still and
 # never samples scan_out, and they keep the ingress and egress budgets, which the flops' scan inputs still check.
-set_input_delay -clock core_clk -reference_pin [get_pins {u_event_merge.g_queue[1].u_fifo.g_entry[1].stored[10]$_DFF_P_/CLK}] -max 4.0 [get_ports {scan_in[*]}]
-set_input_delay -clock core_clk -reference_pin [get_pins {u_event_merge.g_queue[1].u_fifo.g_entry[1].stored[10]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_in[*]}]
-set_output_delay -clock core_clk -reference_pin [get_pins {u_event_merge.g_queue[1].u_fifo.g_entry[1].stored[10]$_DFF_P_/CLK}] -max 4.6 [get_ports {scan_out[*]}]
-set_output_delay -clock core_clk -reference_pin [get_pins {u_event_merge.g_queue[1].u_fifo.g_entry[1].stored[10]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_out[*]}]
+set_input_delay -clock core_clk -reference_pin [get_pins {u_event_merge.g_queue[1].u_fifo.g_entry[1].stored[21]$_DFF_P_/CLK}] -max 4.0 [get_ports {scan_in[*]}]
+set_input_delay -clock core_clk -reference_pin [get_pins {u_event_merge.g_queue[1].u_fifo.g_entry[1].stored[21]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_in[*]}]
+set_output_delay -clock core_clk -reference_pin [get_pins {u_event_merge.g_queue[1].u_fifo.g_entry[1].stored[21]$_DFF_P_/CLK}] -max 4.6 [get_ports {scan_out[*]}]
+set_output_delay -clock core_clk -reference_pin [get_pins {u_event_merge.g_queue[1].u_fifo.g_entry[1].stored[21]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_out[*]}]
 
 # RESETS
 # Both resets are asserted asynchronously and released through a two-flop synchronizer of their own domain.
