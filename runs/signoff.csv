@@ -36,11 +36,11 @@ mrigal_frm_xtalk,core_area_um2,6.87835e+06
 mrigal_frm_xtalk,die_area_um2,6.98311e+06
 mrigal_frm_xtalk,excepted_endpoints,15996
 mrigal_frm_xtalk,exceptions,8
-mrigal_frm_xtalk,hold_slack_ns,0.076773
+mrigal_frm_xtalk,hold_slack_ns,0.076604
 mrigal_frm_xtalk,max_delays_ns,49.645
 mrigal_frm_xtalk,period_ns,9.645
-mrigal_frm_xtalk,power_mw,76.4946
-mrigal_frm_xtalk,setup_slack_ns,0.643014
+mrigal_frm_xtalk,power_mw,76.4943
+mrigal_frm_xtalk,setup_slack_ns,0.662326
 mrigal_frm_xtalk,synth_cells,37281
 mrigal_frm_xtalk,timed_endpoints,80328
-mrigal_frm_xtalk,wire_length_um,3.84721e+06
+mrigal_frm_xtalk,wire_length_um,3.84761e+06
