@@ -2450,7 +2450,9 @@ D, a receiver above its bar is then given the same window test, with the
 decay below the bar taken from the simulated waveform. A net passes only if
 its simulated peaks pass at every receiver in every case where the estimate
 missed. A deck that does not run or gives no peak means the check could not
-run, and the estimate is never used in its place.
+run, and the estimate is never used in its place. A deck whose run stalls
+under the trapezoidal rule ("Timestep too small") is run once more with Gear
+integration, and the report counts such decks; a second failure stands.
 
 The worst victims of each class by the estimate are also simulated in the
 same way, in every kept holding state. No simulated peak may exceed the
@@ -2496,10 +2498,14 @@ kept. A net or path that misses its bar is fixed where the cause is:
    parallel run on one layer.
 3. A repeater from the spare gates, where the wire's resistance is the cause,
    or a delay from the spare gates on a hold path.
+4. A stronger driver from the spare gates: a pair of ``sg13g2_inv_2`` at the
+   spares nearest a weak driver (a cell of drive 1) takes over its far loads,
+   where the worst aggressor is already a track away and the noise
+   extraction's bound of wider gaps leaves little to gain from more spacing.
 
-A stronger driver cannot be had in metal, because the spare clusters hold
-nothing stronger than ``sg13g2_inv_2``. The router has no shielding command,
-so no shield is drawn. The nets that a reroute moves are judged again. Each
+The spare clusters hold nothing stronger than ``sg13g2_inv_2``, so a driver
+of drive 2 or more cannot be made stronger in metal. The router has no
+shielding command, so no shield is drawn. The nets that a reroute moves are judged again. Each
 fix is a metal-only ECO on the routed database of release 1.2, with its own
 sign-off configuration and targets set before its first routed run.
 
