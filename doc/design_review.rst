@@ -675,11 +675,11 @@ release 1.2 layout (L12-c).
      - Glitch analysis of every net, held, clock and crossing nets first,
        with the layout's coupling and each driver's holding resistance,
        against the receivers' margins (specification, Signal integrity).
-     - Noise check on L12-c and L13-a.
-     - Done for resets, held nets, clocks and crossings: on L13-a no class A,
-       B, C or E net misses its bar, and the engine 0 root net peaks at 0.21
-       of its reduced margin. 10 data nets still miss at circuit level
-       (signoff/pending).
+     - Noise check on L12-c, L13-a and L13-b.
+     - Done: on L13-b, release 1.3's layout, no net of any class misses its
+       bar, and the engine 0 root net peaks at 0.21 of its reduced margin.
+       The 10 data nets that missed at circuit level on L13-a each got a
+       spare inverter pair as a stronger driver.
    * - S2
      - low
      - The worst supply EM shape (19.2% of the LEF limit, Metal1 inside a
@@ -718,7 +718,9 @@ release 1.2 layout (L12-c).
      - Noise check and delay bound on L12-c.
      - Done: as victims 4 of the 253 nets miss, all data nets, and as
        aggressors they reach 52 failing victims, one of which takes most of
-       its coupling from them. Release 1.3's ECO spaced the worst of them.
+       its coupling from them. Release 1.3's ECO spaced the worst of them,
+       and the glitch check on L13-b judges the ECO's own changed nets too
+       (none fails).
    * - T2
      - medium
      - No bench case sends a GROUP_WRITE of an illegal group or the two
@@ -760,20 +762,20 @@ release 1.2 layout (L12-c).
      - Run the full deck on the handed-off layout and fix every marker at its
        cause.
      - Sign-off run of signoff/mrigal_frm_drc.toml.
-     - Open: on L12-c the main rules and five of the six parts of the extra
-       rules (every metal and via rule) gave no marker; the front-end part
-       had not finished at sign-off's 180-minute time-out. The run on L13-a
-       allows eight times the time-outs.
+     - On L13-a (patience 8, 2 h 28 min): 0 markers from 862 rules, main and
+       extra (release 1.3 record). On L12-c the front-end part had hit
+       sign-off's 180-minute time-out. The run on L13-b, the handed-off
+       layout, is in the release 1.3 record.
    * - T7
      - medium
      - Hold holds by +0.077 ns at the fast corner with every coupling
        capacitance grounded, and no bound is set for aggressors.
      - Setup at the slow corner with coupling counted twice and hold at the
        fast corner with coupling counted zero, every mode.
-     - Delay bound on L12-c and L13-a.
+     - Delay bound on L12-c, L13-a and L13-b.
      - Done: L12-c missed setup by 0.369 ns (one endpoint) and hold by
        0.028 ns (two); release 1.3's ECO gives +0.322 and +0.004 ns on
-       L13-a in every mode.
+       L13-a and +0.366 and +0.004 ns on L13-b in every mode.
 
 
 Review of the signal integrity plan
@@ -827,7 +829,8 @@ are the findings. Each fix is in the section as it now stands.
        level and judged without windows. Windows only where every aggressor
        is launched by the victim's capture clock.
      - Noise check; the check fails on a net without a class.
-     - Done: 512 class E nets; 4 missed on L12-c and none on L13-a.
+     - Done: 512 class E nets; 4 missed on L12-c and none on L13-a or
+       L13-b.
    * - X4
      - medium
      - Held values of shift and bist were not judged: scan_en and scan_mode
@@ -871,7 +874,8 @@ are the findings. Each fix is in the section as it now stands.
        their paths and slews.
      - Delay bound.
      - Done: the timer refuses a negative factor, so the run is 3/0; on
-       L13-a setup misses at 3/0 on 10 endpoints (-0.350 ns), listed.
+       L13-a setup misses at 3/0 on 10 endpoints (-0.350 ns), on L13-b on
+       10 endpoints (-0.343 ns), listed.
    * - X9
      - medium
      - One factor for every net makes the capture clock late on setup and

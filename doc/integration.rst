@@ -8,8 +8,9 @@ Mrigal-FRM is the receive framer bank, a hardened block of 5,263.2 by 1,326.78 u
 What is seen at the ports and registers is specified in Mrigal-FRM interface,
 and the block's design in Mrigal-FRM specification.
 
-Each figure names the layout and run it comes from. L13-a is the release 1.3
-layout, a metal-only ECO of L12-c built by ``make xtalk-eco``. L12-c is the
+Each figure names the layout and run it comes from. L13-b is the release 1.3
+layout, a metal-only ECO of L12-c built by ``make xtalk-eco``; L13-a was the
+first layout of that ECO, without the inverter pairs that L13-b adds. L12-c is the
 release 1.2 layout, a metal-only ECO of L11-j built by ``make eco``. L11-j is the release
 1.1 layout, built by ``make layout`` at ddea905 on the frozen outline (run
 record Release 1.1). Figures of L11-j come from the whole sign-off run on it,
@@ -24,21 +25,22 @@ Release 1.3
 
 Release 1.3 changes no function and no interface. It fixes on release 1.2's
 routed database what the project's crosstalk checks found there (run record
-Release 1.3, layout L13-a): seven spare gates become repeaters on a long
+Release 1.3, layout L13-b): seven spare gates become repeaters on a long
 weak path and buffers in front of three macro pins, two reset synchronizers
-take their tie from a nearer tie cell, and 96 nets are routed again with double
-spacing.
+take their tie from a nearer tie cell, 96 nets are routed again with double
+spacing, and ten long data nets held by weak gates are driven by a pair of
+spare inverters each (20 spare gates).
 
 - Unchanged: the outline, every pin and its layer, the pin order, the supply
   stripes and taps, the cells and their places, the clock tree, the scan
   chains and the scan description.
 - LEF: the same size and pins. Obstructions on Metal2 to Metal5 differ where
   the new wires run.
-- Timing views: built again from L13-a. The views of every release now carry
+- Timing views: built again from L13-b. The views of every release now carry
   the block's real figure on the ports that latency-free max delays bound
   (section Liberty views against the flat layout), so a chip that keeps
   release 1.1 or 1.2 should load their rewritten views as well.
-- Netlist, SPEF and GDS: taken from L13-a.
+- Netlist, SPEF and GDS: taken from L13-b.
 
 The views of releases 1.1 and 1.2 stay in ``handoff/release_1_1/`` and
 ``handoff/release_1_2/``.
@@ -408,19 +410,20 @@ with its cell and clock.
 Signal integrity
 ================
 
-The project's glitch check and crosstalk delay bound judge L13-a
+The project's glitch check and crosstalk delay bound judge L13-b
 (specification, Signal integrity). Their results for the chip team:
 
 - Delay bound. With the coupling counted twice on late and zero times on
-  early timing, setup keeps +0.322 ns (func and bist, slow corner) and hold
-  +0.004 ns (every mode, fast corner), against +0.643 and +0.077 ns at
+  early timing, setup keeps +0.366 ns (func and bist, slow corner) and hold
+  +0.004 ns (every mode, fast corner), against +0.662 and +0.077 ns at
   sign-off. The block's port paths are inside these figures.
-- Glitches. No reset, held, clock or crossing net misses its bar. 10 data
-  nets inside the block miss at circuit level (the block's open items,
-  signoff/pending), seven of them with an aggressor on the other clock.
+- Glitches. No net inside the block misses its bar, in any class. 288 data
+  nets miss by the estimate and all pass when simulated with their drivers'
+  transistors; the held net ``u_engine0.bus_en`` peaks at 0.384 V against
+  0.388 V (bist, fast corner), the smallest margin.
 - Output ports. The check gives the peak at each output with the
   specification's 20 fF load but does not judge it, since the receiver is
-  the chip's. The largest are scan_out[6] 0.47 V, scan_out[2] 0.42 V and
+  the chip's. The largest on L13-b are scan_out[6] 0.50 V, scan_out[2] 0.42 V and
   ring_out_data[4] 0.40 V (func, fast corner, held high). A chip receiver of
   these pins with less margin must be timed by the chip's own noise analysis.
 - The hand-off folder holds the check's report (``noise_report.txt``).

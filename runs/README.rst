@@ -304,3 +304,15 @@ placed standard cells over the core. The routing runs 1 to 9 are in the routing 
      - 0 (main rules)
      - 46,264 cells / 51.76%, 91 spare gates used
      - `release 1.3 <release_1_3.rst>`__
+   * - L13-b
+     - 80983b1 (L13-a's ECO with a spare inverter pair driving each of its ten failing data nets)
+     - ECO stage, views, whole sign-off run of its configuration with record at 52473ba (SIGNOFF PASS, 22 min
+       43 s), own checks all pass (190 items), delay bound (pass), glitch check (every class passes); the
+       release 1.3 layout
+     - +0.662 (sign-off)
+     - 0
+     - +0.077 (sign-off, fast)
+     - 0
+     - 0 (main rules)
+     - 46,264 cells / 51.76%, 111 spare gates used
+     - `release 1.3 <release_1_3.rst>`__

@@ -5,9 +5,10 @@ Release 1.3 checks on release 1.2's layout (L12-c) what its sign-off left out, a
 metal-only ECO. The checks are the project's own: a crosstalk glitch check of every net, a crosstalk delay bound
 on setup and hold, and a check of every hand-off Liberty view against flat timing. The specification's Signal
 integrity section is the plan, reviewed before its scripts were written (design review rows X1 to X11). The ECO
-(``flow/xtalk_eco.tcl``, ``make xtalk-eco``) writes layout L13-a from L12-c's routed database, and
+(``flow/xtalk_eco.tcl``, ``make xtalk-eco``) writes layout L13-b from L12-c's routed database, and
 ``signoff/mrigal_frm_xtalk.toml`` signs it off with the same limits, release 1.2's RTL and bench, and a [frozen]
-table that starts from L12-c. The RTL and ``tb/`` are unchanged. The bench patch of release 1.2 gained three
+table that starts from L12-c. L13-a was the ECO's first layout: it spaced the failing nets, and ten data nets
+still failed there at circuit level; L13-b adds a spare inverter pair as the stronger driver of each. The RTL and ``tb/`` are unchanged. The bench patch of release 1.2 gained three
 cases (design review row T2).
 
 .. image:: spares_release_1_3.png
@@ -15,6 +16,12 @@ cases (design review row T2).
 
 The new wires of the ECO on L13-a (highlighted): the two repeated crossings of engine 1's hunt macro row and the
 hold buffers in front of its data pins.
+
+.. image:: repeaters_release_1_3.png
+   :width: 100%
+
+Every new net of the ECO on L13-b (highlighted, ``xtalk_*``): the wires above and the ten inverter pairs, from
+engine 1's control unit at the west to engine 3 at the east and two in the ring's node 2.
 
 Method in brief
 ---------------
@@ -39,55 +46,65 @@ Method in brief
 - View check (``scripts/check_liberty_views.py``). A one-instance top with each of the five Liberty views and its
   mode's hand-off SDC, port by port against flat timing of the layout at the same corner and mode.
 
-Results on L12-c and L13-a
---------------------------
+Results on L12-c, L13-a and L13-b
+---------------------------------
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 22 22 22
+   :widths: 28 18 18 18 18
 
    * - Check
      - L12-c (release 1.2)
-     - L13-a (release 1.3)
+     - L13-a (first ECO layout)
+     - L13-b (release 1.3)
      - Bar
    * - Delay bound, setup, func and bist (slow, 2/0)
      - -0.369 ns, 1 endpoint
      - +0.322 ns
+     - +0.366 ns
      - 0
    * - Delay bound, hold, every mode (fast, 0/2)
      - -0.028 ns, 2 endpoints
+     - +0.004 ns
      - +0.004 ns
      - 0
    * - Delay bound, setup at 3/0 (listed)
      - -2.482 ns, 65 endpoints
      - -0.350 ns, 10 endpoints
+     - -0.343 ns, 10 endpoints
      - listed
    * - Glitch, class A (resets)
      - 0 of 1,293 nets fail
+     - 0 of 1,293
      - 0 of 1,293
      - 0.8 of reduced margin
    * - Glitch, class B (held nets)
      - 4 of 4,679
      - 1 of 4,677
+     - 1 of 4,677 by the estimate, 0 at circuit level
      - 0.8 of reduced margin
    * - Glitch, class C (clocks)
+     - 0 of 2,264
      - 0 of 2,264
      - 0 of 2,264
      - 0.8 of reduced margin
    * - Glitch, class E (crossings)
      - 4 of 512
      - 0 of 512
+     - 0 of 512
      - 0.8 of reduced margin
    * - Glitch, class D (data)
      - 343 of 40,998
      - 299 of 41,005
+     - 288 of 41,025 by the estimate, 0 at circuit level
      - reduced margin, then windows
    * - Sign-off setup / hold
      - +0.596 / +0.077 ns
      - +0.643 / +0.077 ns
+     - +0.662 / +0.077 ns
      - 0
 
-The glitch figures in the table are the estimate's, from the check as committed at 4670989. The check at 1088ae4
+The L12-c and L13-a glitch figures in the table are the estimate's, from the check as committed at 4670989. The check at 1088ae4
 simulates every net whose estimate misses with its driver's transistors (specification, Circuit-level judgement),
 and on L13-a 290 of those 300 nets pass there: the held net ``u_engine0.bus_en`` (0.378 V against 0.388 V) and
 289 data nets. Ten data nets still miss, seven of them with an aggressor on the other clock, so that no timing
@@ -107,8 +124,8 @@ window applies:
    u_engine1.bus_addr[9]    slow    0.428       0.367        0.358  aggressor on ring_clk
    net10083                 fast    0.570       0.489        0.485  aggressor on ring_clk
 
-They stand in ``signoff/pending``, so ``make release`` refuses release 1.3 and ``make signoff`` prints them as open.
-Each needs spacing or a spare repeater in a later metal-only fix. The
+On L13-a they stood in ``signoff/pending``, so ``make release`` refused the release; L13-b fixes them (section
+Inverter pairs below). The
 engine 0 reset root net that the router's estimate had put at 0.66 of the supply peaks at 0.117 V against a bar
 of 0.438 V (fast corner), 0.21 of its reduced margin. The worst class A victim reaches 0.83 of its bar.
 
@@ -147,8 +164,8 @@ The ECO
      u_engine0.u_crc_mf._0193_ keeps its route, which reaches the frozen top layers
    7 spare gates, 104 nets with changed pins or a new rule
 
-No cell was added, removed, moved or resized, and the router rerouted 424 nets against the bound of 520 set before
-the first routed run. The first plan spaced all 351 listed nets, and the router then moved about four neighbours
+On L13-a no cell was added, removed, moved or resized, and the router rerouted 424 nets against the bound of 520
+set before the first routed run. The first plan spaced all 351 listed nets, and the router then moved about four neighbours
 for each, 1,589 in all, past the bound, so the plan was cut to the worst 70 data nets. Of those 70, 56 pass on
 L13-a. A second round with a spare repeater in the middle of ``u_engine0.bus_en``'s 970 um run routed clean but
 was not signed off in this release, so it is not in the script.
@@ -189,6 +206,81 @@ The two listed runs are far more pessimistic than the bound: the 3/0 run doubles
 effect once more, and the noise-extraction run doubles a coupling that is itself an upper bound, with slews of
 up to 4.9 ns on its worst paths. Their misses were not judged path by path.
 
+Inverter pairs (L13-b)
+----------------------
+
+The ten nets that failed on L13-a are long (180 to 770 um from driver to farthest load) and held by cells of
+drive 1 (``a221oi_1``, ``a21oi_1``, ``nor3_1``, ``inv_1`` and two ``sdfrbpq_1`` outputs); on most of them the worst
+aggressor was already a track away, where the noise extraction's bound leaves 40 to 50% of the minimum-gap coupling
+however wide the gap. Spacing could not close misses of up to 20%, so each gets a stronger driver in metal: two
+spare ``sg13g2_inv_2`` at the free spares nearest its driver (2 to 90 um away), the first fed by the old net, the
+second driving every load beyond 50 um of the driver. The list comes from L13-a's report
+(``make xtalk-repeated-nets``, ``eco/crosstalk/repeated_nets.txt``), and the same ECO stage now ends with setup and
+hold through each pair (2.34 ns and 0.16 ns at worst, flow extraction):
+
+.. code-block:: text
+
+   nets repeated near their driver
+     net10083 from rebuffer10083/Y (sg13g2_inv_1), 0.489 V against 0.485 V, 4 of 5 loads beyond 50.0 um
+     u_ring.u_node2._066_ from u_ring.u_node2._232_/Y (sg13g2_a221oi_1), 0.436 V against 0.362 V, 1 of 1 loads beyond 50.0 um
+     ...
+   27 spare gates, 144 nets with changed pins or a new rule
+
+The glitch check on L13-b (``make xtalk-tests-scripts``, 34 s for the thirty nets alone) puts the ten old nets,
+now short, at 0.12 to 0.51 of their bars by the estimate, and the ten nets that the pairs drive at 0.26 to 1.16;
+the three above 1 pass at circuit level, the closest by 1 mV:
+
+.. code-block:: text
+
+   net              mode  corner  held  driver              worst receiver                  estimate V  simulated V  bar V
+   xtalk_repeat_9   func  fast    1     sg13g2_inv_2 (A=0)  rebuffer7042/A                  0.553       0.484        0.485
+   xtalk_repeat_5   func  fast    1     sg13g2_inv_2 (A=0)  rebuffer9036/A                  0.512       0.390        0.485
+   xtalk_repeat_4   func  slow    1     sg13g2_inv_2 (A=0)  u_engine2.u_ctx_pipe._0644_/B1  0.375       0.293        0.363
+
+``xtalk_repeat_9`` takes over engine 1's ``u_sig._0345_``, 771 um to its farthest load: the pair at the driver
+leaves most of the run to one ``inv_2``, and a pair half way would have kept more margin. It passes the bar,
+which already holds the supply allowance and three standard deviations of mismatch, and it is listed here as the
+thinnest margin of the release.
+
+The whole sign-off run of the release 1.3 configuration with ``--record`` on L13-b at 52473ba (22 min 43 s)
+ended:
+
+.. code-block:: text
+
+   PASS  frozen       10 of 10 items passed, 277 s
+   PASS  lvs          12 of 12 items passed, 1248 s
+   PASS  drc          3 of 3 items passed, 1267 s
+   PASS  goals        9 of 9 items passed, 0 s
+   PASS  faults       4 of 4 items passed, 86 s
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS mrigal_frm_xtalk: 32 passed; not applicable: levels, record
+
+Its figures: setup +0.662 ns (func and bist, slow), hold +0.077 ns (every mode, fast), 76.494 mW, 0 DRC markers
+on the main rules, LVS 12 of 12, and the ECO goals met: no cell added, removed, moved or resized, and 475 nets
+rerouted against the bound of 520 that was set before L13-a's first routed run.
+
+``make xtalk-tests-scripts`` and ``make xtalk-handoff-reports`` on L13-b with that run (at 054b653, 190 items,
+none failed): clock insertion 2.178 ns and skew 0.268 ns, macro offset +0.053 ns, trunk 0.40 um, EM 19.2% and
+17.8% of the LEF limit, 8 chains of 1,095, reset 0 of 14, utilization 51.76%, spare reach at least 91.0%
+(engine 0's control unit; engine 3's 91.6%), hand-off SDC within 6.9 ps, every Liberty view within 0.034 ns of
+flat timing, IR drop 3.61 mV (VDD) and 3.87 mV (VSS) at peak, and:
+
+.. code-block:: text
+
+   PASS noise_class_A 0.83 1.00 worst net13014 at u_engine3.u_reset_sync.sync$_DFF_PN0_/D (func, slow, held 1): 0.315 V against 0.377 V
+   PASS noise_class_B 0.99 1.00 worst u_engine0.bus_en at rebuffer6576/A (bist, fast, held 1, circuit level): 0.384 V against 0.388 V
+   PASS noise_class_C 0.53 1.00 worst clknet_0_u_engine3_u_hunt_g_slot_5__u_slot__003_ (func, slow, held 1): 0.179 V against 0.339 V
+   PASS noise_class_E 0.92 1.00 worst u_ring._009_ at u_ring.u_node1._196_/B1 (func, slow, held 1): 0.266 V against 0.290 V
+   PASS noise_class_D 1.73 1.00 worst u_engine0._0638_ at u_engine0.u_ctrl._1316_/A2 (func, slow, held 1): 0.609 V against 0.352 V; 0 of 41025 nets fail in some mode; 288 miss by the estimate, 288 simulated at circuit level
+   PASS noise_circuit 0 0 circuit-level decks that gave no peak, of 520 run (2 of them with Gear integration after the trapezoidal rule stalled)
+   PASS xtalk_setup_func 0.3658 0 factors 2/0, 0 failing endpoints, TNS 0.0000 ns, sign-off 0.662326 ns
+   PASS xtalk_hold_func 0.0044 0 factors 2/0, 0 failing endpoints, TNS 0.0000 ns, sign-off 0.076604 ns
+   INFO xtalk_setup_func_wide -0.3434 0 signoff parasitics, factors 3/0, 10 failing endpoints, TNS -1.6551 ns
+   PASS liberty_views 0.0341 0.075 worst against its tolerance: shift_slow inputs_hold ingress1_valid, over 5 views
+
+The class D figure of 1.73 is the estimate of a net that passes at circuit level; the verdict counts the
+simulated peaks. The estimate's 288 misses were all simulated with their drivers' transistors.
+
 Views against the layout
 ------------------------
 
@@ -206,8 +298,29 @@ The kit's full DRC deck
 rules and five of the six parts of the extra rules gave no marker, among them every metal and via rule. The part
 with the front-end rules (wells, active, poly and their fill) runs flat on one core and had not finished when
 sign-off's time-out of 180 minutes stopped it, so the check ended in error. Both ECOs change metal and vias only,
-so that part reads the same shapes on L11-j, L12-c and L13-a. The configuration now allows eight times the
-time-outs, and the same run on L13-a was started at 19:39.
+so that part reads the same shapes on L11-j, L12-c, L13-a and L13-b. The configuration now allows eight times
+the time-outs (``patience = 8``).
+
+The same run on L13-a (started 19:39, 2 h 28 min) passed with no marker from 862 rules:
+
+.. code-block:: text
+
+   "verdict": "PARTIAL",
+   "drc": {
+    "status": "pass",
+    "seconds": 8858.0,
+      "text": "0 shapes of the database are missing from the GDS"
+      "text": "0 cells differ between the GDS and the database"
+      "text": "ran 862 KLayout rules; markers in /var/cache/mrigal_build/signoff/mrigal_frm_drc/drc"
+    "black boxes, not checked inside: RM_IHPSG13_2P_1024x32_c2_bm_bist, RM_IHPSG13_2P_512x16_c2_bm_bist, RM_IHPSG13_2P_512x32_c2_bm_bist (the kit's)",
+    "density was not checked"
+   "build/flow/results/final_xtalk/6_final.def": "c8329d23fb389eaf67e2982330587d6ae6fc0add01e8d3b756cb805e38ed2954",
+
+(lines of its ``report.json``; the DEF's SHA-256 is L13-a's, whose MD5 is 7e410000). Sign-off's deck leaves
+density out, and the macros are the kit's black boxes.
+
+The front-end part took 2 h 15 min of it (19:52 to 22:07), the latch-up part 1 h 50 min. The run on L13-b, the
+layout that release 1.3 hands off, started at 23:00 (``make signoff-drc``).
 
 Bench
 -----
@@ -268,6 +381,11 @@ What failed on the way
 - The first view check failed on the latency-free bounds above, which was the finding, not a fault of the check.
 - The first ECO plan spaced 351 nets and moved 1,589 neighbours, past its bound.
 - A whole sign-off run empties its folder, and the checks that read it refused while it ran, as they must.
+- On the first check of L13-b, two of 520 circuit-level decks stopped at their last time point with "Timestep
+  too small", and the check failed as it must (a deck that gives no peak). Such a deck now runs once more with
+  Gear integration; the first of them then gave its peak within 5 uV of the stalled run's own measure.
+- L13-a's spacing left ten data nets failing at circuit level, because the noise extraction's bound keeps 40 to
+  50% of the coupling at any wider gap; the inverter pairs of L13-b fixed them.
 
 Not checked
 -----------
@@ -281,3 +399,5 @@ Not checked
 - Data nets that the estimate passes by their timing window are not simulated at circuit level, and the window
   then rests on the estimate's decay.
 - The misses of the delay bound's 3/0 and noise-extraction runs are listed, not judged path by path.
+- The thinnest glitch margin, ``xtalk_repeat_9`` at 0.484 V against 0.485 V, rests on the circuit simulator's
+  peak at the fast corner; no finer model (for example the macros' or a chip's receivers) was run on it.
