@@ -359,7 +359,7 @@ XTALK_FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk WORK_
              XTALK_SPACED_NETS=$(abspath $(XTALK_SPACED_NETS)) XTALK_REPEATED_NETS=$(abspath $(XTALK_REPEATED_NETS)) \
              $(FLOW_TOOL)
 
-.PHONY: xtalk-eco xtalk-eco-plan xtalk-nets xtalk-repeated-nets xtalk-handoff xtalk-handoff-update xtalk-tests-scripts xtalk-handoff-reports
+.PHONY: density-report xtalk-eco xtalk-eco-plan xtalk-nets xtalk-repeated-nets xtalk-handoff xtalk-handoff-update xtalk-tests-scripts xtalk-handoff-reports
 
 # The nets come from the glitch check's report on release 1.2's layout. Run it again only after that check has.
 XTALK_NOISE_REPORT ?= $(BUILD)/checks_eco/noise/noise_report.txt
@@ -452,6 +452,23 @@ DRC_CONFIG = signoff/$(TOP)_drc.toml
 
 signoff-drc: xtalk-eco
 	signoff run $(DRC_CONFIG) --only drc
+
+# THE KIT'S DENSITY RULES
+# Sign-off's deck leaves density out. This runs the kit's density rules (global, and in 800 um windows) on the GDS
+# that the release hands off, as a report for the chip team. The block has no metal or Activ fill, so the chip-level
+# minimums fail, and the target exits with the deck's status (listed in the release 1.3 record).
+DENSITY_DIR = $(BUILD)/density
+KIT_DRC = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py
+
+density-report: xtalk-eco
+	rm -rf $(DENSITY_DIR)
+	mkdir -p $(DENSITY_DIR)
+	@status=0; python3 $(KIT_DRC) --path=$(abspath $(XTALK_HANDOFF))/6_final.gds --topcell=$(TOP) \
+	    --run_dir=$(abspath $(DENSITY_DIR))/run --density_only --density_thr=4 > $(DENSITY_DIR)/density.log 2>&1 \
+	    || status=$$?; \
+	grep -E 'Density %|Violated rules|completed in' $(DENSITY_DIR)/density.log | sed 's/^.*Memory Usage ([0-9]*K) : //'; \
+	grep -q 'completed in' $(DENSITY_DIR)/density.log || { echo "density-report: the deck did not finish" >&2; exit 2; }; \
+	exit $$status
 
 # RELEASE
 # The release bars allow nothing open, so signoff/pending and tb/pending must be empty or absent. Each release run

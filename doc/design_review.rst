@@ -762,10 +762,12 @@ release 1.2 layout (L12-c).
      - Run the full deck on the handed-off layout and fix every marker at its
        cause.
      - Sign-off run of signoff/mrigal_frm_drc.toml.
-     - On L13-a (patience 8, 2 h 28 min): 0 markers from 862 rules, main and
-       extra (release 1.3 record). On L12-c the front-end part had hit
-       sign-off's 180-minute time-out. The run on L13-b, the handed-off
-       layout, is in the release 1.3 record.
+     - Done: on L13-b, the handed-off layout (patience 8, 2 h 15 min), and
+       on L13-a (2 h 28 min): 0 markers from 862 rules, main and extra. On
+       L12-c the front-end part had hit sign-off's 180-minute time-out.
+       Sign-off's deck leaves density out; the kit's density rules fail
+       the chip-level minimums on the unfilled block (listed, integration
+       notes).
    * - T7
      - medium
      - Hold holds by +0.077 ns at the fast corner with every coupling

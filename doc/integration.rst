@@ -444,8 +444,19 @@ supply grid uses Metal1, Metal4, Metal5 and TopMetal1. The block has nothing on
 TopMetal2, which belongs to the chip. The chip may route TopMetal2 over the
 whole block, but must land TopVia2 only in the tap landings, because the
 block's signals also use TopMetal1. The chip places nothing of its own inside
-the die outline below TopMetal2. The GDS is filled, so the chip's density
-checks see the block as finished.
+the die outline below TopMetal2.
+
+The GDS has filler and decap cells in every row gap but no metal or Activ
+fill. The kit's density rules (``make density-report``, which sign-off's
+deck leaves out) on L13-b give, over the block taken alone as a die: Activ
+33.0% (minimum 35%), GatPoly 21.1% (15%), Metal1 31.4%, Metal2 17.9%, Metal3
+21.0%, Metal4 24.6%, Metal5 32.2% (35% each), TopMetal1 6.2% and TopMetal2 0%
+(25% each), and 36, 27 and 18 of the 800 um windows below 25% on Metal2,
+Metal3 and Metal4. These are chip rules, and the chip's fill step must fill
+the block's area on every layer up to TopMetal1, keeping the kit's fill
+spacing to the block's shapes. Fill adds capacitance to the block's nets that
+its SPEF views, its timing and its crosstalk figures do not hold; the chip's
+extraction with fill must time the block again.
 
 
 Hand-off views
@@ -466,7 +477,8 @@ committed in ``handoff/`` at the root of the repository, and those of releases
      - Content
      - Built by
    * - GDS
-     - Layout with the kit's cells and macros merged and metal fill
+     - Layout with the kit's cells and macros merged, filler and decap cells;
+       no metal or Activ fill
      - ``make handoff``
    * - LEF abstract
      - Outline, pins, TopMetal1 supply pins and obstructions

@@ -319,8 +319,48 @@ The same run on L13-a (started 19:39, 2 h 28 min) passed with no marker from 862
 (lines of its ``report.json``; the DEF's SHA-256 is L13-a's, whose MD5 is 7e410000). Sign-off's deck leaves
 density out, and the macros are the kit's black boxes.
 
-The front-end part took 2 h 15 min of it (19:52 to 22:07), the latch-up part 1 h 50 min. The run on L13-b, the
-layout that release 1.3 hands off, started at 23:00 (``make signoff-drc``).
+The front-end part took 2 h 15 min of it (19:52 to 22:07), the latch-up part 1 h 50 min.
+
+The run on L13-b, the layout that release 1.3 hands off (``make signoff-drc``, at 52473ba, started 23:00, 2 h
+15 min), passed the same way:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed
+           note: black boxes, not checked inside: RM_IHPSG13_2P_1024x32_c2_bm_bist, RM_IHPSG13_2P_512x16_c2_bm_bist, RM_IHPSG13_2P_512x32_c2_bm_bist (the kit's)
+           note: density was not checked
+   SIGNOFF PARTIAL mrigal_frm_drc (not signed off): 1 passed; not run: lock, design, bench, ...
+
+   "seconds": 8105.6, "drc_violations": 0, "ran 862 KLayout rules"
+   "build/flow/results/final_xtalk/6_final.def": "8fb28954580aaa8d70e9457057fa971ef7193d2aaa621a2ac32390f5c0c68113"
+
+(the DEF's SHA-256 is L13-b's, MD5 372babd8). No marker needed a fix.
+
+Density
+-------
+
+Sign-off's deck leaves density out. The kit's density rules (``make density-report``, its ``run_drc.py
+--density_only`` on L13-b's GDS, 28 min) fail, because the block has filler and decap cells but no metal or Activ
+fill, and the rules are the chip's, judged here over the block alone:
+
+.. code-block:: text
+
+   Activ      Density % = 33.00%  [Min = 35.00%,  Max = 55.00%]
+   GatPoly    Density % = 21.07%  [Min = 15.00%]
+   Metal1     Density % = 31.44%  [Min = 35.00%,  Max = 60.00%]
+   Metal2     Density % = 17.89%  [Min = 35.00%,  Max = 60.00%]
+   Metal3     Density % = 21.00%  [Min = 35.00%,  Max = 60.00%]
+   Metal4     Density % = 24.64%  [Min = 35.00%,  Max = 60.00%]
+   Metal5     Density % = 32.21%  [Min = 35.00%,  Max = 60.00%]
+   TopMetal1  Density % =  6.23%  [Min = 25.00%,  Max = 70.00%]
+   TopMetal2  Density % =  0.00%  [Min = 25.00%,  Max = 70.00%]
+   Violated rules are : {'AFil.g', 'M4Fil.h', 'M1.j', 'M5.j', 'TM1.c', 'M4.j', 'TM2.c', 'M2Fil.h', 'M3.j', 'M3Fil.h', 'M2.j'}
+
+The window rules M2Fil.h, M3Fil.h and M4Fil.h (25% in any 800 um square) fail in 36, 27 and 18 windows. This is
+open: the integration notes had said that the GDS was filled, which was wrong, and now tell the chip team to fill
+the block's area and to time the block again with the fill extracted. No fill was drawn in this release, because
+fill changes every net's capacitance, and with it timing, the glitch check and the views, which would all have to
+run again.
 
 Bench
 -----
