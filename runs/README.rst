@@ -316,3 +316,15 @@ placed standard cells over the core. The routing runs 1 to 9 are in the routing 
      - 0 (main rules)
      - 46,264 cells / 51.76%, 111 spare gates used
      - `release 1.3 <release_1_3.rst>`__
+   * - release 1.3
+     - 054b653 (clean clone, empty build; layouts byte-equal to L11-j, L12-c and L13-b)
+     - ``make release``: three layouts, views, whole sign-off runs of three configurations at the release bars
+       (SIGNOFF PASS, record 17 of 17 each), own checks on every layout, glitch check, delay bound and view check
+       on L13-b, reports (2 h 6 min); ``make signoff-drc`` on L13-b: 0 markers from 862 rules
+     - +0.662 (sign-off)
+     - 0
+     - +0.077 (sign-off, fast)
+     - 0
+     - 0 (main and extra rules)
+     - 46,264 cells / 51.76%, 111 spare gates used
+     - `release 1.3 <release_1_3.rst>`__

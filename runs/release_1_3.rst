@@ -381,8 +381,8 @@ Power integrity
   (engine 1 8.9%), a shortfall in every region that no decap in this outline can close (specification,
   Decoupling).
 
-Clean rebuild
--------------
+Clean rebuild of L13-a
+----------------------
 
 ``make signoff`` in a clean clone of 6359b22 with an empty ``build/`` (started 20:18) rebuilt the three layouts
 byte-equal to those judged here (DEF md5 caa6f3ce for L11-j, 020ac6e9 for L12-c and 7e410000 for L13-a), and its
@@ -407,7 +407,36 @@ L13-a, and ended with exit 0 after 2 h 6 min, its one failed item printed as ope
    PASS xtalk_hold_func 0.0043 0 factors 2/0, 0 failing endpoints, TNS 0.0000 ns, sign-off 0.076773 ns
    PASS liberty_views 0.0341 0.075 worst against its tolerance: shift_slow inputs_hold ingress1_valid, over 5 views
 
-``make release`` was not run, because it refuses the open row.
+``make release`` was not run, because it refused the open row.
+
+Release run
+-----------
+
+``make release`` in a clean clone of 054b653 with an empty ``build/`` (started 23:36, 2 h 6 min, exit 0) rebuilt
+the three layouts byte-equal to those judged here (DEF md5 caa6f3ce for L11-j, 020ac6e9 for L12-c and 372babd8
+for L13-b), ran every configuration at sign-off's release bars, and compared each with its record:
+
+.. code-block:: text
+
+   SIGNOFF PASS mrigal_frm: 32 passed; not applicable: frozen, levels
+   SIGNOFF PASS mrigal_frm_eco: 33 passed; not applicable: levels
+   SIGNOFF PASS mrigal_frm_xtalk: 33 passed; not applicable: levels
+   PASS  record       17 of 17 items passed, 0 s
+
+It then passed every own check on all three layouts, and on L13-b the glitch check, the delay bound and the view
+check, with the figures of the L13-b section above:
+
+.. code-block:: text
+
+   PASS noise_class_B 0.99 1.00 worst u_engine0.bus_en at rebuffer6576/A (bist, fast, held 1, circuit level): 0.384 V against 0.388 V
+   PASS noise_class_D 1.73 1.00 worst u_engine0._0638_ at u_engine0.u_ctrl._1316_/A2 (func, slow, held 1): 0.609 V against 0.352 V; 0 of 41025 nets fail in some mode
+   PASS noise_circuit 0 0 circuit-level decks that gave no peak, of 520 run (2 of them with Gear integration after the trapezoidal rule stalled)
+   PASS xtalk_setup_func 0.3658 0 factors 2/0, 0 failing endpoints, TNS 0.0000 ns, sign-off 0.662326 ns
+   PASS xtalk_hold_func 0.0044 0 factors 2/0, 0 failing endpoints, TNS 0.0000 ns, sign-off 0.076604 ns
+   PASS liberty_views 0.0341 0.075 worst against its tolerance: shift_slow inputs_hold ingress1_valid, over 5 views
+
+The full DRC deck is not part of ``make release`` (it runs for over two hours on one core); its run on L13-b is in
+the section The kit's full DRC deck. Release 1.3 is 054b653 with the document commits after it.
 
 The kit's full deck on L13-a (``signoff run signoff/mrigal_frm_drc.toml --only drc``, started 19:39): the main
 rules and five of the six parts of the extra rules gave no marker, as on L12-c (the latch-up part took 1 h 50 min);
