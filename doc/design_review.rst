@@ -904,3 +904,184 @@ are the findings. Each fix is in the section as it now stands.
        estimate is named as made before detailed routing.
      - Noise check; reading.
      - Done.
+
+Review of release 1.3
+=====================
+
+Release 1.3 (layout L13-b) and its record were read as a chip team receiving
+the block would read them; no flow was run for that reading. Rows U1 to U3
+are its findings. Release 1.4 answers U1 and U2 on the release 1.3 layout;
+U3 stays open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 7 25 25 18 20
+
+   * - No.
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+     - State
+   * - U1
+     - high
+     - The block has no metal or Activ fill. The kit's density rules fail
+       over it on Activ (33.0% against 35%), Metal1 to Metal5 (Metal2 17.9%)
+       and TopMetal1 (6.2% against 25%), and in 36, 27 and 18 windows of
+       800 um on Metal2 to Metal4, so every timing, glitch and view figure
+       rests on a layout that will not be built.
+     - Fill Activ, GatPoly, Metal1 to Metal5 and TopMetal1 to the kit's
+       rules without moving a cell or a wire; time, glitch-check and write
+       the views with the fill's capacitance; run sign-off's density check
+       on the filled GDS; show whether sign-off's extraction counts fill.
+     - Release 1.4 record.
+     - Open.
+   * - U2
+     - medium
+     - The thinnest margins of release 1.3 are 1 mV of glitch on
+       ``xtalk_repeat_9``, 4 mV on ``u_engine0.bus_en`` and +0.004 ns of
+       hold under the delay bound. Fill adds capacitance to every net, and a
+       floating tile between two wires couples them.
+     - Judge each with the fill, and fix one that falls below its bar at
+       its cause as a metal-only change.
+     - Release 1.4 before-and-after table.
+     - Open.
+   * - U3
+     - medium
+     - The decap and the cells' own capacitance hold 18.3% of a cycle's
+       charge within 31 mV, and no transient analysis of the grid exists.
+     - Dynamic drop at peak load and a per-cycle current profile in the
+       hand-off, in a later release.
+     - Listed.
+     - Open, not part of release 1.4.
+
+Review of the fill plan
+=======================
+
+The plan in the specification's Fill section was reviewed before the fill
+stage was written by one reviewer who read only the requirements, the
+architecture plan, the earlier review and the plan, and worked cases on the
+L13-b GDS and DEF with KLayout (free area per layer, windows at the macro
+edges, the kit's rule tables and LVS layers). No fill was drawn and no
+extraction or timing was run for the review. Rows F1 to F12 are its
+findings; each fix is in the section as it now stands.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 7 25 25 18 20
+
+   * - No.
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+     - State
+   * - F1
+     - high
+     - A grounded tile adds its whole capacitance to the victim's ground and
+       hides the aggressors behind it, so the glitch check with grounded
+       fill errs low; a floating tile adds less ground and a bridge coupling.
+       ``xtalk_repeat_9`` has 1 mV. The kept-net rule left layers two away
+       open (a Metal5 tile over a Metal3 reset wire with Metal4 empty).
+     - Kept nets are kept clear on every layer from two below to two above,
+       and the nets whose release 1.3 glitch peak is within 10% of their bar
+       join them. The glitch check runs on the fill model and on the
+       extraction without fill, and the bridge is bounded by the fill
+       capacitance that each kept net gains.
+     - Glitch check on the filled layout; bridge bound.
+     - Open.
+   * - F2
+     - high
+     - Worst hold has early data and a late capture clock; the run without
+       fill and the run with grounded fill each have only one of them. The
+       clock nets still gain fill capacitance (about 1 ps a stage, reasoned),
+       against +0.004 ns.
+     - The delay bound times late paths with the fill counted twice and
+       early paths with no fill, which holds the mixed case.
+     - Delay bound with fill.
+     - Open.
+   * - F3
+     - high
+     - A tile over six tracks of a bus switching against the victim gives
+       the victim about 1.86 times the tile's capacitance; grounded fill
+       gives 1 times, and the delay bound's factor of 2 does not reach it.
+     - As F2: the fill's capacitance is counted twice on the late side of
+       the delay bound, which bounds C_vf (1 + C_af / (C_vf + C_af)).
+     - Delay bound with fill.
+     - Open.
+   * - F4
+     - medium
+     - One net per tile puts about 10^5 nets into the SPEF that the netlist
+       does not have; the plan did not say how the fill reaches the timer,
+       the glitch check and the hand-off SPEF.
+     - The fill is folded into each node's ground capacitance by the
+       extraction itself (one grounded net that the SPEF does not list);
+       the small cases show the timer reading it. The hand-off SPEF is that
+       file.
+     - Fill cases; hand-off views.
+     - Open.
+   * - F5
+     - medium
+     - TopMetal1 at 28% has little room: at most 33.7% with 4.9 um spacing
+       before the trunk, pin and kept-net keep-outs, and 4.9 um is the rule
+       to TRANS, not to TopMetal1.
+     - TopMetal1 fill keeps 3.0 um (TM1Fil.c) and may lie over the macros,
+       which do not use TopMetal1.
+     - Density on the filled GDS.
+     - Open.
+   * - F6
+     - medium
+     - Metal5's free area lies in strips 4 to 5 um wide between the grid's
+       stripes; a fixed 5.2 um grid wastes most of it (bound 42.0% against a
+       target of 38%).
+     - Later passes place smaller tiles with an origin fitted to each gap,
+       and Metal5 fill may lie over the macros, which do not use Metal5.
+     - Density on the filled GDS.
+     - Open.
+   * - F7
+     - medium
+     - The kit's LVS deck joins the filler data type into the metal, Activ
+       and GatPoly layers, so the plan's statement that fill is no net is
+       wrong for that deck; no LVS of the filled layout was planned.
+     - Sign-off's LVS runs on the filled GDS in the release 1.4
+       configuration.
+     - Sign-off run of mrigal_frm_fill.
+     - Open.
+   * - F8
+     - medium
+     - The integration notes still tell the chip team to fill the block.
+     - The notes say the block arrives filled up to TopMetal1, and the chip
+       fills TopMetal2 only, keeping its spacing from the outline.
+     - Integration notes.
+     - Open.
+   * - F9
+     - low
+     - The plan claimed the wider of the kit's pattern and rule but did not
+       use it, and the kit's fill JSON and rule tables differ on metal fill
+       width and spacing.
+     - Each value names one source: limits from the rule tables, tile sizes
+       from the kit's fill patterns where they fit.
+     - Specification, Fill.
+     - Open.
+   * - F10
+     - low
+     - GatPoly fill 0.45 um from Activ fill breaks AFil.c as written (1.1 um
+       to GatPoly), though the deck checks it only against drawn GatPoly.
+     - GatPoly fill keeps 1.1 um from Activ fill.
+     - Specification, Fill; DRC on the filled GDS.
+     - Open.
+   * - F11
+     - low
+     - Activ needs about 0.175 mm2 of fill for 35.5% out of at most about
+       0.25 mm2 in the halos, so the margin is thin.
+     - The Activ figure is computed on the filled layout; below 35.5% the
+       record states the margin.
+     - Density on the filled GDS.
+     - Open.
+   * - F12
+     - low
+     - No grid origin, order of tiles or determinism was stated.
+     - Grids start at the die origin, the order is fixed, and two runs of
+       the stage are compared byte for byte.
+     - Fill stage record.
+     - Open.

@@ -2510,6 +2510,203 @@ fix is a metal-only ECO on the routed database of release 1.2, with its own
 sign-off configuration and targets set before its first routed run.
 
 
+Fill
+====
+
+Release 1.4 fills release 1.3's routed layout L13-b so that the block meets
+the kit's density rules on the layers it owns, and signs the filled layout off
+again. The fill moves no cell and changes no signal or supply wire: it is
+drawn only where the layer is empty, by a scripted stage on the routed
+database, and streamed into the design's top cell of the GDS. The plan below
+was reviewed before the stage was written (Mrigal-FRM design review, Review
+of the fill plan).
+
+Layers and shapes
+-----------------
+
+The block fills Activ, GatPoly, Metal1 to Metal5 and TopMetal1. TopMetal2
+belongs to the chip, and the chip fills it over the block. All fill is drawn
+on the kit's filler data type (22). The limits come from the kit's rule
+tables (main and extra rules). Tiles are as large as the rules allow, and
+smaller tiles take the gaps that the large ones leave.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 14 22 22
+
+   * - Layer
+     - Tiles, in the order drawn
+     - Fill to fill
+     - Fill to other shapes
+     - Kit's rules
+   * - Activ
+     - 5.0 x 5.0 on a 5.6 um grid, then 2.0 x 2.0 and 1.2 x 1.2 fitted to
+       each gap
+     - 0.6 um
+     - 0.5 um outside every cell outline, 1.1 um from NWell, GatPoly, Cont,
+       pSD, nSD:block and SalBlock, 0.42 um from Activ
+     - AFil.a 5.0 max, AFil.a1 1.0 min width, AFil.b 0.42, AFil.c 1.1,
+       AFil.c1 0.42, AFil.d 1.0
+   * - GatPoly
+     - 5.0 x 1.4 where Activ fill left room
+     - 3.6 um
+     - as Activ, and 1.1 um from Activ fill
+     - GFil.a 5.0 max, GFil.b 0.7 min width, GFil.c 0.8, GFil.d 1.1,
+       GFil.e 1.1, AFil.c 1.1
+   * - Metal1 to Metal5
+     - 5.0 x 5.0 on a 5.6 um grid, then 5.0 x 2.0, 2.0 x 5.0, 2.0 x 2.0 and
+       1.2 x 1.2 fitted to each gap
+     - 0.6 um
+     - 1.0 um
+     - MFil.a1 1.0 min width, MFil.a2 5.0 max, MFil.b 0.42, MFil.c 0.42
+   * - TopMetal1
+     - 8.0 x 8.0 on an 11.0 um grid, then 5.0 x 5.0 fitted to each gap
+     - 3.0 um
+     - 3.0 um
+     - TM1Fil.a 5.0 min width, TM1Fil.a1 10.0 max, TM1Fil.b 3.0,
+       TM1Fil.c 3.0
+
+The grids start at the die origin, the tiles are drawn in the order of the
+table, and the stage gives the same GDS on every run. The spacing of metal
+fill to other metal, 1.0 um, is over twice the rule's 0.42 um, to hold down
+the capacitance that fill adds to the routed nets. A first trial with the
+kit's own pattern sizes (4.0 um tiles with 1.2 um between them, Activ tiles
+of 3.4 um with 1.6 um) left Activ at 34.9%, Metal2 at 31.0% and Metal3 at
+32.9%, so the tiles were made as large and as close as the rules allow.
+GatPoly fill never lies on or near Activ fill, so no fill shape reads as a
+gate. The block's GatPoly is already at 21.1% against the kit's minimum of
+15%, and the little room that Activ fill leaves takes only a few tiles.
+
+Keep-outs
+---------
+
+Every keep-out is found by querying the routed database. Fill is kept out
+of:
+
+1. The macros: each SRAM outline grown by 2.0 um on Activ, GatPoly and
+   Metal1 to Metal4, the layers the SRAMs use. Over them, Metal5 and
+   TopMetal1 hold the block's own grid, and fill there keeps the spacing of
+   the table to it.
+2. The die edge: a band of 3.0 um inside the outline on every layer, where
+   the chip's own fill and wiring meet the block.
+3. The pins: each pin shape grown by 5.0 um, on its layer and on the layers
+   above and below it, where the chip's router lands.
+4. The clock trunk: each wire of the core clock from its pin to the tap
+   buffers, grown by 5.0 um on its layer and 3.0 um on the layers above and
+   below. Its width target is at least twice minimum, and its insertion and
+   skew were balanced without fill.
+5. Kept nets: every net of glitch classes A, B, C and E (held, clock and
+   crossing nets), and every net that the glitch check on L13-b simulated at
+   circuit level with a peak within 10% of its bar (36 nets of class D,
+   ``xtalk_repeat_9`` among them). The clock nets of the hold path that the
+   delay bound leaves at +0.004 ns are class C; its data nets gain fill only
+   on the late side, which slows them. Each wire is grown by 2.0 um on its own layer and by 1.0 um on
+   the two layers above and the two below. A floating tile between a held
+   net and an aggressor couples the two; the clock's skew was balanced
+   without fill; a crossing net is judged with no timing window. The net
+   list comes from the glitch check's classes and figures on L13-b, written
+   to a generated file by ``make fill-nets``; the stage takes their wires
+   from the database.
+6. The cells, for Activ and GatPoly: each cell outline grown by 0.5 um,
+   with the cells' own shapes kept at the spacings of the table. No device
+   layer is drawn over a cell.
+
+Every other shape of a layer, cells' Metal1 and supply wires included,
+keeps the spacing in the table above.
+
+Density
+-------
+
+The kit's minimum and maximum are 35% and 55% globally for Activ, 35% and
+60% for Metal1 to Metal5, 25% and 70% for TopMetal1, 15% minimum for
+GatPoly, and 25% to 65% (Activ) or 25% to 75% (metal) in every window of
+800 um. The targets leave a margin to each; the record gives what the
+filled layout reaches.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 20 20 20 22
+
+   * - Layer
+     - L13-b
+     - Global target
+     - Window target
+     - Margin to the kit
+   * - Activ
+     - 33.0%
+     - 35.5% to 50%
+     - 28% to 60%
+     - 0.5 points over the minimum: only the 0.71 mm2 outside cells and
+       macros can take Activ
+   * - GatPoly
+     - 21.1%
+     - 15% or more
+     - none
+     - 6 points
+   * - Metal1
+     - 31.4%
+     - 36% to 55%
+     - 28% to 70%
+     - 1 point: Metal1 inside the rows is cell metal and rails
+   * - Metal2 to Metal5
+     - 17.9% to 32.2%
+     - 38% to 55%
+     - 28% to 70%
+     - 3 points over the minimum, 5 under the maximum
+   * - TopMetal1
+     - 6.2%
+     - 28% to 60%
+     - none in the kit
+     - 3 points over the minimum
+
+Floating fill
+-------------
+
+The fill is floating. Tying each tile to VSS would need a via and a wire to
+the grid for every tile, which changes the supply wiring that release 1.3
+freezes and adds the grid's resistance to the tiles. The kit's LVS deck
+joins the filler data type into its layers, so the filled GDS is held to
+the database by sign-off's LVS like any other.
+
+Fill in timing
+--------------
+
+Sign-off extracts the database, and fill in the database is not read by its
+extraction (three small cases in tests/cases/fill, ``make fill-cases``), so
+the database of release 1.4 carries no fill and its fill is in the GDS. The
+project times the filled layout with its own fill-aware extraction: a copy
+of sign-off's database in which every metal fill tile is a shape of one
+grounded net, extracted with sign-off's command, rules and cut resistances.
+The extraction folds each tile's capacitance into the ground capacitance of
+the nodes beside it, and the SPEF lists no fill net.
+
+A floating tile f with capacitance C_vf to a victim v and C_f to everything
+else adds C_vf C_f / (C_vf + C_f) to the victim where its neighbours are
+quiet, less than the C_vf of a grounded tile. Where neighbours switch, the
+tile follows them: against the victim it adds up to
+C_vf (1 + C_af / (C_vf + C_af)), under 2 C_vf, and with the victim it adds
+more than nothing. Timing therefore uses three files:
+
+- The fill model (each tile grounded): setup and hold in every mode at both
+  corners, power, the hand-off SPEF and Liberty views, clock insertion and
+  skew.
+- The delay bound: late paths with the sign-off coupling counted twice and
+  the fill's capacitance counted twice (the extraction without fill plus
+  twice the difference), early paths with the coupling and the fill counted
+  zero times (the extraction without fill). This bounds the switching case
+  above and the mixed case of hold, early data against a late capture clock.
+- The extraction without fill, which is sign-off's own of the same layout.
+
+The glitch check is run with the fill model and, as on release 1.3, with
+the extraction without fill. Through a floating tile a victim gains at most
+the tile's own capacitance to it as coupling, so the bridge onto each kept
+net is bounded by the capacitance that the fill adds to it; the keep-outs
+keep that small, and the record states it per class and for the nets of
+review row U2.
+
+The README and the record say that sign-off's own timing leaves the fill
+out.
+
 References
 ==========
 
