@@ -216,8 +216,10 @@ $(VIEWS)/$(TOP).v: $(HANDOFF)/6_final.v
 RC_MAX = 1.12
 RC_MIN = 0.88
 
-$(VIEW_WORK)/$(TOP).odb $(VIEW_WORK)/$(TOP).nom.spef &: $(HANDOFF)/6_final.def scripts/handoff_parasitics.tcl
+$(VIEW_WORK)/$(TOP).odb $(VIEW_WORK)/$(TOP).nom.spef &: $(HANDOFF)/6_final.def scripts/handoff_parasitics.tcl \
+                                                    scripts/fill_model.tcl $(FILL_TILES_VIEW)
 	$(call view_step,LAYOUT_DEF=$< LAYOUT_DB=$(VIEW_WORK)/$(TOP).odb SPEF=$(VIEW_WORK)/$(TOP).nom.spef \
+	    $(if $(FILL_TILES_VIEW),FILL_TILES=$(FILL_TILES_VIEW)) \
 	    $(OPENROAD_VIEWS) scripts/handoff_parasitics.tcl,$(VIEW_WORK)/parasitics.log)
 
 $(VIEWS)/$(TOP).max.spef: $(VIEW_WORK)/$(TOP).nom.spef
@@ -229,7 +231,7 @@ $(VIEWS)/$(TOP).min.spef: $(VIEW_WORK)/$(TOP).nom.spef
 	grep -q '^\*C_UNIT $(RC_MIN) PF$$' $@
 
 $(VIEWS)/$(TOP).lef: $(HANDOFF)/6_final.odb scripts/handoff_abstract.tcl
-	$(call view_step,LAYOUT_ODB=$< ABSTRACT_LEF=$@ $(LAYOUT_SHELL) -threads $(THREADS) -exit scripts/handoff_abstract.tcl,\
+	$(call view_step,LAYOUT_ODB=$< ABSTRACT_LEF=$@ $(if $(FILL_BAND),ABSTRACT_FILL_BAND=$(FILL_BAND)) $(LAYOUT_SHELL) -threads $(THREADS) -exit scripts/handoff_abstract.tcl,\
 	    $(VIEW_WORK)/abstract.log)
 
 $(VIEWS)/$(TOP).%.sdc: $(VIEW_WORK)/$(TOP).odb $(VIEWS)/$(TOP).max.spef $(VIEWS)/$(TOP).min.spef $(SDC) scripts/handoff_sdc.tcl
@@ -411,7 +413,7 @@ xtalk-handoff: xtalk-eco
 	$(MAKE) --no-print-directory handoff HANDOFF=$(XTALK_HANDOFF) VIEWS=$(XTALK_VIEWS)
 
 xtalk-handoff-update: xtalk-handoff
-	$(MAKE) --no-print-directory handoff-update HANDOFF=$(XTALK_HANDOFF) VIEWS=$(XTALK_VIEWS) HANDOFF_COMMITTED=handoff
+	$(MAKE) --no-print-directory handoff-update HANDOFF=$(XTALK_HANDOFF) VIEWS=$(XTALK_VIEWS) HANDOFF_COMMITTED=handoff/release_1_3
 
 # The project's own checks on the layout of release 1.3, with sign-off's run of its configuration. The crosstalk
 # checks compare its routing with release 1.2's.
@@ -427,6 +429,147 @@ xtalk-tests-scripts:
 xtalk-handoff-reports:
 	$(MAKE) --no-print-directory -f tests/own_checks.mk handoff-reports $(XTALK_CHECKS)
 	cp $(BUILD)/checks_xtalk_eco/noise/noise_report.txt $(XTALK_VIEWS)/noise_report.txt
+
+# RELEASE 1.4: FILL
+# Release 1.3's routed layout filled on Activ, GatPoly, Metal1 to Metal5 and TopMetal1 (specification, Fill). The
+# keep-outs come from its database, the fill is drawn in the GDS alone, and the database, netlist and constraints are
+# release 1.3's. The project's own checks time the filled layout with the fill model, in a folder that stands in for
+# sign-off's run (sign-off's extraction reads no fill).
+FILL_HANDOFF = $(WORK_HOME)/results/final_fill
+FILL_CONFIG = signoff/$(TOP)_fill.toml
+FILL_VIEWS = $(BUILD)/handoff_fill
+FILL_WORK = $(BUILD)/fill
+FILL_KEPT_NETS = eco/fill/kept_nets.txt
+FILL_TILES = $(FILL_HANDOFF)/6_fill_tiles.txt
+FILL_SIGNOFF_RUN = $(BUILD)/signoff/$(TOP)_fill
+FILL_RUN = $(BUILD)/fill_run
+FILL_EDGE_BAND = 3.0
+FILL_PROCESSES ?= 8
+FILL_CORNERS = slow_1p08V_125C fast_1p32V_m40C typ_1p20V_25C
+
+.PHONY: fill fill-nets fill-cases fill-extract fill-handoff fill-handoff-update fill-timing fill-power \
+        fill-tests-scripts fill-handoff-reports fill-check-repeat
+
+# The kept nets come from the glitch check on release 1.3's layout: its classes and its report.
+fill-nets:
+	test -f $(BUILD)/checks_xtalk_eco/noise/noise_report.txt
+	mkdir -p $(FILL_WORK)
+	python3 scripts/noise_check.py $(NOISE_CHECK_INPUTS) --processes 8 --signoff-run $(BUILD)/signoff/$(TOP)_xtalk \
+	    --noise-spef $(BUILD)/checks_xtalk_eco/noise/noise.spef --netlist $(XTALK_HANDOFF)/6_final.v \
+	    --timing $(BUILD)/checks_xtalk_eco/noise_timing/timing_MODE_CORNER.tsv --layout $(XTALK_HANDOFF)/6_final.def \
+	    --work $(FILL_WORK)/classes --classes-out $(FILL_WORK)/classes.tsv
+	python3 scripts/fill_nets.py --classes $(FILL_WORK)/classes.tsv \
+	    --report $(BUILD)/checks_xtalk_eco/noise/noise_report.txt --out $(FILL_KEPT_NETS)
+
+NOISE_CHECK_INPUTS = --sdc $(SDC) --rtl rtl --margins tests/cases/noise/receiver_margins.tsv \
+                     --mismatch tests/cases/noise/mismatch.tsv --tie-resistance tests/cases/noise/driver_resistance.tsv
+
+$(FILL_HANDOFF)/6_final.gds $(FILL_TILES) &: $(XTALK_HANDOFF)/6_final.gds flow/fill_keepouts.tcl flow/fill.py \
+                                           $(FILL_KEPT_NETS) | xtalk-eco
+	rm -rf $(FILL_HANDOFF) && mkdir -p $(FILL_HANDOFF) $(FILL_WORK)
+	FILL_DEF=$(XTALK_HANDOFF)/6_final.def FILL_KEPT_NETS=$(FILL_KEPT_NETS) FILL_KEEPOUTS=$(FILL_WORK)/keepouts.txt \
+	    openroad -no_splash -threads 4 -exit flow/fill_keepouts.tcl > $(FILL_WORK)/keepouts.log 2>&1 \
+	    || { tail -5 $(FILL_WORK)/keepouts.log; exit 1; }
+	grep '^fill_keepouts:' $(FILL_WORK)/keepouts.log
+	$(PYTHON_EXE) flow/fill.py --gds $(XTALK_HANDOFF)/6_final.gds --keepouts $(FILL_WORK)/keepouts.txt --top $(TOP) \
+	    --out-gds $(FILL_HANDOFF)/6_final.gds.part --tiles $(FILL_TILES).part --processes $(FILL_PROCESSES) \
+	    | tee $(FILL_WORK)/fill.log
+	grep -q 'tile list sha256' $(FILL_WORK)/fill.log
+	cp -p $(foreach f,odb def v sdc,$(XTALK_HANDOFF)/6_final.$(f)) $(FILL_HANDOFF)/
+	mv $(FILL_TILES).part $(FILL_TILES)
+	mv $(FILL_HANDOFF)/6_final.gds.part $(FILL_HANDOFF)/6_final.gds
+
+fill: $(FILL_HANDOFF)/6_final.gds
+
+# The stage twice: the second run's GDS and tiles must equal the first's
+fill-check-repeat: fill
+	mkdir -p $(FILL_WORK)/repeat
+	$(PYTHON_EXE) flow/fill.py --gds $(XTALK_HANDOFF)/6_final.gds --keepouts $(FILL_WORK)/keepouts.txt --top $(TOP) \
+	    --out-gds $(FILL_WORK)/repeat/6_final.gds --tiles $(FILL_WORK)/repeat/tiles.txt --processes 12 \
+	    > $(FILL_WORK)/repeat/fill.log 2>&1
+	cmp $(FILL_HANDOFF)/6_final.gds $(FILL_WORK)/repeat/6_final.gds
+	cmp $(FILL_TILES) $(FILL_WORK)/repeat/tiles.txt
+	@echo "fill-check-repeat: the stage repeats exactly at $(FILL_PROCESSES) and 12 processes"
+
+# The small cases: sign-off's extraction without fill, with fill in the database, and with the fill model, and
+# the timer's capacitance of each net after reading the result
+FILL_CASES = $(FILL_WORK)/cases
+fill-cases:
+	mkdir -p $(FILL_CASES)
+	python3 tests/cases/fill/make_cases.py $(FILL_CASES)
+	@for run in plain:cases.def: database:cases_fills.def: model:cases.def:$(FILL_CASES)/tiles.txt; do \
+	    name=$${run%%:*}; rest=$${run#*:}; def=$${rest%%:*}; tiles=$${rest#*:}; \
+	    CASE_DEF=$(FILL_CASES)/$$def CASE_SPEF=$(FILL_CASES)/$$name.spef CASE_TILES=$$tiles \
+	        openroad -no_splash -exit scripts/fill_cases.tcl > $(FILL_CASES)/$$name.log 2>&1 \
+	        || { tail -5 $(FILL_CASES)/$$name.log; exit 1; }; \
+	    echo "$$name: $$(grep -h '^fill_cases: timer' $(FILL_CASES)/$$name.log | awk '{printf "%s %s fF  ", $$4, $$5}')"; \
+	done
+
+# THE FILL MODEL
+# Stands in for sign-off's run of the filled layout in the own checks: its layout/final.odb carries the fill model,
+# parasitics/ the fill-aware files, with the late and early files of the delay bound, and every other entry is a
+# link to sign-off's run.
+fill-extract: $(FILL_RUN)/fill_model.txt
+
+$(FILL_RUN)/fill_model.txt: $(FILL_SIGNOFF_RUN)/layout/final.odb $(FILL_TILES) scripts/fill_extract.tcl \
+                            scripts/fill_model.tcl scripts/fill_spef.py
+	rm -rf $(FILL_RUN) && mkdir -p $(FILL_RUN)
+	SIGNOFF_RUN=$(FILL_SIGNOFF_RUN) FILL_TILES=$(FILL_TILES) FILL_RUN=$(FILL_RUN).part \
+	    openroad -no_splash -threads 4 -exit scripts/fill_extract.tcl > $(FILL_WORK)/extract.log 2>&1 \
+	    || { grep '^FAIL' $(FILL_WORK)/extract.log || tail -5 $(FILL_WORK)/extract.log; exit 1; }
+	grep -E '^fill_(model|extraction):' $(FILL_WORK)/extract.log
+	python3 scripts/fill_spef.py --without $(FILL_SIGNOFF_RUN)/parasitics/typ_1p20V_25C.spef \
+	    --with $(FILL_RUN).part/parasitics/nominal.spef --out $(FILL_RUN).part/parasitics/late.nominal.spef \
+	    --nets $(FILL_KEPT_NETS) | tee $(FILL_WORK)/fill_spef.log
+	@for corner in $(FILL_CORNERS); do \
+	    unit=$$(grep -m1 '^\*C_UNIT' $(FILL_SIGNOFF_RUN)/parasitics/$$corner.spef); \
+	    sed "0,/^\*C_UNIT 1 PF$$/s//$$unit/" $(FILL_RUN).part/parasitics/late.nominal.spef \
+	        > $(FILL_RUN).part/parasitics/$$corner.late.spef; \
+	    grep -q "^$$(printf '%s' "$$unit" | sed 's/[*]/[*]/')$$" $(FILL_RUN).part/parasitics/$$corner.late.spef || exit 1; \
+	    ln -s $(abspath $(FILL_SIGNOFF_RUN))/parasitics/$$corner.spef $(FILL_RUN).part/parasitics/$$corner.early.spef; \
+	done
+	@for entry in $(FILL_SIGNOFF_RUN)/*; do \
+	    case $$(basename $$entry) in layout|parasitics) ;; *) ln -s $(abspath $$entry) $(FILL_RUN).part/ ;; esac; done
+	rm -rf $(FILL_RUN) && mv $(FILL_RUN).part $(FILL_RUN)
+
+# Setup and hold in every mode at both corners, with the fill model and with sign-off's extraction without fill
+FILL_TIMING = $(FILL_WORK)/timing
+fill-timing: fill-extract
+	mkdir -p $(FILL_TIMING)
+	@printf '%s\n' $(foreach r,fill:$(FILL_RUN) nofill:$(FILL_SIGNOFF_RUN),$(foreach m,func shift bist,$(foreach c,slow fast,$(r):$(m):$(c)))) \
+	    | tr : ' ' | xargs -P 3 -L 1 sh -c 'SIGNOFF_RUN=$$1 TIMING_MODE=$$2 TIMING_CORNER=$$3 \
+	        TIMING_OUT=$(FILL_TIMING)/$$0_$$2_$$3.tsv timeout 1800 openroad -no_splash -threads 4 -exit \
+	        scripts/fill_timing.tcl > $(FILL_TIMING)/$$0_$$2_$$3.log 2>&1 || { tail -3 $(FILL_TIMING)/$$0_$$2_$$3.log; exit 1; }'
+	@{ printf 'run\tmode\tcorner\tside\tparasitics\tworst_ns\ttns_ns\tfailing\n'; \
+	   for f in $(FILL_TIMING)/fill_*.tsv $(FILL_TIMING)/nofill_*.tsv; do \
+	       sed "s/^/$$(basename $$f .tsv | cut -d_ -f1)\t/" $$f; done; } > $(FILL_TIMING)/summary.tsv
+	@column -t -s "$$(printf '\t')" $(FILL_TIMING)/summary.tsv
+	@! awk -F'\t' 'NR > 1 && $$6 < 0 { bad = 1 } END { exit !bad }' $(FILL_TIMING)/summary.tsv \
+	    || { echo "FAIL fill_timing: negative slack with or without fill"; exit 1; }
+
+# Hand-off views of the filled layout: its GDS, the fill model's parasitics and the views timed on them, and a LEF
+# that obstructs the filled layers
+fill-handoff: fill
+	$(MAKE) --no-print-directory handoff HANDOFF=$(FILL_HANDOFF) VIEWS=$(FILL_VIEWS) FILL_TILES_VIEW=$(FILL_TILES) \
+	    FILL_BAND=$(FILL_EDGE_BAND)
+
+fill-handoff-update: fill-handoff
+	$(MAKE) --no-print-directory handoff-update HANDOFF=$(FILL_HANDOFF) VIEWS=$(FILL_VIEWS) HANDOFF_COMMITTED=handoff \
+	    FILL_TILES_VIEW=$(FILL_TILES) FILL_BAND=$(FILL_EDGE_BAND)
+
+# The project's own checks on the filled layout, on the fill model
+FILL_CHECKS = FINAL_DIR=$(FILL_HANDOFF) SIGNOFF_RUN=$(FILL_RUN) CHECKS=$(BUILD)/checks_fill VIEWS=$(FILL_VIEWS) \
+              HANDOFF_DIR=$(FILL_VIEWS) DESIGN_JSON=$(ECO_DESIGN) SIGNOFF_CONFIG=$(FILL_CONFIG) \
+              NOISE_PREVIOUS_DEF=$(ECO_HANDOFF)/6_final.def
+
+fill-tests-scripts: fill-extract
+	@failed=0; $(MAKE) --no-print-directory tests-scripts $(FILL_CHECKS) || failed=1; \
+	$(MAKE) --no-print-directory -f tests/own_checks.mk check-si $(FILL_CHECKS) || failed=1; \
+	$(MAKE) --no-print-directory fill-timing || failed=1; exit $$failed
+
+fill-handoff-reports:
+	$(MAKE) --no-print-directory -f tests/own_checks.mk handoff-reports $(FILL_CHECKS)
+	cp $(BUILD)/checks_fill/noise/noise_report.txt $(FILL_VIEWS)/noise_report.txt
 
 # SIGN-OFF
 # The committed hand-off views are compared with a fresh build of them. Each release's layout is signed off with its
@@ -450,7 +593,7 @@ signoff: layout eco xtalk-eco
 # one core for over three hours on this die, so it has a target and a configuration of its own.
 DRC_CONFIG = signoff/$(TOP)_drc.toml
 
-signoff-drc: xtalk-eco
+signoff-drc: fill
 	signoff run $(DRC_CONFIG) --only drc
 
 # THE KIT'S DENSITY RULES

@@ -1,5 +1,6 @@
 # Usage: openroad -exit scripts/handoff_parasitics.tcl, with LAYOUT_DEF, LAYOUT_DB and SPEF set. Reads the final
-# DEF, keeps it as a database for the other hand-off steps and writes its parasitics at nominal RC.
+# DEF, keeps it as a database for the other hand-off steps and writes its parasitics at nominal RC. With FILL_TILES
+# set, the fill model of those tiles is added first (specification, Fill in timing).
 # Extraction takes the kit's OpenRCX rules and the technology LEF's via resistances, as sign-off's does, so that
 # the corners made from this file by scaling equal sign-off's.
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
@@ -13,6 +14,10 @@ foreach sram {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_512x16_c2_bm_bist RM
   read_lef $sram_dir/lef/$sram.lef
 }
 read_def $::env(LAYOUT_DEF)
+if {[info exists ::env(FILL_TILES)] && $::env(FILL_TILES) ne ""} {
+  source [file join [file dirname [info script]] fill_model.tcl]
+  add_fill_model $::env(FILL_TILES)
+}
 write_db $::env(LAYOUT_DB)
 
 # PARASITICS

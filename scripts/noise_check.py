@@ -2140,6 +2140,7 @@ def main():
     parser.add_argument("--victims", help="judge only the nets whose names match this expression")
     parser.add_argument("--simulator", default="ngspice", help="circuit simulator, run as SIMULATOR -b DECK")
     parser.add_argument("--report-net", action="append", default=[], help="a net whose figures the report lists")
+    parser.add_argument("--classes-out", help="write each net's strictest class over the modes to this file and stop")
     args = parser.parse_args()
     started = time.time()
     try:
@@ -2149,6 +2150,25 @@ def main():
         return 2
     note(f"noise: {time.time() - started:.0f} s on {args.processes} processes")
     return status
+
+
+def write_classes(path, classes, problems, names, modes):
+    """Each net's strictest class over the modes, for the fill stage's keep-outs."""
+    if problems:
+        raise CheckError(f"{len(problems)} problems in the classes, the first: {problems[0]}")
+    order = "ABCED"
+    counts = collections.Counter()
+    with open(path, "w") as text:
+        text.write("# net\tclass (strictest over " + ", ".join(modes) + ")\n")
+        for name in names:
+            found = [classes[mode]["nets"][name][0] for mode in modes]
+            if None in found:
+                raise CheckError(f"net {name} has no class in {modes[found.index(None)]}")
+            strictest = min(found, key=order.index)
+            counts[strictest] += 1
+            text.write(f"{name}\t{strictest}\n")
+    note("noise: classes written: " + ", ".join(f"{key} {counts[key]}" for key in order))
+    return 0
 
 
 def run(args, started):
@@ -2239,6 +2259,8 @@ def run(args, started):
     connectivity = Connectivity(netlist, libraries[corners[0]])
     syncs = synchronizers(args.rtl, netlist)
     classes, class_problems, untraced = classify(connectivity, syncs, facts, names, modes, corners)
+    if args.classes_out:
+        return write_classes(args.classes_out, classes, class_problems, names, modes)
     blocked = blocked_receivers(connectivity, facts, modes, corners)
     note("noise: receiver pins blocked by a held input of their cell: "
          + ", ".join(f"{len(blocked[mode])} in {mode}" for mode in modes))

@@ -43,7 +43,9 @@ foreach side {max min} {
     refuse "no worst $side slack in $facts"
   }
   set worst [expr {[sta::worst_slack_cmd $side] * 1e9}]
-  if {abs($worst - [dict get $reference $side]) > 0.0005} {
+  if {[fill_model_run $run]} {
+    puts "noise_timing: worst $side slack [format %.4f $worst] ns with the fill model, sign-off has [dict get $reference $side] ns without fill"
+  } elseif {abs($worst - [dict get $reference $side]) > 0.0005} {
     refuse "worst $side slack [format %.4f $worst] ns, sign-off has [dict get $reference $side] ns"
   }
 }

@@ -42,6 +42,12 @@ proc read_signoff_spef {spef args} {
   sta::set_path_divider /
 }
 
+# A run folder that the fill-aware extraction wrote (scripts/fill_extract.tcl) holds sign-off's timing facts of the
+# same layout without fill, so its sessions give other slacks than those facts.
+proc fill_model_run {run} {
+  return [file exists $run/fill_model.txt]
+}
+
 proc signoff_spef {run corner} {
   return $run/parasitics/[corner_name $corner].spef
 }

@@ -111,10 +111,14 @@ if {![sta::crpr_enabled]} {
   refuse "common path pessimism removal is off"
 }
 set reproduced [ns [sta::worst_slack_cmd $side]]
-if {abs($reproduced - $signoff_worst) > 0.0005 && $sdc eq "$repository/constraints/mrigal_frm.sdc"} {
-  refuse "worst $check slack $reproduced ns at factor 1, sign-off has $signoff_worst ns"
+if {[fill_model_run $run]} {
+  puts "INFO $name session with the fill model: worst $check slack $reproduced ns at factor 1, sign-off $signoff_worst ns without fill"
+} else {
+  if {abs($reproduced - $signoff_worst) > 0.0005 && $sdc eq "$repository/constraints/mrigal_frm.sdc"} {
+    refuse "worst $check slack $reproduced ns at factor 1, sign-off has $signoff_worst ns"
+  }
+  puts "INFO $name session reproduces sign-off's worst $check slack: $reproduced ns, sign-off $signoff_worst ns"
 }
-puts "INFO $name session reproduces sign-off's worst $check slack: $reproduced ns, sign-off $signoff_worst ns"
 
 proc wire_totals {} {
   set scene [sta::cmd_scene]
@@ -230,18 +234,32 @@ foreach item $runs {
     }
   }
 
+  # With the fill model, late paths read the extraction without fill plus twice the fill's capacitance and early
+  # paths the extraction without fill (specification, Fill in timing).
+  set late_spef $spef
+  set early_spef $spef
+  if {[fill_model_run $run] && $parasitics eq "signoff"} {
+    set late_spef [file rootname $spef].late.spef
+    set early_spef [file rootname $spef].early.spef
+    foreach file [list $late_spef $early_spef] {
+      if {![file readable $file]} {
+        refuse "missing the fill model's $file"
+      }
+    }
+  }
+
   # The timer refuses a negative factor. The nearest it takes is 0.
   set note ""
-  if {[catch { read_factored $spef max $late } message]} {
+  if {[catch { read_factored $late_spef max $late } message]} {
     refuse "late factor $late: $message"
   }
-  if {[catch { read_factored $spef min $early } message]} {
+  if {[catch { read_factored $early_spef min $early } message]} {
     if {$message ne "STA-0572"} {
       refuse "early factor $early: $message"
     }
     set note "early factor $early refused by the timer (STA-0572, not a positive float), 0 used"
     set early 0
-    if {[catch { read_factored $spef min $early } message]} {
+    if {[catch { read_factored $early_spef min $early } message]} {
       refuse "early factor 0: $message"
     }
   }
@@ -252,7 +270,7 @@ foreach item $runs {
   # PARASITICS CHECK
   lassign [wire_totals] early_wire late_wire
   set coupling [expr {($late_wire - $early_wire) / ($late - $early)}]
-  if {$parasitics eq "signoff"} {
+  if {$parasitics eq "signoff" && ![fill_model_run $run]} {
     set expected_late [expr {$nominal_wire + ($late - 1) * $coupling}]
     if {abs($late_wire - $expected_late) > 0.005 * $nominal_wire} {
       refuse "run $label: late wire capacitance [format %.2f $late_wire] pF, expected [format %.2f $expected_late] pF\
