@@ -144,7 +144,7 @@ HANDOFF = $(WORK_HOME)/results/final
 
 layout: flow-eco
 	mkdir -p $(HANDOFF)
-	cp -p $(foreach f,odb def gds v sdc,$(ECO_RESULTS)/6_final.$(f)) $(HANDOFF)/
+	$(call copy_changed,$(foreach f,odb def gds v sdc,$(ECO_RESULTS)/6_final.$(f)),$(HANDOFF))
 
 # LAYOUT REPORTS
 # Timing of the routed design in each mode at both corners, and a picture of it. They report on the layout as it
@@ -165,6 +165,12 @@ layout-picture:
 	mkdir -p $(LAYOUT_REPORTS)
 	LAYOUT_DEF=$(ECO_RESULTS)/6_final.def LAYOUT_PNG=$(LAYOUT_REPORTS)/6_final.png QT_QPA_PLATFORM=offscreen \
 	    openroad -no_splash -exit scripts/layout_picture.tcl
+
+# Copies files into a folder where they differ from the copy there, so that a run reading that folder at the same
+# time never sees a file rewritten. $(1) files, $(2) folder.
+define copy_changed
+	@for file in $(1); do cmp -s $$file $(2)/$$(basename $$file) || cp -p $$file $(2)/ || exit 1; done
+endef
 
 # HAND-OFF VIEWS
 # What chip integration reads, built under build/handoff from the layout in the hand-off folder as it stands. Only
@@ -324,7 +330,7 @@ $(SPARE_FINAL): $(HANDOFF)/6_final.odb flow/spare_eco.tcl
 
 eco: $(SPARE_FINAL) $(ECO_SYNTH_NETLIST)
 	mkdir -p $(ECO_HANDOFF)
-	cp -p $(foreach f,odb def gds v sdc,$(SPARE_RESULTS)/6_final.$(f)) $(ECO_HANDOFF)/
+	$(call copy_changed,$(foreach f,odb def gds v sdc,$(SPARE_RESULTS)/6_final.$(f)),$(ECO_HANDOFF))
 
 # Hand-off views of the ECO layout, built by the same rules into their own folder
 eco-handoff: eco
@@ -406,7 +412,7 @@ $(XTALK_FINAL): $(ECO_HANDOFF)/6_final.odb $(ECO_HANDOFF)/6_final.sdc flow/xtalk
 
 xtalk-eco: $(XTALK_FINAL) $(ECO_SYNTH_NETLIST)
 	mkdir -p $(XTALK_HANDOFF)
-	cp -p $(foreach f,odb def gds v sdc,$(XTALK_RESULTS)/6_final.$(f)) $(XTALK_HANDOFF)/
+	$(call copy_changed,$(foreach f,odb def gds v sdc,$(XTALK_RESULTS)/6_final.$(f)),$(XTALK_HANDOFF))
 
 # Hand-off views of the layout of release 1.3, built by the same rules into their own folder
 xtalk-handoff: xtalk-eco
@@ -448,7 +454,7 @@ FILL_PROCESSES ?= 8
 FILL_CORNERS = slow_1p08V_125C fast_1p32V_m40C typ_1p20V_25C
 
 .PHONY: fill fill-nets fill-cases fill-extract fill-handoff fill-handoff-update fill-timing fill-power \
-        fill-tests-scripts fill-handoff-reports fill-check-repeat
+        fill-tests-scripts fill-handoff-reports fill-check-repeat fill-bridge selftest-fill
 
 # The kept nets come from the glitch check on release 1.3's layout: its classes and its report.
 fill-nets:
@@ -468,14 +474,14 @@ $(FILL_HANDOFF)/6_final.gds $(FILL_TILES) &: $(XTALK_HANDOFF)/6_final.gds flow/f
                                            $(FILL_KEPT_NETS) | xtalk-eco
 	rm -rf $(FILL_HANDOFF) && mkdir -p $(FILL_HANDOFF) $(FILL_WORK)
 	FILL_DEF=$(XTALK_HANDOFF)/6_final.def FILL_KEPT_NETS=$(FILL_KEPT_NETS) FILL_KEEPOUTS=$(FILL_WORK)/keepouts.txt \
-	    openroad -no_splash -threads 4 -exit flow/fill_keepouts.tcl > $(FILL_WORK)/keepouts.log 2>&1 \
+	    $(LAYOUT_SHELL) -threads 4 -exit flow/fill_keepouts.tcl > $(FILL_WORK)/keepouts.log 2>&1 \
 	    || { tail -5 $(FILL_WORK)/keepouts.log; exit 1; }
 	grep '^fill_keepouts:' $(FILL_WORK)/keepouts.log
 	$(PYTHON_EXE) flow/fill.py --gds $(XTALK_HANDOFF)/6_final.gds --keepouts $(FILL_WORK)/keepouts.txt --top $(TOP) \
 	    --out-gds $(FILL_HANDOFF)/6_final.gds.part --tiles $(FILL_TILES).part --processes $(FILL_PROCESSES) \
-	    | tee $(FILL_WORK)/fill.log
+	    --def $(XTALK_HANDOFF)/6_final.def --out-def $(FILL_HANDOFF)/6_final.def | tee $(FILL_WORK)/fill.log
 	grep -q 'tile list sha256' $(FILL_WORK)/fill.log
-	cp -p $(foreach f,odb def v sdc,$(XTALK_HANDOFF)/6_final.$(f)) $(FILL_HANDOFF)/
+	cp -p $(foreach f,odb v sdc,$(XTALK_HANDOFF)/6_final.$(f)) $(FILL_HANDOFF)/
 	mv $(FILL_TILES).part $(FILL_TILES)
 	mv $(FILL_HANDOFF)/6_final.gds.part $(FILL_HANDOFF)/6_final.gds
 
@@ -520,7 +526,8 @@ $(FILL_RUN)/fill_model.txt: $(FILL_SIGNOFF_RUN)/layout/final.odb $(FILL_TILES) s
 	grep -E '^fill_(model|extraction):' $(FILL_WORK)/extract.log
 	python3 scripts/fill_spef.py --without $(FILL_SIGNOFF_RUN)/parasitics/typ_1p20V_25C.spef \
 	    --with $(FILL_RUN).part/parasitics/nominal.spef --out $(FILL_RUN).part/parasitics/late.nominal.spef \
-	    --nets $(FILL_KEPT_NETS) | tee $(FILL_WORK)/fill_spef.log
+	    --nets $(FILL_KEPT_NETS) --per-net $(FILL_RUN).part/fill_per_net.tsv --report-net xtalk_repeat_9 \
+	    --report-net u_engine0.bus_en | tee $(FILL_WORK)/fill_spef.log
 	@for corner in $(FILL_CORNERS); do \
 	    unit=$$(grep -m1 '^\*C_UNIT' $(FILL_SIGNOFF_RUN)/parasitics/$$corner.spef); \
 	    sed "0,/^\*C_UNIT 1 PF$$/s//$$unit/" $(FILL_RUN).part/parasitics/late.nominal.spef \
@@ -544,8 +551,36 @@ fill-timing: fill-extract
 	   for f in $(FILL_TIMING)/fill_*.tsv $(FILL_TIMING)/nofill_*.tsv; do \
 	       sed "s/^/$$(basename $$f .tsv | cut -d_ -f1)\t/" $$f; done; } > $(FILL_TIMING)/summary.tsv
 	@column -t -s "$$(printf '\t')" $(FILL_TIMING)/summary.tsv
-	@! awk -F'\t' 'NR > 1 && $$6 < 0 { bad = 1 } END { exit !bad }' $(FILL_TIMING)/summary.tsv \
-	    || { echo "FAIL fill_timing: negative slack with or without fill"; exit 1; }
+	@$(call fill_timing_judge,$(FILL_TIMING)/summary.tsv)
+
+# Twelve sessions, each slack non-negative
+define fill_timing_judge
+	awk -F'\t' 'NR > 1 { rows++; if ($$6 !~ /^-?[0-9.]+$$/) bad = "unread"; else if ($$6 < 0 && bad == "") bad = $$2 " " $$3 " " $$4 " " $$5 " " $$6 } \
+	     END { if (rows != 24) bad = "rows " rows " of 24"; if (bad != "") { print "FAIL fill_timing - - " bad; exit 1 } \
+	           print "PASS fill_timing " rows " sessions and sides, no negative slack" }' $(1)
+endef
+
+# The glitch that floating fill can add to the nets that the glitch check judges by their peak
+FILL_BRIDGE = python3 scripts/fill_bridge.py --report $(BUILD)/checks_xtalk_eco/noise/noise_report.txt \
+              --noise-spef $(BUILD)/checks_xtalk_eco/noise/noise.spef --fill $(FILL_RUN)/fill_per_net.tsv
+fill-bridge: fill-extract
+	@mkdir -p $(FILL_WORK)
+	@$(FILL_BRIDGE) > $(FILL_WORK)/bridge.txt; status=$$?; cat $(FILL_WORK)/bridge.txt; exit $$status
+
+# The bridge bound with the fill's capacitance a hundred times over, and the timing judge on a table with one
+# negative slack
+selftest-fill: fill-extract
+	@mkdir -p $(FILL_WORK)/selftest
+	@$(FILL_BRIDGE) --scale 100 > $(FILL_WORK)/selftest/bridge.txt; status=$$?; \
+	    [ $$status -eq 1 ] && grep -q '^FAIL fill_bridge ' $(FILL_WORK)/selftest/bridge.txt \
+	    || { echo "FAIL selftest_fill_bridge - - a hundred times the fill passed (exit $$status)"; exit 1; }
+	@test -f $(FILL_TIMING)/summary.tsv || { echo "FAIL selftest_fill_timing - - run make fill-timing first"; exit 2; }
+	@awk -F'\t' 'NR == 3 { $$6 = "-0.0010" } { print }' OFS='\t' $(FILL_TIMING)/summary.tsv > $(FILL_WORK)/selftest/timing.tsv
+	@! $(call fill_timing_judge,$(FILL_WORK)/selftest/timing.tsv) > $(FILL_WORK)/selftest/timing.txt \
+	    || { echo "FAIL selftest_fill_timing - - a negative slack passed"; exit 1; }
+	@grep -q '^FAIL fill_timing ' $(FILL_WORK)/selftest/timing.txt \
+	    || { echo "FAIL selftest_fill_timing - - no FAIL line for a negative slack"; exit 1; }
+	@echo "PASS selftest_fill: the bridge bound fails at a hundred times the fill, the timing judge on a negative slack"
 
 # Hand-off views of the filled layout: its GDS, the fill model's parasitics and the views timed on them, and a LEF
 # that obstructs the filled layers
@@ -565,7 +600,21 @@ FILL_CHECKS = FINAL_DIR=$(FILL_HANDOFF) SIGNOFF_RUN=$(FILL_RUN) CHECKS=$(BUILD)/
 fill-tests-scripts: fill-extract
 	@failed=0; $(MAKE) --no-print-directory tests-scripts $(FILL_CHECKS) || failed=1; \
 	$(MAKE) --no-print-directory -f tests/own_checks.mk check-si $(FILL_CHECKS) || failed=1; \
-	$(MAKE) --no-print-directory fill-timing || failed=1; exit $$failed
+	$(MAKE) --no-print-directory fill-timing || failed=1; \
+	$(MAKE) --no-print-directory fill-power || failed=1; \
+	for target in $(FILL_AFTER); do $(MAKE) --no-print-directory $$target || failed=1; done; exit $$failed
+
+# The checks that read the glitch check of release 1.3's layout too; a release runs them once that has run
+FILL_AFTER = fill-bridge selftest-fill
+
+# Power of the workload with the fill model against sign-off's without it
+fill-power: fill-extract
+	@mkdir -p $(FILL_WORK)/power
+	@for run in fill:$(FILL_RUN) nofill:$(FILL_SIGNOFF_RUN); do \
+	    SIGNOFF_RUN=$${run#*:} POWER_OUT=$(FILL_WORK)/power/$${run%%:*}.tsv timeout 1800 \
+	        openroad -no_splash -threads 4 -exit scripts/fill_power.tcl > $(FILL_WORK)/power/$${run%%:*}.log 2>&1 \
+	        || { tail -3 $(FILL_WORK)/power/$${run%%:*}.log; exit 1; }; \
+	    grep '^fill_power:' $(FILL_WORK)/power/$${run%%:*}.log; done
 
 fill-handoff-reports:
 	$(MAKE) --no-print-directory -f tests/own_checks.mk handoff-reports $(FILL_CHECKS)
@@ -574,7 +623,7 @@ fill-handoff-reports:
 # SIGN-OFF
 # The committed hand-off views are compared with a fresh build of them. Each release's layout is signed off with its
 # own configuration, and the crosstalk checks judge the layout that release 1.3 hands off.
-signoff: layout eco xtalk-eco
+signoff: layout eco xtalk-eco fill
 	$(MAKE) handoff
 	signoff run $(SIGNOFF_CONFIG)
 	$(MAKE) tests-scripts
@@ -587,7 +636,11 @@ signoff: layout eco xtalk-eco
 	signoff run $(XTALK_CONFIG)
 	$(MAKE) xtalk-tests-scripts
 	$(MAKE) xtalk-handoff-reports
-	@echo "The kit's full DRC deck on the handed-off layout runs apart, for several hours: make signoff-drc"
+	$(MAKE) fill-handoff
+	signoff run $(FILL_CONFIG)
+	$(MAKE) fill-tests-scripts
+	$(MAKE) fill-handoff-reports
+	@echo "The kit's full DRC deck with its density rules on the handed-off GDS runs apart, for hours: make signoff-drc"
 
 # The kit's full DRC deck, extra rules on, on the layout that the release hands off. Its front-end rules run flat on
 # one core for over three hours on this die, so it has a target and a configuration of its own.
@@ -597,16 +650,16 @@ signoff-drc: fill
 	signoff run $(DRC_CONFIG) --only drc
 
 # THE KIT'S DENSITY RULES
-# Sign-off's deck leaves density out. This runs the kit's density rules (global, and in 800 um windows) on the GDS
-# that the release hands off, as a report for the chip team. The block has no metal or Activ fill, so the chip-level
-# minimums fail, and the target exits with the deck's status (listed in the release 1.3 record).
+# The kit's density rules (global, and in 800 um windows) on the GDS that the release hands off, as a report for the
+# chip team, apart from sign-off's own density check in $(DRC_CONFIG). TopMetal2 is the chip's, so TM2.c fails over
+# the block alone, and the target exits with the deck's status.
 DENSITY_DIR = $(BUILD)/density
 KIT_DRC = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py
 
-density-report: xtalk-eco
+density-report: fill
 	rm -rf $(DENSITY_DIR)
 	mkdir -p $(DENSITY_DIR)
-	@status=0; python3 $(KIT_DRC) --path=$(abspath $(XTALK_HANDOFF))/6_final.gds --topcell=$(TOP) \
+	@status=0; python3 $(KIT_DRC) --path=$(abspath $(FILL_HANDOFF))/6_final.gds --topcell=$(TOP) \
 	    --run_dir=$(abspath $(DENSITY_DIR))/run --density_only --density_thr=4 > $(DENSITY_DIR)/density.log 2>&1 \
 	    || status=$$?; \
 	grep -E 'Density %|Violated rules|completed in' $(DENSITY_DIR)/density.log | sed 's/^.*Memory Usage ([0-9]*K) : //'; \
@@ -614,25 +667,46 @@ density-report: xtalk-eco
 	exit $$status
 
 # RELEASE
-# The release bars allow nothing open, so signoff/pending and tb/pending must be empty or absent. Each release run
-# compares its figures with runs/signoff.csv, which a whole run of its own configuration with --record has written
-# for the same layout.
-release: layout eco xtalk-eco
+# The release bars allow nothing open, so signoff/pending and tb/pending must be empty or absent, but for the row of
+# the kit's TopMetal2 density rule in $(DRC_CONFIG), which no release run reads. Each release run compares its
+# figures with runs/signoff.csv, which a whole run of its own configuration with --record has written for the same
+# layout.
+release: layout eco xtalk-eco fill
 	@for list in signoff/pending tb/pending; do \
-	    if [ -s $$list ] && grep -qvE '^[[:space:]]*(#|$$)' $$list; then echo "release: $$list is not empty" >&2; exit 1; fi; done
+	    if [ -s $$list ] && grep -vE '^[[:space:]]*(#|$$)' $$list | grep -qv '^$(TOP)_drc:drc:rule/TM2\.c '; then \
+	        echo "release: $$list holds a row other than the TopMetal2 density row of $(DRC_CONFIG)" >&2; exit 1; fi; done
+	$(MAKE) -j3 -k release-fill release-xtalk release-base release-eco
+	$(MAKE) fill-bridge
+	$(MAKE) selftest-fill
+	@echo "The kit's full DRC deck with its density rules on the handed-off GDS runs apart, for hours: make signoff-drc"
+
+# The four configurations of a release, three at a time: each builds its views, is signed off at the release bars
+# and runs the project's checks on its layout. They share no file they write. The fill's bridge bound reads the
+# glitch check of release 1.3's layout, so it runs after them.
+.PHONY: release-base release-eco release-xtalk release-fill
+release-base:
 	$(MAKE) handoff
 	signoff run $(SIGNOFF_CONFIG) --release
 	$(MAKE) tests-scripts
 	$(MAKE) -f tests/own_checks.mk handoff-reports
+
+release-eco:
 	$(MAKE) eco-handoff
 	signoff run $(ECO_CONFIG) --release
 	$(MAKE) eco-tests-scripts
 	$(MAKE) eco-handoff-reports
+
+release-xtalk:
 	$(MAKE) xtalk-handoff
 	signoff run $(XTALK_CONFIG) --release
 	$(MAKE) xtalk-tests-scripts
 	$(MAKE) xtalk-handoff-reports
-	@echo "The kit's full DRC deck on the handed-off layout runs apart, for several hours: make signoff-drc"
+
+release-fill:
+	$(MAKE) fill-handoff
+	signoff run $(FILL_CONFIG) --release
+	$(MAKE) fill-tests-scripts FILL_AFTER=
+	$(MAKE) fill-handoff-reports
 
 signoff-early: $(PLACED_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF)

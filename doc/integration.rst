@@ -446,18 +446,29 @@ whole block, but must land TopVia2 only in the tap landings, because the
 block's signals also use TopMetal1. The chip places nothing of its own inside
 the die outline below TopMetal2.
 
-The GDS has filler and decap cells in every row gap but no metal or Activ
-fill. The kit's density rules (``make density-report``, which sign-off's
-deck leaves out) on L13-b give, over the block taken alone as a die: Activ
-33.0% (minimum 35%), GatPoly 21.1% (15%), Metal1 31.4%, Metal2 17.9%, Metal3
-21.0%, Metal4 24.6%, Metal5 32.2% (35% each), TopMetal1 6.2% and TopMetal2 0%
-(25% each), and 36, 27 and 18 of the 800 um windows below 25% on Metal2,
-Metal3 and Metal4. These are chip rules, and the chip's fill step must fill
-the block's area on every layer up to TopMetal1, keeping the kit's fill
-spacing to the block's shapes. Fill adds capacitance to the block's nets that
-its SPEF views, its timing and its crosstalk figures do not hold; the chip's
-extraction with fill must time the block again.
+From release 1.4 the block arrives filled. Its GDS holds Activ, GatPoly and
+Metal1 to TopMetal1 fill on the kit's filler data type, in the top cell, and
+its DEF holds the metal fill as fill shapes (specification, Fill). The fill
+keeps 3.0 um from the die outline on every layer. Over the block taken alone
+as a die, the kit's density rules give (``make density-report`` on the
+hand-off GDS): Activ 37.4%, GatPoly 21.1%, Metal1 36.4%, Metal2 37.0%,
+Metal3 38.3%, Metal4 40.8%, Metal5 52.9% and TopMetal1 40.2% globally, and no
+800 um window outside its limits on any of these layers.
 
+The chip fills TopMetal2 over the block, and nothing else inside the die
+outline: the block's own fill, wiring and supply grid occupy Metal1 to
+TopMetal1. The chip's TopMetal2 fill keeps the kit's 3.0 um (TM2Fil.c) from
+its own TopMetal2 straps and lands no TopVia2 outside the tap landings.
+Chip fill on Metal1 to TopMetal1 outside the outline keeps at least the
+kit's fill spacing from the outline, so that the block's 3.0 um band and
+the chip's spacing together hold the rules across the edge. The LEF
+obstructs Metal1 to TopMetal1 over the die inside that band.
+
+The block's timing, glitch and view figures hold with its own fill: the
+hand-off SPEF and Liberty views come from the project's fill-aware
+extraction (each tile grounded), and sign-off's own timing, which extracts
+the database and reads no fill, is of the same layout without it. The chip's
+extraction should read the block's GDS fill, or take the hand-off SPEF.
 
 Hand-off views
 ==============

@@ -2597,16 +2597,21 @@ of:
    skew were balanced without fill.
 5. Kept nets: every net of glitch classes A, B, C and E (held, clock and
    crossing nets), and every net that the glitch check on L13-b simulated at
-   circuit level with a peak within 10% of its bar (36 nets of class D,
-   ``xtalk_repeat_9`` among them). The clock nets of the hold path that the
-   delay bound leaves at +0.004 ns are class C; its data nets gain fill only
-   on the late side, which slows them. Each wire is grown by 2.0 um on its own layer and by 1.0 um on
-   the two layers above and the two below. A floating tile between a held
-   net and an aggressor couples the two; the clock's skew was balanced
-   without fill; a crossing net is judged with no timing window. The net
-   list comes from the glitch check's classes and figures on L13-b, written
-   to a generated file by ``make fill-nets``; the stage takes their wires
-   from the database.
+   circuit level with a peak within 10% of its bar (class D nets,
+   ``xtalk_repeat_9`` among them). Each wire is grown by 2.0 um on its own
+   layer and by 1.0 um on the two layers above and the two below. The nets
+   whose L13-b peak came within 10% of their bar, at circuit level or among
+   the worst victims by the estimate (``u_engine0.bus_en`` and
+   ``xtalk_repeat_9`` among them), are grown by 5.0 um on all five layers,
+   since through a floating tile a victim can gain as coupling up to the
+   capacitance that the tile adds to it. A floating tile between a held net
+   and an aggressor couples the two; the clock's skew was balanced without
+   fill; a crossing net is judged with no timing window. The clock nets of
+   the hold path that the delay bound leaves at +0.004 ns are class C; its
+   data nets gain fill only on the late side of the bound. The net list comes
+   from the glitch check's classes and report on L13-b, written to a
+   generated file by ``make fill-nets``; the stage takes their wires from the
+   database.
 6. The cells, for Activ and GatPoly: each cell outline grown by 0.5 um,
    with the cells' own shapes kept at the spacings of the table. No device
    layer is drawn over a cell.

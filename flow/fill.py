@@ -6,6 +6,10 @@ in the design's top cell on the filler data type. Grids start at the die origin,
 a fixed order, and the output does not depend on the number of processes.
 
     python3 flow/fill.py --gds IN.gds --keepouts KEEPOUTS --top TOP --out-gds OUT.gds --tiles TILES [--processes N]
+                         [--def IN.def --out-def OUT.def]
+
+With --def, the routed DEF is written again with the metal tiles as its FILLS (Activ and GatPoly are not layers of
+the technology LEF and stay in the GDS alone).
 """
 import argparse
 import hashlib
@@ -143,6 +147,27 @@ def place(free, width, height, gap, origin):
     return db.Region(target.shapes(mark))
 
 
+def write_def(source, target, tiles):
+    """The DEF with a FILLS section of the metal tiles ahead of its end."""
+    if not target:
+        raise FillError("--def needs --out-def")
+    metal = [tile for tile in tiles if tile[0] not in ("Activ", "GatPoly")]
+    with open(source) as text:
+        body = text.read()
+    if "\nFILLS " in body:
+        raise FillError(f"{source} already has fill")
+    end = body.rfind("\nEND DESIGN")
+    if end < 0:
+        raise FillError(f"{source} has no END DESIGN")
+    with open(target, "w") as out:
+        out.write(body[:end + 1])
+        out.write(f"FILLS {len(metal)} ;\n")
+        for name, x0, y0, x1, y1 in metal:
+            out.write(f"    - LAYER {name} RECT ( {x0} {y0} ) ( {x1} {y1} ) ;\n")
+        out.write("END FILLS\n")
+        out.write(body[end + 1:])
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--gds", required=True)
@@ -152,6 +177,8 @@ def main():
     parser.add_argument("--tiles", required=True)
     parser.add_argument("--processes", type=int, default=8)
     parser.add_argument("--window", type=float, default=250.0, help="window edge in um")
+    parser.add_argument("--def", dest="def_in", help="the routed DEF, to be written again with the fill")
+    parser.add_argument("--out-def", help="the DEF with the metal fill as FILLS")
     args = parser.parse_args()
     started = time.time()
     try:
@@ -203,6 +230,8 @@ def main():
         options = db.SaveLayoutOptions()
         options.gds2_write_timestamps = False
         layout.write(args.out_gds, options)
+        if args.def_in:
+            write_def(args.def_in, args.out_def, tiles)
         for name in ORDER:
             count = sum(1 for tile in tiles if tile[0] == name)
             print(f"fill: {name} {count} tiles, {area[name] / die_area * 100:.2f}% of the die", flush=True)

@@ -1,4 +1,4 @@
-# Usage: openroad -exit flow/fill_keepouts.tcl, with FILL_DEF (the routed DEF to fill), FILL_KEPT_NETS and
+# Usage: $(LAYOUT_SHELL) -exit flow/fill_keepouts.tcl, with FILL_DEF (the routed DEF to fill), FILL_KEPT_NETS and
 # FILL_KEEPOUTS (the file to write) set.
 # Every keep-out of the fill, found in the routed database (specification, Fill, Keep-outs): the die edge, the
 # macros, the pins, the clock trunk and the kept nets. Writes one line per box: layer, box in database units, kind.
@@ -189,13 +189,14 @@ if {$trunk_boxes == 0} {
 
 # KEPT NETS
 set kept 0
+set wide_nets 0
 set missing {}
 set channel [open $::env(FILL_KEPT_NETS)]
 while {[gets $channel line] >= 0} {
   if {$line eq "" || [string index $line 0] eq "#"} {
     continue
   }
-  set name [lindex [split $line \t] 0]
+  lassign [split $line \t] name reason width
   set net [$block findNet $name]
   if {$net eq "NULL"} {
     # DEF keeps the brackets of generated names escaped
@@ -206,9 +207,18 @@ while {[gets $channel line] >= 0} {
     continue
   }
   incr kept
+  # Nets within a tenth of their glitch bar keep the fill 5.0 um away on all five layers
+  switch -- $width {
+    normal { set grows {{-2 1.0} {-1 1.0} {0 2.0} {1 1.0} {2 1.0}} }
+    wide { set grows {{-2 5.0} {-1 5.0} {0 5.0} {1 5.0} {2 5.0}}; incr wide_nets }
+    default {
+      close $channel
+      fail "$::env(FILL_KEPT_NETS): keep-out '$width' of $name is neither normal nor wide"
+    }
+  }
   foreach item [wire_boxes $net] {
     lassign $item level box
-    emit_levels $level $box {{-2 1.0} {-1 1.0} {0 2.0} {1 1.0} {2 1.0}} kept
+    emit_levels $level $box $grows kept
   }
 }
 close $channel
@@ -217,5 +227,5 @@ if {[llength $missing]} {
 }
 close $out
 file rename -force $::env(FILL_KEEPOUTS).part $::env(FILL_KEEPOUTS)
-puts "fill_keepouts: $macros macros, $pins pin shapes, [llength $trunk] trunk nets, $kept kept nets;\
+puts "fill_keepouts: $macros macros, $pins pin shapes, [llength $trunk] trunk nets, $kept kept nets ($wide_nets wide);\
       boxes [join [lmap {k v} $counts { string cat "$k $v" }] {, }]"

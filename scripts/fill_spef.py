@@ -68,6 +68,8 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--factor", type=float, default=2.0)
     parser.add_argument("--nets", help="nets (first word of each line) whose fill capacitance is printed in total")
+    parser.add_argument("--report-net", action="append", default=[], help="a net whose fill capacitance is printed")
+    parser.add_argument("--per-net", help="write each net's ground without fill and the fill model's addition (fF)")
     args = parser.parse_args()
     try:
         plain, unit, names = ground_caps(args.without)
@@ -136,6 +138,22 @@ def main():
             if len(found) != len(wanted):
                 missing = sorted(wanted - {names.get(key, key).replace(chr(92), "") for key in found})
                 raise SpefError(f"{len(wanted) - len(found)} listed nets are not in {args.without}, such as {missing[0]}")
+        if args.per_net:
+            with open(args.per_net, "w") as text:
+                text.write("# net\tground_ff\tfill_ff (nominal RC)\n")
+                for key in sorted(plain, key=lambda key: names.get(key, key)):
+                    text.write(f"{names.get(key, key).replace(chr(92), '')}\t{sum(plain[key].values()) * 1e3:.4f}\t"
+                               f"{total_added[key] / args.factor * 1e3:.4f}\n")
+        if args.report_net:
+            by_name = {names.get(key, key).replace("\\", ""): key for key in plain}
+            for name in args.report_net:
+                if name not in by_name:
+                    raise SpefError(f"net {name} is not in {args.without}")
+                key = by_name[name]
+                ground = sum(plain[key].values())
+                extra = total_added[key] / args.factor
+                print(f"fill_spef: net {name} ground {ground * 1e3:.3f} fF without fill, fill model adds "
+                      f"{extra * 1e3:.3f} fF ({extra / max(ground, 1e-12) * 100:.2f}%)")
     except (SpefError, OSError, ValueError) as error:
         print(f"FAIL fill_spef - - could not run: {error}")
         return 2

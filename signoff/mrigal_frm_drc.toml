@@ -1,8 +1,8 @@
 # THE KIT'S FULL DRC DECK ON THE HANDED-OFF LAYOUT
-# The main and the extra rules of the kit's deck, on the layout that the current release hands off (release 1.3's
-# ECO layout). Only the drc group is run from this file:
+# The main and the extra rules of the kit's deck and its density rules, on the GDS that the current release hands
+# off (release 1.4's filled layout). Only the drc group is run from this file:
 #     make signoff-drc
-# Every other check of the same layout runs from signoff/mrigal_frm_xtalk.toml.
+# Every other check of the same layout runs from signoff/mrigal_frm_fill.toml.
 include = ["signoff/mrigal_frm.limits.toml", "signoff/mrigal_frm.common.toml"]
 name = "mrigal_frm_drc"
 design = "design.eco.json"
@@ -11,7 +11,7 @@ design = "design.eco.json"
 patience = 8
 
 [vars]
-handoff = "build/flow/results/final_xtalk"
+handoff = "build/flow/results/final_fill"
 synth = "build/eco/synth/mrigal_frm.v"
 
 [files]
@@ -20,6 +20,7 @@ def = "$handoff/6_final.def"
 gds = "$handoff/6_final.gds"
 
 # DECKS
-# The extra rules are on: this run takes over an hour, most of it on one core.
+# The extra rules and the density rules are on: this run takes over two hours, most of it on one core.
 [decks]
 extra_rules = true
+density = true

@@ -30,8 +30,8 @@ GATE_LABEL = $(if $(wildcard $(FINAL_NETLIST)),final,placed)
 
 # Sign-off's slow-corner parasitics are read where they are newer than the layout. Otherwise the clock check
 # extracts its own, at nominal RC.
-CLOCK_SPEF = $(shell spef=$$(find $(SIGNOFF_RUN) -name '*slow*.spef' 2>/dev/null | head -1); \
-                     [ -n "$$spef" ] && [ "$$spef" -nt $(FINAL_DEF) ] && echo $$spef)
+CLOCK_SPEF = $(shell spef=$(SIGNOFF_RUN)/parasitics/slow_1p08V_125C.spef; \
+                     [ -f "$$spef" ] && [ "$$spef" -nt $(FINAL_DEF) ] && echo $$spef)
 
 # Hand-off views, as 'make handoff' builds them
 VIEWS ?= $(BUILD)/handoff
@@ -99,7 +99,7 @@ handoff-reports:
 	    --report $(HANDOFF_DIR)/em_report.rst
 	@rm -f $(HANDOFF_DIR)/clock_latency.txt
 	@for corner in slow fast; do \
-	    spef=$$(find $(SIGNOFF_RUN) -name "$${corner}_*.spef" -newer $(FINAL_DEF) 2>/dev/null | head -1); \
+	    spef=$$(find $(SIGNOFF_RUN)/parasitics -name "$${corner}_*C.spef" -newer $(FINAL_DEF) 2>/dev/null | head -1); \
 	    LAYOUT_DEF=$(FINAL_DEF) CLOCK_CORNER=$$corner CLOCK_SPEF=$$spef timeout 1800 $(OPENROAD) \
 	        scripts/clock_latency.tcl > $(CHECKS)/handoff/clock_$$corner.log 2>&1 \
 	        || { echo "FAIL handoff_reports - - could not run: no clock latency at $$corner, see $(CHECKS)/handoff/clock_$$corner.log"; \
