@@ -470,31 +470,38 @@ fill-nets:
 NOISE_CHECK_INPUTS = --sdc $(SDC) --rtl rtl --margins tests/cases/noise/receiver_margins.tsv \
                      --mismatch tests/cases/noise/mismatch.tsv --tie-resistance tests/cases/noise/driver_resistance.tsv
 
-$(FILL_HANDOFF)/6_final.gds $(FILL_TILES) &: $(XTALK_HANDOFF)/6_final.gds flow/fill_keepouts.tcl flow/fill.py \
-                                           $(FILL_KEPT_NETS) | xtalk-eco
-	rm -rf $(FILL_HANDOFF) && mkdir -p $(FILL_HANDOFF) $(FILL_WORK)
+# The stage writes into its own folder, and only files that differ are copied into the hand-off folder, so that a
+# run of the same inputs leaves the hand-off files as they are.
+FILL_STAGE = $(FILL_WORK)/stage
+FILL_STAMP = $(FILL_WORK)/stage.done
+
+$(FILL_STAMP): $(XTALK_HANDOFF)/6_final.gds flow/fill_keepouts.tcl flow/fill.py $(FILL_KEPT_NETS) | xtalk-eco
+	rm -rf $(FILL_STAGE) && mkdir -p $(FILL_STAGE) $(FILL_HANDOFF)
 	FILL_DEF=$(XTALK_HANDOFF)/6_final.def FILL_KEPT_NETS=$(FILL_KEPT_NETS) FILL_KEEPOUTS=$(FILL_WORK)/keepouts.txt \
 	    $(LAYOUT_SHELL) -threads 4 -exit flow/fill_keepouts.tcl > $(FILL_WORK)/keepouts.log 2>&1 \
 	    || { tail -5 $(FILL_WORK)/keepouts.log; exit 1; }
 	grep '^fill_keepouts:' $(FILL_WORK)/keepouts.log
 	$(PYTHON_EXE) flow/fill.py --gds $(XTALK_HANDOFF)/6_final.gds --keepouts $(FILL_WORK)/keepouts.txt --top $(TOP) \
-	    --out-gds $(FILL_HANDOFF)/6_final.gds.part --tiles $(FILL_TILES).part --processes $(FILL_PROCESSES) \
-	    --def $(XTALK_HANDOFF)/6_final.def --out-def $(FILL_HANDOFF)/6_final.def | tee $(FILL_WORK)/fill.log
+	    --out-gds $(FILL_STAGE)/6_final.gds --tiles $(FILL_STAGE)/6_fill_tiles.txt --processes $(FILL_PROCESSES) \
+	    --def $(XTALK_HANDOFF)/6_final.def --out-def $(FILL_STAGE)/6_final.def | tee $(FILL_WORK)/fill.log
 	grep -q 'tile list sha256' $(FILL_WORK)/fill.log
-	cp -p $(foreach f,odb v sdc,$(XTALK_HANDOFF)/6_final.$(f)) $(FILL_HANDOFF)/
-	mv $(FILL_TILES).part $(FILL_TILES)
-	mv $(FILL_HANDOFF)/6_final.gds.part $(FILL_HANDOFF)/6_final.gds
+	$(call copy_changed,$(foreach f,odb v sdc,$(XTALK_HANDOFF)/6_final.$(f)),$(FILL_HANDOFF))
+	$(call copy_changed,$(FILL_STAGE)/6_final.def $(FILL_STAGE)/6_final.gds $(FILL_STAGE)/6_fill_tiles.txt,$(FILL_HANDOFF))
+	touch $@
 
-fill: $(FILL_HANDOFF)/6_final.gds
+$(FILL_TILES) $(FILL_HANDOFF)/6_final.def $(FILL_HANDOFF)/6_final.gds: $(FILL_STAMP) ;
+
+fill: $(FILL_STAMP)
 
 # The stage twice: the second run's GDS and tiles must equal the first's
 fill-check-repeat: fill
 	mkdir -p $(FILL_WORK)/repeat
 	$(PYTHON_EXE) flow/fill.py --gds $(XTALK_HANDOFF)/6_final.gds --keepouts $(FILL_WORK)/keepouts.txt --top $(TOP) \
 	    --out-gds $(FILL_WORK)/repeat/6_final.gds --tiles $(FILL_WORK)/repeat/tiles.txt --processes 12 \
-	    > $(FILL_WORK)/repeat/fill.log 2>&1
+	    --def $(XTALK_HANDOFF)/6_final.def --out-def $(FILL_WORK)/repeat/6_final.def > $(FILL_WORK)/repeat/fill.log 2>&1
 	cmp $(FILL_HANDOFF)/6_final.gds $(FILL_WORK)/repeat/6_final.gds
 	cmp $(FILL_TILES) $(FILL_WORK)/repeat/tiles.txt
+	cmp $(FILL_HANDOFF)/6_final.def $(FILL_WORK)/repeat/6_final.def
 	@echo "fill-check-repeat: the stage repeats exactly at $(FILL_PROCESSES) and 12 processes"
 
 # The small cases: sign-off's extraction without fill, with fill in the database, and with the fill model, and
@@ -675,15 +682,16 @@ release: layout eco xtalk-eco fill
 	@for list in signoff/pending tb/pending; do \
 	    if [ -s $$list ] && grep -vE '^[[:space:]]*(#|$$)' $$list | grep -qv '^$(TOP)_drc:drc:rule/TM2\.c '; then \
 	        echo "release: $$list holds a row other than the TopMetal2 density row of $(DRC_CONFIG)" >&2; exit 1; fi; done
-	$(MAKE) -j3 -k release-fill release-xtalk release-base release-eco
+	$(MAKE) -j$(RELEASE_JOBS) -k release-fill release-xtalk release-base release-eco
 	$(MAKE) fill-bridge
 	$(MAKE) selftest-fill
 	@echo "The kit's full DRC deck with its density rules on the handed-off GDS runs apart, for hours: make signoff-drc"
 
-# The four configurations of a release, three at a time: each builds its views, is signed off at the release bars
+# The four configurations of a release, RELEASE_JOBS at a time (a whole sign-off run holds up to 14 GB): each builds its views, is signed off at the release bars
 # and runs the project's checks on its layout. They share no file they write. The fill's bridge bound reads the
 # glitch check of release 1.3's layout, so it runs after them.
 .PHONY: release-base release-eco release-xtalk release-fill
+RELEASE_JOBS ?= 2
 release-base:
 	$(MAKE) handoff
 	signoff run $(SIGNOFF_CONFIG) --release

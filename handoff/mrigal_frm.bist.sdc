@@ -67,11 +67,11 @@ set_load 0.02 [all_outputs]
 # Port budgets count from the mean clock arrival at the registers. Each clock's budgets take as
 # -reference_pin the register clock pin nearest that mean at both corners. On this layout, in ns:
 #   clock     mean slow/fast   pin slow/fast    reference pin
-#   core_clk  1.928 / 0.913    1.928 / 0.912    u_ring.u_port2.resp_data[26]$_DFF_P_/CLK
-#   ring_clk  1.635 / 0.763    1.638 / 0.765    u_ring.u_node2.req_arg[3]$_DFF_P_/CLK
+#   core_clk  1.927 / 0.913    1.926 / 0.914    u_event_merge.g_queue[0].u_fifo.g_entry[6].stored[2]$_DFF_P_/CLK
+#   ring_clk  1.632 / 0.761    1.636 / 0.764    u_ring.u_node2.req_arg[3]$_DFF_P_/CLK
 
 # INGRESS FROM THE DEMAPPER
-set_input_delay -clock core_clk -reference_pin [get_pins {u_ring.u_port2.resp_data[26]$_DFF_P_/CLK}] -max 4.0 [get_ports {
+set_input_delay -clock core_clk -reference_pin [get_pins {u_event_merge.g_queue[0].u_fifo.g_entry[6].stored[2]$_DFF_P_/CLK}] -max 4.0 [get_ports {
     ingress0_chan[*]
     ingress0_data[*]
     ingress0_valid
@@ -85,7 +85,7 @@ set_input_delay -clock core_clk -reference_pin [get_pins {u_ring.u_port2.resp_da
     ingress3_data[*]
     ingress3_valid
 }]
-set_input_delay -clock core_clk -reference_pin [get_pins {u_ring.u_port2.resp_data[26]$_DFF_P_/CLK}] -min 0.0 [get_ports {
+set_input_delay -clock core_clk -reference_pin [get_pins {u_event_merge.g_queue[0].u_fifo.g_entry[6].stored[2]$_DFF_P_/CLK}] -min 0.0 [get_ports {
     ingress0_chan[*]
     ingress0_data[*]
     ingress0_valid
@@ -101,7 +101,7 @@ set_input_delay -clock core_clk -reference_pin [get_pins {u_ring.u_port2.resp_da
 }]
 
 # EGRESS TO THE CHANNEL SWITCH
-set_output_delay -clock core_clk -reference_pin [get_pins {u_ring.u_port2.resp_data[26]$_DFF_P_/CLK}] -max 4.6 [get_ports {
+set_output_delay -clock core_clk -reference_pin [get_pins {u_event_merge.g_queue[0].u_fifo.g_entry[6].stored[2]$_DFF_P_/CLK}] -max 4.6 [get_ports {
     egress0_chan[*]
     egress0_data[*]
     egress0_frame
@@ -127,7 +127,7 @@ set_output_delay -clock core_clk -reference_pin [get_pins {u_ring.u_port2.resp_d
     egress3_timeslot[*]
     egress3_valid
 }]
-set_output_delay -clock core_clk -reference_pin [get_pins {u_ring.u_port2.resp_data[26]$_DFF_P_/CLK}] -min 0.0 [get_ports {
+set_output_delay -clock core_clk -reference_pin [get_pins {u_event_merge.g_queue[0].u_fifo.g_entry[6].stored[2]$_DFF_P_/CLK}] -min 0.0 [get_ports {
     egress0_chan[*]
     egress0_data[*]
     egress0_frame
@@ -155,10 +155,10 @@ set_output_delay -clock core_clk -reference_pin [get_pins {u_ring.u_port2.resp_d
 }]
 
 # EVENT STREAM
-set_input_delay -clock core_clk -reference_pin [get_pins {u_ring.u_port2.resp_data[26]$_DFF_P_/CLK}] -max 5.0 [get_ports event_ready]
-set_input_delay -clock core_clk -reference_pin [get_pins {u_ring.u_port2.resp_data[26]$_DFF_P_/CLK}] -min 0.0 [get_ports event_ready]
-set_output_delay -clock core_clk -reference_pin [get_pins {u_ring.u_port2.resp_data[26]$_DFF_P_/CLK}] -max 5.0 [get_ports {event_data[*] event_valid}]
-set_output_delay -clock core_clk -reference_pin [get_pins {u_ring.u_port2.resp_data[26]$_DFF_P_/CLK}] -min 0.0 [get_ports {event_data[*] event_valid}]
+set_input_delay -clock core_clk -reference_pin [get_pins {u_event_merge.g_queue[0].u_fifo.g_entry[6].stored[2]$_DFF_P_/CLK}] -max 5.0 [get_ports event_ready]
+set_input_delay -clock core_clk -reference_pin [get_pins {u_event_merge.g_queue[0].u_fifo.g_entry[6].stored[2]$_DFF_P_/CLK}] -min 0.0 [get_ports event_ready]
+set_output_delay -clock core_clk -reference_pin [get_pins {u_event_merge.g_queue[0].u_fifo.g_entry[6].stored[2]$_DFF_P_/CLK}] -max 5.0 [get_ports {event_data[*] event_valid}]
+set_output_delay -clock core_clk -reference_pin [get_pins {u_event_merge.g_queue[0].u_fifo.g_entry[6].stored[2]$_DFF_P_/CLK}] -min 0.0 [get_ports {event_data[*] event_valid}]
 
 # REGISTER RING
 set_input_delay -clock ring_clk -reference_pin [get_pins {u_ring.u_node2.req_arg[3]$_DFF_P_/CLK}] -max 9.0 [get_ports {ring_in_data[*] ring_in_valid}]
@@ -169,10 +169,10 @@ set_output_delay -clock ring_clk -reference_pin [get_pins {u_ring.u_node2.req_ar
 # SCAN
 # Scan data moves only in shift, with 10 ns in and out at 40 ns. In func and bist the tester holds scan_in still and
 # never samples scan_out, and they keep the ingress and egress budgets, which the flops' scan inputs still check.
-set_input_delay -clock core_clk -reference_pin [get_pins {u_ring.u_port2.resp_data[26]$_DFF_P_/CLK}] -max 4.0 [get_ports {scan_in[*]}]
-set_input_delay -clock core_clk -reference_pin [get_pins {u_ring.u_port2.resp_data[26]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_in[*]}]
-set_output_delay -clock core_clk -reference_pin [get_pins {u_ring.u_port2.resp_data[26]$_DFF_P_/CLK}] -max 4.6 [get_ports {scan_out[*]}]
-set_output_delay -clock core_clk -reference_pin [get_pins {u_ring.u_port2.resp_data[26]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_out[*]}]
+set_input_delay -clock core_clk -reference_pin [get_pins {u_event_merge.g_queue[0].u_fifo.g_entry[6].stored[2]$_DFF_P_/CLK}] -max 4.0 [get_ports {scan_in[*]}]
+set_input_delay -clock core_clk -reference_pin [get_pins {u_event_merge.g_queue[0].u_fifo.g_entry[6].stored[2]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_in[*]}]
+set_output_delay -clock core_clk -reference_pin [get_pins {u_event_merge.g_queue[0].u_fifo.g_entry[6].stored[2]$_DFF_P_/CLK}] -max 4.6 [get_ports {scan_out[*]}]
+set_output_delay -clock core_clk -reference_pin [get_pins {u_event_merge.g_queue[0].u_fifo.g_entry[6].stored[2]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_out[*]}]
 
 # RESETS
 # Both resets are asserted asynchronously and released through a two-flop synchronizer of their own domain.
