@@ -687,11 +687,13 @@ release: layout eco xtalk-eco fill
 	$(MAKE) selftest-fill
 	@echo "The kit's full DRC deck with its density rules on the handed-off GDS runs apart, for hours: make signoff-drc"
 
-# The four configurations of a release, RELEASE_JOBS at a time (a whole sign-off run holds up to 14 GB): each builds its views, is signed off at the release bars
-# and runs the project's checks on its layout. They share no file they write. The fill's bridge bound reads the
-# glitch check of release 1.3's layout, so it runs after them.
+# The four configurations of a release, RELEASE_JOBS at a time: each builds its views, is signed off at the release
+# bars and runs the project's checks on its layout, and they share no file they write. A whole sign-off run of the
+# filled layout holds up to 18 GB, and two of them beside the kit's full deck ran out of memory on 48 GB, so one
+# runs at a time unless RELEASE_JOBS says otherwise. The fill's bridge bound reads the glitch check of release 1.3's
+# layout, so it runs after them.
 .PHONY: release-base release-eco release-xtalk release-fill
-RELEASE_JOBS ?= 2
+RELEASE_JOBS ?= 1
 release-base:
 	$(MAKE) handoff
 	signoff run $(SIGNOFF_CONFIG) --release

@@ -473,12 +473,18 @@ extraction should read the block's GDS fill, or take the hand-off SPEF.
 Hand-off views
 ==============
 
-``make xtalk-handoff`` builds every view of release 1.3 under
-``build/handoff_xtalk/`` from its layout, ``make eco-handoff`` those of release
-1.2 under ``build/handoff_eco/`` and ``make handoff`` those of release 1.1
-under ``build/handoff/``, by the same rules. The small views of release 1.3 are
+``make fill-handoff`` builds every view of release 1.4 under
+``build/handoff_fill/`` from its filled layout, ``make xtalk-handoff`` those of
+release 1.3 under ``build/handoff_xtalk/``, ``make eco-handoff`` those of
+release 1.2 under ``build/handoff_eco/`` and ``make handoff`` those of release
+1.1 under ``build/handoff/``, by the same rules. The views of release 1.4 take
+their parasitics from the fill model (specification, Fill in timing): the SPEF
+holds the fill's capacitance in each node's ground, and the Liberty views and
+SDC are timed on it. Its LEF obstructs Metal1 to TopMetal1 over the die but
+for the 3.0 um band along the edge. The small views of release 1.4 are
 committed in ``handoff/`` at the root of the repository, and those of releases
-1.1 and 1.2 in ``handoff/release_1_1/`` and ``handoff/release_1_2/``.
+1.1, 1.2 and 1.3 in ``handoff/release_1_1/``, ``handoff/release_1_2/`` and
+``handoff/release_1_3/``.
 
 .. list-table::
    :header-rows: 1

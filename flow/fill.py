@@ -116,10 +116,15 @@ def window_fill(index):
         blocked += STATE["keepouts"][name] & db.Region(search)
         free = inner - blocked
         tiles = db.Region()
+        kept = Spacing(gap)
         for width, height, origin in spec["tiles"]:
             if free.is_empty():
                 break
             placed = place(free, um(width), um(height), gap, origin)
+            # Tiles fitted to neighbouring gaps can come closer than the fill spacing across a narrow keep-out:
+            # each is kept only where it clears every tile kept before it.
+            placed = db.Region([box for box in sorted((polygon.bbox() for polygon in placed.each()),
+                                                       key=lambda box: (box.bottom, box.left)) if kept.add(box)])
             if not placed.is_empty():
                 tiles += placed
                 free -= placed.sized(gap)
@@ -128,6 +133,32 @@ def window_fill(index):
             box = polygon.bbox()
             result.append((name, box.left, box.bottom, box.right, box.top))
     return index, result
+
+
+class Spacing:
+    """Boxes kept so far, in buckets, and the test that a new box clears each of them by the gap (euclidean)."""
+
+    def __init__(self, gap):
+        self.gap = gap
+        self.size = 10000
+        self.buckets = {}
+
+    def keys(self, box):
+        low_x, low_y = (box.left - self.gap) // self.size, (box.bottom - self.gap) // self.size
+        high_x, high_y = (box.right + self.gap) // self.size, (box.top + self.gap) // self.size
+        return [(x, y) for x in range(low_x, high_x + 1) for y in range(low_y, high_y + 1)]
+
+    def add(self, box):
+        limit = self.gap * self.gap
+        for key in self.keys(box):
+            for other in self.buckets.get(key, ()):
+                dx = max(other.left - box.right, box.left - other.right, 0)
+                dy = max(other.bottom - box.top, box.bottom - other.top, 0)
+                if dx * dx + dy * dy < limit:
+                    return False
+        for key in self.keys(box):
+            self.buckets.setdefault(key, []).append(box)
+        return True
 
 
 def place(free, width, height, gap, origin):
@@ -213,6 +244,17 @@ def main():
         tiles = [tile for index in range(len(windows)) for tile in parts[index]]
         tiles.sort(key=lambda tile: (ORDER.index(tile[0]), tile[2], tile[1]))
         print(f"fill: {len(tiles)} tiles drawn, {time.time() - started:.0f} s", flush=True)
+
+        # FILL TO FILL SPACING
+        # Every layer's tiles against its fill spacing over the whole die, across windows and passes alike
+        for name in ORDER:
+            region = db.Region([db.Box(*tile[1:]) for tile in tiles if tile[0] == name])
+            close = region.isolated_check(um(LAYERS[name]["gap"]), False, db.Metrics.Euclidian)
+            if not close.is_empty():
+                pair = next(close.each())
+                raise FillError(f"{close.count()} {name} tile pairs closer than {LAYERS[name]['gap']} um, such as "
+                                f"{pair.first.p1} to {pair.second.p1}")
+        print(f"fill: every layer's tiles keep their fill spacing, {time.time() - started:.0f} s", flush=True)
 
         # TILES AND GDS
         digest = hashlib.sha256()

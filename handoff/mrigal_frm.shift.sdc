@@ -68,7 +68,7 @@ set_load 0.02 [all_outputs]
 # -reference_pin the register clock pin nearest that mean at both corners. On this layout, in ns:
 #   clock     mean slow/fast   pin slow/fast    reference pin
 #   core_clk  1.927 / 0.913    1.926 / 0.914    u_event_merge.g_queue[0].u_fifo.g_entry[6].stored[2]$_DFF_P_/CLK
-#   ring_clk  1.632 / 0.761    1.636 / 0.764    u_ring.u_node2.req_arg[3]$_DFF_P_/CLK
+#   ring_clk  1.632 / 0.761    1.636 / 0.763    u_ring.u_node2.req_arg[3]$_DFF_P_/CLK
 
 # INGRESS FROM THE DEMAPPER
 set_input_delay -clock core_clk -reference_pin [get_pins {u_event_merge.g_queue[0].u_fifo.g_entry[6].stored[2]$_DFF_P_/CLK}] -max 4.0 [get_ports {
