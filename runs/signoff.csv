@@ -29,6 +29,21 @@ mrigal_frm_eco,setup_slack_ns,0.596491
 mrigal_frm_eco,synth_cells,37281
 mrigal_frm_eco,timed_endpoints,80328
 mrigal_frm_eco,wire_length_um,3.84369e+06
+mrigal_frm_fill,bench_latency_cycles,4
+mrigal_frm_fill,bench_throughput_mbps,829
+mrigal_frm_fill,cell_area_um2,1.0715e+06
+mrigal_frm_fill,core_area_um2,6.87835e+06
+mrigal_frm_fill,die_area_um2,6.98311e+06
+mrigal_frm_fill,excepted_endpoints,15996
+mrigal_frm_fill,exceptions,8
+mrigal_frm_fill,hold_slack_ns,0.076604
+mrigal_frm_fill,max_delays_ns,49.645
+mrigal_frm_fill,period_ns,9.645
+mrigal_frm_fill,power_mw,76.4943
+mrigal_frm_fill,setup_slack_ns,0.662326
+mrigal_frm_fill,synth_cells,37281
+mrigal_frm_fill,timed_endpoints,80328
+mrigal_frm_fill,wire_length_um,3.84761e+06
 mrigal_frm_xtalk,bench_latency_cycles,4
 mrigal_frm_xtalk,bench_throughput_mbps,829
 mrigal_frm_xtalk,cell_area_um2,1.0715e+06
