@@ -236,7 +236,7 @@ $(VIEWS)/$(TOP).min.spef: $(VIEW_WORK)/$(TOP).nom.spef
 	sed 's/^\*C_UNIT 1 PF$$/*C_UNIT $(RC_MIN) PF/' $< > $@
 	grep -q '^\*C_UNIT $(RC_MIN) PF$$' $@
 
-$(VIEWS)/$(TOP).lef: $(HANDOFF)/6_final.odb scripts/handoff_abstract.tcl
+$(VIEWS)/$(TOP).lef: $(HANDOFF)/6_final.odb $(HANDOFF)/6_final.def scripts/handoff_abstract.tcl
 	$(call view_step,LAYOUT_ODB=$< ABSTRACT_LEF=$@ $(if $(FILL_BAND),ABSTRACT_FILL_BAND=$(FILL_BAND)) $(LAYOUT_SHELL) -threads $(THREADS) -exit scripts/handoff_abstract.tcl,\
 	    $(VIEW_WORK)/abstract.log)
 

@@ -935,7 +935,8 @@ U3 stays open.
        the views with the fill's capacitance; run sign-off's density check
        on the filled GDS; show whether sign-off's extraction counts fill.
      - Release 1.4 record.
-     - Open.
+     - Open: on L14-a density passes but TM2.c (the chip's) and sign-off passes (record run at 296568b);
+       the full deck with density and ``make release`` had not ended.
    * - U2
      - medium
      - The thinnest margins of release 1.3 are 1 mV of glitch on
@@ -945,7 +946,8 @@ U3 stays open.
      - Judge each with the fill, and fix one that falls below its bar at
        its cause as a metal-only change.
      - Release 1.4 before-and-after table.
-     - Open.
+     - Open: with the fill, xtalk_repeat_9 0.479 V and bus_en 0.383 V pass; hold under the delay bound is
+       -0.001 ns at one endpoint (listed), its fix not made.
    * - U3
      - medium
      - The decap and the cells' own capacitance hold 18.3% of a cycle's
@@ -989,7 +991,7 @@ findings; each fix is in the section as it now stands.
        extraction without fill, and the bridge is bounded by the fill
        capacitance that each kept net gains.
      - Glitch check on the filled layout; bridge bound.
-     - Open.
+     - Done: the glitch check on L14-a passes every class; bridge bound 0.999 of the bar at worst (328 nets).
    * - F2
      - high
      - Worst hold has early data and a late capture clock; the run without
@@ -999,7 +1001,7 @@ findings; each fix is in the section as it now stands.
      - The delay bound times late paths with the fill counted twice and
        early paths with no fill, which holds the mixed case.
      - Delay bound with fill.
-     - Open.
+     - Done as a check; it finds -0.001 ns at one endpoint on L14-a (row U2).
    * - F3
      - high
      - A tile over six tracks of a bus switching against the victim gives
@@ -1008,7 +1010,7 @@ findings; each fix is in the section as it now stands.
      - As F2: the fill's capacitance is counted twice on the late side of
        the delay bound, which bounds C_vf (1 + C_af / (C_vf + C_af)).
      - Delay bound with fill.
-     - Open.
+     - Done as a check (setup +0.239 ns under it).
    * - F4
      - medium
      - One net per tile puts about 10^5 nets into the SPEF that the netlist
@@ -1019,7 +1021,7 @@ findings; each fix is in the section as it now stands.
        the small cases show the timer reading it. The hand-off SPEF is that
        file.
      - Fill cases; hand-off views.
-     - Open.
+     - Done: the cases show the timer reading 10.193 fF where the wire alone has 8.171 fF.
    * - F5
      - medium
      - TopMetal1 at 28% has little room: at most 33.7% with 4.9 um spacing
@@ -1028,7 +1030,7 @@ findings; each fix is in the section as it now stands.
      - TopMetal1 fill keeps 3.0 um (TM1Fil.c) and may lie over the macros,
        which do not use TopMetal1.
      - Density on the filled GDS.
-     - Open.
+     - Done: TopMetal1 38.2% on L14-a.
    * - F6
      - medium
      - Metal5's free area lies in strips 4 to 5 um wide between the grid's
@@ -1037,7 +1039,7 @@ findings; each fix is in the section as it now stands.
      - Later passes place smaller tiles with an origin fitted to each gap,
        and Metal5 fill may lie over the macros, which do not use Metal5.
      - Density on the filled GDS.
-     - Open.
+     - Done: Metal5 52.7%, its lowest window 47.9%.
    * - F7
      - medium
      - The kit's LVS deck joins the filler data type into the metal, Activ
@@ -1046,14 +1048,14 @@ findings; each fix is in the section as it now stands.
      - Sign-off's LVS runs on the filled GDS in the release 1.4
        configuration.
      - Sign-off run of mrigal_frm_fill.
-     - Open.
+     - Done: LVS 12 of 12 on the filled GDS (record run).
    * - F8
      - medium
      - The integration notes still tell the chip team to fill the block.
      - The notes say the block arrives filled up to TopMetal1, and the chip
        fills TopMetal2 only, keeping its spacing from the outline.
      - Integration notes.
-     - Open.
+     - Done.
    * - F9
      - low
      - The plan claimed the wider of the kit's pattern and rule but did not
@@ -1062,14 +1064,15 @@ findings; each fix is in the section as it now stands.
      - Each value names one source: limits from the rule tables, tile sizes
        from the kit's fill patterns where they fit.
      - Specification, Fill.
-     - Open.
+     - Done.
    * - F10
      - low
      - GatPoly fill 0.45 um from Activ fill breaks AFil.c as written (1.1 um
        to GatPoly), though the deck checks it only against drawn GatPoly.
      - GatPoly fill keeps 1.1 um from Activ fill.
      - Specification, Fill; DRC on the filled GDS.
-     - Open.
+     - Done in the stage: 54 GatPoly tiles, each 1.1 um or more from Activ fill; the deck's front-end extra
+       parts had not ended.
    * - F11
      - low
      - Activ needs about 0.175 mm2 of fill for 35.5% out of at most about
@@ -1077,11 +1080,11 @@ findings; each fix is in the section as it now stands.
      - The Activ figure is computed on the filled layout; below 35.5% the
        record states the margin.
      - Density on the filled GDS.
-     - Open.
+     - Done: Activ 37.4%, lowest window 35.2%.
    * - F12
      - low
      - No grid origin, order of tiles or determinism was stated.
      - Grids start at the die origin, the order is fixed, and two runs of
        the stage are compared byte for byte.
      - Fill stage record.
-     - Open.
+     - Done on earlier versions (same GDS at 8 and 12 processes); not repeated on the final version.

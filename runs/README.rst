@@ -328,3 +328,26 @@ placed standard cells over the core. The routing runs 1 to 9 are in the routing 
      - 0 (main and extra rules)
      - 46,264 cells / 51.76%, 111 spare gates used
      - `release 1.3 <release_1_3.rst>`__
+   * - L14-a (first)
+     - a811ce9 (release 1.4's fill of L13-b, kept nets 2.0 and 1.0 um, no wide keep-out)
+     - fill stage, sign-off's extraction of the DEF with fill (equal to L13-b's), whole sign-off run (every check
+       but record passes), bridge bound (6 of 328 nets over their bar)
+     - +0.662 (sign-off, no fill)
+     - 0
+     - +0.077 (sign-off, fast)
+     - 0
+     - 0 (main rules); kit's density: TM2.c alone
+     - 46,264 cells / 51.76%
+     - `release 1.4 <release_1_4.rst>`__
+   * - L14-a
+     - 296568b (wide keep-outs for the 151 nets within a fifth of their glitch bar, fill-to-fill spacing enforced)
+     - fill stage, views, whole sign-off run of its configuration with record (SIGNOFF PASS, 31 min 25 s), own
+       checks with the fill model (all pass but the delay bound's hold, -0.001 ns at one endpoint, listed), kit's
+       full deck with density (7 of 9 parts ended with TM2.c alone)
+     - +0.602 (fill model; +0.662 sign-off)
+     - 0
+     - +0.083 (fill model, fast)
+     - 0
+     - 0 (main rules); extra rules partly run
+     - 46,264 cells / 51.76%, 863,838 fill tiles
+     - `release 1.4 <release_1_4.rst>`__

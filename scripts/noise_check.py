@@ -1783,6 +1783,28 @@ def simulate(path, strict=False):
             log.write(result.stdout + result.stderr)
         with open(path[:-4] + ".gear", "w") as mark:
             mark.write("run again with .options method=gear after the trapezoidal rule stalled\n")
+        # Gear can stall too, at the run's last time point (seen on one deck of L14-a at its stop time).
+        # Such a deck runs once more 0.1 ns past its stop; the windows of its measures stay as they were.
+        if result.returncode != 0 and "Timestep too small" in result.stdout + result.stderr:
+            os.replace(path[:-4] + ".log", path[:-4] + ".gear.log")
+            with open(path) as deck:
+                text = deck.read()
+            match = re.search(r"^\.tran (\S+) (\S+)n$", text, re.M)
+            if not match:
+                return None, f"no .tran line to extend in {path}"
+            stop = float(match.group(2)) + 0.1
+            text = text[:match.start()] + f".tran {match.group(1)} {stop:.3f}n" + text[match.end():]
+            with open(path, "w") as deck:
+                deck.write(text)
+            try:
+                result = subprocess.run([SHARED.get("simulator", "ngspice"), "-b", os.path.basename(path)],
+                                        cwd=folder, env=environment, capture_output=True, text=True, timeout=900)
+            except (OSError, subprocess.TimeoutExpired) as error:
+                return None, f"the circuit simulator did not run past the stop: {error}"
+            with open(path[:-4] + ".log", "w") as log:
+                log.write(result.stdout + result.stderr)
+            with open(path[:-4] + ".gear", "a") as mark:
+                mark.write(f"run once more to {stop:.3f} ns after Gear integration stalled at the stop\n")
     if strict and result.returncode != 0:
         return None, f"the circuit simulator exited {result.returncode}, see {path[:-4]}.log"
     return result, ""
@@ -2066,8 +2088,12 @@ def judge_circuit(args, modes, names, models, results, libraries, port_cell, por
             for case in entry["circuit"]:
                 failed += [item for item in case["entries"] if not item["passed"]]
             entry["failed"] = failed
-    gear = len([name for name in os.listdir(folder) if name.endswith(".gear")])
-    return {"decks": len(decks), "errors": errors, "folder": folder, "gear": gear}
+    marks = [name for name in os.listdir(folder) if name.endswith(".gear")]
+    extended = 0
+    for name in marks:
+        with open(os.path.join(folder, name)) as mark:
+            extended += "run once more" in mark.read()
+    return {"decks": len(decks), "errors": errors, "folder": folder, "gear": len(marks), "extended": extended}
 
 
 def circuit_groups(modes, models, results):
@@ -2466,7 +2492,8 @@ def finish(args, started, modes, corners, names, index_of, models, per_mode, cla
                 f"circuit-level decks gave no peak, such as {circuit['errors'][0]}")
     else:
         verdict(True, "noise_circuit", 0, 0, f"circuit-level decks that gave no peak, of {circuit['decks']} run"
-                f" ({circuit['gear']} of them with Gear integration after the trapezoidal rule stalled)")
+                f" ({circuit['gear']} of them with Gear integration after the trapezoidal rule stalled,"
+                f" {circuit['extended']} of those run on past their stop after Gear stalled there)")
 
     # CONFIRMATION
     confirmation = confirm(args, chosen, names, models, libraries, port_cell, port_pin, kit_pins, states)
@@ -2883,7 +2910,8 @@ def write_report(args, started, modes, corners, names, index_of, models, per_mod
                  "simulated peak of every receiver is judged against the same bar, and for class D the timing window "
                  "takes the decay from the simulation. "
                  f"{circuit['decks']} decks were run in {circuit['folder']} (step {CIRCUIT_STEP}); "
-                 f"{circuit['gear']} stalled with the trapezoidal rule and were run again with Gear integration.")
+                 f"{circuit['gear']} stalled with the trapezoidal rule and were run again with Gear integration, "
+                 f"{circuit['extended']} of them once more 0.1 ns past their stop after Gear stalled there.")
     lines.append("")
     table(["class", "victims", "failing by the estimate", "simulated", "passing at circuit level", "failing"],
           [[kind, counts["victims"], counts["estimate_failed"], counts["simulated"], counts["passing"], counts["failed"]]

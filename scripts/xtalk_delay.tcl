@@ -175,9 +175,9 @@ proc read_factored {spef side factor} {
 # late parasitics in the late half, which proves that the timer gives early and late paths their own. Where the
 # halves cross a pin on opposite edges, as into a lockup latch, only a difference well above that of the rise and
 # fall pin capacitances counts.
-proc shared_caps {side} {
+proc shared_caps {side {count 3}} {
   with_output_to_variable text [list report_checks -path_delay $side -from [all_registers -clock_pins] \
-                                  -to [all_registers -data_pins] -group_path_count 3 -format full_clock_expanded \
+                                  -to [all_registers -data_pins] -group_path_count $count -format full_clock_expanded \
                                   -fields {cap slew} -digits 4]
   set pairs {}
   set half launch
@@ -283,7 +283,10 @@ foreach item $runs {
               sign-off's"
     }
   }
-  lassign [shared_caps $side] text pairs
+  # The three worst paths first; where none of their shared clock pins carries coupling, as with the fill model
+  # in shift on the noise extraction, thirty.
+  foreach count {3 30} {
+  lassign [shared_caps $side $count] text pairs
   set apart 0
   foreach pair $pairs {
     lassign $pair pin same launch capture
@@ -301,6 +304,10 @@ foreach item $runs {
     if {$later > 0.00005} {
       incr apart
     }
+  }
+  if {$apart} {
+    break
+  }
   }
   if {!$apart} {
     refuse "run $label: no clock pin shared by launch and capture shows the early and late parasitics apart"
