@@ -270,8 +270,12 @@ sign-off's currents without fill.
 The delay bound's hold miss is the U2 item that the fill took below its bar: the capture clock of
 ``u_engine0.u_ctx_ram_b.u_macro`` gains the fill's capacitance twice on the late side, against a data path from
 ``u_engine0.u_ctx_pipe.result_chan[8]`` that gains none on the early side. It stands in ``signoff/pending`` with
-its figure. The fix at its cause, a wide keep-out along that macro's clock branch below the point it shares with
-the launch clock, was not made in this session. The glitch check needed a third try on one deck
+its figure. The capture clock leaves the launch branch after ``clknet_leaf_8_core_clk_tap_0_net``; below it, the
+fill model adds 0.489 fF to ``clknet_5_13__f_core_clk_tap_0_net`` and 0.637 fF, 13.6% of its ground, to
+``u_engine0.u_ctx_ram_b.u_macro_clock_1_net13918``, the ``sg13g2_dlygate4sd1_1`` output into the macro's A_CLK,
+each counted twice on the late side (report of the path with the fill model at factor 1, read after the record
+run). The fix at its cause, the wide keep-out for those capture-branch nets and a new fill, was not made in this
+session. The glitch check needed a third try on one deck
 (``u_engine1.u_hunt._0875_``): ngspice stalled at the deck's stop time with both integration methods, and the
 check now runs such a deck once more 0.1 ns past its stop with its measure windows unchanged. The delay bound's
 listed noise run in shift found no shared clock pin with coupling among the three worst paths under the fill
