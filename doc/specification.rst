@@ -2595,24 +2595,32 @@ of:
    buffers, grown by 5.0 um on its layer and 3.0 um on the layers above and
    below. Its width target is at least twice minimum, and its insertion and
    skew were balanced without fill.
-5. Kept nets: every net of glitch classes A, B, C and E (held, clock and
+5. The macro clock nets: every net into a macro clock pin and the net
+   before it, traced back through the cell that drives it (40 nets on
+   L13-b), each wire grown by 5.0 um on its own layer and on the two layers
+   above and the two below. The macros' clock delay gates drive these nets
+   weakly, the macros' hold time grows with the slew at the clock pin, and
+   the hold into the macros has the block's thinnest margin under the
+   crosstalk delay bound. With only the keep-out of item 6 on them, the
+   fill of L14-a took the hold into engine 0's context macro B from
+   +0.005 ns to -0.001 ns under the bound (release 1.4 record).
+6. Kept nets: every net of glitch classes A, B, C and E (held, clock and
    crossing nets), and every net that the glitch check on L13-b simulated at
-   circuit level with a peak within 10% of its bar (class D nets,
+   circuit level with a peak within a fifth of its bar (class D nets,
    ``xtalk_repeat_9`` among them). Each wire is grown by 2.0 um on its own
    layer and by 1.0 um on the two layers above and the two below. The nets
-   whose L13-b peak came within 10% of their bar, at circuit level or among
-   the worst victims by the estimate (``u_engine0.bus_en`` and
+   whose L13-b peak came within a fifth of their bar, at circuit level or
+   among the worst victims by the estimate (``u_engine0.bus_en`` and
    ``xtalk_repeat_9`` among them), are grown by 5.0 um on all five layers,
    since through a floating tile a victim can gain as coupling up to the
    capacitance that the tile adds to it. A floating tile between a held net
    and an aggressor couples the two; the clock's skew was balanced without
-   fill; a crossing net is judged with no timing window. The clock nets of
-   the hold path that the delay bound leaves at +0.004 ns are class C; its
-   data nets gain fill only on the late side of the bound. The net list comes
-   from the glitch check's classes and report on L13-b, written to a
-   generated file by ``make fill-nets``; the stage takes their wires from the
-   database.
-6. The cells, for Activ and GatPoly: each cell outline grown by 0.5 um,
+   fill; a crossing net is judged with no timing window. The data nets of
+   the thinnest hold paths gain fill only on the late side of the bound.
+   The net list comes from the glitch check's classes and report on L13-b,
+   written to a generated file by ``make fill-nets``; the stage takes their
+   wires from the database.
+7. The cells, for Activ and GatPoly: each cell outline grown by 0.5 um,
    with the cells' own shapes kept at the spacings of the table. No device
    layer is drawn over a cell.
 

@@ -1,7 +1,8 @@
 # Usage: $(LAYOUT_SHELL) -exit flow/fill_keepouts.tcl, with FILL_DEF (the routed DEF to fill), FILL_KEPT_NETS and
 # FILL_KEEPOUTS (the file to write) set.
 # Every keep-out of the fill, found in the routed database (specification, Fill, Keep-outs): the die edge, the
-# macros, the pins, the clock trunk and the kept nets. Writes one line per box: layer, box in database units, kind.
+# macros, the pins, the clock trunk, the macro clock nets and the kept nets. Writes one line per box: layer, box in
+# database units, kind.
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 
@@ -187,6 +188,53 @@ if {$trunk_boxes == 0} {
   fail "the clock trunk has no wire"
 }
 
+# MACRO CLOCK NETS
+# Every net into a macro clock pin and the net before it, traced back through the driving cell's input, keep the
+# fill 5.0 um away on all five layers: the macros' delay gates drive them weakly, the macros' hold time grows with the
+# slew at the pin, and the hold into the macros has the block's thinnest margin under the crosstalk delay bound.
+set macro_clock_nets [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] ne "BLOCK"} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set mterm [$iterm getMTerm]
+    if {[$mterm getSigType] ne "CLOCK" && ![string match *CLK [$mterm getName]]} {
+      continue
+    }
+    set net [$iterm getNet]
+    for {set stage 0} {$stage < 2 && $net ne "NULL"} {incr stage} {
+      dict set macro_clock_nets [$net getName] $net
+      set driver NULL
+      foreach other [$net getITerms] {
+        if {[$other isOutputSignal]} {
+          set driver $other
+        }
+      }
+      if {$driver eq "NULL"} {
+        break
+      }
+      set next NULL
+      foreach input [[$driver getInst] getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL" && ![[$input getNet] isSpecial]} {
+          set next [$input getNet]
+          break
+        }
+      }
+      set net $next
+    }
+  }
+}
+if {[dict size $macro_clock_nets] == 0} {
+  fail "no net on a macro clock pin in $::env(FILL_DEF)"
+}
+dict for {name net} $macro_clock_nets {
+  foreach item [wire_boxes $net] {
+    lassign $item level box
+    emit_levels $level $box {{-2 5.0} {-1 5.0} {0 5.0} {1 5.0} {2 5.0}} macro_clock
+  }
+}
+
 # KEPT NETS
 set kept 0
 set wide_nets 0
@@ -207,7 +255,7 @@ while {[gets $channel line] >= 0} {
     continue
   }
   incr kept
-  # Nets within a tenth of their glitch bar keep the fill 5.0 um away on all five layers
+  # Nets within a fifth of their glitch bar keep the fill 5.0 um away on all five layers
   switch -- $width {
     normal { set grows {{-2 1.0} {-1 1.0} {0 2.0} {1 1.0} {2 1.0}} }
     wide { set grows {{-2 5.0} {-1 5.0} {0 5.0} {1 5.0} {2 5.0}}; incr wide_nets }
@@ -227,5 +275,6 @@ if {[llength $missing]} {
 }
 close $out
 file rename -force $::env(FILL_KEEPOUTS).part $::env(FILL_KEEPOUTS)
-puts "fill_keepouts: $macros macros, $pins pin shapes, [llength $trunk] trunk nets, $kept kept nets ($wide_nets wide);\
+puts "fill_keepouts: $macros macros, $pins pin shapes, [llength $trunk] trunk nets,\
+      [dict size $macro_clock_nets] macro clock nets, $kept kept nets ($wide_nets wide);\
       boxes [join [lmap {k v} $counts { string cat "$k $v" }] {, }]"

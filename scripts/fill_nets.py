@@ -1,4 +1,4 @@
-"""The nets that the fill keeps clear of (specification, Fill, Keep-outs, item 5).
+"""The nets that the fill keeps clear of (specification, Fill, Keep-outs, item 6).
 
 From the glitch check's classes of every net on the layout before fill (noise_check.py --classes-out) and its
 report: every net of classes A, B, C and E, and every net that the report simulated at circuit level with a peak
