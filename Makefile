@@ -493,11 +493,11 @@ $(FILL_TILES) $(FILL_HANDOFF)/6_final.def $(FILL_HANDOFF)/6_final.gds: $(FILL_ST
 
 fill: $(FILL_STAMP)
 
-# The stage twice: the second run's GDS and tiles must equal the first's
+# The stage twice: the second run, at 4 processes against the stage's 8, must give the same GDS, tiles and DEF
 fill-check-repeat: fill
 	mkdir -p $(FILL_WORK)/repeat
 	$(PYTHON_EXE) flow/fill.py --gds $(XTALK_HANDOFF)/6_final.gds --keepouts $(FILL_WORK)/keepouts.txt --top $(TOP) \
-	    --out-gds $(FILL_WORK)/repeat/6_final.gds --tiles $(FILL_WORK)/repeat/tiles.txt --processes 12 \
+	    --out-gds $(FILL_WORK)/repeat/6_final.gds --tiles $(FILL_WORK)/repeat/tiles.txt --processes 4 \
 	    --def $(XTALK_HANDOFF)/6_final.def --out-def $(FILL_WORK)/repeat/6_final.def > $(FILL_WORK)/repeat/fill.log 2>&1
 	cmp $(FILL_HANDOFF)/6_final.gds $(FILL_WORK)/repeat/6_final.gds
 	cmp $(FILL_TILES) $(FILL_WORK)/repeat/tiles.txt
@@ -689,9 +689,9 @@ release: layout eco xtalk-eco fill
 
 # The four configurations of a release, RELEASE_JOBS at a time: each builds its views, is signed off at the release
 # bars and runs the project's checks on its layout, and they share no file they write. A whole sign-off run of the
-# filled layout holds up to 18 GB, and two of them beside the kit's full deck ran out of memory on 48 GB, so one
-# runs at a time unless RELEASE_JOBS says otherwise. The fill's bridge bound reads the glitch check of release 1.3's
-# layout, so it runs after them.
+# filled layout held up to 22 GB (record run on L14-b), and two of them beside the kit's full deck ran out of
+# memory on 48 GB, so one runs at a time unless RELEASE_JOBS says otherwise. The fill's bridge bound reads the
+# glitch check of release 1.3's layout, so it runs after them.
 .PHONY: release-base release-eco release-xtalk release-fill
 RELEASE_JOBS ?= 1
 release-base:

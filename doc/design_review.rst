@@ -946,8 +946,8 @@ U3 stays open.
      - Judge each with the fill, and fix one that falls below its bar at
        its cause as a metal-only change.
      - Release 1.4 before-and-after table.
-     - Open: with the fill, xtalk_repeat_9 0.479 V and bus_en 0.383 V pass; hold under the delay bound is
-       -0.001 ns at one endpoint (listed), its fix not made.
+     - Done on L14-b: xtalk_repeat_9 0.479 V and bus_en 0.383 V pass; hold under the delay bound, -0.0010 ns on
+       L14-a at engine 0's context macro B, is +0.0029 ns with the macro clock keep-out (Fill, Keep-outs, item 5).
    * - U3
      - medium
      - The decap and the cells' own capacitance hold 18.3% of a cycle's
@@ -1001,7 +1001,7 @@ findings; each fix is in the section as it now stands.
      - The delay bound times late paths with the fill counted twice and
        early paths with no fill, which holds the mixed case.
      - Delay bound with fill.
-     - Done as a check; it finds -0.001 ns at one endpoint on L14-a (row U2).
+     - Done as a check; it found -0.0010 ns at one endpoint on L14-a, fixed on L14-b (+0.0029 ns, row U2).
    * - F3
      - high
      - A tile over six tracks of a bus switching against the victim gives

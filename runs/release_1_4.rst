@@ -2,18 +2,20 @@ Release 1.4: metal and Activ fill, signed off with the fill
 ==========================================================
 
 Release 1.4 fills release 1.3's routed layout L13-b on Activ, GatPoly, Metal1 to Metal5 and TopMetal1 and signs
-the filled layout, L14-a, off again. No cell, wire or via changes: the fill stage (``make fill``) finds its
+the filled layout, L14-b, off again. No cell, wire or via changes: the fill stage (``make fill``) finds its
 keep-outs in L13-b's database, draws tiles where the layers are empty and writes them into the GDS's top cell and,
 for the metal layers, into the DEF as fill shapes. TopMetal2 stays the chip's. The plan is the specification's
 Fill section, reviewed before the stage was written (design review, Review of the fill plan, rows F1 to F12).
 ``signoff/mrigal_frm_fill.toml`` signs L14-a off with the specification's limits, release 1.2's RTL and bench, and
 a [frozen] table that starts from L13-b; ``signoff/mrigal_frm_drc.toml`` runs the kit's full deck with its density
-rules on L14-a's GDS.
+rules on L14-b's GDS. L14-a was the first version of the fill: it took one hold path under the crosstalk delay
+bound below zero, and L14-b differs from it only by the keep-out that fixes that path (section Every check again
+with the fill). Figures below are of L14-b unless they name L14-a.
 
 .. image:: fill_release_1_4_macro_edge.png
    :width: 100%
 
-Metal2 (orange) and Metal3 (purple) at a macro edge of L14-a, drawn solid, with their fill hatched: the top edges
+Metal2 (orange) and Metal3 (purple) at a macro edge of L14-b, drawn solid, with their fill hatched: the top edges
 of engine 1's two context macros (bottom, 4.8 um apart, no fill over them) and the rows above them, x 2080 to
 2160 um, y 200 to 260 um.
 
@@ -33,7 +35,8 @@ Plan in brief
   where Activ fill left room, 1.1 um from it.
 - Keep-outs from the database (``flow/fill_keepouts.tcl``): the die edge (3.0 um), the macros on Activ to
   Metal4 (2.0 um), the 272 pin shapes (5.0 um on three layers), the clock trunk (5.0 um on its layer, 3.0 um on
-  its neighbours) and 8,881 kept nets: every net of glitch classes A, B, C and E and the data nets simulated
+  its neighbours), the 40 macro clock nets (every net into a macro clock pin and the net before it, 5.0 um on
+five layers) and 8,881 kept nets: every net of glitch classes A, B, C and E and the data nets simulated
   within a fifth of their bar, 2.0 um on their layer and 1.0 um on the two layers above and below; the 151 nets
   within a fifth of their bar, 5.0 um on all five (generated list ``eco/fill/kept_nets.txt``, ``make fill-nets``).
 - Floating fill, timed with a fill model: sign-off's database with every metal tile as a shape of one grounded
@@ -155,20 +158,31 @@ because the kept nets keep the fill off about a fifth of the free area.
 L13-b's windows for comparison: Activ 32.03% to 35.72%, Metal1 29.77% to 34.94%, Metal2 9.69% to 27.89%, Metal3
 11.20% to 31.97%, Metal4 16.98% to 34.39%, Metal5 29.49% to 34.79%, TopMetal1 0.57% to 9.04%.
 
-Sign-off of L14-a
+Sign-off of L14-b
 -----------------
 
-The whole run of ``signoff/mrigal_frm_fill.toml`` with ``--record`` on L14-a (at 296568b, 31 min 25 s):
+The whole run of ``signoff/mrigal_frm_fill.toml`` with ``--record`` on L14-b (at 8e84d1d, 30 min 18 s, 21.7 GB
+at its peak), excerpt:
 
 .. code-block:: text
 
-   PASS  frozen       22 of 22 items passed
+   PASS  rebuilt      10 of 10 items passed, 2 s
+   PASS  frozen       22 of 22 items passed, 407 s
            note: layer/Metal1: frozen.except allows 1 changes   (and Metal2 to TopMetal1)
-   PASS  lvs          12 of 12 items passed
-   PASS  drc          3 of 3 items passed
+   PASS  ir           2 of 2 items passed, 702 s
+   PASS  routing      6 of 6 items passed, 1170 s
+   PASS  lvs          12 of 12 items passed, 1681 s
+   PASS  drc          3 of 3 items passed, 1711 s
            note: the kit's extra rules were not run: decks.extra_rules is false in a design of over 10,000 cells
-   PASS  goals        9 of 9 items passed
+           note: density was not checked
+   PASS  goals        9 of 9 items passed, 0 s
+   PASS  faults       4 of 4 items passed, 93 s
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
    SIGNOFF PASS mrigal_frm_fill: 32 passed; not applicable: levels, record
+
+The 15 figures it wrote equal those of the same run on L14-a (at 296568b, 31 min 25 s), and its SPEF of L14-b
+equals L13-b's below the header, as on L14-a. The density and the extra rules are judged by
+``signoff/mrigal_frm_drc.toml`` (next section).
 
 Setup +0.662 ns and hold +0.077 ns (sign-off's own timing, which reads no fill), 76.494 mW, IR 0.335% and 0.358%
 at peak, 0 DRC markers on the main rules and LVS 12 of 12 on the filled GDS, cells added, removed, moved and
@@ -190,8 +204,9 @@ The same deck on the fill before the spacing fix (started 04:45, stopped at the 
 Every check again with the fill
 -------------------------------
 
-The project's checks on L14-a with the fill model (``make fill-tests-scripts``, build/checks_fill), against L13-b
-without fill:
+The project's checks on L14-b with the fill model (``make fill-tests-scripts`` at 8e84d1d after the record run,
+23 min 44 s, 192 PASS and 0 FAIL, build/checks_fill), against L13-b without fill; L14-a's figures differ only in
+the delay bound's hold row and by at most 0.002 mW and 1 ps elsewhere:
 
 .. list-table::
    :header-rows: 1
@@ -199,7 +214,7 @@ without fill:
 
    * - Check
      - L13-b
-     - L14-a with the fill
+     - L14-b with the fill
      - Bar
    * - Setup, worst of func and bist (slow)
      - +0.662 ns
@@ -211,7 +226,7 @@ without fill:
      - 0
    * - Setup and hold at the other corner, every mode
      - +3.127 / +0.233 ns
-     - +3.121 / +0.240 ns
+     - +3.121 / +0.241 ns
      - 0
    * - Delay bound setup (slow, 2/0, fill twice late)
      - +0.366 ns
@@ -219,7 +234,7 @@ without fill:
      - 0
    * - Delay bound hold (fast, 2/0, fill twice late, none early)
      - +0.004 ns
-     - -0.001 ns, one endpoint in every mode (listed)
+     - +0.0029 ns in every mode (L14-a: -0.0010 ns)
      - 0
    * - Glitch, class A / B / C / E, worst share of the bar
      - 0.83 / 0.99 / 0.53 / 0.92
@@ -255,31 +270,37 @@ without fill:
      - 3.0 / 0.6 / 0.1 ns
    * - Power of the workload (slow)
      - 76.494 mW
-     - 76.645 mW (+0.20%, switching 9.597 to 9.748 mW)
+     - 76.643 mW (+0.19%, switching 9.597 to 9.747 mW)
      - -
    * - IR at peak
      - 0.335% / 0.358%
-     - 0.335% / 0.359% (scaled by the power)
+     - 0.335% / 0.359% (sign-off's figures scaled by the power)
      - 1.6%
 
-Every other own check passes on L14-a as on L13-b: EM 19.2% and 17.8% of the LEF's DC limit, the trunk at
+Every other own check passes on L14-b as on L13-b: EM 19.2% and 17.8% of the LEF's DC limit, the trunk at
 0.400 um, eight scan chains of 1,095, no unknown control output after reset, utilization 51.76%, spare reach
 91.0% at worst. Setup, hold, the delay bound, the glitch check and the views use the fill model; EM and IR use
 sign-off's currents without fill.
 
-The delay bound's hold miss is the U2 item that the fill took below its bar: the capture clock of
-``u_engine0.u_ctx_ram_b.u_macro`` gains the fill's capacitance twice on the late side, against a data path from
-``u_engine0.u_ctx_pipe.result_chan[8]`` that gains none on the early side. It stands in ``signoff/pending`` with
-its figure. The capture clock leaves the launch branch after ``clknet_leaf_8_core_clk_tap_0_net``; below it, the
-fill model adds 0.489 fF to ``clknet_5_13__f_core_clk_tap_0_net`` and 0.637 fF, 13.6% of its ground, to
-``u_engine0.u_ctx_ram_b.u_macro_clock_1_net13918``, the ``sg13g2_dlygate4sd1_1`` output into the macro's A_CLK,
-each counted twice on the late side (report of the path with the fill model at factor 1, read after the record
-run). The fix at its cause, the wide keep-out for those capture-branch nets and a new fill, was not made in this
-session. The glitch check needed a third try on one deck
-(``u_engine1.u_hunt._0875_``): ngspice stalled at the deck's stop time with both integration methods, and the
-check now runs such a deck once more 0.1 ns past its stop with its measure windows unchanged. The delay bound's
-listed noise run in shift found no shared clock pin with coupling among the three worst paths under the fill
-model; it now looks at thirty when three show none.
+The delay bound's hold on L14-a was the U2 item that the fill took below its bar: -0.0010 ns in every mode at
+``u_engine0.u_ctx_ram_b.u_macro/A_ADDR[8]``, from ``u_engine0.u_ctx_pipe.result_chan[8]``, where L13-b had
++0.0052 ns. Its capture clock leaves the launch branch after ``clknet_leaf_8_core_clk_tap_0_net``; the fill model
+added 0.637 fF, 13.6% of its ground, to ``u_engine0.u_ctx_ram_b.u_macro_clock_1_net13918``, the
+``sg13g2_dlygate4sd1_1`` output into the macro's A_CLK, and 0.489 fF to ``clknet_5_13__f_core_clk_tap_0_net``,
+each counted twice on the late side. Read stage by stage against L13-b, the delay gate grew by 2.2 ps and the
+macro's hold time by 3.1 ps with the slew at A_CLK, 5.3 of the 6.2 ps lost; the tree's buffers above it lost under
+1 ps after the common path's credit. The fix at that cause is the macro clock keep-out (specification, Fill,
+Keep-outs, item 5): every net into a macro clock pin and the net before it, 40 nets and 1.56 mm of wire traced in
+the database, keep the fill 5.0 um away on five layers. It cost 1,479 tiles (0.05% of the die per layer at most).
+On L14-b the same path has +0.0043 ns, and the worst hold under the bound is +0.0029 ns in every mode at
+``u_engine0.u_ctx_ram_a.u_macro/A_DIN[3]`` from ``u_engine0.u_ctx_pipe.result_ctx[3]`` (L13-b +0.0044 ns, L14-a
++0.0029 ns): its 1.5 ps loss lies in the tree's upper buffers of tap 0, which have the normal kept-net keep-out.
+
+The glitch check needed a third try on one deck (``u_engine1.u_hunt._0875_``, on L14-a): ngspice stalled at the
+deck's stop time with both integration methods, and the check now runs such a deck once more 0.1 ns past its stop
+with its measure windows unchanged; on L14-b one deck needed that. The delay bound's listed noise run in shift found
+no shared clock pin with coupling among the three worst paths under the fill model; it now looks at thirty when
+three show none.
 
 What failed on the way
 ----------------------
@@ -296,7 +317,12 @@ What failed on the way
   their bar (151) now get it.
 - A rerun of the fill stage during a sign-off run removed the hand-off folder under it, and a whole run with three
   processes of 14 GB beside the full deck was killed for memory. The stage now writes into its own folder and
-  copies only changed files, and a release runs two configurations at a time.
+  copies only changed files, and a release runs one configuration at a time (``RELEASE_JOBS``, default 1).
+- L14-a, the fill with the kept nets alone, took the hold into engine 0's context macro B to -0.0010 ns under the
+  delay bound (section above); L14-b adds the macro clock keep-out.
+- The first record run on L14-b stopped at rebuilt: the committed LEF came from the abstract's rule before it read
+  the DEF, and the build's LEF differed from it. The views of L14-b were written and committed, and the run was
+  started again.
 
 Not checked
 -----------
