@@ -502,7 +502,7 @@ fill-check-repeat: fill
 	cmp $(FILL_HANDOFF)/6_final.gds $(FILL_WORK)/repeat/6_final.gds
 	cmp $(FILL_TILES) $(FILL_WORK)/repeat/tiles.txt
 	cmp $(FILL_HANDOFF)/6_final.def $(FILL_WORK)/repeat/6_final.def
-	@echo "fill-check-repeat: the stage repeats exactly at $(FILL_PROCESSES) and 12 processes"
+	@echo "fill-check-repeat: the stage repeats exactly at $(FILL_PROCESSES) and 4 processes"
 
 # The small cases: sign-off's extraction without fill, with fill in the database, and with the fill model, and
 # the timer's capacitance of each net after reading the result

@@ -495,8 +495,9 @@ committed in ``handoff/`` at the root of the repository, and those of releases
      - Built by
    * - GDS
      - Layout with the kit's cells and macros merged, filler and decap cells;
-       no metal or Activ fill
-     - ``make handoff``
+       from release 1.4 also Activ, GatPoly and Metal1 to TopMetal1 fill in
+       the top cell (earlier releases: no fill)
+     - ``make handoff``; ``make fill-handoff`` for release 1.4
    * - LEF abstract
      - Outline, pins, TopMetal1 supply pins and obstructions
      - ``make handoff``
@@ -508,8 +509,9 @@ committed in ``handoff/`` at the root of the repository, and those of releases
      - Final netlist with the scan chains
      - ``make handoff``
    * - SPEF
-     - Parasitics at maximum and minimum RC
-     - ``make handoff``
+     - Parasitics at maximum and minimum RC; release 1.4's with the fill's
+       capacitance in each node's ground (fill model)
+     - ``make handoff``; ``make fill-handoff`` for release 1.4
    * - SDC
      - One stand-alone file per mode (``func``, ``shift``, ``bist``)
      - ``make handoff``

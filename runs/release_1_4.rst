@@ -6,7 +6,7 @@ the filled layout, L14-b, off again. No cell, wire or via changes: the fill stag
 keep-outs in L13-b's database, draws tiles where the layers are empty and writes them into the GDS's top cell and,
 for the metal layers, into the DEF as fill shapes. TopMetal2 stays the chip's. The plan is the specification's
 Fill section, reviewed before the stage was written (design review, Review of the fill plan, rows F1 to F12).
-``signoff/mrigal_frm_fill.toml`` signs L14-a off with the specification's limits, release 1.2's RTL and bench, and
+``signoff/mrigal_frm_fill.toml`` signs L14-b off with the specification's limits, release 1.2's RTL and bench, and
 a [frozen] table that starts from L13-b; ``signoff/mrigal_frm_drc.toml`` runs the kit's full deck with its density
 rules on L14-b's GDS. L14-a was the first version of the fill: it took one hold path under the crosstalk delay
 bound below zero, and L14-b differs from it only by the keep-out that fixes that path (section Every check again
@@ -75,18 +75,19 @@ model adds to a quiet victim.
 The fill stage
 --------------
 
-``make fill`` on L13-b: keep-outs in 2 s (laypnr), 863,838 tiles in 6 min 40 s at 8 processes (132 windows of
-250 um), the GDS streamed with the fill in the top cell and the DEF written again with the 808,421 metal tiles
-as FILLS. The stage repeated exactly on the earlier versions of the fill: the same GDS at 12 and at 8 processes (md5
-febb0d56, the first fill) and on three runs (md5 b7272710, the second); the final version (md5 853fd02e) ran once,
-and ``make fill-check-repeat`` was not run on it. It ends with a check of every layer's fill-to-fill spacing over
-the whole die, which the tile list of the version before it fails (545 TopMetal1, 46 Metal2, 28 Metal3, 5 Metal4
-and 30 Activ pairs). Tiles per layer on L14-a:
+``make fill`` on L13-b: keep-outs in 2 s (laypnr), 862,359 tiles in 6 min 24 s at 8 processes (132 windows of
+250 um), the GDS streamed with the fill in the top cell and the DEF written again with the 806,942 metal tiles as
+FILLS. ``make fill-check-repeat`` ran the stage a second time at 4 processes on L14-b: the same GDS (md5
+5b1028bf), tile list and DEF, byte for byte. The earlier versions had also repeated exactly (the first fill at 12
+and at 8 processes, md5 febb0d56; the second on three runs, md5 b7272710). The stage ends with a check of every
+layer's fill-to-fill spacing over the whole die, which the tile list of the second version fails (545 TopMetal1,
+46 Metal2, 28 Metal3, 5 Metal4 and 30 Activ pairs). The release run rebuilt L14-b from a clean clone with the same
+GDS md5 (section Release run). Tiles per layer on L14-b (L14-a in brackets):
 
 .. code-block:: text
 
-   Activ 55,363   GatPoly 54   Metal1 212,728   Metal2 143,100   Metal3 126,718   Metal4 120,570
-   Metal5 163,331   TopMetal1 41,974
+   Activ 55,363 (55,363)      GatPoly 54 (54)            Metal1 212,231 (212,728)   Metal2 142,864 (143,100)
+   Metal3 126,446 (126,718)   Metal4 120,317 (120,570)   Metal5 163,230 (163,331)   TopMetal1 41,854 (41,974)
 
 Density
 -------
