@@ -991,7 +991,7 @@ findings; each fix is in the section as it now stands.
        extraction without fill, and the bridge is bounded by the fill
        capacitance that each kept net gains.
      - Glitch check on the filled layout; bridge bound.
-     - Done: the glitch check on L14-a passes every class; bridge bound 0.999 of the bar at worst (328 nets).
+     - Done: the glitch check on L14-b passes every class; bridge bound 0.999 of the bar at worst (328 nets).
    * - F2
      - high
      - Worst hold has early data and a late capture clock; the run without
@@ -1030,7 +1030,7 @@ findings; each fix is in the section as it now stands.
      - TopMetal1 fill keeps 3.0 um (TM1Fil.c) and may lie over the macros,
        which do not use TopMetal1.
      - Density on the filled GDS.
-     - Done: TopMetal1 38.2% on L14-a.
+     - Done: TopMetal1 38.1% on L14-b (kit's deck).
    * - F6
      - medium
      - Metal5's free area lies in strips 4 to 5 um wide between the grid's
@@ -1039,7 +1039,7 @@ findings; each fix is in the section as it now stands.
      - Later passes place smaller tiles with an origin fitted to each gap,
        and Metal5 fill may lie over the macros, which do not use Metal5.
      - Density on the filled GDS.
-     - Done: Metal5 52.7%, its lowest window 47.9%.
+     - Done: Metal5 52.7% on L14-b (kit's deck), its lowest window 47.85%.
    * - F7
      - medium
      - The kit's LVS deck joins the filler data type into the metal, Activ
@@ -1048,7 +1048,7 @@ findings; each fix is in the section as it now stands.
      - Sign-off's LVS runs on the filled GDS in the release 1.4
        configuration.
      - Sign-off run of mrigal_frm_fill.
-     - Done: LVS 12 of 12 on the filled GDS (record run).
+     - Done: LVS 12 of 12 on L14-b's filled GDS (record run at 8e84d1d).
    * - F8
      - medium
      - The integration notes still tell the chip team to fill the block.
@@ -1080,11 +1080,11 @@ findings; each fix is in the section as it now stands.
      - The Activ figure is computed on the filled layout; below 35.5% the
        record states the margin.
      - Density on the filled GDS.
-     - Done: Activ 37.4%, lowest window 35.2%.
+     - Done: Activ 37.4% on L14-b (kit's deck), lowest window 35.18%.
    * - F12
      - low
      - No grid origin, order of tiles or determinism was stated.
      - Grids start at the die origin, the order is fixed, and two runs of
        the stage are compared byte for byte.
      - Fill stage record.
-     - Done on earlier versions (same GDS at 8 and 12 processes); not repeated on the final version.
+     - Done on L14-b: the same GDS, tile list and DEF at 8 and 4 processes (``make fill-check-repeat``).

@@ -450,10 +450,12 @@ From release 1.4 the block arrives filled. Its GDS holds Activ, GatPoly and
 Metal1 to TopMetal1 fill on the kit's filler data type, in the top cell, and
 its DEF holds the metal fill as fill shapes (specification, Fill). The fill
 keeps 3.0 um from the die outline on every layer. Over the block taken alone
-as a die, the kit's density rules give (``make density-report`` on the
-hand-off GDS): Activ 37.4%, GatPoly 21.1%, Metal1 36.4%, Metal2 37.0%,
-Metal3 38.3%, Metal4 40.8%, Metal5 52.9% and TopMetal1 40.2% globally, and no
-800 um window outside its limits on any of these layers.
+as a die, the kit's density rules give (``make density-report`` on release
+1.4's hand-off GDS, layout L14-b, release 1.4 record): Activ 37.4%, GatPoly
+21.1%, Metal1 36.1%, Metal2 36.3%, Metal3 37.6%, Metal4 39.6%, Metal5 52.7%
+and TopMetal1 38.1% globally, and no 800 um window outside its limits on any
+of these layers; TM2.c, TopMetal2's minimum, is the one rule that fails over
+the block alone.
 
 The chip fills TopMetal2 over the block, and nothing else inside the die
 outline: the block's own fill, wiring and supply grid occupy Metal1 to

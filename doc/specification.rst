@@ -2633,12 +2633,12 @@ Density
 The kit's minimum and maximum are 35% and 55% globally for Activ, 35% and
 60% for Metal1 to Metal5, 25% and 70% for TopMetal1, 15% minimum for
 GatPoly, and 25% to 65% (Activ) or 25% to 75% (metal) in every window of
-800 um. The targets leave a margin to each. The filled layout L14-a reaches
-Activ 37.4%, Metal1 36.2%, Metal2 36.3%, Metal3 37.6%, Metal4 39.6%, Metal5
-52.7% and TopMetal1 38.3% globally, with no 800 um window under 28.2% or
-over 56.2% on any metal layer (release 1.4 record): the kept nets' keep-outs
-leave Metal2 and Metal3 short of their 38% target, 1.3 and 2.6 points over
-the kit's minimum.
+800 um. The targets leave a margin to each. The filled layout L14-b reaches
+Activ 37.4%, Metal1 36.1%, Metal2 36.3%, Metal3 37.6%, Metal4 39.6%, Metal5
+52.7% and TopMetal1 38.1% globally (the kit's deck), with no 800 um window
+under 28.2% or over 56.2% on any metal layer (release 1.4 record): the kept
+nets' keep-outs leave Metal2 and Metal3 short of their 38% target, 1.3 and
+2.6 points over the kit's minimum.
 
 .. list-table::
    :header-rows: 1

@@ -351,3 +351,16 @@ placed standard cells over the core. The routing runs 1 to 9 are in the routing 
      - 0 (main rules); extra rules partly run
      - 46,264 cells / 51.76%, 863,838 fill tiles
      - `release 1.4 <release_1_4.rst>`__
+   * - L14-b
+     - f06f47b (L14-a's fill with a 5.0 um keep-out round the 40 macro clock nets); views at 8e84d1d
+     - fill stage (862,359 tiles, 6 min 24 s; repeats exactly at 4 processes), whole sign-off run of its
+       configuration with record at 8e84d1d (SIGNOFF PASS, 30 min 18 s), own checks with the fill model (192 pass,
+       0 fail; delay bound hold +0.0029 ns every mode), kit's density rules (TM2.c alone, 10 min 38 s); the
+       release 1.4 layout
+     - +0.602 (fill model; +0.662 sign-off)
+     - 0
+     - +0.083 (fill model, fast)
+     - 0
+     - 0 (main rules)
+     - 46,264 cells / 51.76%, 862,359 fill tiles
+     - `release 1.4 <release_1_4.rst>`__

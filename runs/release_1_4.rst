@@ -92,68 +92,79 @@ GDS md5 (section Release run). Tiles per layer on L14-b (L14-a in brackets):
 Density
 -------
 
-The kit's density rules (``make density-report``, 10 min 27 s) on the GDS before and after, over the block taken
-alone as a die, and the lowest and highest 800 um windows (``scripts/fill_density.py``, the kit's 39 windows).
-The kit's figures of L14-a are of the fill before the last spacing fix, which took 411 TopMetal1 tiles and a few
-of other layers out; the window figures, and TopMetal1's 38.15%, are of the final GDS.
+The kit's density rules (``make density-report``, 10 min 38 s on L14-b) on the GDS before and after, over the
+block taken alone as a die, and the lowest and highest 800 um windows of L14-b (``scripts/fill_density.py``, the
+kit's 39 windows, 23 min at 2 processes). L14-a's figures, in the last column, are the kit's on L14-a's fill before its last spacing fix
+(which took 411 TopMetal1 tiles and a few of other layers out), but for TopMetal1, the script's figure of L14-a's
+final GDS.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 14 14 30 28
+   :widths: 13 12 12 27 24 12
 
    * - Layer
      - L13-b
-     - L14-a
-     - L14-a windows, lowest and highest
+     - L14-b
+     - L14-b windows, lowest and highest
      - Kit's limits, global and window
+     - L14-a
    * - Activ
      - 33.00%
      - 37.44%
      - 35.18% to 39.89%
      - 35 to 55%, 25 to 65%
+     - 37.44%
    * - GatPoly
      - 21.07%
      - 21.07%
      - 18.25% to 24.74%
      - 15%
+     - 21.07%
    * - Metal1
      - 31.44%
-     - 36.15%
-     - 35.03% to 37.58%
+     - 36.14%
+     - 35.02% to 37.58%
      - 35 to 60%, 25 to 75%
+     - 36.15%
    * - Metal2
      - 17.89%
-     - 36.30%
-     - 28.22% to 43.20%
+     - 36.27%
+     - 28.20% to 43.19%
      - 35 to 60%, 25 to 75%
+     - 36.30%
    * - Metal3
      - 21.00%
-     - 37.64%
-     - 29.41% to 45.37%
+     - 37.62%
+     - 29.38% to 45.32%
      - 35 to 60%, 25 to 75%
+     - 37.64%
    * - Metal4
      - 24.64%
-     - 39.59%
-     - 32.68% to 45.91%
+     - 39.56%
+     - 32.66% to 45.87%
      - 35 to 60%, 25 to 75%
+     - 39.59%
    * - Metal5
      - 32.21%
-     - 52.74%
+     - 52.72%
      - 47.85% to 56.16%
      - 35 to 60%, 25 to 75%
+     - 52.74%
    * - TopMetal1
      - 6.23%
-     - 38.15%
-     - 31.72% to 45.37%
+     - 38.09%
+     - 31.49% to 45.37%
      - 25 to 70%
+     - 38.15%
    * - TopMetal2
      - 0.00%
      - 0.00%
      - (the chip's)
      - 25 to 70%
+     - 0.00%
 
-On L13-b the deck failed AFil.g, M1.j to M5.j, M2Fil.h to M4Fil.h (36, 27 and 18 windows) and TM1.c; on L14-a it
-fails TM2.c alone. Metal2 and Metal3 stay short of the plan's 38%, 1.3 and 2.6 points over the kit's minimum,
+On L13-b the deck failed AFil.g, M1.j to M5.j, M2Fil.h to M4Fil.h (36, 27 and 18 windows) and TM1.c; on L14-a and
+on L14-b it fails TM2.c alone. Metal2 and Metal3 stay short of the plan's 38%, 1.3 and 2.6 points over the kit's minimum,
 because the kept nets keep the fill off about a fifth of the free area.
 
 L13-b's windows for comparison: Activ 32.03% to 35.72%, Metal1 29.77% to 34.94%, Metal2 9.69% to 27.89%, Metal3
