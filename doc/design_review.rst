@@ -935,8 +935,8 @@ U3 stays open.
        the views with the fill's capacitance; run sign-off's density check
        on the filled GDS; show whether sign-off's extraction counts fill.
      - Release 1.4 record.
-     - Open: on L14-a density passes but TM2.c (the chip's) and sign-off passes (record run at 296568b);
-       the full deck with density and ``make release`` had not ended.
+     - Done on L14-b: the kit's full deck with density gives TM2.c alone (the chip's TopMetal2, in
+       signoff/pending), 2 h 5 min; sign-off passes (record run at 8e84d1d; release run at fab729c).
    * - U2
      - medium
      - The thinnest margins of release 1.3 are 1 mV of glitch on
@@ -1071,8 +1071,8 @@ findings; each fix is in the section as it now stands.
        to GatPoly), though the deck checks it only against drawn GatPoly.
      - GatPoly fill keeps 1.1 um from Activ fill.
      - Specification, Fill; DRC on the filled GDS.
-     - Done in the stage: 54 GatPoly tiles, each 1.1 um or more from Activ fill; the deck's front-end extra
-       parts had not ended.
+     - Done: 54 GatPoly tiles, each 1.1 um or more from Activ fill; the kit's full deck on L14-b gives no
+       marker on its front-end and fill rules.
    * - F11
      - low
      - Activ needs about 0.175 mm2 of fill for 35.5% out of at most about

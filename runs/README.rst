@@ -364,3 +364,16 @@ placed standard cells over the core. The routing runs 1 to 9 are in the routing 
      - 0 (main rules)
      - 46,264 cells / 51.76%, 862,359 fill tiles
      - `release 1.4 <release_1_4.rst>`__
+   * - release 1.4
+     - fab729c (clean clone, empty build; layouts byte-equal to L11-j, L12-c, L13-b and L14-b)
+     - ``make release``: four layouts, views, whole sign-off runs of four configurations at the release bars
+       (SIGNOFF PASS, record 17 of 17 each), own checks on every layout (850 pass, 0 fail), glitch check, delay
+       bound, bridge bound and view check on L14-b with the fill model (2 h 59 min); ``make signoff-drc`` on
+       L14-b: 862 main and extra rules and 9 density rules, TM2.c alone (the chip's), 2 h 5 min
+     - +0.602 (fill model; +0.662 sign-off)
+     - 0
+     - +0.083 (fill model, fast)
+     - 0
+     - 0 (main and extra rules); density: TM2.c alone
+     - 46,264 cells / 51.76%, 862,359 fill tiles
+     - `release 1.4 <release_1_4.rst>`__

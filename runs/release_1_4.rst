@@ -1,5 +1,5 @@
 Release 1.4: metal and Activ fill, signed off with the fill
-==========================================================
+===========================================================
 
 Release 1.4 fills release 1.3's routed layout L13-b on Activ, GatPoly, Metal1 to Metal5 and TopMetal1 and signs
 the filled layout, L14-b, off again. No cell, wire or via changes: the fill stage (``make fill``) finds its
@@ -36,7 +36,7 @@ Plan in brief
 - Keep-outs from the database (``flow/fill_keepouts.tcl``): the die edge (3.0 um), the macros on Activ to
   Metal4 (2.0 um), the 272 pin shapes (5.0 um on three layers), the clock trunk (5.0 um on its layer, 3.0 um on
   its neighbours), the 40 macro clock nets (every net into a macro clock pin and the net before it, 5.0 um on
-five layers) and 8,881 kept nets: every net of glitch classes A, B, C and E and the data nets simulated
+  five layers) and 8,881 kept nets: every net of glitch classes A, B, C and E and the data nets simulated
   within a fifth of their bar, 2.0 um on their layer and 1.0 um on the two layers above and below; the 151 nets
   within a fifth of their bar, 5.0 um on all five (generated list ``eco/fill/kept_nets.txt``, ``make fill-nets``).
 - Floating fill, timed with a fill model: sign-off's database with every metal tile as a shape of one grounded
@@ -92,11 +92,11 @@ GDS md5 (section Release run). Tiles per layer on L14-b (L14-a in brackets):
 Density
 -------
 
-The kit's density rules (``make density-report``, 10 min 38 s on L14-b) on the GDS before and after, over the
-block taken alone as a die, and the lowest and highest 800 um windows of L14-b (``scripts/fill_density.py``, the
-kit's 39 windows, 23 min at 2 processes). L14-a's figures, in the last column, are the kit's on L14-a's fill before its last spacing fix
-(which took 411 TopMetal1 tiles and a few of other layers out), but for TopMetal1, the script's figure of L14-a's
-final GDS.
+The kit's density rules (``make density-report``, 10 min 38 s on L14-b) on the GDS before and after, over the block
+taken alone as a die, and the lowest and highest 800 um windows of L14-b (``scripts/fill_density.py``, the kit's 39
+windows, 23 min at 2 processes). L14-a's figures, in the last column, are the kit's on L14-a's fill before its last
+spacing fix (which took 411 TopMetal1 tiles and a few of other layers out), but for TopMetal1, the script's figure
+of L14-a's final GDS.
 
 .. list-table::
    :header-rows: 1
@@ -163,9 +163,9 @@ final GDS.
      - 25 to 70%
      - 0.00%
 
-On L13-b the deck failed AFil.g, M1.j to M5.j, M2Fil.h to M4Fil.h (36, 27 and 18 windows) and TM1.c; on L14-a and
-on L14-b it fails TM2.c alone. Metal2 and Metal3 stay short of the plan's 38%, 1.3 and 2.6 points over the kit's minimum,
-because the kept nets keep the fill off about a fifth of the free area.
+On L13-b the deck failed AFil.g, M1.j to M5.j, M2Fil.h to M4Fil.h (36, 27 and 18 windows) and TM1.c; on L14-a and on
+L14-b it fails TM2.c alone. Metal2 and Metal3 stay short of the plan's 38%, 1.3 and 2.6 points over the kit's
+minimum, because the kept nets keep the fill off about a fifth of the free area.
 
 L13-b's windows for comparison: Activ 32.03% to 35.72%, Metal1 29.77% to 34.94%, Metal2 9.69% to 27.89%, Metal3
 11.20% to 31.97%, Metal4 16.98% to 34.39%, Metal5 29.49% to 34.79%, TopMetal1 0.57% to 9.04%.
@@ -204,14 +204,57 @@ which no rows had been written yet.
 The kit's full deck with density
 --------------------------------
 
-``make signoff-drc`` (main and extra rules, ``decks.density = true``, patience 8) on the final GDS, started at
-06:00. When this record was written, seven of its nine parts had ended: back end 0 markers, front end 0, wells 0,
-extra parts 1, 2, 3 and 5 (the fill rules) 0, and density one marker, TM2.c, which signoff/pending holds as the
-chip's. The two front-end parts of the extra rules (extra0, extra4, over two hours on L13-b) had not ended, so the
-deck's verdict on L14-a is not known here.
+``make signoff-drc`` (main and extra rules, ``decks.density = true``, patience 8) on L14-b's GDS (md5 5b1028bf,
+rebuilt at fab729c), started at 12:49 beside the release run: 862 rules of the kit's main and extra decks and its 9
+density rules in 7,490 s (2 h 5 min), the front-end part of the extra rules (extra0) the last to end at 1 h 55
+min. Every part but density gave no marker (back end, front end, wells, extra parts 0 to 5, the fill rules among
+them); density gave one, TM2.c, which signoff/pending holds as the chip's. Excerpt:
+
+.. code-block:: text
+
+   OPEN  drc          3 of 4 items passed, 7490 s
+           fail rule/TM2.c: 1 of '5.25. TM2.c: Min. global TopMetal2 density [%]: 25.00.' at (2631.60, 663.39)
+           in mrigal_frm [open: TopMetal2 at 0.00% over the block against the kit's minimum of 25%: the chip owns
+           TopMetal2 and fills it over the block]
+   SIGNOFF PARTIAL mrigal_frm_drc (not signed off): 0 passed; open: drc; not run: lock, design, bench, ...
+
+The configuration runs only its drc check (``--only drc``), so its verdict is PARTIAL by design; its items are
+gds/wires and gds/cells (0 shapes and 0 cells differ between the GDS and the database), deck (ran 862 KLayout
+rules, density) and the TM2.c row. On L14-a the same deck had ended seven of its nine parts, with the same TM2.c
+marker alone, when that fill was replaced.
 
 The same deck on the fill before the spacing fix (started 04:45, stopped at the fix) had found 545 TM1Fil.b,
 25 M2Fil.b and 15 M3Fil.b markers in its part 5, fill tiles fitted to gaps on either side of a narrow keep-out.
+
+Release run
+-----------
+
+``make release`` in a clean clone of fab729c with an empty ``build/`` (a folder of its own under the cache), one
+configuration at a time (``RELEASE_JOBS=1``), from 12:39 to 15:39 (2 h 59 min), beside the full deck above for
+its first two hours. Exit status 0. The four layouts rebuilt byte-equal to the project's tree: DEF md5 caa6f3ce
+(L11-j), 020ac6e9 (L12-c), 372babd8 (L13-b) and d299dfdd (L14-b), and L14-b's GDS 5b1028bf. Sign-off at the
+release bars:
+
+.. code-block:: text
+
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS mrigal_frm_fill: 32 passed; not applicable: lock, levels
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS mrigal_frm_xtalk: 32 passed; not applicable: lock, levels
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS mrigal_frm: 31 passed; not applicable: lock, frozen, levels
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS mrigal_frm_eco: 32 passed; not applicable: lock, levels
+   PASS fill_bridge 0.999 1.000 worst xtalk_repeat_9: 0.484 V bound against 0.485 V (0.484 V without fill,
+        0.138 fF of fill on 185.3 fF of coupling); 0 of 328 listed nets over their bar
+   PASS selftest_fill: the bridge bound fails at a hundred times the fill, the timing judge on a negative slack
+
+The lock check is not applicable in a clone that stands where no lock of the specification's limits lies beside
+it ("nothing was compared"); the record run in the project's tree compared it and passed. The project's checks
+printed 850 PASS lines and no FAIL line over the four layouts; on L14-b with the fill model (190 before the bridge
+bound and its selftest) every figure equals the record's below: setup +0.602 ns, hold +0.083 ns, the delay bound
++0.2392 and +0.0029 ns in every mode, glitch classes 0.81, 0.99, 0.53 and 0.91 of the bar, 279 class D nets
+judged at circuit level and passing, views 0.0339 ns against 0.075 ns, clock 2.185 and 0.267 ns, power 76.643 mW.
 
 Every check again with the fill
 -------------------------------
