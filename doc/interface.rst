@@ -486,8 +486,9 @@ collects its result. Its core half takes the request through the handshake
   One served on an idle cycle returns the context after all earlier items.
   A stale context is cleared and read as zeros.
 - A MODE_WRITE sets en, type and opt, clears the rest of the context and frees
-  the channel's hunt slot. When it is served with a byte, that byte is dropped.
-  Later bytes of the channel see the new context.
+  the channel's hunt slot. With en at 0 the whole context is cleared, so a
+  CTX_READ of a disabled channel returns zeros. When it is served with a byte,
+  that byte is dropped. Later bytes of the channel see the new context.
 - GROUP_WRITE sets the line type of one group in one core cycle. The group is
   argument bits 6:0, and bits 8:7 are ignored. It changes the type when word 1
   bit 0 differs from the group's type in that cycle, which is the type that
@@ -599,6 +600,9 @@ Bytes of one channel may follow each other on consecutive cycles or at any
 spacing. Each sees the context, the hunt slot state and the signaling word as
 left by the bytes before it, so the result equals processing them one at a
 time in arrival order. The same holds for a ring access injected between them.
+The one exception is the start of a hunt window: a byte that follows the byte
+which took the slot by one or two cycles is not hunted, and the window starts
+at the next byte of the channel.
 
 Ring access and a byte of the same channel
 ------------------------------------------
@@ -801,8 +805,9 @@ event_ready is ignored. The ring keeps running, and its nodes answer BUSY.
 Each engine and the shared logic release through their own synchronizer, so
 they can leave reset up to a cycle apart. After its release, each engine runs
 its initialization sweep in the next 1,024 core cycles and takes ingress from
-the first edge after them. The group types are DS1 and all channels are
-disabled.
+the first edge after them. The byte sampled at the release edge is dropped
+without a count, so a byte in every cycle adds 1,023 to engine register 1. The
+group types are DS1 and all channels are disabled.
 
 Ring reset
 ----------

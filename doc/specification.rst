@@ -87,9 +87,10 @@ group of 84 to 127 is illegal, and a write of it ends ERROR, writes no type
 and opens no window in the hunt, in release 1.2 as in release 1.1.
 
 A mode write (MODE_WRITE) sets the enable, line type and option of one channel
-and clears the other context fields, so the channel restarts in OOF and gives
-up its hunt slot. A mode write that would enable a channel of the other line
-type than its group is rejected and counted.
+and clears the other context fields (all of them when it disables the channel),
+so the channel restarts in OOF and gives up its hunt slot. A mode write that
+would enable a channel of the other line type than its group is rejected and
+counted.
 
 Engine pipeline
 ---------------
@@ -357,9 +358,11 @@ Each engine has ``HUNT_SLOTS`` hunt slots (8 in this build, an even number
 from 8 to 16 accepted). Slot s owns words 32s to 32s+31 of ``u_hunt_ram``
 (512x32). The slot owner, state, pass counter and window position live in
 registers, so the hunt address is known at stage I. A slot tests a window of W bit offsets of its
-channel's stream, counted from the first bit the slot takes after its grant.
-Offset o is visited once per pass, when the stream passes window position o,
-and its state in the macro is updated then.
+channel's stream, counted from the first bit of the first byte of the channel
+that enters stage I after the cycle of the grant. The byte that took the slot,
+and bytes that follow it by one or two cycles, are not hunted (E1 keeps their
+bits as the last 7 bits). Offset o is visited once per pass, when the stream
+passes window position o, and its state in the macro is updated then.
 
 .. list-table::
    :header-rows: 1
@@ -413,7 +416,9 @@ Passes, found and release
 A pass is one walk over the W offsets (for ESF, over the 386 offsets of the
 active half), and the pass counter advances when offset 0 is updated. The slot
 counts the survivors of each pass (none, one or more) and keeps the offset of
-the last. At the end of a pass, which is the update of offset 0 of the next:
+the last. At the end of a pass, which is the update of offset 0 of the next
+(in SF, when offset 0 is the fifth bit of a byte or later, the owner's next
+byte, with the counts of the pass that ended):
 
 - One survivor, at the end of pass 1 or later (SF and E1) or pass 16 or later
   (ESF), is FOUND. The handover happens at the channel's next byte, and the
@@ -542,9 +547,10 @@ Slot grant
   lowest free slot at its visit (SF and E1), or the lowest free aligned pair
   (ESF). There is no queue. The first eligible channel to visit after a slot
   frees takes it.
-- A channel with its backoff flag set takes a slot only when some slot has been
-  free for at least 1,024 core cycles (9.9 us). A free-slot age counter, reset
-  whenever a slot is taken, measures this. Taking a slot clears the flag.
+- A channel with its backoff flag set takes a slot only once a free-slot age
+  counter has counted 1,024 core cycles (9.9 us). The counter restarts
+  whenever a slot is taken and in every cycle in which no slot is free. Taking
+  a slot clears the flag.
   Channels that recently failed a hunt, such as AIS channels, therefore use
   only slots that nobody else wants.
 - ESF pair reservation. An ESF channel with its backoff flag clear that finds
@@ -552,11 +558,12 @@ Slot grant
   register holds its channel. While a reservation exists no other channel is
   granted any slot. The reserving channel takes the first aligned pair that is
   free at one of its visits, and the reservation ends. It also ends when the
-  reserving channel is seen in a state other than OOF with ESF, when the type
-  of its group is changed, when the channel sends no byte for the idle bound,
-  and after 2^20 core cycles (10.1 ms). Without it, SF and E1 channels with
-  unframed payload, which take single slots as they free, could keep all
-  pairs broken so that ESF channels wait forever.
+  reserving channel is seen in a state other than OOF with ESF, when the
+  reserving channel is mode-written, when the type of its group is changed,
+  when the channel sends no byte for the idle bound, and after 2^20 core
+  cycles (10.1 ms). Without it, SF and E1 channels with unframed payload,
+  which take single slots as they free, could keep all pairs broken so that
+  ESF channels wait forever.
 - A slot is freed at the FOUND handover, at a release, when its owner is
   mode-written or found stale or disabled at a byte or ring access, when the
   type of its owner's group is changed, when its owner has sent no byte for
@@ -772,8 +779,10 @@ either option:
 Each signaling byte is a read-modify-write of its word, read from the stage F
 register, compared two edges later and written through port A, with a bypass of its own for the
 same word. The new value is always written. A signaling-change event is raised
-when primed is set and the written nibble or nibbles differ from the stored
-ones.
+when primed, as it stands when the timeslot completes, is set and the written
+nibble or nibbles differ from the stored ones. So the write in the byte whose
+wrap sets primed raises none, and a write in a byte that then loses frame is
+reported in the word of the loss of frame.
 
 For DS1, each wrap of the frame number to 0 in MFRAMED (from 11 in SF, from 23
 in ESF) copies crc_ok into primed and sets crc_ok, so primed is set at the
