@@ -53,6 +53,10 @@ tests-bench:
 eco-tests-bench: eco-source
 	signoff run $(ECO_CONFIG) --only lock,design,bench -j 8
 
+# The bench of release 1.5 on its patched copy
+primed-tests-bench: primed-source
+	signoff run $(PRIMED_CONFIG) --only lock,design,bench -j 8
+
 # FLOORPLAN AND SCAN TARGETS OF THE PLACED DESIGN
 tests-floorplan: $(PLACED_DEF)
 	mkdir -p $(WORK_HOME)/check
