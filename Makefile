@@ -88,8 +88,10 @@ FLOW_CLEAN = rm -rf $(foreach d,results logs reports objects,$(WORK_HOME)/$(d)/i
 
 # Hooks of the tree, routing and ECO stages leave the placement as it is.
 LAYOUT_HOOKS = flow/clock_trunk.tcl flow/clock_balance.tcl flow/cts_repair.tcl flow/route.tcl flow/decap.tcl flow/eco.tcl
+# The stages of later releases run on a routed database and are inputs of their own targets alone.
+RELEASE_STAGES = flow/spare_eco.tcl flow/xtalk_eco.tcl flow/fill_keepouts.tcl flow/fill.py flow/primed_eco.tcl
 
-$(PLACED_NETLIST) $(PLACED_DEF) &: $(SYNTH_NETLIST) $(SDC) $(filter-out $(LAYOUT_HOOKS),$(wildcard flow/*))
+$(PLACED_NETLIST) $(PLACED_DEF) &: $(SYNTH_NETLIST) $(SDC) $(filter-out $(LAYOUT_HOOKS) $(RELEASE_STAGES),$(wildcard flow/*))
 	$(FLOW_CLEAN)
 	$(FLOW) $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_2_yosys.sdc
 	$(FLOW) $(FLOW_KEEP) place
@@ -393,6 +395,9 @@ xtalk-repeated-nets:
 $(addprefix $(ECO_HANDOFF)/6_final.,odb sdc) &:
 	$(MAKE) eco
 
+$(addprefix $(XTALK_HANDOFF)/6_final.,odb def gds v sdc) &:
+	$(MAKE) xtalk-eco
+
 xtalk-eco-plan: $(ECO_HANDOFF)/6_final.odb flow/xtalk_eco.tcl $(XTALK_SPACED_NETS) $(XTALK_REPEATED_NETS)
 	mkdir -p $(XTALK_RESULTS)
 	cp $(ECO_HANDOFF)/6_final.odb $(XTALK_RESULTS)/6_eco_base.odb
@@ -441,6 +446,7 @@ xtalk-handoff-reports:
 # keep-outs come from its database, the fill is drawn in the GDS alone, and the database, netlist and constraints are
 # release 1.3's. The project's own checks time the filled layout with the fill model, in a folder that stands in for
 # sign-off's run (sign-off's extraction reads no fill).
+FILL_SOURCE = $(XTALK_HANDOFF)
 FILL_HANDOFF = $(WORK_HOME)/results/final_fill
 FILL_CONFIG = signoff/$(TOP)_fill.toml
 FILL_VIEWS = $(BUILD)/handoff_fill
@@ -475,17 +481,17 @@ NOISE_CHECK_INPUTS = --sdc $(SDC) --rtl rtl --margins tests/cases/noise/receiver
 FILL_STAGE = $(FILL_WORK)/stage
 FILL_STAMP = $(FILL_WORK)/stage.done
 
-$(FILL_STAMP): $(XTALK_HANDOFF)/6_final.gds flow/fill_keepouts.tcl flow/fill.py $(FILL_KEPT_NETS) | xtalk-eco
+$(FILL_STAMP): $(FILL_SOURCE)/6_final.gds flow/fill_keepouts.tcl flow/fill.py $(FILL_KEPT_NETS)
 	rm -rf $(FILL_STAGE) && mkdir -p $(FILL_STAGE) $(FILL_HANDOFF)
-	FILL_DEF=$(XTALK_HANDOFF)/6_final.def FILL_KEPT_NETS=$(FILL_KEPT_NETS) FILL_KEEPOUTS=$(FILL_WORK)/keepouts.txt \
+	FILL_DEF=$(FILL_SOURCE)/6_final.def FILL_KEPT_NETS=$(FILL_KEPT_NETS) FILL_KEEPOUTS=$(FILL_WORK)/keepouts.txt \
 	    $(LAYOUT_SHELL) -threads 4 -exit flow/fill_keepouts.tcl > $(FILL_WORK)/keepouts.log 2>&1 \
 	    || { tail -5 $(FILL_WORK)/keepouts.log; exit 1; }
 	grep '^fill_keepouts:' $(FILL_WORK)/keepouts.log
-	$(PYTHON_EXE) flow/fill.py --gds $(XTALK_HANDOFF)/6_final.gds --keepouts $(FILL_WORK)/keepouts.txt --top $(TOP) \
+	$(PYTHON_EXE) flow/fill.py --gds $(FILL_SOURCE)/6_final.gds --keepouts $(FILL_WORK)/keepouts.txt --top $(TOP) \
 	    --out-gds $(FILL_STAGE)/6_final.gds --tiles $(FILL_STAGE)/6_fill_tiles.txt --processes $(FILL_PROCESSES) \
-	    --def $(XTALK_HANDOFF)/6_final.def --out-def $(FILL_STAGE)/6_final.def | tee $(FILL_WORK)/fill.log
+	    --def $(FILL_SOURCE)/6_final.def --out-def $(FILL_STAGE)/6_final.def | tee $(FILL_WORK)/fill.log
 	grep -q 'tile list sha256' $(FILL_WORK)/fill.log
-	$(call copy_changed,$(foreach f,odb v sdc,$(XTALK_HANDOFF)/6_final.$(f)),$(FILL_HANDOFF))
+	$(call copy_changed,$(foreach f,odb v sdc,$(FILL_SOURCE)/6_final.$(f)),$(FILL_HANDOFF))
 	$(call copy_changed,$(FILL_STAGE)/6_final.def $(FILL_STAGE)/6_final.gds $(FILL_STAGE)/6_fill_tiles.txt,$(FILL_HANDOFF))
 	touch $@
 
@@ -496,9 +502,9 @@ fill: $(FILL_STAMP)
 # The stage twice: the second run, at 4 processes against the stage's 8, must give the same GDS, tiles and DEF
 fill-check-repeat: fill
 	mkdir -p $(FILL_WORK)/repeat
-	$(PYTHON_EXE) flow/fill.py --gds $(XTALK_HANDOFF)/6_final.gds --keepouts $(FILL_WORK)/keepouts.txt --top $(TOP) \
+	$(PYTHON_EXE) flow/fill.py --gds $(FILL_SOURCE)/6_final.gds --keepouts $(FILL_WORK)/keepouts.txt --top $(TOP) \
 	    --out-gds $(FILL_WORK)/repeat/6_final.gds --tiles $(FILL_WORK)/repeat/tiles.txt --processes 4 \
-	    --def $(XTALK_HANDOFF)/6_final.def --out-def $(FILL_WORK)/repeat/6_final.def > $(FILL_WORK)/repeat/fill.log 2>&1
+	    --def $(FILL_SOURCE)/6_final.def --out-def $(FILL_WORK)/repeat/6_final.def > $(FILL_WORK)/repeat/fill.log 2>&1
 	cmp $(FILL_HANDOFF)/6_final.gds $(FILL_WORK)/repeat/6_final.gds
 	cmp $(FILL_TILES) $(FILL_WORK)/repeat/tiles.txt
 	cmp $(FILL_HANDOFF)/6_final.def $(FILL_WORK)/repeat/6_final.def
@@ -568,8 +574,9 @@ define fill_timing_judge
 endef
 
 # The glitch that floating fill can add to the nets that the glitch check judges by their peak
-FILL_BRIDGE = python3 scripts/fill_bridge.py --report $(BUILD)/checks_xtalk_eco/noise/noise_report.txt \
-              --noise-spef $(BUILD)/checks_xtalk_eco/noise/noise.spef --fill $(FILL_RUN)/fill_per_net.tsv
+FILL_BRIDGE_CHECKS = $(BUILD)/checks_xtalk_eco
+FILL_BRIDGE = python3 scripts/fill_bridge.py --report $(FILL_BRIDGE_CHECKS)/noise/noise_report.txt \
+              --noise-spef $(FILL_BRIDGE_CHECKS)/noise/noise.spef --fill $(FILL_RUN)/fill_per_net.tsv
 fill-bridge: fill-extract
 	@mkdir -p $(FILL_WORK)
 	@$(FILL_BRIDGE) > $(FILL_WORK)/bridge.txt; status=$$?; cat $(FILL_WORK)/bridge.txt; exit $$status
@@ -596,13 +603,17 @@ fill-handoff: fill
 	    FILL_BAND=$(FILL_EDGE_BAND)
 
 fill-handoff-update: fill-handoff
-	$(MAKE) --no-print-directory handoff-update HANDOFF=$(FILL_HANDOFF) VIEWS=$(FILL_VIEWS) HANDOFF_COMMITTED=handoff \
+	$(MAKE) --no-print-directory handoff-update HANDOFF=$(FILL_HANDOFF) VIEWS=$(FILL_VIEWS) HANDOFF_COMMITTED=$(FILL_COMMITTED) \
 	    FILL_TILES_VIEW=$(FILL_TILES) FILL_BAND=$(FILL_EDGE_BAND)
 
 # The project's own checks on the filled layout, on the fill model
-FILL_CHECKS = FINAL_DIR=$(FILL_HANDOFF) SIGNOFF_RUN=$(FILL_RUN) CHECKS=$(BUILD)/checks_fill VIEWS=$(FILL_VIEWS) \
-              HANDOFF_DIR=$(FILL_VIEWS) DESIGN_JSON=$(ECO_DESIGN) SIGNOFF_CONFIG=$(FILL_CONFIG) \
-              NOISE_PREVIOUS_DEF=$(ECO_HANDOFF)/6_final.def
+FILL_CHECKS_DIR = $(BUILD)/checks_fill
+FILL_COMMITTED = handoff/release_1_4
+FILL_DESIGN = $(ECO_DESIGN)
+FILL_PREVIOUS_DEF = $(ECO_HANDOFF)/6_final.def
+FILL_CHECKS = FINAL_DIR=$(FILL_HANDOFF) SIGNOFF_RUN=$(FILL_RUN) CHECKS=$(FILL_CHECKS_DIR) VIEWS=$(FILL_VIEWS) \
+              HANDOFF_DIR=$(FILL_VIEWS) DESIGN_JSON=$(FILL_DESIGN) SIGNOFF_CONFIG=$(FILL_CONFIG) \
+              NOISE_PREVIOUS_DEF=$(FILL_PREVIOUS_DEF)
 
 fill-tests-scripts: fill-extract
 	@failed=0; $(MAKE) --no-print-directory tests-scripts $(FILL_CHECKS) || failed=1; \
@@ -625,12 +636,126 @@ fill-power: fill-extract
 
 fill-handoff-reports:
 	$(MAKE) --no-print-directory -f tests/own_checks.mk handoff-reports $(FILL_CHECKS)
-	cp $(BUILD)/checks_fill/noise/noise_report.txt $(FILL_VIEWS)/noise_report.txt
+	cp $(FILL_CHECKS_DIR)/noise/noise_report.txt $(FILL_VIEWS)/noise_report.txt
+
+# RELEASE 1.5: METAL-ONLY ECO AND FILL
+# Release 1.5 judges a signaling write with primed as it stands before the byte (specification, Signaling). The
+# change is a patch of release 1.2's patched copy. In the layout one pin in each engine moves from one existing net
+# to another on release 1.3's routed database, so no cell is added, removed, moved or resized, and the result is
+# filled by release 1.4's fill stage.
+PRIMED_PATCHES = eco/signaling_primed
+PRIMED_SOURCE = $(BUILD)/primed/src
+PRIMED_STAMP = $(PRIMED_SOURCE)/patched
+PRIMED_FAULTS = $(BUILD)/primed/faults
+PRIMED_DESIGN = design.primed.json
+PRIMED_SYNTH_DIR = $(BUILD)/primed/synth
+PRIMED_SYNTH_NETLIST = $(PRIMED_SYNTH_DIR)/$(TOP).v
+PRIMED_VARIANT = primed_eco
+PRIMED_RESULTS = $(WORK_HOME)/results/ihp-sg13g2/$(TOP)/$(PRIMED_VARIANT)
+PRIMED_REPORTS = $(WORK_HOME)/reports/ihp-sg13g2/$(TOP)/$(PRIMED_VARIANT)
+PRIMED_FINAL = $(PRIMED_RESULTS)/6_final.gds
+PRIMED_ROUTED = $(WORK_HOME)/results/final_primed_routed
+PRIMED_HANDOFF = $(WORK_HOME)/results/final_primed
+PRIMED_CONFIG = signoff/$(TOP)_primed.toml
+PRIMED_VIEWS = $(BUILD)/handoff_primed
+PRIMED_SIGNOFF_RUN = $(BUILD)/signoff/$(TOP)_primed
+PRIMED_FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk WORK_HOME=$(WORK_HOME) \
+              FLOW_VARIANT=$(PRIMED_VARIANT) SYNTH_NETLIST=$(SYNTH_NETLIST) FLOW_SDC=$(SDC) SIGNOFF_MODE=func NUM_CORES=4 \
+              $(FLOW_TOOL)
+
+.PHONY: primed-source primed-synth primed-sim primed-eco primed-eco-plan primed-fill primed-handoff primed-handoff-update \
+        primed-tests-scripts primed-nofill-checks primed-handoff-reports primed-fill-check-repeat
+
+# Release 1.2's faults are rewritten for this copy, so that sign-off applies them to the RTL that it judges.
+primed-source: $(PRIMED_STAMP)
+
+$(PRIMED_STAMP): $(RTL) $(wildcard tb/*.sv) $(ECO_PATCHES)/rtl.patch $(ECO_PATCHES)/tb.patch $(PRIMED_PATCHES)/rtl.patch \
+                 $(PRIMED_PATCHES)/tb.patch $(wildcard $(ECO_PATCHES)/faults/*.patch)
+	rm -rf $(PRIMED_SOURCE) $(PRIMED_FAULTS)
+	mkdir -p $(PRIMED_SOURCE) $(PRIMED_FAULTS)
+	cp -r rtl tb $(PRIMED_SOURCE)/
+	for patch in $(ECO_PATCHES)/rtl.patch $(ECO_PATCHES)/tb.patch $(PRIMED_PATCHES)/rtl.patch $(PRIMED_PATCHES)/tb.patch; do \
+	    patch -p1 -s -d $(PRIMED_SOURCE) < $$patch || exit 1; done
+	for fault in $(ECO_PATCHES)/faults/*.patch; do \
+	    sed 's|build/eco/src/|$(PRIMED_SOURCE)/|g' $$fault > $(PRIMED_FAULTS)/$$(basename $$fault); done
+	touch $@
+
+# The patched RTL is synthesized as release 1.1's was. Its netlist is the reference of sign-off's equivalence check.
+primed-synth: $(PRIMED_SYNTH_NETLIST)
+
+$(PRIMED_SYNTH_NETLIST): DESIGN_JSON = $(PRIMED_DESIGN)
+$(PRIMED_SYNTH_NETLIST): SYNTH_DIR = $(PRIMED_SYNTH_DIR)
+$(PRIMED_SYNTH_NETLIST): $(PRIMED_STAMP) $(PRIMED_DESIGN) $(SDC) tools/synth.tcl
+	rm -rf $(SYNTH_DIR)
+	mkdir -p $(SYNTH_DIR)
+	$(SYNTH) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	$(SYNTH_SUMMARY)
+
+# The bench on the patched copy
+primed-sim: $(PRIMED_STAMP)
+	BENCH_SOURCE=$(PRIMED_SOURCE) BENCH_BUILD=$(abspath $(BUILD))/primed/bench bash tests/run_bench.sh \
+	    $$(python3 -c 'import json; print(" ".join(json.load(open("$(PRIMED_DESIGN)"))["bench"]["plusargs"]))')
+
+primed-eco-plan: $(XTALK_HANDOFF)/6_final.odb flow/primed_eco.tcl
+	mkdir -p $(PRIMED_RESULTS)
+	cp $(XTALK_HANDOFF)/6_final.odb $(PRIMED_RESULTS)/6_eco_base.odb
+	$(PRIMED_FLOW) ECO_INPUT=6_eco_base.odb ECO_PLAN_ONLY=1 RUN_SCRIPT=flow/primed_eco.tcl RUN_LOG_NAME_STEM=6_primed_eco_plan run
+	cat $(PRIMED_REPORTS)/primed_eco_plan.txt
+
+$(PRIMED_FINAL): $(XTALK_HANDOFF)/6_final.odb $(XTALK_HANDOFF)/6_final.sdc flow/primed_eco.tcl
+	rm -rf $(PRIMED_RESULTS) $(WORK_HOME)/logs/ihp-sg13g2/$(TOP)/$(PRIMED_VARIANT) $(PRIMED_REPORTS)
+	mkdir -p $(PRIMED_RESULTS)
+	cp $(XTALK_HANDOFF)/6_final.odb $(PRIMED_RESULTS)/6_eco_base.odb
+	cp $(XTALK_HANDOFF)/6_final.sdc $(PRIMED_RESULTS)/6_final.sdc
+	$(PRIMED_FLOW) ECO_INPUT=6_eco_base.odb ECO_OUTPUT=6_1_fill.odb RUN_SCRIPT=flow/primed_eco.tcl RUN_LOG_NAME_STEM=6_primed_eco run
+	test -f $(PRIMED_RESULTS)/6_1_fill.odb
+	cp $(PRIMED_RESULTS)/6_final.sdc $(PRIMED_RESULTS)/6_1_fill.sdc
+	$(PRIMED_FLOW) do-6_report do-gds
+
+primed-eco: $(PRIMED_FINAL) $(PRIMED_SYNTH_NETLIST)
+	mkdir -p $(PRIMED_ROUTED)
+	$(call copy_changed,$(foreach f,odb def gds v sdc,$(PRIMED_RESULTS)/6_final.$(f)),$(PRIMED_ROUTED))
+
+$(addprefix $(PRIMED_ROUTED)/6_final.,odb def gds v sdc) &:
+	$(MAKE) primed-eco
+
+# Release 1.4's fill stage and checks, pointed at this layout. The fill-free glitch check, which the bridge bound of
+# floating fill reads, runs on sign-off's parasitics of the filled layout, since sign-off's extraction reads no fill.
+PRIMED_FILL = FILL_SOURCE=$(PRIMED_ROUTED) FILL_HANDOFF=$(PRIMED_HANDOFF) FILL_WORK=$(BUILD)/fill_primed \
+              FILL_SIGNOFF_RUN=$(PRIMED_SIGNOFF_RUN) FILL_RUN=$(BUILD)/fill_run_primed FILL_CONFIG=$(PRIMED_CONFIG) \
+              FILL_VIEWS=$(PRIMED_VIEWS) FILL_CHECKS_DIR=$(BUILD)/checks_primed FILL_DESIGN=$(PRIMED_DESIGN) \
+              FILL_PREVIOUS_DEF=$(XTALK_HANDOFF)/6_final.def FILL_BRIDGE_CHECKS=$(BUILD)/checks_primed_nofill \
+              FILL_COMMITTED=handoff
+PRIMED_NOFILL_CHECKS = FINAL_DIR=$(PRIMED_ROUTED) SIGNOFF_RUN=$(PRIMED_SIGNOFF_RUN) CHECKS=$(BUILD)/checks_primed_nofill \
+                       VIEWS=$(PRIMED_VIEWS) HANDOFF_DIR=$(PRIMED_VIEWS) DESIGN_JSON=$(PRIMED_DESIGN) \
+                       SIGNOFF_CONFIG=$(PRIMED_CONFIG) NOISE_PREVIOUS_DEF=$(XTALK_HANDOFF)/6_final.def
+
+primed-fill: $(addprefix $(PRIMED_ROUTED)/6_final.,odb def gds v sdc)
+	$(MAKE) --no-print-directory fill $(PRIMED_FILL)
+
+primed-fill-check-repeat: primed-fill
+	$(MAKE) --no-print-directory fill-check-repeat $(PRIMED_FILL)
+
+primed-handoff: primed-fill
+	$(MAKE) --no-print-directory fill-handoff $(PRIMED_FILL)
+
+primed-handoff-update: primed-fill
+	$(MAKE) --no-print-directory fill-handoff-update $(PRIMED_FILL)
+
+primed-nofill-checks:
+	$(MAKE) --no-print-directory -f tests/own_checks.mk check-si $(PRIMED_NOFILL_CHECKS)
+
+primed-tests-scripts:
+	@failed=0; $(MAKE) --no-print-directory primed-nofill-checks || failed=1; \
+	$(MAKE) --no-print-directory fill-tests-scripts $(PRIMED_FILL) || failed=1; exit $$failed
+
+primed-handoff-reports:
+	$(MAKE) --no-print-directory fill-handoff-reports $(PRIMED_FILL)
 
 # SIGN-OFF
 # The committed hand-off views are compared with a fresh build of them. Each release's layout is signed off with its
-# own configuration, and the crosstalk checks judge the layout that release 1.3 hands off.
-signoff: layout eco xtalk-eco fill
+# own configuration, and the crosstalk checks judge the layouts of releases 1.3 to 1.5.
+signoff: layout eco xtalk-eco fill primed-fill
 	$(MAKE) handoff
 	signoff run $(SIGNOFF_CONFIG)
 	$(MAKE) tests-scripts
@@ -647,13 +772,17 @@ signoff: layout eco xtalk-eco fill
 	signoff run $(FILL_CONFIG)
 	$(MAKE) fill-tests-scripts
 	$(MAKE) fill-handoff-reports
+	$(MAKE) primed-handoff
+	signoff run $(PRIMED_CONFIG)
+	$(MAKE) primed-tests-scripts
+	$(MAKE) primed-handoff-reports
 	@echo "The kit's full DRC deck with its density rules on the handed-off GDS runs apart, for hours: make signoff-drc"
 
 # The kit's full DRC deck, extra rules on, on the layout that the release hands off. Its front-end rules run flat on
 # one core for over three hours on this die, so it has a target and a configuration of its own.
 DRC_CONFIG = signoff/$(TOP)_drc.toml
 
-signoff-drc: fill
+signoff-drc: primed-fill
 	signoff run $(DRC_CONFIG) --only drc
 
 # THE KIT'S DENSITY RULES
@@ -663,10 +792,10 @@ signoff-drc: fill
 DENSITY_DIR = $(BUILD)/density
 KIT_DRC = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py
 
-density-report: fill
+density-report: primed-fill
 	rm -rf $(DENSITY_DIR)
 	mkdir -p $(DENSITY_DIR)
-	@status=0; python3 $(KIT_DRC) --path=$(abspath $(FILL_HANDOFF))/6_final.gds --topcell=$(TOP) \
+	@status=0; python3 $(KIT_DRC) --path=$(abspath $(PRIMED_HANDOFF))/6_final.gds --topcell=$(TOP) \
 	    --run_dir=$(abspath $(DENSITY_DIR))/run --density_only --density_thr=4 > $(DENSITY_DIR)/density.log 2>&1 \
 	    || status=$$?; \
 	grep -E 'Density %|Violated rules|completed in' $(DENSITY_DIR)/density.log | sed 's/^.*Memory Usage ([0-9]*K) : //'; \
@@ -677,22 +806,34 @@ density-report: fill
 # The release bars allow nothing open, so signoff/pending and tb/pending must be empty or absent, but for the row of
 # the kit's TopMetal2 density rule in $(DRC_CONFIG), which no release run reads. Each release run compares its
 # figures with runs/signoff.csv, which a whole run of its own configuration with --record has written for the same
-# layout.
-release: layout eco xtalk-eco fill
-	@for list in signoff/pending tb/pending; do \
-	    if [ -s $$list ] && grep -vE '^[[:space:]]*(#|$$)' $$list | grep -qv '^$(TOP)_drc:drc:rule/TM2\.c '; then \
+# layout. The release builds every layout from release 1.1's on, and signs off the one that it hands off.
+RELEASE_PENDING = @for list in signoff/pending tb/pending; do \
+	    if [ -s $$list ] && grep -vE '^[[:space:]]*(\#|$$)' $$list | grep -qv '^$(TOP)_drc:drc:rule/TM2\.c '; then \
 	        echo "release: $$list holds a row other than the TopMetal2 density row of $(DRC_CONFIG)" >&2; exit 1; fi; done
+
+release: layout eco xtalk-eco fill primed-fill
+	$(RELEASE_PENDING)
+	$(MAKE) release-primed
+	@echo "The kit's full DRC deck with its density rules on the handed-off GDS runs apart, for hours: make signoff-drc"
+
+release-primed:
+	$(MAKE) primed-handoff
+	signoff run $(PRIMED_CONFIG) --release
+	$(MAKE) primed-tests-scripts
+	$(MAKE) primed-handoff-reports
+
+# The configurations of releases 1.1 to 1.4 at the release bars, on their layouts in this tree, RELEASE_JOBS at a
+# time: each builds its views, is signed off and runs the project's checks on its layout, and they share no file
+# they write. A whole sign-off run of a filled layout held up to 22 GB (record run on L14-b), and two of them beside
+# the kit's full deck ran out of memory on 48 GB, so one runs at a time unless RELEASE_JOBS says otherwise. The
+# fill's bridge bound reads the glitch check of release 1.3's layout, so it runs after them.
+release-previous: layout eco xtalk-eco fill
+	$(RELEASE_PENDING)
 	$(MAKE) -j$(RELEASE_JOBS) -k release-fill release-xtalk release-base release-eco
 	$(MAKE) fill-bridge
 	$(MAKE) selftest-fill
-	@echo "The kit's full DRC deck with its density rules on the handed-off GDS runs apart, for hours: make signoff-drc"
 
-# The four configurations of a release, RELEASE_JOBS at a time: each builds its views, is signed off at the release
-# bars and runs the project's checks on its layout, and they share no file they write. A whole sign-off run of the
-# filled layout held up to 22 GB (record run on L14-b), and two of them beside the kit's full deck ran out of
-# memory on 48 GB, so one runs at a time unless RELEASE_JOBS says otherwise. The fill's bridge bound reads the
-# glitch check of release 1.3's layout, so it runs after them.
-.PHONY: release-base release-eco release-xtalk release-fill
+.PHONY: release-primed release-previous release-base release-eco release-xtalk release-fill
 RELEASE_JOBS ?= 1
 release-base:
 	$(MAKE) handoff
@@ -722,9 +863,10 @@ signoff-early: $(PLACED_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF)
 
 # CI
-# The test command: unit benches, the bench and its mutants by sign-off, the bench of release 1.2, synthesis, the
-# flow through placement with the equivalence proof of its netlist, the early sign-off run and the floorplan check.
-CI_STEPS = tests-unit tests-bench eco-tests-bench synth equiv-synth flow-place equiv-place signoff-early tests-floorplan
+# The test command: unit benches, the bench and its mutants by sign-off, the benches of releases 1.2 and 1.5,
+# synthesis, the flow through placement with the equivalence proof of its netlist, the early sign-off run and the
+# floorplan check.
+CI_STEPS = tests-unit tests-bench eco-tests-bench primed-tests-bench synth equiv-synth flow-place equiv-place signoff-early tests-floorplan
 
 ci:
 	bash tests/ci.sh $(CI_STEPS)

@@ -74,46 +74,46 @@ patch = "eco/group_write_same_type/faults/wait_limit_removed.patch"
 fails = "bench:run/test=group_write_same_type"
 
 # HAND-OFF VIEWS
-# The views committed in handoff/ equal those that 'make fill-handoff' builds from the filled layout of release 1.4,
-# with the fill-aware extraction.
+# The views committed in handoff/release_1_4/ equal those that 'make fill-handoff' builds from the filled layout
+# of release 1.4, with the fill-aware extraction.
 [[rebuilt]]
-committed = "handoff/mrigal_frm.lef"
+committed = "handoff/release_1_4/mrigal_frm.lef"
 built = "build/handoff_fill/mrigal_frm.lef"
 
 [[rebuilt]]
-committed = "handoff/mrigal_frm_slow_1p08V_125C.lib"
+committed = "handoff/release_1_4/mrigal_frm_slow_1p08V_125C.lib"
 built = "build/handoff_fill/mrigal_frm_slow_1p08V_125C.lib"
 
 [[rebuilt]]
-committed = "handoff/mrigal_frm_fast_1p32V_m40C.lib"
+committed = "handoff/release_1_4/mrigal_frm_fast_1p32V_m40C.lib"
 built = "build/handoff_fill/mrigal_frm_fast_1p32V_m40C.lib"
 
 [[rebuilt]]
-committed = "handoff/mrigal_frm_typ_1p20V_25C.lib"
+committed = "handoff/release_1_4/mrigal_frm_typ_1p20V_25C.lib"
 built = "build/handoff_fill/mrigal_frm_typ_1p20V_25C.lib"
 
 [[rebuilt]]
-committed = "handoff/mrigal_frm_shift_slow_1p08V_125C.lib"
+committed = "handoff/release_1_4/mrigal_frm_shift_slow_1p08V_125C.lib"
 built = "build/handoff_fill/mrigal_frm_shift_slow_1p08V_125C.lib"
 
 [[rebuilt]]
-committed = "handoff/mrigal_frm_shift_fast_1p32V_m40C.lib"
+committed = "handoff/release_1_4/mrigal_frm_shift_fast_1p32V_m40C.lib"
 built = "build/handoff_fill/mrigal_frm_shift_fast_1p32V_m40C.lib"
 
 [[rebuilt]]
-committed = "handoff/mrigal_frm.func.sdc"
+committed = "handoff/release_1_4/mrigal_frm.func.sdc"
 built = "build/handoff_fill/mrigal_frm.func.sdc"
 
 [[rebuilt]]
-committed = "handoff/mrigal_frm.shift.sdc"
+committed = "handoff/release_1_4/mrigal_frm.shift.sdc"
 built = "build/handoff_fill/mrigal_frm.shift.sdc"
 
 [[rebuilt]]
-committed = "handoff/mrigal_frm.bist.sdc"
+committed = "handoff/release_1_4/mrigal_frm.bist.sdc"
 built = "build/handoff_fill/mrigal_frm.bist.sdc"
 
 [[rebuilt]]
-committed = "handoff/mrigal_frm.scan.toml"
+committed = "handoff/release_1_4/mrigal_frm.scan.toml"
 built = "build/handoff_fill/mrigal_frm.scan.toml"
 
 # DECKS
