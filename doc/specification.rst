@@ -1111,6 +1111,20 @@ channel must keep its slot and its window, so the model holds it to the
 handover byte of that window, computed from its stream as for the placed DS1
 hunts. A new window would move the handover by at least two passes.
 
+The bench of release 1.5 adds the patches in ``eco/signaling_primed`` to
+those of release 1.2. Its model takes primed at the signaling write, in bit
+order. The run ``events`` gains a second part, after a reset and with new
+models: each lane carries one SF and one ESF channel, and the SF channel's
+Ft after frame 5 or 11 is the second error of the last four F bits (the Ft
+of frame 4 or 10 is inverted first), while A of timeslot 23 in frame 5 or B
+in frame 11 changes. Over the four lanes the Ft meets all eight bit positions
+of a byte after both frames. Each such byte must give one word with bits 25
+and 22 set, timeslot 23 and the new ABCD, or, where the Ft starts the next
+byte, a signaling word and then a loss-of-frame word. A changed robbed bit in
+the byte whose wrap sets primed must raise nothing, in SF and in ESF. The
+bench checks these words against the model and, separately, word by word.
+On release 1.4's RTL the run fails in both parts.
+
 Besides the per-word checks, the bench requires at least 3 event words of an
 engine between two of its overflow words. This follows from the FIFO rules in
 Mrigal-FRM interface, section Event stream, because an overflow word enters a
@@ -1168,6 +1182,11 @@ en at 0 against the group's type, and ``wait_limit_removed`` lets a mode write
 wait past its limit. The second also fails ``modes`` and the third ``ring``.
 The four faults above patch ``rtl/`` and stay with the release 1.1
 configuration.
+
+The configuration of release 1.5 adds ``primed_after_byte`` in
+``eco/signaling_primed/faults``, which takes primed from the byte's result
+again, and the run ``events`` must fail. It also applies release 1.2's four
+faults, which make rewrites for its own copy.
 
 Mutant survivors
 ----------------
