@@ -451,11 +451,12 @@ Metal1 to TopMetal1 fill on the kit's filler data type, in the top cell, and
 its DEF holds the metal fill as fill shapes (specification, Fill). The fill
 keeps 3.0 um from the die outline on every layer. Over the block taken alone
 as a die, the kit's density rules give (``make density-report`` on release
-1.4's hand-off GDS, layout L14-b, release 1.4 record): Activ 37.4%, GatPoly
-21.1%, Metal1 36.1%, Metal2 36.3%, Metal3 37.6%, Metal4 39.6%, Metal5 52.7%
-and TopMetal1 38.1% globally, and no 800 um window outside its limits on any
-of these layers; TM2.c, TopMetal2's minimum, is the one rule that fails over
-the block alone.
+1.5's hand-off GDS, layout L15-a, release 1.5 record, the same to 0.01% as on
+release 1.4's L14-b): Activ 37.4%, GatPoly 21.1%, Metal1 36.1%, Metal2
+36.3%, Metal3 37.6%, Metal4 39.6%, Metal5 52.7% and TopMetal1 38.1%
+globally, and on L14-b no 800 um window outside its limits on any of these
+layers; TM2.c, TopMetal2's minimum, is the one rule that fails over the block
+alone.
 
 The chip fills TopMetal2 over the block, and nothing else inside the die
 outline: the block's own fill, wiring and supply grid occupy Metal1 to
@@ -475,18 +476,21 @@ extraction should read the block's GDS fill, or take the hand-off SPEF.
 Hand-off views
 ==============
 
-``make fill-handoff`` builds every view of release 1.4 under
-``build/handoff_fill/`` from its filled layout, ``make xtalk-handoff`` those of
+``make primed-handoff`` builds every view of release 1.5 under
+``build/handoff_primed/`` from its filled layout, ``make fill-handoff`` those
+of release 1.4 under ``build/handoff_fill/``, ``make xtalk-handoff`` those of
 release 1.3 under ``build/handoff_xtalk/``, ``make eco-handoff`` those of
 release 1.2 under ``build/handoff_eco/`` and ``make handoff`` those of release
-1.1 under ``build/handoff/``, by the same rules. The views of release 1.4 take
-their parasitics from the fill model (specification, Fill in timing): the SPEF
-holds the fill's capacitance in each node's ground, and the Liberty views and
-SDC are timed on it. Its LEF obstructs Metal1 to TopMetal1 over the die but
-for the 3.0 um band along the edge. The small views of release 1.4 are
-committed in ``handoff/`` at the root of the repository, and those of releases
-1.1, 1.2 and 1.3 in ``handoff/release_1_1/``, ``handoff/release_1_2/`` and
-``handoff/release_1_3/``.
+1.1 under ``build/handoff/``, by the same rules. The views of releases 1.4 and
+1.5 take their parasitics from the fill model (specification, Fill in
+timing): the SPEF holds the fill's capacitance in each node's ground, and the
+Liberty views and SDC are timed on it. Their LEF obstructs Metal1 to
+TopMetal1 over the die but for the 3.0 um band along the edge. The small
+views of release 1.5 are committed in ``handoff/`` at the root of the
+repository, and those of releases 1.1 to 1.4 in ``handoff/release_1_1/`` to
+``handoff/release_1_4/``. Release 1.5 changes the netlist in four register
+pins and the routing of eight nets, so its SDC and scan views equal release
+1.4's, and its Liberty views differ from them in the fourth digit or later.
 
 .. list-table::
    :header-rows: 1
@@ -497,9 +501,9 @@ committed in ``handoff/`` at the root of the repository, and those of releases
      - Built by
    * - GDS
      - Layout with the kit's cells and macros merged, filler and decap cells;
-       from release 1.4 also Activ, GatPoly and Metal1 to TopMetal1 fill in
-       the top cell (earlier releases: no fill)
-     - ``make handoff``; ``make fill-handoff`` for release 1.4
+       from release 1.4 on also Activ, GatPoly and Metal1 to TopMetal1 fill
+       in the top cell (earlier releases: no fill)
+     - ``make handoff``; ``make primed-handoff`` for release 1.5
    * - LEF abstract
      - Outline, pins, TopMetal1 supply pins and obstructions
      - ``make handoff``
@@ -511,9 +515,9 @@ committed in ``handoff/`` at the root of the repository, and those of releases
      - Final netlist with the scan chains
      - ``make handoff``
    * - SPEF
-     - Parasitics at maximum and minimum RC; release 1.4's with the fill's
+     - Parasitics at maximum and minimum RC; from release 1.4 on with the fill's
        capacitance in each node's ground (fill model)
-     - ``make handoff``; ``make fill-handoff`` for release 1.4
+     - ``make handoff``; ``make primed-handoff`` for release 1.5
    * - SDC
      - One stand-alone file per mode (``func``, ``shift``, ``bist``)
      - ``make handoff``

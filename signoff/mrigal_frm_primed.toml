@@ -15,18 +15,18 @@ gds = "$handoff/6_final.gds"
 # FROZEN LAYOUT
 # Release 1.5 is a metal-only change of release 1.4's layout: in each engine one register pin moves from one existing
 # net to another on release 1.3's routed database, and the result is filled again by release 1.4's fill stage. Every
-# cell keeps its place and size, the new wires keep to Metal1 to Metal5, and the fill, which follows the new wires,
-# is the one change allowed on the top layers. The start is release 1.4's filled DEF.
+# cell keeps its place and size, and the new wires keep to Metal1 to Metal5. The start is release 1.4's filled DEF.
+# The tiles that follow the new wires lie on Metal2 to Metal4, outside the frozen layers, so the fill needs no
+# exception here (a first run with one failed: the exception matched no change).
 [frozen]
 start = "$start"
 keep = ["placement", "base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
 layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-except = ["fill"]
 reason = "metal-only ECO of release 1.4: one pin moved in each engine between existing nets, routed on Metal1 to Metal5, and the layout filled again"
 
-# The ECO adds, removes, moves and resizes no cell. Its plan changes the pins of 8 nets, and sign-off counts the
-# DEF's fill as one more. The bound was set before the first routed run, with seven more for neighbours that the
-# router may move.
+# The ECO adds, removes, moves and resizes no cell. Its plan changes the pins of 8 nets. The bound was set before the
+# first routed run, with one for the DEF's fill, which release 1.4's sign-off counted as a rerouted net, and seven
+# for neighbours that the router may move.
 [[goal]]
 figure = "cells_added"
 max = 0
