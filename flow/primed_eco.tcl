@@ -1,9 +1,11 @@
 # Metal-only fix of release 1.4: a signaling write is judged with primed as it stands before the byte, not after
 # it. In each engine the stage F register f_sig_primed takes its D from the primed bit of the context that enters
-# the byte (frame_ctx[1]) in place of the bit that the byte writes back (frame_next[1]). Both nets exist, so one
-# pin moves and no cell is added, removed, moved or resized. It runs through the flow's Makefile (target run,
-# RUN_SCRIPT), so that the flow's settings apply. ECO_INPUT and ECO_OUTPUT name databases in the results folder.
-# With ECO_PLAN_ONLY set to 1 the stage stops after the plan, before any routing.
+# the byte (frame_ctx[1]) in place of the bit that the byte writes back (frame_next[1]). Both nets exist, but they
+# are driven about 360 um from the register, and frame_ctx[1] comes from a sg13g2_nor2b_1, so the new connection
+# goes through two spare inverters, one beside the source and one beside the register. No cell is added, removed,
+# moved or resized. It runs through the flow's Makefile (target run, RUN_SCRIPT), so that the flow's settings
+# apply. ECO_INPUT and ECO_OUTPUT name databases in the results folder. With ECO_PLAN_ONLY set to 1 the stage stops
+# after the plan, before any routing.
 source $::env(SCRIPTS_DIR)/load.tcl
 
 # DESIGN
@@ -12,6 +14,7 @@ read_db $::env(RESULTS_DIR)/$::env(ECO_INPUT)
 source $::env(PLATFORM_DIR)/setRC.tcl
 source $::env(FASTROUTE_TCL)
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 set plan [open $::env(REPORTS_DIR)/primed_eco_plan.txt w]
 
 proc note {line} {
@@ -76,6 +79,20 @@ proc inputs {inst} {
   return $result
 }
 
+proc output_iterm {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+proc centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
 proc register {name} {
   set inst [$::block findInst $name]
   if {$inst eq "NULL"} {
@@ -122,22 +139,155 @@ proc evaluate {net leaves} {
 }
 
 # Pins are moved on nets and cells that the flow holds as well, which keep their hold.
-proc move_pin {iterm net} {
-  set inst [$iterm getInst]
-  set old [$iterm getNet]
-  set held_inst [$inst isDoNotTouch]
-  set held_old [$old isDoNotTouch]
-  set held_new [$net isDoNotTouch]
-  $inst setDoNotTouch 0
-  $old setDoNotTouch 0
+proc detach {iterm} {
+  set net [$iterm getNet]
+  set held [$net isDoNotTouch]
   $net setDoNotTouch 0
   $iterm disconnect
-  $iterm connect $net
-  $old setDoNotTouch $held_old
-  $net setDoNotTouch $held_new
-  $inst setDoNotTouch $held_inst
-  dict set ::touched [$old getName] $old
+  $net setDoNotTouch $held
   dict set ::touched [$net getName] $net
+}
+
+proc attach {iterm net} {
+  set held [$net isDoNotTouch]
+  $net setDoNotTouch 0
+  $iterm connect $net
+  $net setDoNotTouch $held
+  dict set ::touched [$net getName] $net
+}
+
+proc move_pin {iterm net} {
+  set inst [$iterm getInst]
+  set held [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  detach $iterm
+  attach $iterm $net
+  $inst setDoNotTouch $held
+}
+
+# SPARES
+# Every spare inverter whose output is free can serve, each kept with its centre.
+set pool {}
+foreach inst [$block getInsts] {
+  if {![string match spare_* [$inst getName]] || [[$inst getMaster] getName] ne "sg13g2_inv_2"} {
+    continue
+  }
+  set output [output_iterm $inst]
+  if {[$output getNet] ne "NULL" && [llength [[$output getNet] getITerms]] > 1} {
+    continue
+  }
+  lappend pool [concat [list $inst] [centre $inst]]
+}
+note "pool sg13g2_inv_2 [llength $pool] free"
+
+# REACH
+# After the fix, nine in ten registers of every engine unit must still see 96 free spare gates within 150 um, as
+# in the specification's Spare cells section. Each register's count of free spare gates within reach is kept, so
+# that a spare is taken where it leaves the fewest registers short.
+set reach [expr {150 * $dbu}]
+set reach_gates 96
+set register_bins [dict create]
+foreach inst [$block getInsts] {
+  if {![regexp {^sg13g2_s?dfrbp} [[$inst getMaster] getName]]
+      || ![regexp {^u_engine[0-3]\.(u_hunt|u_ctx_pipe|u_sig|u_ctrl)\.} [$inst getName]]} {
+    continue
+  }
+  lassign [centre $inst] x y
+  dict lappend register_bins [list [expr {$x / $reach}] [expr {$y / $reach}]] [list [$inst getName] $x $y]
+}
+
+proc registers_near {x y} {
+  set found {}
+  foreach dx {-1 0 1} {
+    foreach dy {-1 0 1} {
+      set key [list [expr {int($x / $::reach) + $dx}] [expr {int($y / $::reach) + $dy}]]
+      if {![dict exists $::register_bins $key]} {
+        continue
+      }
+      foreach register [dict get $::register_bins $key] {
+        lassign $register name rx ry
+        if {hypot($rx - $x, $ry - $y) <= $::reach} {
+          lappend found $name
+        }
+      }
+    }
+  }
+  return $found
+}
+
+set gates_near [dict create]
+foreach inst [$block getInsts] {
+  if {![string match spare_* [$inst getName]] || [is_register $inst]} {
+    continue
+  }
+  set output [output_iterm $inst]
+  if {$output eq "" || [string match sg13g2_tie* [[$inst getMaster] getName]]} {
+    continue
+  }
+  if {[$output getNet] ne "NULL" && [llength [[$output getNet] getITerms]] > 1} {
+    continue
+  }
+  foreach name [registers_near {*}[centre $inst]] {
+    dict incr gates_near $name
+  }
+}
+
+# Takes a free spare inverter near the point, joins its input to the net given, and gives its output a new net.
+# Of the spares within 20 um of the nearest, the one that leaves the fewest registers short of their reach is
+# taken, and of those the nearest.
+proc spare_inverter {point input net_name} {
+  lassign $point x y
+  set ranked {}
+  set index 0
+  foreach gate $::pool {
+    lappend ranked [list [expr {abs([lindex $gate 1] - $x) + abs([lindex $gate 2] - $y)}] $index]
+    incr index
+  }
+  if {$ranked eq {}} {
+    stop "no free sg13g2_inv_2 is left"
+  }
+  set ranked [lsort -real -index 0 $ranked]
+  set window [expr {[lindex $ranked 0 0] + 20 * $::dbu}]
+  set best -1
+  set best_cost inf
+  foreach candidate $ranked {
+    lassign $candidate distance index
+    if {$distance > $window} {
+      break
+    }
+    set cost 0
+    foreach name [registers_near {*}[lrange [lindex $::pool $index] 1 2]] {
+      if {[dict get $::gates_near $name] == $::reach_gates} {
+        incr cost
+      }
+    }
+    if {$cost < $best_cost} {
+      set best $index
+      set best_cost $cost
+      set best_distance $distance
+    }
+  }
+  set inst [lindex $::pool $best 0]
+  foreach name [registers_near {*}[lrange [lindex $::pool $best] 1 2]] {
+    dict incr ::gates_near $name -1
+  }
+  set ::pool [lreplace $::pool $best $best]
+  $inst setDoNotTouch 0
+  set pin [$inst findITerm A]
+  if {[$pin getNet] ne "NULL"} {
+    detach $pin
+  }
+  attach $pin $input
+  set output [output_iterm $inst]
+  if {[$output getNet] ne "NULL"} {
+    detach $output
+  }
+  set net [odb::dbNet_create $::block $net_name]
+  $output connect $net
+  $inst setDoNotTouch 1
+  dict set ::touched $net_name $net
+  note [format "  %-26s %s, %.1f um from its target" $net_name [$inst getName] [expr {$best_distance / $::dbu}]]
+  return $net
 }
 
 # THE FIX IN EACH ENGINE
@@ -226,13 +376,12 @@ for {set engine 0} {$engine < 4} {incr engine} {
   if {[llength [loads $present]] < 2} {
     stop "engine $engine: [$present getName] would be left without a load"
   }
-  note [format "engine %d: %s/D from %s to %s (driven by %s, %d loads before)" $engine [$target getName] \
-    [$present getName] [$chosen getName] [[[driver $chosen] getInst] getName] [llength [loads $chosen]]]
-  dict set touched [$present getName] $present
-  dict set touched [$chosen getName] $chosen
-  if {!$plan_only} {
-    move_pin $d_pin $chosen
-  }
+  note [format "engine %d: %s/D from %s to %s through two spare inverters (%s driven by %s, %d loads before)" \
+    $engine [$target getName] [$present getName] [$chosen getName] [$chosen getName] \
+    [[[driver $chosen] getInst] getName] [llength [loads $chosen]]]
+  set inverted [spare_inverter [centre [[driver $chosen] getInst]] $chosen eco_engine${engine}_primed_n]
+  set primed [spare_inverter [centre $target] $inverted eco_engine${engine}_primed]
+  move_pin $d_pin $primed
 }
 
 # FANOUT

@@ -13,20 +13,23 @@ def = "$handoff/6_final.def"
 gds = "$handoff/6_final.gds"
 
 # FROZEN LAYOUT
-# Release 1.5 is a metal-only change of release 1.4's layout: in each engine one register pin moves from one existing
-# net to another on release 1.3's routed database, and the result is filled again by release 1.4's fill stage. Every
-# cell keeps its place and size, and the new wires keep to Metal1 to Metal5. The start is release 1.4's filled DEF.
+# Release 1.5 is a metal-only change of release 1.4's layout: in each engine one register pin is reconnected through
+# two spare inverters that are already placed, on release 1.3's routed database, and the result is filled again by
+# release 1.4's fill stage. Every cell keeps its place and size, and the new wires keep to Metal1 to Metal5. The
+# start is release 1.4's filled DEF.
 # The tiles that follow the new wires lie on Metal2 to Metal4, outside the frozen layers, so the fill needs no
 # exception here (a first run with one failed: the exception matched no change).
 [frozen]
 start = "$start"
 keep = ["placement", "base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
 layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-reason = "metal-only ECO of release 1.4: one pin moved in each engine between existing nets, routed on Metal1 to Metal5, and the layout filled again"
+reason = "metal-only ECO of release 1.4: one register pin in each engine reconnected through two spare inverters, routed on Metal1 to Metal5, and the layout filled again"
 
-# The ECO adds, removes, moves and resizes no cell. Its plan changes the pins of 8 nets. The bound was set before the
-# first routed run, with one for the DEF's fill, which release 1.4's sign-off counted as a rerouted net, and seven
-# for neighbours that the router may move.
+# The ECO adds, removes, moves and resizes no cell. Its first plan moved the register pin straight to the net of
+# frame_ctx[1] and changed the pins of 8 nets, under a bound of 16 set before its routed run, which counted 9 with
+# the fill. The glitch check then failed that net in two engines, so the plan gained two spare inverters an engine
+# and changes the pins of 24 nets (8 of them tie nets that give up spare inputs). The bound is those, the fill and
+# a quarter more for neighbours that the router may move.
 [[goal]]
 figure = "cells_added"
 max = 0
@@ -45,7 +48,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 16
+max = 32
 
 # PROJECT FAULTS
 # The register takes primed after the byte again, so that the SF byte that completes a signaling timeslot and then
