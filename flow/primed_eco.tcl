@@ -232,6 +232,13 @@ foreach inst [$block getInsts] {
   }
 }
 
+# The new nets keep double spacing, the rule of release 1.3's spaced victims: without it the long one in engine 1
+# added enough coupling to xtalk_repeat_9 to take it 1 mV over its glitch bar.
+set spacing_rule [$block findNonDefaultRule xtalk_spacing]
+if {$spacing_rule eq "NULL"} {
+  stop "the database has no rule xtalk_spacing"
+}
+
 # Takes a free spare inverter near the point, joins its input to the net given, and gives its output a new net.
 # Of the spares within 20 um of the nearest, the one that leaves the fewest registers short of their reach is
 # taken, and of those the nearest.
@@ -284,6 +291,7 @@ proc spare_inverter {point input net_name} {
   }
   set net [odb::dbNet_create $::block $net_name]
   $output connect $net
+  $net setNonDefaultRule $::spacing_rule
   $inst setDoNotTouch 1
   dict set ::touched $net_name $net
   note [format "  %-26s %s, %.1f um from its target" $net_name [$inst getName] [expr {$best_distance / $::dbu}]]
