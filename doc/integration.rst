@@ -451,7 +451,7 @@ Metal1 to TopMetal1 fill on the kit's filler data type, in the top cell, and
 its DEF holds the metal fill as fill shapes (specification, Fill). The fill
 keeps 3.0 um from the die outline on every layer. Over the block taken alone
 as a die, the kit's density rules give (``make density-report`` on release
-1.5's hand-off GDS, layout L15-a, release 1.5 record, the same to 0.01% as on
+1.5's hand-off GDS, layout L15-c, release 1.5 record, the same to 0.01% as on
 release 1.4's L14-b): Activ 37.4%, GatPoly 21.1%, Metal1 36.1%, Metal2
 36.3%, Metal3 37.6%, Metal4 39.6%, Metal5 52.7% and TopMetal1 38.1%
 globally, and on L14-b no 800 um window outside its limits on any of these
@@ -489,8 +489,10 @@ TopMetal1 over the die but for the 3.0 um band along the edge. The small
 views of release 1.5 are committed in ``handoff/`` at the root of the
 repository, and those of releases 1.1 to 1.4 in ``handoff/release_1_1/`` to
 ``handoff/release_1_4/``. Release 1.5 changes the netlist in four register
-pins and the routing of eight nets, so its SDC and scan views equal release
-1.4's, and its Liberty views differ from them in the fourth digit or later.
+pins and eight spare inverters and the routing of 24 nets, so its SDC and
+scan views equal release 1.4's, and the values of its Liberty views differ
+from release 1.4's by at most 0.011 at the slow corner and 0.004 at the fast
+corner (in ns and pF).
 
 .. list-table::
    :header-rows: 1

@@ -377,3 +377,41 @@ placed standard cells over the core. The routing runs 1 to 9 are in the routing 
      - 0 (main and extra rules); density: TM2.c alone
      - 46,264 cells / 51.76%, 862,359 fill tiles
      - `release 1.4 <release_1_4.rst>`__
+   * - L15-a (first)
+     - faac014 and 82de018 (release 1.5's ECO on L13-b's database: each engine's ``f_sig_primed`` D moved
+       straight to ``frame_ctx[1]``; refilled)
+     - ECO stage (8 nets, 23 s), fill, views, two whole sign-off runs with record (the first failed frozen on an
+       unused fill exception; the second SIGNOFF PASS, 9 nets rerouted), own checks: the glitch check without
+       fill failed ``u_engine2._0652_`` and ``u_engine3._0652_`` at circuit level (0.377 V against 0.342 V)
+     - +0.652 (sign-off)
+     - 0
+     - +0.077 (sign-off, fast)
+     - 0
+     - 0 (main rules)
+     - 46,264 cells / 51.76%, 862,273 fill tiles
+     - `release 1.5 <release_1_5.rst>`__
+   * - L15-b
+     - c20c94c (the connection through two spare inverters an engine)
+     - ECO stage (24 nets, 8 spare inverters), fill (862,247 tiles), views, whole sign-off run with record
+       (SIGNOFF PASS, 30 min 5 s, 25 nets rerouted), own checks: the glitch check without fill failed
+       ``xtalk_repeat_9`` at circuit level by 1 mV (0.486 V against 0.485 V), 1% of its coupling from an ECO net
+     - +0.641 (sign-off)
+     - 0
+     - +0.077 (sign-off, fast)
+     - 0
+     - 0 (main rules)
+     - 46,264 cells / 51.76%, 862,247 fill tiles
+     - `release 1.5 <release_1_5.rst>`__
+   * - L15-c
+     - 3c5bede (the eight new nets at double spacing); record run at a269302
+     - ECO stage, fill (862,214 tiles), views, whole sign-off run with record at 3c5bede (every check passed but
+       the goal nets_rerouted, 60 against 32, raised to 75), again at a269302 (SIGNOFF PASS, 28 min 13 s), own checks without
+       fill and with the fill model (210 pass; 4 fail: spare reach of four units, 88.7% at worst, listed); the
+       release 1.5 layout
+     - +0.613 (fill model; +0.672 sign-off)
+     - 0
+     - +0.084 (fill model, fast)
+     - 0
+     - 0 (main rules)
+     - 46,264 cells / 51.76%, 862,214 fill tiles
+     - `release 1.5 <release_1_5.rst>`__

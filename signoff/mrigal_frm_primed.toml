@@ -30,7 +30,7 @@ reason = "metal-only ECO of release 1.4: one register pin in each engine reconne
 # the fill. The glitch check then failed that net in two engines, so the plan gained two spare inverters an engine
 # and changed the pins of 24 nets (8 of them tie nets that give up spare inputs), under a bound of 32 that counted
 # 25. The glitch check then failed a neighbour of a new net by 1 mV, so the eight new nets keep double spacing, and
-# the router moved 35 more neighbours to make room: that run counted 60 against 32. The bound was then raised to
+# the router moved 36 other nets to make room: that run counted 60 against 32. The bound was then raised to
 # 75, a quarter over the count, well under the 300 that release 1.2's ECO allowed.
 [[goal]]
 figure = "cells_added"
