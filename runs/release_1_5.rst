@@ -309,9 +309,21 @@ The kit's density rules on L15-c's GDS (``make density-report``, 646 s):
    TopMetal1 38.09  TopMetal2 0.00 (%)
    Violated rules are : {'TM2.c'}
 
-These equal L14-b's to 0.01% (Metal3 37.62% there); L15-a and L15-b gave L14-b's figures. The 800 um windows were
-not computed again on L15-c (L14-b: every metal window within 28.20% to 56.16%, release 1.4 record); the tiles
-differ from L14-b's only near the 24 nets.
+These equal L14-b's to 0.01% (Metal3 37.62% there); L15-a and L15-b gave L14-b's figures. The kit's 39 windows
+of 800 um on L15-c (``scripts/fill_density.py``, 16 min 39 s at 3 processes), lowest and highest:
+
+.. code-block:: text
+
+   Activ       35.18% at (3600.0, 526.78)   39.89% at (1600.0, 400.0)
+   GatPoly     18.25% at (1600.0, 0.0)      24.74% at (800.0, 526.78)
+   Metal1      35.02% at (1600.0, 0.0)      37.58% at (3200.0, 526.78)
+   Metal2      28.20% at (3600.0, 0.0)      43.19% at (0.0, 526.78)
+   Metal3      29.39% at (3600.0, 0.0)      45.32% at (0.0, 526.78)
+   Metal4      32.66% at (3600.0, 0.0)      45.87% at (0.0, 526.78)
+   Metal5      47.84% at (2400.0, 400.0)    56.16% at (0.0, 526.78)
+   TopMetal1   31.49% at (2800.0, 0.0)      45.37% at (400.0, 526.78)
+
+Every metal window lies within 28.20% to 56.16%, as on L14-b.
 
 The kit's full deck with its extra and density rules (``make signoff-drc``) was started on L15-a's GDS at 04:48
 and stopped when L15-a was replaced, and started again on L15-b's at 06:05 and stopped unfinished at the end of
@@ -330,8 +342,7 @@ Not done and open
 -----------------
 
 - The spare reach of four engine units is below 90% on L15-c (88.7% at worst), listed in ``signoff/pending``.
-- No ``make release`` in a clean clone and no full DRC deck ran on L15-c; the 800 um density windows were not
-  computed again.
+- No ``make release`` in a clean clone and no full DRC deck ran on L15-c.
 - The unit bench of ``frm_crc_mf`` tests release 1.1's ``rtl/``, and its reference still takes primed from the
   byte's result; with the mend it fails 915 of 843,507 checks (scratch run). The unit benches stay with release
   1.1's RTL, as they did for release 1.2.
