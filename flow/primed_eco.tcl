@@ -2,8 +2,9 @@
 # it. In each engine the stage F register f_sig_primed takes its D from the primed bit of the context that enters
 # the byte (frame_ctx[1]) in place of the bit that the byte writes back (frame_next[1]). Both nets exist, but they
 # are driven about 360 um from the register, and frame_ctx[1] comes from a sg13g2_nor2b_1, so the new connection
-# goes through two spare inverters, one beside the source and one beside the register. No cell is added, removed,
-# moved or resized. It runs through the flow's Makefile (target run, RUN_SCRIPT), so that the flow's settings
+# goes through two spare inverters, one near the source and one near the register, each chosen so that every
+# engine unit keeps its spare reach. No cell is added, removed, moved or resized, and only the nets whose pins
+# change are routed. It runs through the flow's Makefile (target run, RUN_SCRIPT), so that the flow's settings
 # apply. ECO_INPUT and ECO_OUTPUT name databases in the results folder. With ECO_PLAN_ONLY set to 1 the stage stops
 # after the plan, before any routing.
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -181,33 +182,45 @@ foreach inst [$block getInsts] {
 note "pool sg13g2_inv_2 [llength $pool] free"
 
 # REACH
-# After the fix, nine in ten registers of every engine unit must still see 96 free spare gates within 150 um, as
-# in the specification's Spare cells section. Each register's count of free spare gates within reach is kept, so
-# that a spare is taken where it leaves the fewest registers short.
+# After the fix, nine in ten registers of every engine unit must still see 96 free spare gates and 8 free spare flops
+# within 150 um, as in the specification's Spare cells section. The counts are made as the project's spare check
+# makes them: centres of the cells' boxes, every spare but the tie cells, a spare counted free while its output
+# drives no input. A spare inverter is taken only where every unit keeps its share.
 set reach [expr {150 * $dbu}]
-set reach_gates 96
+set need_gates 96
+set need_flops 8
+set need_share 90.0
+set registers {}
 set register_bins [dict create]
+set unit_total [dict create]
 foreach inst [$block getInsts] {
   if {![regexp {^sg13g2_s?dfrbp} [[$inst getMaster] getName]]
-      || ![regexp {^u_engine[0-3]\.(u_hunt|u_ctx_pipe|u_sig|u_ctrl)\.} [$inst getName]]} {
+      || ![regexp {^u_engine[0-3]\.(u_hunt|u_ctx_pipe|u_sig|u_ctrl)\.} [$inst getName] unit]} {
     continue
   }
+  set unit [string trimright $unit .]
   lassign [centre $inst] x y
-  dict lappend register_bins [list [expr {$x / $reach}] [expr {$y / $reach}]] [list [$inst getName] $x $y]
+  dict lappend register_bins [list [expr {$x / $reach}] [expr {$y / $reach}]] [llength $registers]
+  lappend registers [list $unit $x $y]
+  dict incr unit_total $unit
+}
+if {[dict size $unit_total] != 16} {
+  stop "found registers of [dict size $unit_total] engine units, not 16"
 }
 
+# Indices of the registers within reach of a point
 proc registers_near {x y} {
   set found {}
   foreach dx {-1 0 1} {
     foreach dy {-1 0 1} {
-      set key [list [expr {int($x / $::reach) + $dx}] [expr {int($y / $::reach) + $dy}]]
+      set key [list [expr {$x / $::reach + $dx}] [expr {$y / $::reach + $dy}]]
       if {![dict exists $::register_bins $key]} {
         continue
       }
-      foreach register [dict get $::register_bins $key] {
-        lassign $register name rx ry
+      foreach index [dict get $::register_bins $key] {
+        lassign [lindex $::registers $index] unit rx ry
         if {hypot($rx - $x, $ry - $y) <= $::reach} {
-          lappend found $name
+          lappend found $index
         }
       }
     }
@@ -215,21 +228,37 @@ proc registers_near {x y} {
   return $found
 }
 
-set gates_near [dict create]
+set gates_near [lrepeat [llength $registers] 0]
+set flops_near [lrepeat [llength $registers] 0]
 foreach inst [$block getInsts] {
-  if {![string match spare_* [$inst getName]] || [is_register $inst]} {
+  if {![string match spare_* [$inst getName]] || [string match sg13g2_tie* [[$inst getMaster] getName]]} {
     continue
   }
-  set output [output_iterm $inst]
-  if {$output eq "" || [string match sg13g2_tie* [[$inst getMaster] getName]]} {
+  set used 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [loads [$iterm getNet]] ne {}} {
+      set used 1
+    }
+  }
+  if {$used} {
     continue
   }
-  if {[$output getNet] ne "NULL" && [llength [[$output getNet] getITerms]] > 1} {
-    continue
+  set counts [expr {[regexp {^sg13g2_s?dfr} [[$inst getMaster] getName]] ? "flops_near" : "gates_near"}]
+  foreach index [registers_near {*}[centre $inst]] {
+    lset $counts $index [expr {[lindex [set $counts] $index] + 1}]
   }
-  foreach name [registers_near {*}[centre $inst]] {
-    dict incr gates_near $name
+}
+# Each free spare inverter of the pool keeps the registers within its reach.
+set pool [lmap gate $pool { concat $gate [list [registers_near {*}[lrange $gate 1 2]]] }]
+set unit_served [dict map {unit total} $unit_total { expr 0 }]
+foreach register $registers gates $gates_near flops $flops_near {
+  if {$gates >= $need_gates && $flops >= $need_flops} {
+    dict incr unit_served [lindex $register 0]
   }
+}
+dict for {unit served} $unit_served {
+  note [format "reach before: %-20s %5.1f %% of %d registers" $unit \
+    [expr {100.0 * $served / [dict get $unit_total $unit]}] [dict get $unit_total $unit]]
 }
 
 # The new nets keep double spacing, the rule of release 1.3's spaced victims: without it the long one in engine 1
@@ -239,46 +268,105 @@ if {$spacing_rule eq "NULL"} {
   stop "the database has no rule xtalk_spacing"
 }
 
-# Takes a free spare inverter near the point, joins its input to the net given, and gives its output a new net.
-# Of the spares within 20 um of the nearest, the one that leaves the fewest registers short of their reach is
-# taken, and of those the nearest.
-proc spare_inverter {point input net_name} {
-  lassign $point x y
-  set ranked {}
+# Registers that a set of spares would take out of reach, as a dictionary of units and counts. A register leaves
+# its reach when it is served now and the spares within its reach bring its gates under the need.
+proc reach_lost {indices} {
+  set taken [dict create]
+  foreach index $indices {
+    foreach register [lindex $::pool $index 3] {
+      dict incr taken $register
+    }
+  }
+  set lost [dict create]
+  dict for {register count} $taken {
+    set gates [lindex $::gates_near $register]
+    if {$gates >= $::need_gates && [lindex $::flops_near $register] >= $::need_flops
+        && $gates - $count < $::need_gates} {
+      dict incr lost [lindex $::registers $register 0]
+    }
+  }
+  return $lost
+}
+
+proc keeps_reach {lost} {
+  dict for {unit count} $lost {
+    if {100.0 * ([dict get $::unit_served $unit] - $count) / [dict get $::unit_total $unit] < $::need_share} {
+      return 0
+    }
+  }
+  return 1
+}
+
+proc distance {a b} {
+  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+# Chooses the two spare inverters of one engine: the pair that leaves every unit its reach and gives the least
+# weighted Manhattan length from the source through both inverters to the register. The source's own wire counts
+# four times, since a sg13g2_nor2b_1 drives it; the rest is driven by the inverters. The first is taken within
+# 600 um of the source and the second within 600 um of the register, and pairs are tried from the shortest.
+proc spare_pair {source target} {
+  set limit [expr {600 * $::dbu}]
+  set near_source {}
+  set near_target {}
   set index 0
   foreach gate $::pool {
-    lappend ranked [list [expr {abs([lindex $gate 1] - $x) + abs([lindex $gate 2] - $y)}] $index]
-    incr index
-  }
-  if {$ranked eq {}} {
-    stop "no free sg13g2_inv_2 is left"
-  }
-  set ranked [lsort -real -index 0 $ranked]
-  set window [expr {[lindex $ranked 0 0] + 20 * $::dbu}]
-  set best -1
-  set best_cost inf
-  foreach candidate $ranked {
-    lassign $candidate distance index
-    if {$distance > $window} {
-      break
+    if {[lindex $gate 0] eq "NULL"} {
+      incr index
+      continue
     }
-    set cost 0
-    foreach name [registers_near {*}[lrange [lindex $::pool $index] 1 2]] {
-      if {[dict get $::gates_near $name] == $::reach_gates} {
-        incr cost
+    set point [lrange $gate 1 2]
+    set lost [reach_lost [list $index]]
+    if {[keeps_reach $lost]} {
+      set ds [distance $point $source]
+      set dt [distance $point $target]
+      if {$ds <= $limit} {
+        lappend near_source [list $ds $index]
+      }
+      if {$dt <= $limit} {
+        lappend near_target [list $dt $index]
       }
     }
-    if {$cost < $best_cost} {
-      set best $index
-      set best_cost $cost
-      set best_distance $distance
+    incr index
+  }
+  set pairs {}
+  foreach first $near_source {
+    set i [lindex $first 1]
+    set pi [lrange [lindex $::pool $i] 1 2]
+    foreach second $near_target {
+      set j [lindex $second 1]
+      if {$i != $j} {
+        set pj [lrange [lindex $::pool $j] 1 2]
+        lappend pairs [list [expr {4 * [distance $source $pi] + [distance $pi $pj] + [distance $pj $target]}] $i $j]
+      }
     }
   }
-  set inst [lindex $::pool $best 0]
-  foreach name [registers_near {*}[lrange [lindex $::pool $best] 1 2]] {
-    dict incr ::gates_near $name -1
+  set best ""
+  foreach pair [lsort -real -index 0 $pairs] {
+    lassign $pair cost i j
+    if {[keeps_reach [reach_lost [list $i $j]]]} {
+      set best [list $i $j]
+      break
+    }
   }
-  set ::pool [lreplace $::pool $best $best]
+  if {$best eq ""} {
+    stop "no pair of free sg13g2_inv_2 leaves every unit its reach"
+  }
+  return $best
+}
+
+# Joins a chosen spare inverter's input to the net given and gives its output a new net; the spare leaves the pool.
+proc take_spare {index input net_name point} {
+  set gate [lindex $::pool $index]
+  set inst [lindex $gate 0]
+  foreach register [lindex $gate 3] {
+    set gates [lindex $::gates_near $register]
+    if {$gates == $::need_gates && [lindex $::flops_near $register] >= $::need_flops} {
+      dict incr ::unit_served [lindex $::registers $register 0] -1
+    }
+    lset ::gates_near $register [expr {$gates - 1}]
+  }
+  lset ::pool $index [list NULL]
   $inst setDoNotTouch 0
   set pin [$inst findITerm A]
   if {[$pin getNet] ne "NULL"} {
@@ -294,7 +382,9 @@ proc spare_inverter {point input net_name} {
   $net setNonDefaultRule $::spacing_rule
   $inst setDoNotTouch 1
   dict set ::touched $net_name $net
-  note [format "  %-26s %s, %.1f um from its target" $net_name [$inst getName] [expr {$best_distance / $::dbu}]]
+  note [format "  %-26s %s at (%.1f, %.1f), %.1f um from its target" $net_name [$inst getName] \
+    [expr {[lindex $gate 1] / $::dbu}] [expr {[lindex $gate 2] / $::dbu}] \
+    [expr {[distance [lrange $gate 1 2] $point] / $::dbu}]]
   return $net
 }
 
@@ -387,9 +477,23 @@ for {set engine 0} {$engine < 4} {incr engine} {
   note [format "engine %d: %s/D from %s to %s through two spare inverters (%s driven by %s, %d loads before)" \
     $engine [$target getName] [$present getName] [$chosen getName] [$chosen getName] \
     [[[driver $chosen] getInst] getName] [llength [loads $chosen]]]
-  set inverted [spare_inverter [centre [[driver $chosen] getInst]] $chosen eco_engine${engine}_primed_n]
-  set primed [spare_inverter [centre $target] $inverted eco_engine${engine}_primed]
+  set source [centre [[driver $chosen] getInst]]
+  set sink [centre $target]
+  lassign [spare_pair $source $sink] first second
+  note [format "  source (%.1f, %.1f), register (%.1f, %.1f)" [expr {[lindex $source 0] / $dbu}] \
+    [expr {[lindex $source 1] / $dbu}] [expr {[lindex $sink 0] / $dbu}] [expr {[lindex $sink 1] / $dbu}]]
+  set inverted [take_spare $first $chosen eco_engine${engine}_primed_n $source]
+  set primed [take_spare $second $inverted eco_engine${engine}_primed $sink]
   move_pin $d_pin $primed
+}
+
+# REACH AFTER THE FIX
+dict for {unit served} $unit_served {
+  set share [expr {100.0 * $served / [dict get $unit_total $unit]}]
+  note [format "reach after:  %-20s %5.1f %% of %d registers" $unit $share [dict get $unit_total $unit]]
+  if {$share < $need_share} {
+    stop "$unit keeps [format %.1f $share] % of its registers within reach"
+  }
 }
 
 # FANOUT
@@ -418,7 +522,127 @@ dict for {name net} $touched {
   }
 }
 global_route -end_incremental
+
+# Every other net is held as it stands: while the changed nets are routed, its wires are copied as special shapes,
+# which the router takes as fixed, and the net is marked special. The copies are removed after routing and each
+# held net's wire is compared with its state before.
+proc half {value} {
+  return [expr {$value / 2}]
+}
+
+# The shapes of a routed net's wire, as {layer xl yl xh yh} and {via x y}
+proc wire_shapes {wire} {
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set shapes {}
+  set layer ""
+  set width 0
+  set last ""
+  set virtual 0
+  while {[set step [$decoder next]] != 12} {
+    switch -- $step {
+      0 - 1 - 2 - 3 {
+        set layer [$decoder getLayer]
+        set width [$layer getWidth]
+        set ndr ""
+        set last ""
+        set virtual [expr {$step == 3}]
+      }
+      11 {
+        set rule [$decoder getRule]
+        if {$rule ne "NULL"} {
+          set width [$rule getWidth]
+          set ndr [$rule getNonDefaultRule]
+        }
+      }
+      4 - 5 {
+        if {$step == 5} {
+          lassign [$decoder getPoint_ext] x y ext
+        } else {
+          lassign [$decoder getPoint] x y
+          set ext [half $width]
+        }
+        if {$last ne "" && !$virtual} {
+          lassign $last lx ly lext
+          set w [half $width]
+          if {$lx == $x && $ly == $y} {
+          } elseif {$ly == $y} {
+            if {$lx < $x} {
+              lappend shapes [list $layer [expr {$lx - $lext}] [expr {$y - $w}] [expr {$x + $ext}] [expr {$y + $w}]]
+            } else {
+              lappend shapes [list $layer [expr {$x - $ext}] [expr {$y - $w}] [expr {$lx + $lext}] [expr {$y + $w}]]
+            }
+          } elseif {$lx == $x} {
+            if {$ly < $y} {
+              lappend shapes [list $layer [expr {$x - $w}] [expr {$ly - $lext}] [expr {$x + $w}] [expr {$y + $ext}]]
+            } else {
+              lappend shapes [list $layer [expr {$x - $w}] [expr {$y - $ext}] [expr {$x + $w}] [expr {$ly + $lext}]]
+            }
+          } else {
+            stop "[[$wire getNet] getName] has a diagonal segment"
+          }
+        }
+        set last [list $x $y $ext]
+      }
+      6 - 7 {
+        set via [expr {$step == 6 ? [$decoder getVia] : [$decoder getTechVia]}]
+        lassign $last x y
+        lappend shapes [list $via $x $y]
+        set layer [$decoder getLayer]
+        set width [$layer getWidth]
+        if {$ndr ne "" && $ndr ne "NULL" && [set rule [$ndr getLayerRule $layer]] ne "NULL"} {
+          set width [$rule getWidth]
+        }
+        set last [list $x $y [half $width]]
+      }
+      8 {
+        lassign [$decoder getRect] x1 y1 x2 y2
+        lassign $last x y
+        lappend shapes [list $layer [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}]]
+      }
+    }
+  }
+  return $shapes
+}
+
+set held [dict create]
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [dict exists $touched [$net getName]] || [$net getWire] eq "NULL"} {
+    continue
+  }
+  set wire [$net getWire]
+  set swire [odb::dbSWire_create $net ROUTED]
+  foreach shape [wire_shapes $wire] {
+    odb::dbSBox_create $swire {*}$shape NONE
+  }
+  $net setSpecial
+  set box [$wire getBBox]
+  dict set held [$net getName] [list $net $swire [$wire getLength] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+    [$wire length]]
+}
+note "[dict size $held] nets held while [dict size $touched] are routed"
+
 detailed_route -output_drc $::env(REPORTS_DIR)/primed_eco_drc.rpt -verbose 1
+
+set changed {}
+dict for {name entry} $held {
+  lassign $entry net swire length x1 y1 x2 y2 entries
+  odb::dbSWire_destroy $swire
+  $net clearSpecial
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    lappend changed $name
+    continue
+  }
+  set box [$wire getBBox]
+  if {[list [$wire getLength] [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$wire length]]
+      ne [list $length $x1 $y1 $x2 $y2 $entries]} {
+    lappend changed $name
+  }
+}
+if {$changed ne {}} {
+  stop "[llength $changed] held nets changed their wires: [lrange $changed 0 9]"
+}
 if {![design_is_routed]} {
   stop "nets are left unrouted"
 }

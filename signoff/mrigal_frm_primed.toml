@@ -25,13 +25,10 @@ keep = ["placement", "base_layers", "ports", "pins", "pin_order", "outline", "cl
 layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
 reason = "metal-only ECO of release 1.4: one register pin in each engine reconnected through two spare inverters, routed on Metal1 to Metal5, and the layout filled again"
 
-# The ECO adds, removes, moves and resizes no cell. Its first plan moved the register pin straight to the net of
-# frame_ctx[1] and changed the pins of 8 nets, under a bound of 16 set before its routed run, which counted 9 with
-# the fill. The glitch check then failed that net in two engines, so the plan gained two spare inverters an engine
-# and changed the pins of 24 nets (8 of them tie nets that give up spare inputs), under a bound of 32 that counted
-# 25. The glitch check then failed a neighbour of a new net by 1 mV, so the eight new nets keep double spacing, and
-# the router moved 36 other nets to make room: that run counted 60 against 32. The bound was then raised to
-# 75, a quarter over the count, well under the 300 that release 1.2's ECO allowed.
+# The ECO adds, removes, moves and resizes no cell. It changes the pins of 24 nets: the eight new ones, the four
+# sources and four former D nets, and eight tie nets that give up spare inputs. The router routes only those, with
+# every other net held as fixed shapes, so the bound is that count with room for the fill's own changes, set before
+# the routed run.
 [[goal]]
 figure = "cells_added"
 max = 0
@@ -50,7 +47,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 75
+max = 32
 
 # PROJECT FAULTS
 # The register takes primed after the byte again, so that the SF byte that completes a signaling timeslot and then
