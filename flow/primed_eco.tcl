@@ -523,111 +523,26 @@ dict for {name net} $touched {
 }
 global_route -end_incremental
 
-# Every other net is held as it stands: while the changed nets are routed, its wires are copied as special shapes,
-# which the router takes as fixed, and the net is marked special. The copies are removed after routing and each
-# held net's wire is compared with its state before.
-proc half {value} {
-  return [expr {$value / 2}]
-}
-
-# The shapes of a routed net's wire, as {layer xl yl xh yh} and {via x y}
-proc wire_shapes {wire} {
-  set decoder [odb::dbWireDecoder]
-  $decoder begin $wire
-  set shapes {}
-  set layer ""
-  set width 0
-  set last ""
-  set virtual 0
-  while {[set step [$decoder next]] != 12} {
-    switch -- $step {
-      0 - 1 - 2 - 3 {
-        set layer [$decoder getLayer]
-        set width [$layer getWidth]
-        set ndr ""
-        set last ""
-        set virtual [expr {$step == 3}]
-      }
-      11 {
-        set rule [$decoder getRule]
-        if {$rule ne "NULL"} {
-          set width [$rule getWidth]
-          set ndr [$rule getNonDefaultRule]
-        }
-      }
-      4 - 5 {
-        if {$step == 5} {
-          lassign [$decoder getPoint_ext] x y ext
-        } else {
-          lassign [$decoder getPoint] x y
-          set ext [half $width]
-        }
-        if {$last ne "" && !$virtual} {
-          lassign $last lx ly lext
-          set w [half $width]
-          if {$lx == $x && $ly == $y} {
-          } elseif {$ly == $y} {
-            if {$lx < $x} {
-              lappend shapes [list $layer [expr {$lx - $lext}] [expr {$y - $w}] [expr {$x + $ext}] [expr {$y + $w}]]
-            } else {
-              lappend shapes [list $layer [expr {$x - $ext}] [expr {$y - $w}] [expr {$lx + $lext}] [expr {$y + $w}]]
-            }
-          } elseif {$lx == $x} {
-            if {$ly < $y} {
-              lappend shapes [list $layer [expr {$x - $w}] [expr {$ly - $lext}] [expr {$x + $w}] [expr {$y + $ext}]]
-            } else {
-              lappend shapes [list $layer [expr {$x - $w}] [expr {$y - $ext}] [expr {$x + $w}] [expr {$ly + $lext}]]
-            }
-          } else {
-            stop "[[$wire getNet] getName] has a diagonal segment"
-          }
-        }
-        set last [list $x $y $ext]
-      }
-      6 - 7 {
-        set via [expr {$step == 6 ? [$decoder getVia] : [$decoder getTechVia]}]
-        lassign $last x y
-        lappend shapes [list $via $x $y]
-        set layer [$decoder getLayer]
-        set width [$layer getWidth]
-        if {$ndr ne "" && $ndr ne "NULL" && [set rule [$ndr getLayerRule $layer]] ne "NULL"} {
-          set width [$rule getWidth]
-        }
-        set last [list $x $y [half $width]]
-      }
-      8 {
-        lassign [$decoder getRect] x1 y1 x2 y2
-        lassign $last x y
-        lappend shapes [list $layer [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}]]
-      }
-    }
-  }
-  return $shapes
-}
-
+# Every other net is held as it stands: while the changed nets are routed it is marked special, and the router
+# takes the wires of a special net as fixed. Each held net's wire is compared with its state before.
 set held [dict create]
 foreach net [$block getNets] {
   if {[$net isSpecial] || [dict exists $touched [$net getName]] || [$net getWire] eq "NULL"} {
     continue
   }
   set wire [$net getWire]
-  set swire [odb::dbSWire_create $net ROUTED]
-  foreach shape [wire_shapes $wire] {
-    odb::dbSBox_create $swire {*}$shape NONE
-  }
   $net setSpecial
   set box [$wire getBBox]
-  dict set held [$net getName] [list $net $swire [$wire getLength] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+  dict set held [$net getName] [list $net [$wire getLength] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
     [$wire length]]
 }
-note "[dict size $held] nets held while [dict size $touched] are routed"
+puts "primed_eco: [dict size $held] nets held while [dict size $touched] are routed"
 
 detailed_route -output_drc $::env(REPORTS_DIR)/primed_eco_drc.rpt -verbose 1
 
 set changed {}
 dict for {name entry} $held {
-  lassign $entry net swire length x1 y1 x2 y2 entries
-  odb::dbSWire_destroy $swire
+  lassign $entry net length x1 y1 x2 y2 entries
   $net clearSpecial
   set wire [$net getWire]
   if {$wire eq "NULL"} {

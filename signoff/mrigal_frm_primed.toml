@@ -25,10 +25,10 @@ keep = ["placement", "base_layers", "ports", "pins", "pin_order", "outline", "cl
 layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
 reason = "metal-only ECO of release 1.4: one register pin in each engine reconnected through two spare inverters, routed on Metal1 to Metal5, and the layout filled again"
 
-# The ECO adds, removes, moves and resizes no cell. It changes the pins of 24 nets: the eight new ones, the four
-# sources and four former D nets, and eight tie nets that give up spare inputs. The router routes only those, with
-# every other net held as fixed shapes, so the bound is that count with room for the fill's own changes, set before
-# the routed run.
+# The ECO adds, removes, moves and resizes no cell. It changes the pins of 21 nets: the eight new ones, the four
+# sources and four former D nets, and five tie nets that give up spare inputs. The router routes only those, with
+# every other net held fixed, so the bound is that count with room for the fill's own changes, set before the
+# routed run.
 [[goal]]
 figure = "cells_added"
 max = 0
