@@ -394,6 +394,116 @@ proc take_spare {index input net_name point} {
 # found bit). The net is searched for in the cone of the register's present D, among nets whose registers are
 # exactly those, and taken only if it gives that function for every assignment of them.
 set plan_only [expr {[info exists ::env(ECO_PLAN_ONLY)] && $::env(ECO_PLAN_ONLY) eq "1"}]
+# KEEP-AWAY
+# Nets whose glitch peak lies within 3% of their bar at circuit level (the project's glitch check without fill on
+# L15-d, the layout before this rule) keep the new wires away: while the changed nets are routed, each wire
+# segment of these nets is covered on its own layer by an obstruction 5 um wider on every side, which the router
+# keeps out of. On L15-d a new net ran 28 um beside u_engine0.bus_en at 3.4 um and took it from 0.381 V to its
+# bar of 0.388 V. The obstructions are removed after routing, and the distance kept is measured.
+set keep_away_nets {u_engine0.bus_en xtalk_repeat_9 net6496 net7321 u_ring.u_node2._104_ u_engine0._0120_
+  net7710 net13584 u_engine2._0197_}
+set keep_away [expr {5 * $dbu}]
+proc half {value} {
+  return [expr {$value / 2}]
+}
+
+# The shapes of a routed net's wire, as {layer xl yl xh yh} and {via x y}
+proc wire_shapes {wire} {
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set shapes {}
+  set layer ""
+  set width 0
+  set last ""
+  set virtual 0
+  while {[set step [$decoder next]] != 12} {
+    switch -- $step {
+      0 - 1 - 2 - 3 {
+        set layer [$decoder getLayer]
+        set width [$layer getWidth]
+        set ndr ""
+        set last ""
+        set virtual [expr {$step == 3}]
+      }
+      11 {
+        set rule [$decoder getRule]
+        if {$rule ne "NULL"} {
+          set width [$rule getWidth]
+          set ndr [$rule getNonDefaultRule]
+        }
+      }
+      4 - 5 {
+        if {$step == 5} {
+          lassign [$decoder getPoint_ext] x y ext
+        } else {
+          lassign [$decoder getPoint] x y
+          set ext [half $width]
+        }
+        if {$last ne "" && !$virtual} {
+          lassign $last lx ly lext
+          set w [half $width]
+          if {$lx == $x && $ly == $y} {
+          } elseif {$ly == $y} {
+            if {$lx < $x} {
+              lappend shapes [list $layer [expr {$lx - $lext}] [expr {$y - $w}] [expr {$x + $ext}] [expr {$y + $w}]]
+            } else {
+              lappend shapes [list $layer [expr {$x - $ext}] [expr {$y - $w}] [expr {$lx + $lext}] [expr {$y + $w}]]
+            }
+          } elseif {$lx == $x} {
+            if {$ly < $y} {
+              lappend shapes [list $layer [expr {$x - $w}] [expr {$ly - $lext}] [expr {$x + $w}] [expr {$y + $ext}]]
+            } else {
+              lappend shapes [list $layer [expr {$x - $w}] [expr {$y - $ext}] [expr {$x + $w}] [expr {$ly + $lext}]]
+            }
+          } else {
+            stop "[[$wire getNet] getName] has a diagonal segment"
+          }
+        }
+        set last [list $x $y $ext]
+      }
+      6 - 7 {
+        set via [expr {$step == 6 ? [$decoder getVia] : [$decoder getTechVia]}]
+        lassign $last x y
+        lappend shapes [list $via $x $y]
+        set layer [$decoder getLayer]
+        set width [$layer getWidth]
+        if {$ndr ne "" && $ndr ne "NULL" && [set rule [$ndr getLayerRule $layer]] ne "NULL"} {
+          set width [$rule getWidth]
+        }
+        set last [list $x $y [half $width]]
+      }
+      8 {
+        lassign [$decoder getRect] x1 y1 x2 y2
+        lassign $last x y
+        lappend shapes [list $layer [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}]]
+      }
+    }
+  }
+  return $shapes
+}
+
+
+set obstructions {}
+set keep_shapes {}
+foreach name $keep_away_nets {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+    stop "keep-away net $name is missing or unrouted"
+  }
+  foreach shape [wire_shapes [$net getWire]] {
+    if {[llength $shape] != 5} {
+      continue
+    }
+    lassign $shape layer x1 y1 x2 y2
+    lappend keep_shapes [list $name {*}$shape]
+    if {!$plan_only} {
+      lappend obstructions [odb::dbObstruction_create $block $layer [expr {$x1 - $keep_away}] \
+        [expr {$y1 - $keep_away}] [expr {$x2 + $keep_away}] [expr {$y2 + $keep_away}]]
+    }
+  }
+}
+note "keep-away: [llength $keep_shapes] wire segments of [llength $keep_away_nets] nets"
+
 if {!$plan_only} {
   global_route -start_incremental
 }
@@ -540,6 +650,38 @@ puts "primed_eco: [dict size $held] nets held while [dict size $touched] are rou
 
 detailed_route -output_drc $::env(REPORTS_DIR)/primed_eco_drc.rpt -verbose 1
 
+foreach obstruction $obstructions {
+  odb::dbObstruction_destroy $obstruction
+}
+
+# The least distance on one layer between a new wire and a keep-away net's wire
+set nearest inf
+dict for {name net} $touched {
+  foreach shape [wire_shapes [$net getWire]] {
+    if {[llength $shape] != 5} {
+      continue
+    }
+    lassign $shape layer x1 y1 x2 y2
+    foreach kept $keep_shapes {
+      lassign $kept kept_name kept_layer kx1 ky1 kx2 ky2
+      if {$kept_layer ne $layer} {
+        continue
+      }
+      set dx [expr {max(0, max($kx1 - $x2, $x1 - $kx2))}]
+      set dy [expr {max(0, max($ky1 - $y2, $y1 - $ky2))}]
+      set gap [expr {hypot($dx, $dy) / $dbu}]
+      if {$gap < $nearest} {
+        set nearest $gap
+        set nearest_pair "$name and $kept_name on [$layer getName]"
+      }
+    }
+  }
+}
+if {$nearest < 5} {
+  stop [format "%s lie %.2f um apart" $nearest_pair $nearest]
+}
+puts [format "primed_eco: nearest same-layer gap to a keep-away net %.2f um (%s)" $nearest $nearest_pair]
+
 set changed {}
 dict for {name entry} $held {
   lassign $entry net length x1 y1 x2 y2 entries
@@ -561,8 +703,35 @@ if {$changed ne {}} {
 if {![design_is_routed]} {
   stop "nets are left unrouted"
 }
-if {[file exists $::env(REPORTS_DIR)/primed_eco_drc.rpt] && [file size $::env(REPORTS_DIR)/primed_eco_drc.rpt] > 0} {
-  stop "the router left violations, see $::env(REPORTS_DIR)/primed_eco_drc.rpt"
+# The router's closing check also lists held wires that lie under the keep-away obstructions, which are gone now;
+# every other violation stops the stage.
+set stream [open $::env(REPORTS_DIR)/primed_eco_drc.rpt]
+set report [read $stream]
+close $stream
+set kept 0
+set left 0
+foreach entry [lrange [split [string map [list "violation type:" \x01] $report] \x01] 1 end] {
+  if {![regexp {srcs:([^\n]*)} $entry -> sources]} {
+    stop "unparsed violation in the router's report: [string range $entry 0 80]"
+  }
+  set obstruction 0
+  set routed 0
+  foreach source $sources {
+    if {[string match obstruction:* $source]} {
+      set obstruction 1
+    } elseif {[string match net:* $source] && [dict exists $touched [string range $source 4 end]]} {
+      set routed 1
+    }
+  }
+  if {$obstruction && !$routed} {
+    incr kept
+  } else {
+    incr left
+  }
+}
+puts "primed_eco: the router's closing check: $kept held wires under keep-away obstructions, $left other violations"
+if {$left > 0} {
+  stop "the router left $left violations, see $::env(REPORTS_DIR)/primed_eco_drc.rpt"
 }
 dict for {name net} $touched {
   set decoder [odb::dbWireDecoder]
