@@ -51,14 +51,14 @@ mrigal_frm_primed,core_area_um2,6.87835e+06
 mrigal_frm_primed,die_area_um2,6.98311e+06
 mrigal_frm_primed,excepted_endpoints,15996
 mrigal_frm_primed,exceptions,8
-mrigal_frm_primed,hold_slack_ns,0.076609
+mrigal_frm_primed,hold_slack_ns,0.076596
 mrigal_frm_primed,max_delays_ns,49.645
 mrigal_frm_primed,period_ns,9.645
-mrigal_frm_primed,power_mw,76.4945
-mrigal_frm_primed,setup_slack_ns,0.682854
+mrigal_frm_primed,power_mw,76.4942
+mrigal_frm_primed,setup_slack_ns,0.681838
 mrigal_frm_primed,synth_cells,37320
 mrigal_frm_primed,timed_endpoints,80328
-mrigal_frm_primed,wire_length_um,3.84864e+06
+mrigal_frm_primed,wire_length_um,3.84866e+06
 mrigal_frm_xtalk,bench_latency_cycles,4
 mrigal_frm_xtalk,bench_throughput_mbps,829
 mrigal_frm_xtalk,cell_area_um2,1.0715e+06
