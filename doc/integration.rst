@@ -451,7 +451,7 @@ Metal1 to TopMetal1 fill on the kit's filler data type, in the top cell, and
 its DEF holds the metal fill as fill shapes (specification, Fill). The fill
 keeps 3.0 um from the die outline on every layer. Over the block taken alone
 as a die, the kit's density rules give (``make density-report`` on release
-1.5's hand-off GDS, layout L15-c, release 1.5 record, the same to 0.01% as on
+1.5's hand-off GDS, layout L15-e, release 1.5 record, the same to 0.01% as on
 release 1.4's L14-b): Activ 37.4%, GatPoly 21.1%, Metal1 36.1%, Metal2
 36.3%, Metal3 37.6%, Metal4 39.6%, Metal5 52.7% and TopMetal1 38.1%
 globally, and no 800 um window outside its limits on any of these layers

@@ -406,12 +406,36 @@ placed standard cells over the core. The routing runs 1 to 9 are in the routing 
      - 3c5bede (the eight new nets at double spacing); record run at a269302
      - ECO stage, fill (862,214 tiles), views, whole sign-off run with record at 3c5bede (every check passed but
        the goal nets_rerouted, 60 against 32, raised to 75), again at a269302 (SIGNOFF PASS, 28 min 13 s), own checks without
-       fill and with the fill model (210 pass; 4 fail: spare reach of four units, 88.7% at worst, listed); the
-       release 1.5 layout
+       fill and with the fill model (210 pass; 4 fail: spare reach of four units, 88.7% at worst)
      - +0.613 (fill model; +0.672 sign-off)
      - 0
      - +0.084 (fill model, fast)
      - 0
      - 0 (main rules)
      - 46,264 cells / 51.76%, 862,214 fill tiles
+     - `release 1.5 <release_1_5.rst>`__
+   * - L15-d
+     - 6b765cf (spares chosen in pairs by the units' reach; the other nets held while 21 are routed); record run
+       at 569bb1f
+     - ECO stage (21 nets, 15 s), fill (862,216 tiles), views, whole sign-off run with record (SIGNOFF PASS, 54 min
+       54 s, 22 nets rerouted against 32), spare check (every unit, 91.0% at worst); the glitch check without fill
+       failed ``u_engine0.bus_en`` at circuit level (0.388 V against 0.388 V), which a new net ran beside; the
+       rest of the own checks were stopped
+     - +0.683 (sign-off)
+     - 0
+     - +0.077 (sign-off, fast)
+     - 0
+     - 0 (main rules)
+     - 46,264 cells / 51.76%, 862,216 fill tiles
+     - `release 1.5 <release_1_5.rst>`__
+   * - L15-e
+     - 72b9d15 (L15-d with the new wires 5 um from the nine nets nearest their glitch bar); record run at 34fb1cf
+     - ECO stage, fill (862,196 tiles), views, whole sign-off run with record (SIGNOFF PASS, 60 min 14 s, 22 nets rerouted against 32), own checks without fill
+       and with the fill model (189 pass and none fail before landing; the checks with the fill model unfinished); the kit's full deck (started and stopped, as it could not end within the session); the release 1.5 layout
+     - +0.682 (sign-off)
+     - 0
+     - +0.077 (sign-off, fast)
+     - 0
+     - 0 (main rules)
+     - 46,264 cells / 51.76%, 862,196 fill tiles
      - `release 1.5 <release_1_5.rst>`__

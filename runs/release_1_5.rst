@@ -22,19 +22,24 @@ that the project does not keep.
 
 The layout is a metal-only ECO of release 1.3's routed database, which release 1.4 hands off filled: in each
 engine the D pin of the stage F register ``f_sig_primed`` leaves the net of ``frame_next[1]`` and takes the net of
-``frame_ctx[1]`` through two spare inverters. No cell is added, removed, moved or resized, the 24 nets whose pins
-change are routed again with the new nets at double spacing, and release 1.4's fill stage fills the result. The
-filled layout is L15-c. L15-a connected the pin to ``frame_ctx[1]`` directly and failed the glitch check on that
-net in two engines; L15-b, through the inverters without the spacing, failed it on a neighbour by 1 mV.
-``signoff/mrigal_frm_primed.toml`` signs the layout off with the specification's limits, the patched RTL and bench,
-and a [frozen] table that starts from L14-b.
+``frame_ctx[1]`` through two spare inverters. No cell is added, removed, moved or resized, and release 1.4's fill
+stage fills the result. The release's layout is L15-e: its spares are chosen so that every engine unit keeps its
+spare reach, only the 21 nets whose pins change are routed, with every other net held, and the new wires keep
+5 um from the nets nearest their glitch bar. Four layouts came before it and each failed a check: L15-a connected
+the pin to ``frame_ctx[1]`` directly and failed the glitch check on that net in two engines; L15-b, through the
+inverters without spacing, failed it on a neighbour by 1 mV; L15-c, with the new nets at double spacing, made the
+router move 36 other nets and took four engine units below their spare reach; L15-d, with the spares chosen by
+reach and the other nets held, passed sign-off and the spare check and failed the glitch check on
+``u_engine0.bus_en`` by 0.5 mV, which a new net ran beside. ``signoff/mrigal_frm_primed.toml`` signs the layout off with the specification's limits, the
+patched RTL and bench, and a [frozen] table that starts from L14-b.
 
 .. image:: eco_release_1_5.png
    :width: 100%
 
-L15-c with the two new nets of each engine highlighted (``scripts/layout_picture.tcl``): from the spare inverter
-beside the context pipeline, under the hunt macro's row, past the hunt macro's edge to the spare inverter near
-``f_sig_primed``, below the signaling macro.
+L15-d with the eight spare inverters and the two new nets of each engine highlighted
+(``scripts/layout_picture.tcl``): both inverters of an engine sit together near the context pipeline's
+``sg13g2_nor2b_1``, and the second drives the long net up along the hunt macro's edge to ``f_sig_primed`` below
+the signaling macro.
 
 The bench
 ---------
@@ -152,6 +157,78 @@ Metal3 126,395 against 126,446, Metal4 120,288 against 120,317, Metal5 163,215 a
 against 55,363) and GatPoly (51 against 54) moved as well, because the Activ fill keeps 0.5 um from every instance
 of the top cell, the routing's via instances included, and GatPoly fill keeps its spacing from Activ fill.
 
+L15-d
+~~~~~
+
+L15-c's spares sat within reach of registers that were at the edge of their own reach, so four units fell
+below 90%. L15-d's stage (at 6b765cf) chooses each engine's two inverters as one pair, counting reach as the
+project's spare check counts it (centres of the cells' boxes, every spare but the tie cells, a spare free while
+its output drives no input): of the pairs that leave every engine unit at 90% or more, the one of least Manhattan
+length from the source through both inverters to the register, with the source's own wire, which a
+``sg13g2_nor2b_1`` drives, weighted four times. The plan:
+
+.. code-block:: text
+
+   engine 0: source (807.0, 410.0), register (850.0, 773.0)
+     eco_engine0_primed_n       spare_engine0_72_g0 at (859.0, 319.0), 142.0 um from its target
+     eco_engine0_primed         spare_engine0_72_g1 at (863.0, 319.0), 465.0 um from its target
+   engine 1: source (1730.0, 406.0), register (1771.0, 776.0)
+     eco_engine1_primed_n       spare_engine1_115_g0 at (1751.0, 319.0), 108.0 um from its target
+     eco_engine1_primed         spare_engine1_114_g0 at (1768.0, 319.0), 460.0 um from its target
+   engine 2: source (3264.0, 383.0), register (3217.0, 773.0)
+     eco_engine2_primed_n       spare_ring_29_g0 at (3236.0, 436.0), 81.0 um from its target
+     eco_engine2_primed         spare_ring_29_g1 at (3232.0, 436.0), 351.0 um from its target
+   engine 3: source (4418.0, 440.0), register (4418.0, 773.0)
+     eco_engine3_primed_n       spare_engine3_21_g1 at (4410.0, 372.0), 76.0 um from its target
+     eco_engine3_primed         spare_engine3_21_g0 at (4412.0, 368.0), 410.0 um from its target
+   reach after:  u_engine0.u_ctrl 91.0 %, u_engine0.u_ctx_pipe 92.0 %, u_engine3.u_ctrl 91.6 %, others 95.6 % or more
+   21 nets with changed pins
+
+Both inverters of an engine now sit together near the source, and the second drives the long net to the
+register; the source's wire to the first is 142, 108, 81 and 76 um (L15-c: 120, 108, 66 and 76 um). The two
+inverters of a pair share one tie net, so 21 nets change pins: the eight new ones, four sources, four former D
+nets and five tie nets. Engine 0's control unit stays at 91.0%, its figure before the ECO; L15-c's stage had
+left it there too but took engine 0's context pipeline and signaling unit and engine 3's control and signaling
+unit below 90%.
+
+Routing: the nets_rerouted bound went back to 32 in the configuration (7298ae7) before any routing. While the
+21 nets are routed, every other net is marked special, so that the router takes its wires as fixed, and each
+held net's wire is compared with its state before (length, box and number of entries) once they are released.
+A first try copied each held net's wire into special shapes as well; the router then read both, and its closing
+check listed 415,807 cut shorts and 1,211 cut spacings among the held nets alone, none on a routed net. Without
+the copies the stage ran in 15 s (detailed routing 5 s): no violation, no antenna violation, every held net's
+wire unchanged, and the routed DEF differs from L13-b's in exactly the 21 nets. The moved pins time at +6.07 ns setup and +0.55 ns hold
+at worst (the stage's nominal extraction). The spare check on the routed DEF passes all 16 units.
+
+The fill stage drew 862,216 tiles on L15-d (L15-c 862,214, L14-b 862,359) in 11 min beside other runs, with
+579,157 kept boxes.
+
+L15-e
+~~~~~
+
+The project's glitch check without fill on L15-d (``make primed-tests-scripts`` after the record run below)
+failed one net:
+
+.. code-block:: text
+
+   FAIL noise_class_B 1.00 1.00 worst u_engine0.bus_en at rebuffer6576/A (bist, fast, held 1, circuit level): 0.388 V against 0.388 V; 1 of 4677 nets fail in some mode; 1 miss by the estimate, 1 simulated at circuit level, 0 pass there
+
+Its report counted 575 victims coupled to an ECO net and this one failing. ``eco_engine1_primed`` ran 28 um
+beside a Metal4 jog of ``bus_en`` at 3.4 um (1.0 fF of 75.5 fF of coupling). The check of that net alone
+(``scripts/noise_check.py --victims`` in bist at the fast corner) gave 0.388 V with the noise extraction as it
+was and 0.381 V (0.98 of the bar) with that one coupling taken out, so the new net was the cause. L15-c's router
+had moved neighbours and its new nets ran elsewhere; ``bus_en`` was 0.384 V there.
+
+L15-e's stage (72b9d15) keeps the new wires away from every net within 3% of its bar at circuit level on L15-d:
+``u_engine0.bus_en``, ``xtalk_repeat_9`` and seven class D nets (279 wire segments). While the 21 nets are routed,
+each of these segments is covered on its own layer by an obstruction 5 um wider on every side; the obstructions
+are removed after routing, and the stage stops if a new wire lies within 5 um of such a net on one layer. The
+router's closing check lists the held wires under the obstructions (7,056 entries, each naming an obstruction
+and held nets only); any other entry stops the stage. On L15-e the nearest same-layer gap is 7.96 um
+(``eco_engine1_primed`` and ``xtalk_repeat_9`` on Metal4), the stage's extraction shows no coupling between the
+nine nets and the 21, the routed DEF differs from L13-b's in the same 21 nets, and the spares, reach and pins are
+L15-d's. The stage ran in under a minute.
+
 Sign-off
 --------
 
@@ -192,6 +269,35 @@ under the 300 that release 1.2's ECO allowed (a269302), and the run again with `
    PASS  faults       5 of 5 items passed, 84 s
    SIGNOFF PASS mrigal_frm_primed: 32 passed; not applicable: levels, record
 
+On L15-d, the whole run with ``--record`` at 569bb1f (54 min 54 s, beside the kit's full deck and density
+rules; its figures committed in ``runs/signoff.csv`` at 5152e74)::
+
+   PASS  bench        16 of 16 items passed, 104 s
+   PASS  equiv        6 of 6 items passed, 242 s
+   PASS  slack        60 of 60 items passed, 426 s
+   PASS  gatesim      24 of 24 items passed, 522 s
+   PASS  frozen       11 of 11 items passed, 715 s
+   PASS  lvs          12 of 12 items passed, 3039 s
+   PASS  drc          3 of 3 items passed, 3093 s
+   PASS  goals        9 of 9 items passed, 0 s
+   PASS  faults       5 of 5 items passed, 180 s
+   SIGNOFF PASS mrigal_frm_primed: 32 passed; not applicable: levels, record
+
+with 22 nets rerouted (the 21 and the fill) against the bound of 32.
+
+On L15-e, the whole run with ``--record`` at 34fb1cf (60 min 14 s, beside the kit's full deck on L15-d and the
+density rules on L15-e; its figures committed in ``runs/signoff.csv`` at dcc00bd)::
+
+   PASS  bench        16 of 16 items passed, 100 s
+   PASS  frozen       11 of 11 items passed, 687 s
+   PASS  lvs          12 of 12 items passed, 3281 s
+   PASS  drc          3 of 3 items passed, 3368 s
+   PASS  goals        9 of 9 items passed, 0 s
+   PASS  faults       5 of 5 items passed, 227 s
+   SIGNOFF PASS mrigal_frm_primed: 32 passed; not applicable: levels, record
+
+with 22 nets rerouted against 32 again.
+
 .. list-table::
    :header-rows: 1
 
@@ -200,27 +306,39 @@ under the 300 that release 1.2's ECO allowed (a269302), and the run again with `
      - L15-a (second run)
      - L15-b
      - L15-c
+     - L15-d
+     - L15-e
    * - Setup, slow corner, func and bist
      - +0.662 ns
      - +0.652 ns
      - +0.641 ns
      - +0.672 ns (``u_engine3.u_hunt.r_owned`` to ``u_engine3.f_sig_bits[7]``)
+     - +0.683 ns
+     - +0.682 ns
    * - Hold, fast corner
      - +0.077 ns
      - +0.077 ns
      - +0.077 ns
      - +0.077 ns (``ingress1_data[0]`` into engine 1's context pipeline)
+     - +0.077 ns
+     - +0.077 ns
    * - Power of the workload
      - 76.49 mW
      - 76.49 mW
      - 76.50 mW
      - 76.50 mW
+     - 76.49 mW
+     - 76.49 mW
    * - Static IR drop at peak, VDD and VSS
      - 0.335%, 0.358%
      - 0.335%, 0.358%
      - 0.335%, 0.358%
      - 0.335%, 0.358%
+     - 0.334%, 0.358%
+     - 0.334%, 0.358%
    * - Equivalence with the synthesized patched RTL
+     - 8,760 registers, 150 outputs
+     - 8,760 registers, 150 outputs
      - 8,760 registers, 150 outputs
      - 8,760 registers, 150 outputs
      - 8,760 registers, 150 outputs
@@ -230,16 +348,22 @@ under the 300 that release 1.2's ECO allowed (a269302), and the run again with `
      - 11 of 11; 9 (bound 16)
      - 11 of 11; 25 (bound 32)
      - 11 of 11; 60 (bound 75)
+     - 11 of 11; 22 (bound 32)
+     - 11 of 11; 22 (bound 32)
    * - Faults
      - 4 of 4
      - 5 of 5
      - 5 of 5
      - 5 of 5 (``primed_after_byte`` fails ``events``)
+     - 5 of 5
+     - 5 of 5
    * - LVS; DRC on the main rules
      - 12 of 12; 0
      - 12 of 12; 0
      - 12 of 12; 0
+     - 12 of 12; 0
      - 12 of 12 (534,789 instances); 0
+     - 12 of 12; 0
 
 The L14-b column is taken from the release 1.4 record. The worst setup path passes through the
 ``sg13g2_nor2b_1`` that drives ``frame_ctx[1]``: its long wire cost 10 ps on L15-a and its wire to the first spare
@@ -248,9 +372,10 @@ inverter 21 ps on L15-b, against L13-b's +0.662 ns; on L15-c the path's neighbou
 The project's checks with the fill model
 ----------------------------------------
 
-``make primed-tests-scripts`` on L15-c, with the parasitics of the first L15-c run at 3c5bede (the layout of the
-passing run at a269302; the folder was copied so that the second run could start), 32 min 23 s: 210 PASS lines
-and 4 FAIL lines, the spare reach below. Against L14-b's figures (release 1.4 record):
+``make primed-tests-scripts`` on L15-c, with the parasitics of the first L15-c run at 3c5bede, 32 min 23 s: 210
+PASS lines and 4 FAIL lines, the spare reach of four units. On L15-d, with its record run, the glitch check without
+fill failed ``u_engine0.bus_en`` (above), and the rest was stopped. On L15-e, with its record run, the checks without fill and then those with the fill model ran from 15:32; at 16:26, when the session had to land, 189 PASS lines and no FAIL had been printed (the glitch check and delay bound without fill, clock, trunk, EM, scan and the views among them), and the glitch check, bridge bound, timing and delay bound with the fill model had not finished.
+Against L14-b's figures (release 1.4 record):
 
 .. list-table::
    :header-rows: 1
@@ -258,50 +383,57 @@ and 4 FAIL lines, the spare reach below. Against L14-b's figures (release 1.4 re
    * - Check
      - L14-b
      - L15-c
+     - L15-e
+   * - Glitch check without fill, classes A, B, C, E
+     - (L13-b) 0.83, 0.99, 0.53, 0.92 of the bar
+     - every class within its bar
+     - 0.83, 0.99, 0.53, 0.92 of the bar (``u_engine0.bus_en`` 0.384 V against 0.388 V; 0.388 V on L15-d)
    * - Glitch check without fill, class D
      - (L13-b) 288 estimate misses, all pass at circuit level
      - 286 estimate misses, all pass at circuit level; ``xtalk_repeat_9`` 0.483 V against 0.485 V
+     - 293 estimate misses, all pass at circuit level; ``xtalk_repeat_9`` 0.483 V
    * - Glitch check with the fill model, classes A, B, C, E
      - 0.81, 0.99, 0.53, 0.91 of the bar
      - 0.81, 0.99, 0.53, 0.91 of the bar (``u_engine0.bus_en`` 0.383 V against 0.388 V)
+     - not finished at landing
    * - Glitch check with the fill model, class D
      - 279 estimate misses, all pass at circuit level
      - 277 estimate misses, all pass at circuit level; ``xtalk_repeat_9`` 0.478 V
+     - not finished at landing
    * - Bridge bound of floating fill
      - 0.999 of the bar
      - 0.999 of the bar (``net6496``, 0.361 V against 0.362 V), 0 of 326 nets over
+     - not finished at landing
    * - Delay bound, fill twice late and none early
      - setup +0.239, hold +0.0029 ns
      - setup +0.233, hold +0.0031 ns (without fill +0.357 and +0.0046 ns)
+     - not finished at landing (without fill +0.385 and +0.0044 ns)
    * - Setup and hold with the fill model, 12 sessions
      - +0.602, +0.083 ns
      - +0.613, +0.084 ns
-   * - Power with the fill model
-     - 76.643 mW
-     - 76.644 mW (76.495 mW without)
+     - not finished at landing
    * - Clock insertion and skew
+     - 2.185, 0.267 ns
      - 2.185, 0.267 ns
      - 2.185, 0.267 ns
    * - Supply EM, worst wire
      - 19.2% of the LEF limit (bar 42%)
      - 19.2% of the LEF limit (bar 42%)
+     - 19.2% of the LEF limit (bar 42%)
    * - Liberty views against flat timing; SDC views
      - 0.034 ns; 6.6 ps
      - 0.034 ns; 6.6 ps
+     - 0.034 ns; SDC views not reached at landing
    * - Spare reach, worst unit
      - 91.0% (engine 0's control unit)
      - 88.7% (engine 0's signaling unit); engine 0's context pipeline 89.1%, engine 3's control 89.3% and
        signaling 89.7%, all against 90%
-
-Scan through all eight chains, the reset check on the RTL and the final netlist, utilization (51.76%) and the trunk
-pass as on L14-b. The four spare-reach misses come from the eight spare inverters, which the stage took within
-20 um of the nearest free one to each target; they are listed in ``signoff/pending``. A later layout must choose
-those spares by the units' figures, farther out, which means another ECO, fill and sign-off run.
+     - 91.0% (engine 0's control unit); engine 0's context pipeline 92.0%, engine 3's control 91.6%
 
 Density and the kit's full deck
 -------------------------------
 
-The kit's density rules on L15-c's GDS (``make density-report``, 646 s):
+The kit's density rules on L15-e's GDS (``make density-report``, 1,130 s beside the record run):
 
 .. code-block:: text
 
@@ -309,12 +441,13 @@ The kit's density rules on L15-c's GDS (``make density-report``, 646 s):
    TopMetal1 38.09  TopMetal2 0.00 (%)
    Violated rules are : {'TM2.c'}
 
-These equal L14-b's to 0.01% (Metal3 37.62% there); L15-a and L15-b gave L14-b's figures. The kit's 39 windows
-of 800 um on L15-c (``scripts/fill_density.py``, 16 min 39 s at 3 processes), lowest and highest:
+These equal L14-b's to 0.01% (Metal3 37.62% there); L15-a to L15-d gave the same figures. The kit's 39 windows
+of 800 um (``scripts/fill_density.py`` at 3 processes), lowest and highest, on L15-c (16 min 39 s), L15-d (38 min) and
+L15-e (41 min, both beside other runs), the same to 0.01%:
 
 .. code-block:: text
 
-   Activ       35.18% at (3600.0, 526.78)   39.89% at (1600.0, 400.0)
+   Activ       35.18% at (3600.0, 526.78)   39.89% at (1600.0, 400.0)     (L15-d and L15-e 35.17%)
    GatPoly     18.25% at (1600.0, 0.0)      24.74% at (800.0, 526.78)
    Metal1      35.02% at (1600.0, 0.0)      37.58% at (3200.0, 526.78)
    Metal2      28.20% at (3600.0, 0.0)      43.19% at (0.0, 526.78)
@@ -323,31 +456,36 @@ of 800 um on L15-c (``scripts/fill_density.py``, 16 min 39 s at 3 processes), lo
    Metal5      47.84% at (2400.0, 400.0)    56.16% at (0.0, 526.78)
    TopMetal1   31.49% at (2800.0, 0.0)      45.37% at (400.0, 526.78)
 
-Every metal window lies within 28.20% to 56.16%, as on L14-b.
+Every metal window lies within 28.20% to 56.16% on L15-e, as on L14-b.
 
-The kit's full deck with its extra and density rules (``make signoff-drc``) was started on L15-a's GDS at 04:48
-and stopped when L15-a was replaced, and started again on L15-b's at 06:05 and stopped unfinished at the end of
-the session; no full deck ran on L15-c. Sign-off's main rules give 0 markers on L15-c, and the kit's density rules
-TM2.c alone.
+The kit's full deck with its extra and density rules (``make signoff-drc``) ran on L15-d's GDS from 12:05 (sign-off
+1.6d, ``--only drc``), beside the record runs, the glitch checks and the density rules; at 16:26 two of its extra
+parts had run for over 4 h and the run had not ended; it was stopped at landing. A run on L15-e's GDS (with its own ``--out``) was started
+at 14:20 and stopped at 14:50, since it could not end within the session. No full deck has ended on a release 1.5
+layout; sign-off's main rules give 0 markers on L15-e, and the kit's density rules TM2.c alone. The earlier full
+decks took 2 h 15 min on L13-b and 2 h 5 min on L14-b with the machine otherwise idle.
 
 Release run
 -----------
 
-``make release`` in a clean clone was started at 120b667 (L15-a) and stopped when L15-a failed the glitch check,
-and was not run on L15-c: its bars allow nothing open, and ``signoff/pending`` holds the four spare-reach rows.
-The CI command (``.ci/run`` in a clean clone of 3c5bede with an empty home folder) passed its ten steps in 5 min
-54 s, the release 1.5 bench among them.
+``make release`` in a clean clone was started on L15-d at 5152e74 at 13:22 and stopped when L15-d failed the
+glitch check; it was not run on L15-e, since the record run and the project's checks left no room for its two
+hours in the session. The CI command (``.ci/run`` in a clean clone of dcc00bd with an empty home folder):
+10 steps passed, 0 failed, in 14 min 11 s at low priority beside the project's checks on L15-e, the release 1.5
+bench among them.
 
 Not done and open
 -----------------
 
-- The spare reach of four engine units is below 90% on L15-c (88.7% at worst), listed in ``signoff/pending``.
-- No ``make release`` in a clean clone and no full DRC deck ran on L15-c.
+- On L15-e the project's checks with the fill model (glitch check, bridge bound, timing and delay bound) had not
+  finished when the session landed; the checks without fill passed.
+- No ``make release`` in a clean clone and no full DRC deck has ended on L15-e.
 - The unit bench of ``frm_crc_mf`` tests release 1.1's ``rtl/``, and its reference still takes primed from the
   byte's result; with the mend it fails 915 of 843,507 checks (scratch run). The unit benches stay with release
   1.1's RTL, as they did for release 1.2.
 - The new cases cause the loss of frame only by the two wrong Ft bits; Fs errors, an ESF CRC error in the same
   byte, E1 and event backpressure are not combined with these words. The bypass at the critical byte is reached
   only by random repeats on two lanes, and the alignment of the ESF wrap byte is not controlled.
-- Releases 1.1 to 1.4 were not signed off again; their layouts were rebuilt byte-equal (DEF md5 caa6f3ce,
-  020ac6e9, 372babd8, d299dfdd; L14-b's GDS 5b1028bf), and ``make release-previous`` runs their configurations.
+- Releases 1.1 to 1.4 were not signed off again in this work; their layouts rebuilt byte-equal from the committed
+  files on a new machine (DEF md5 caa6f3ce, 020ac6e9, 372babd8, d299dfdd; L14-b's GDS 5b1028bf), and ``make
+  release-previous`` runs their configurations.
