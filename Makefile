@@ -664,7 +664,7 @@ PRIMED_FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk WORK
               $(FLOW_TOOL)
 
 .PHONY: primed-source primed-synth primed-sim primed-eco primed-eco-plan primed-fill primed-handoff primed-handoff-update \
-        primed-tests-scripts primed-nofill-checks primed-handoff-reports primed-fill-check-repeat
+        primed-tests-scripts primed-nofill-checks primed-handoff-reports primed-fill-check-repeat primed-fill-nets
 
 # Release 1.2's faults are rewritten for this copy, so that sign-off applies them to the RTL that it judges.
 primed-source: $(PRIMED_STAMP)
@@ -721,11 +721,17 @@ $(addprefix $(PRIMED_ROUTED)/6_final.,odb def gds v sdc) &:
 
 # Release 1.4's fill stage and checks, pointed at this layout. The fill-free glitch check, which the bridge bound of
 # floating fill reads, runs on sign-off's parasitics of the filled layout, since sign-off's extraction reads no fill.
+# The nets that the fill keeps clear of come from the glitch check of this layout before fill (specification, Fill,
+# Keep-outs, item 6), as release 1.4's came from L13-b's: the ECO's new wires raise some nets' peaks. Release 1.4's
+# nets stay kept, each at the wider keep-out of the two lists, so that the fill changes only round the nets that this
+# layout's check adds or widens. The list is committed, written by make primed-fill-nets from the fill-free checks
+# of a run of this layout, which do not depend on the fill (sign-off's extraction reads none).
+PRIMED_KEPT_NETS = eco/signaling_primed/kept_nets.txt
 PRIMED_FILL = FILL_SOURCE=$(PRIMED_ROUTED) FILL_HANDOFF=$(PRIMED_HANDOFF) FILL_WORK=$(BUILD)/fill_primed \
               FILL_SIGNOFF_RUN=$(PRIMED_SIGNOFF_RUN) FILL_RUN=$(BUILD)/fill_run_primed FILL_CONFIG=$(PRIMED_CONFIG) \
               FILL_VIEWS=$(PRIMED_VIEWS) FILL_CHECKS_DIR=$(BUILD)/checks_primed FILL_DESIGN=$(PRIMED_DESIGN) \
               FILL_PREVIOUS_DEF=$(XTALK_HANDOFF)/6_final.def FILL_BRIDGE_CHECKS=$(BUILD)/checks_primed_nofill \
-              FILL_COMMITTED=handoff
+              FILL_COMMITTED=handoff FILL_KEPT_NETS=$(PRIMED_KEPT_NETS)
 PRIMED_NOFILL_CHECKS = FINAL_DIR=$(PRIMED_ROUTED) SIGNOFF_RUN=$(PRIMED_SIGNOFF_RUN) CHECKS=$(BUILD)/checks_primed_nofill \
                        VIEWS=$(PRIMED_VIEWS) HANDOFF_DIR=$(PRIMED_VIEWS) DESIGN_JSON=$(PRIMED_DESIGN) \
                        SIGNOFF_CONFIG=$(PRIMED_CONFIG) NOISE_PREVIOUS_DEF=$(XTALK_HANDOFF)/6_final.def
@@ -744,6 +750,19 @@ primed-handoff-update: primed-fill
 
 primed-nofill-checks:
 	$(MAKE) --no-print-directory -f tests/own_checks.mk check-si $(PRIMED_NOFILL_CHECKS)
+
+# The kept nets of this layout, from its fill-free glitch check (make primed-nofill-checks after a sign-off run)
+PRIMED_NOFILL_DIR = $(BUILD)/checks_primed_nofill
+primed-fill-nets:
+	test -f $(PRIMED_NOFILL_DIR)/noise/noise_report.txt
+	mkdir -p $(BUILD)/fill_primed
+	python3 scripts/noise_check.py $(NOISE_CHECK_INPUTS) --processes 8 --signoff-run $(PRIMED_SIGNOFF_RUN) \
+	    --noise-spef $(PRIMED_NOFILL_DIR)/noise/noise.spef --netlist $(PRIMED_ROUTED)/6_final.v \
+	    --timing $(PRIMED_NOFILL_DIR)/noise_timing/timing_MODE_CORNER.tsv --layout $(PRIMED_ROUTED)/6_final.def \
+	    --work $(BUILD)/fill_primed/classes --classes-out $(BUILD)/fill_primed/classes.tsv
+	python3 scripts/fill_nets.py --classes $(BUILD)/fill_primed/classes.tsv \
+	    --report $(PRIMED_NOFILL_DIR)/noise/noise_report.txt --out $(PRIMED_KEPT_NETS) --target primed-fill-nets \
+	    --layout "release 1.5's routed layout before fill" --keep $(FILL_KEPT_NETS)
 
 primed-tests-scripts:
 	@failed=0; $(MAKE) --no-print-directory primed-nofill-checks || failed=1; \
