@@ -452,6 +452,9 @@ FILL_CONFIG = signoff/$(TOP)_fill.toml
 FILL_VIEWS = $(BUILD)/handoff_fill
 FILL_WORK = $(BUILD)/fill
 FILL_KEPT_NETS = eco/fill/kept_nets.txt
+# A metal-only ECO's fill names the layers it must leave as they were and the kept nets that drew them
+FILL_FROZEN_LAYERS =
+FILL_FROZEN_KEPT_NETS =
 FILL_TILES = $(FILL_HANDOFF)/6_fill_tiles.txt
 FILL_SIGNOFF_RUN = $(BUILD)/signoff/$(TOP)_fill
 FILL_RUN = $(BUILD)/fill_run
@@ -481,9 +484,10 @@ NOISE_CHECK_INPUTS = --sdc $(SDC) --rtl rtl --margins tests/cases/noise/receiver
 FILL_STAGE = $(FILL_WORK)/stage
 FILL_STAMP = $(FILL_WORK)/stage.done
 
-$(FILL_STAMP): $(FILL_SOURCE)/6_final.gds flow/fill_keepouts.tcl flow/fill.py $(FILL_KEPT_NETS)
+$(FILL_STAMP): $(FILL_SOURCE)/6_final.gds flow/fill_keepouts.tcl flow/fill.py $(FILL_KEPT_NETS) $(FILL_FROZEN_KEPT_NETS)
 	rm -rf $(FILL_STAGE) && mkdir -p $(FILL_STAGE) $(FILL_HANDOFF)
 	FILL_DEF=$(FILL_SOURCE)/6_final.def FILL_KEPT_NETS=$(FILL_KEPT_NETS) FILL_KEEPOUTS=$(FILL_WORK)/keepouts.txt \
+	    FILL_FROZEN_LAYERS="$(FILL_FROZEN_LAYERS)" FILL_FROZEN_KEPT_NETS=$(FILL_FROZEN_KEPT_NETS) \
 	    $(LAYOUT_SHELL) -threads 4 -exit flow/fill_keepouts.tcl > $(FILL_WORK)/keepouts.log 2>&1 \
 	    || { tail -5 $(FILL_WORK)/keepouts.log; exit 1; }
 	grep '^fill_keepouts:' $(FILL_WORK)/keepouts.log
@@ -725,13 +729,16 @@ $(addprefix $(PRIMED_ROUTED)/6_final.,odb def gds v sdc) &:
 # Keep-outs, item 6), as release 1.4's came from L13-b's: the ECO's new wires raise some nets' peaks. Release 1.4's
 # nets stay kept, each at the wider keep-out of the two lists, so that the fill changes only round the nets that this
 # layout's check adds or widens. The list is committed, written by make primed-fill-nets from the fill-free checks
-# of a run of this layout, which do not depend on the fill (sign-off's extraction reads none).
+# of a run of this layout, which do not depend on the fill (sign-off's extraction reads none). TopMetal1 is frozen
+# since release 1.4 (signoff/mrigal_frm_primed.toml), so there the kept nets keep release 1.4's keep-outs and the
+# fill stays as L14-b's; the new wires lie on Metal1 to Metal5.
 PRIMED_KEPT_NETS = eco/signaling_primed/kept_nets.txt
 PRIMED_FILL = FILL_SOURCE=$(PRIMED_ROUTED) FILL_HANDOFF=$(PRIMED_HANDOFF) FILL_WORK=$(BUILD)/fill_primed \
               FILL_SIGNOFF_RUN=$(PRIMED_SIGNOFF_RUN) FILL_RUN=$(BUILD)/fill_run_primed FILL_CONFIG=$(PRIMED_CONFIG) \
               FILL_VIEWS=$(PRIMED_VIEWS) FILL_CHECKS_DIR=$(BUILD)/checks_primed FILL_DESIGN=$(PRIMED_DESIGN) \
               FILL_PREVIOUS_DEF=$(XTALK_HANDOFF)/6_final.def FILL_BRIDGE_CHECKS=$(BUILD)/checks_primed_nofill \
-              FILL_COMMITTED=handoff FILL_KEPT_NETS=$(PRIMED_KEPT_NETS)
+              FILL_COMMITTED=handoff FILL_KEPT_NETS=$(PRIMED_KEPT_NETS) FILL_FROZEN_LAYERS=TopMetal1 \
+              FILL_FROZEN_KEPT_NETS=$(FILL_KEPT_NETS)
 PRIMED_NOFILL_CHECKS = FINAL_DIR=$(PRIMED_ROUTED) SIGNOFF_RUN=$(PRIMED_SIGNOFF_RUN) CHECKS=$(BUILD)/checks_primed_nofill \
                        VIEWS=$(PRIMED_VIEWS) HANDOFF_DIR=$(PRIMED_VIEWS) DESIGN_JSON=$(PRIMED_DESIGN) \
                        SIGNOFF_CONFIG=$(PRIMED_CONFIG) NOISE_PREVIOUS_DEF=$(XTALK_HANDOFF)/6_final.def

@@ -1,5 +1,7 @@
 # Usage: $(LAYOUT_SHELL) -exit flow/fill_keepouts.tcl, with FILL_DEF (the routed DEF to fill), FILL_KEPT_NETS and
-# FILL_KEEPOUTS (the file to write) set.
+# FILL_KEEPOUTS (the file to write) set. Optional: FILL_FROZEN_LAYERS, filled layers that a metal-only ECO must leave
+# as they were, and FILL_FROZEN_KEPT_NETS, the kept nets of the fill that drew them: on those layers a kept net's
+# keep-out is the one of that list (none if it is not on it), so the fill there stays as before.
 # Every keep-out of the fill, found in the routed database (specification, Fill, Keep-outs): the die edge, the
 # macros, the pins, the clock trunk, the macro clock nets and the kept nets. Writes one line per box: layer, box in
 # database units, kind.
@@ -52,7 +54,8 @@ proc emit {layer x0 y0 x1 y1 grow kind} {
 }
 
 # A box on metal level LEVEL grown by GROWS, a list of {offset grow}, on the levels LEVEL + offset that are filled
-proc emit_levels {level box grows kind} {
+# (only those named in ONLY when it is given, and none named in SKIP)
+proc emit_levels {level box grows kind {only {}} {skip {}}} {
   lassign $box x0 y0 x1 y1
   foreach item $grows {
     lassign $item offset grow
@@ -61,7 +64,7 @@ proc emit_levels {level box grows kind} {
       continue
     }
     set name [dict get $::by_level $other]
-    if {$name in $::fill_layers} {
+    if {$name in $::fill_layers && ([llength $only] == 0 || $name in $only) && $name ni $skip} {
       emit $name $x0 $y0 $x1 $y1 $grow $kind
     }
   }
@@ -236,6 +239,42 @@ dict for {name net} $macro_clock_nets {
 }
 
 # KEPT NETS
+proc kept_grows {width} {
+  switch -- $width {
+    normal { return {{-2 1.0} {-1 1.0} {0 2.0} {1 1.0} {2 1.0}} }
+    wide { return {{-2 5.0} {-1 5.0} {0 5.0} {1 5.0} {2 5.0}} }
+  }
+  return ""
+}
+set frozen_layers {}
+set frozen_width [dict create]
+if {[info exists ::env(FILL_FROZEN_LAYERS)] && $::env(FILL_FROZEN_LAYERS) ne ""} {
+  set frozen_layers $::env(FILL_FROZEN_LAYERS)
+  foreach name $frozen_layers {
+    if {$name ni $fill_layers} {
+      fail "FILL_FROZEN_LAYERS: $name is not a filled layer"
+    }
+  }
+  if {![info exists ::env(FILL_FROZEN_KEPT_NETS)] || ![file readable $::env(FILL_FROZEN_KEPT_NETS)]} {
+    fail "FILL_FROZEN_LAYERS is set without a readable FILL_FROZEN_KEPT_NETS"
+  }
+  set channel [open $::env(FILL_FROZEN_KEPT_NETS)]
+  while {[gets $channel line] >= 0} {
+    if {$line eq "" || [string index $line 0] eq "#"} {
+      continue
+    }
+    lassign [split $line \t] name reason width
+    if {[kept_grows $width] eq ""} {
+      close $channel
+      fail "$::env(FILL_FROZEN_KEPT_NETS): keep-out '$width' of $name is neither normal nor wide"
+    }
+    dict set frozen_width $name $width
+  }
+  close $channel
+  if {[dict size $frozen_width] == 0} {
+    fail "no nets in $::env(FILL_FROZEN_KEPT_NETS)"
+  }
+}
 set kept 0
 set wide_nets 0
 set missing {}
@@ -266,7 +305,14 @@ while {[gets $channel line] >= 0} {
   }
   foreach item [wire_boxes $net] {
     lassign $item level box
-    emit_levels $level $box $grows kept
+    if {[llength $frozen_layers] == 0} {
+      emit_levels $level $box $grows kept
+      continue
+    }
+    emit_levels $level $box $grows kept {} $frozen_layers
+    if {[dict exists $frozen_width $name]} {
+      emit_levels $level $box [kept_grows [dict get $frozen_width $name]] kept $frozen_layers
+    }
   }
 }
 close $channel
