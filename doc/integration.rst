@@ -451,12 +451,11 @@ Metal1 to TopMetal1 fill on the kit's filler data type, in the top cell, and
 its DEF holds the metal fill as fill shapes (specification, Fill). The fill
 keeps 3.0 um from the die outline on every layer. Over the block taken alone
 as a die, the kit's density rules give (``make density-report`` on release
-1.5's hand-off GDS, layout L15-e, release 1.5 record, the same to 0.01% as on
-release 1.4's L14-b): Activ 37.4%, GatPoly 21.1%, Metal1 36.1%, Metal2
-36.3%, Metal3 37.6%, Metal4 39.6%, Metal5 52.7% and TopMetal1 38.1%
-globally, and no 800 um window outside its limits on any of these layers
-(28.2% to 56.2% on the metal layers); TM2.c, TopMetal2's minimum, is the one
-rule that fails over the block alone.
+1.5's hand-off GDS, layout L15-g, release 1.5 record): Activ 37.44%, GatPoly
+21.07%, Metal1 36.12%, Metal2 36.24%, Metal3 37.60%, Metal4 39.55%, Metal5
+52.72% and TopMetal1 38.09% globally, and no 800 um window outside its limits
+on any of these layers (28.20% to 56.16% on the metal layers); TM2.c,
+TopMetal2's minimum, is the one rule that fails over the block alone.
 
 The chip fills TopMetal2 over the block, and nothing else inside the die
 outline: the block's own fill, wiring and supply grid occupy Metal1 to

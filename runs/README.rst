@@ -430,12 +430,36 @@ placed standard cells over the core. The routing runs 1 to 9 are in the routing 
      - `release 1.5 <release_1_5.rst>`__
    * - L15-e
      - 72b9d15 (L15-d with the new wires 5 um from the nine nets nearest their glitch bar); record run at 34fb1cf
-     - ECO stage, fill (862,196 tiles), views, whole sign-off run with record (SIGNOFF PASS, 60 min 14 s, 22 nets rerouted against 32), own checks without fill
-       and with the fill model (189 pass and none fail before landing; the checks with the fill model unfinished); the kit's full deck (started and stopped, as it could not end within the session); the release 1.5 layout
-     - +0.682 (sign-off)
+     - ECO stage, fill (862,196 tiles), views, whole sign-off run with record (SIGNOFF PASS, 60 min 14 s, 22 nets
+       rerouted against 32); ``make release`` in a clean clone of 040bf69 (L15-e rebuilt, SIGNOFF PASS at the
+       release bars, own checks 213 pass and 1 fail: the bridge bound of floating fill on
+       ``u_engine2.u_crc_mf._0190_``, 1.031 of the bar, 92 min); the kit's full deck started and stopped
+     - +0.6225 (fill model; +0.682 sign-off)
      - 0
      - +0.077 (sign-off, fast)
      - 0
      - 0 (main rules)
      - 46,264 cells / 51.76%, 862,196 fill tiles
+     - `release 1.5 <release_1_5.rst>`__
+   * - L15-f
+     - 8f4f12f (L15-e's routing, filled with release 1.5's own kept nets); views at 1eb8ce7
+     - fill (860,635 tiles), views, ``make release`` in a clean clone of 1eb8ce7: sign-off's frozen check failed
+       on one TopMetal1 fill tile; stopped
+     - not timed
+     - 0
+     - not timed
+     - 0
+     - not run
+     - 46,264 cells / 51.76%, 860,635 fill tiles
+     - `release 1.5 <release_1_5.rst>`__
+   * - L15-g
+     - f3b1175 (L15-f with TopMetal1's keep-outs as release 1.4's); views at e8f084a
+     - fill (860,644 tiles), views, frozen check alone, ``make release`` in a clean clone of e8f084a (SIGNOFF PASS at the release bars in 33 min 35 s, own checks 214 pass and 0 fail, 99 min 44 s),
+       ``make density-report`` (TM2.c alone), the kit's full deck (every part but two extra ones ended with no marker but TM2.c; those two still running at landing); the release 1.5 layout
+     - +0.6225 (fill model; +0.682 sign-off)
+     - 0
+     - +0.083 (fill model, fast)
+     - 0
+     - 0 (main rules)
+     - 46,264 cells / 51.76%, 860,644 fill tiles
      - `release 1.5 <release_1_5.rst>`__

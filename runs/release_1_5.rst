@@ -23,21 +23,25 @@ that the project does not keep.
 The layout is a metal-only ECO of release 1.3's routed database, which release 1.4 hands off filled: in each
 engine the D pin of the stage F register ``f_sig_primed`` leaves the net of ``frame_next[1]`` and takes the net of
 ``frame_ctx[1]`` through two spare inverters. No cell is added, removed, moved or resized, and release 1.4's fill
-stage fills the result. The release's layout is L15-e: its spares are chosen so that every engine unit keeps its
-spare reach, only the 21 nets whose pins change are routed, with every other net held, and the new wires keep
-5 um from the nets nearest their glitch bar. Four layouts came before it and each failed a check: L15-a connected
+stage fills the result. The release's layout is L15-g: its spares are chosen so that every engine unit keeps its
+spare reach, only the 21 nets whose pins change are routed, with every other net held, the new wires keep 5 um
+from the nets nearest their glitch bar, and the fill keeps clear of the nets near their bar on this layout and
+leaves the frozen TopMetal1 as L14-b has it. Six layouts came before it and each failed a check: L15-a connected
 the pin to ``frame_ctx[1]`` directly and failed the glitch check on that net in two engines; L15-b, through the
 inverters without spacing, failed it on a neighbour by 1 mV; L15-c, with the new nets at double spacing, made the
 router move 36 other nets and took four engine units below their spare reach; L15-d, with the spares chosen by
 reach and the other nets held, passed sign-off and the spare check and failed the glitch check on
-``u_engine0.bus_en`` by 0.5 mV, which a new net ran beside. ``signoff/mrigal_frm_primed.toml`` signs the layout off with the specification's limits, the
-patched RTL and bench, and a [frozen] table that starts from L14-b.
+``u_engine0.bus_en`` by 0.5 mV, which a new net ran beside; L15-e, with the keep-away, failed the bridge bound of
+floating fill, since its fill took release 1.4's kept nets; L15-f, with kept nets of its own, changed one TopMetal1
+fill tile, which is frozen. L15-g keeps L15-e's routed database. ``signoff/mrigal_frm_primed.toml`` signs the
+layout off with the specification's limits, the patched RTL and bench, and a [frozen] table that starts from
+L14-b.
 
 .. image:: eco_release_1_5.png
    :width: 100%
 
-L15-d with the eight spare inverters and the two new nets of each engine highlighted
-(``scripts/layout_picture.tcl``): both inverters of an engine sit together near the context pipeline's
+L15-e's routed layout, which L15-g keeps, with the eight spare inverters and the two new nets of each engine
+highlighted (``scripts/layout_picture.tcl``): both inverters of an engine sit together near the context pipeline's
 ``sg13g2_nor2b_1``, and the second drives the long net up along the hunt macro's edge to ``f_sig_primed`` below
 the signaling macro.
 
@@ -229,6 +233,40 @@ and held nets only); any other entry stops the stage. On L15-e the nearest same-
 nine nets and the 21, the routed DEF differs from L13-b's in the same 21 nets, and the spares, reach and pins are
 L15-d's. The stage ran in under a minute.
 
+L15-f and L15-g
+~~~~~~~~~~~~~~~
+
+``make release`` in a clean clone of 040bf69 rebuilt L15-e (DEF md5 65e839b3; L13-b and L14-b byte-equal),
+signed it off at the release bars (``SIGNOFF PASS mrigal_frm_primed: 32 passed``) and ran the project's checks,
+which failed one, the bridge bound of floating fill:
+
+.. code-block:: text
+
+   net                        peak_V  bar_V  Cc_fF  fill_fF  bound_V  where
+   u_engine2.u_crc_mf._0190_  0.315   0.362  70.1   12.933   0.373    func slow circuit level
+   FAIL fill_bridge 1.031 1.000 worst u_engine2.u_crc_mf._0190_: 0.373 V bound against 0.362 V (0.315 V without fill, 12.933 fF of fill on 70.1 fF of coupling); 1 of 333 listed nets over their bar
+
+``eco_engine2_primed`` runs beside that net with 12.5 fF and lifts its peak without fill to 0.870 of its bar,
+past the fifth at which the specification (Fill, Keep-outs, item 6) asks for the wide keep-out. The fill had
+taken its kept nets from L13-b's glitch check, where the net was below that share, so it drew tiles up to the net
+on every side. The other 213 checks of that run passed (its figures are in the L15-e column below).
+
+L15-f (8f4f12f) keeps L15-e's routed database and fills it with a list of its own: ``make primed-fill-nets``
+writes ``eco/signaling_primed/kept_nets.txt`` from the glitch check of release 1.5's layout before fill, and keeps
+every net of release 1.4's list at the wider of its two keep-outs, so that the fill changes only round the four
+nets that the new check adds, ``u_engine0._0652_``, ``u_engine2._0652_``, ``u_engine3._0652_`` (the ECO's
+sources) and ``u_engine2.u_crc_mf._0190_`` (8,885 nets, 155 wide). The fill drew 860,635 tiles. ``make
+release`` at 1eb8ce7 then failed sign-off's frozen check::
+
+   FAIL  frozen       10 of 11 items passed, 386 s
+           fail layer/TopMetal1: 1 changes: fill (fill new at 836 399.48)
+
+since the wide keep-out reaches two levels up from the new nets' Metal4 and Metal5 wires, and TopMetal1 is frozen
+from L14-b. L15-g (f3b1175) gives the fill stage the frozen layers and release 1.4's list: on TopMetal1 each kept
+net keeps release 1.4's keep-out, so its keep-out boxes and its 41,854 tiles equal L14-b's. L15-g has 860,644
+tiles (L15-e 862,196; Metal2 to Metal5 differ round the four nets), DEF md5 f53660ba and GDS md5 9ce65af3; sign-off's
+frozen check alone (``--only frozen``) passed on it before the release run.
+
 Sign-off
 --------
 
@@ -298,6 +336,21 @@ density rules on L15-e; its figures committed in ``runs/signoff.csv`` at dcc00bd
 
 with 22 nets rerouted against 32 again.
 
+On L15-e in ``make release`` at 040bf69 and on L15-g in ``make release`` at e8f084a, the whole run at sign-off's
+release bars ended ``SIGNOFF PASS mrigal_frm_primed: 32 passed`` with record 17 of 17 against the figures of
+L15-e's record run; on L15-g (33 min 35 s, beside the kit's full deck)::
+
+   PASS  bench        16 of 16 items passed, 55 s
+   PASS  frozen       11 of 11 items passed, 401 s
+   PASS  lvs          12 of 12 items passed, 1878 s
+   PASS  drc          3 of 3 items passed, 1918 s
+   PASS  goals        9 of 9 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS mrigal_frm_primed: 32 passed; not applicable: lock, levels
+
+with 22 nets rerouted against 32. Sign-off's extraction reads no fill, so its timing, power and IR figures on
+L15-g equal L15-e's; the fill model's figures are in the next section.
+
 .. list-table::
    :header-rows: 1
 
@@ -308,6 +361,7 @@ with 22 nets rerouted against 32 again.
      - L15-c
      - L15-d
      - L15-e
+     - L15-g (release run)
    * - Setup, slow corner, func and bist
      - +0.662 ns
      - +0.652 ns
@@ -315,11 +369,13 @@ with 22 nets rerouted against 32 again.
      - +0.672 ns (``u_engine3.u_hunt.r_owned`` to ``u_engine3.f_sig_bits[7]``)
      - +0.683 ns
      - +0.682 ns
+     - +0.682 ns
    * - Hold, fast corner
      - +0.077 ns
      - +0.077 ns
      - +0.077 ns
      - +0.077 ns (``ingress1_data[0]`` into engine 1's context pipeline)
+     - +0.077 ns
      - +0.077 ns
      - +0.077 ns
    * - Power of the workload
@@ -329,6 +385,7 @@ with 22 nets rerouted against 32 again.
      - 76.50 mW
      - 76.49 mW
      - 76.49 mW
+     - 76.49 mW
    * - Static IR drop at peak, VDD and VSS
      - 0.335%, 0.358%
      - 0.335%, 0.358%
@@ -336,7 +393,9 @@ with 22 nets rerouted against 32 again.
      - 0.335%, 0.358%
      - 0.334%, 0.358%
      - 0.334%, 0.358%
+     - 0.3346%, 0.3584%
    * - Equivalence with the synthesized patched RTL
+     - 8,760 registers, 150 outputs
      - 8,760 registers, 150 outputs
      - 8,760 registers, 150 outputs
      - 8,760 registers, 150 outputs
@@ -350,11 +409,13 @@ with 22 nets rerouted against 32 again.
      - 11 of 11; 60 (bound 75)
      - 11 of 11; 22 (bound 32)
      - 11 of 11; 22 (bound 32)
+     - 11 of 11; 22 (bound 32)
    * - Faults
      - 4 of 4
      - 5 of 5
      - 5 of 5
      - 5 of 5 (``primed_after_byte`` fails ``events``)
+     - 5 of 5
      - 5 of 5
      - 5 of 5
    * - LVS; DRC on the main rules
@@ -363,6 +424,7 @@ with 22 nets rerouted against 32 again.
      - 12 of 12; 0
      - 12 of 12; 0
      - 12 of 12 (534,789 instances); 0
+     - 12 of 12; 0
      - 12 of 12; 0
 
 The L14-b column is taken from the release 1.4 record. The worst setup path passes through the
@@ -374,7 +436,9 @@ The project's checks with the fill model
 
 ``make primed-tests-scripts`` on L15-c, with the parasitics of the first L15-c run at 3c5bede, 32 min 23 s: 210
 PASS lines and 4 FAIL lines, the spare reach of four units. On L15-d, with its record run, the glitch check without
-fill failed ``u_engine0.bus_en`` (above), and the rest was stopped. On L15-e, with its record run, the checks without fill and then those with the fill model ran from 15:32; at 16:26, when the session had to land, 189 PASS lines and no FAIL had been printed (the glitch check and delay bound without fill, clock, trunk, EM, scan and the views among them), and the glitch check, bridge bound, timing and delay bound with the fill model had not finished.
+fill failed ``u_engine0.bus_en`` (above), and the rest was stopped. On L15-e, in ``make release`` at
+040bf69, 213 PASS lines and one FAIL, the bridge bound (above). On L15-g, in ``make release`` at e8f084a,
+214 PASS lines and no FAIL.
 Against L14-b's figures (release 1.4 record):
 
 .. list-table::
@@ -384,35 +448,44 @@ Against L14-b's figures (release 1.4 record):
      - L14-b
      - L15-c
      - L15-e
+     - L15-g
    * - Glitch check without fill, classes A, B, C, E
      - (L13-b) 0.83, 0.99, 0.53, 0.92 of the bar
      - every class within its bar
      - 0.83, 0.99, 0.53, 0.92 of the bar (``u_engine0.bus_en`` 0.384 V against 0.388 V; 0.388 V on L15-d)
+     - as L15-e (the same routing)
    * - Glitch check without fill, class D
      - (L13-b) 288 estimate misses, all pass at circuit level
      - 286 estimate misses, all pass at circuit level; ``xtalk_repeat_9`` 0.483 V against 0.485 V
      - 293 estimate misses, all pass at circuit level; ``xtalk_repeat_9`` 0.483 V
+     - as L15-e
    * - Glitch check with the fill model, classes A, B, C, E
      - 0.81, 0.99, 0.53, 0.91 of the bar
      - 0.81, 0.99, 0.53, 0.91 of the bar (``u_engine0.bus_en`` 0.383 V against 0.388 V)
-     - not finished at landing
+     - 0.81, 0.99, 0.53, 0.91 of the bar (``u_engine0.bus_en`` 0.383 V)
+     - 0.81, 0.99, 0.53, 0.91 of the bar (``u_engine0.bus_en`` 0.383 V)
    * - Glitch check with the fill model, class D
      - 279 estimate misses, all pass at circuit level
      - 277 estimate misses, all pass at circuit level; ``xtalk_repeat_9`` 0.478 V
-     - not finished at landing
+     - 281 estimate misses, all pass at circuit level
+     - 281 estimate misses, all pass at circuit level
    * - Bridge bound of floating fill
      - 0.999 of the bar
      - 0.999 of the bar (``net6496``, 0.361 V against 0.362 V), 0 of 326 nets over
-     - not finished at landing
+     - 1.031 of the bar: ``u_engine2.u_crc_mf._0190_`` 0.373 V against 0.362 V, 1 of 333 nets over (FAIL)
+     - 0.999 of the bar (``net6496``, 0.361 V against 0.362 V; ``u_engine2.u_crc_mf._0190_`` not among the 15 worst), 0 of 333 nets over
    * - Delay bound, fill twice late and none early
      - setup +0.239, hold +0.0029 ns
      - setup +0.233, hold +0.0031 ns (without fill +0.357 and +0.0046 ns)
-     - not finished at landing (without fill +0.385 and +0.0044 ns)
+     - setup +0.260, hold +0.0029 ns (without fill +0.385 and +0.0044 ns)
+     - setup +0.260, hold +0.0029 ns (without fill +0.385 and +0.0044 ns)
    * - Setup and hold with the fill model, 12 sessions
      - +0.602, +0.083 ns
      - +0.613, +0.084 ns
-     - not finished at landing
+     - +0.6225, +0.083 ns
+     - +0.6225, +0.083 ns
    * - Clock insertion and skew
+     - 2.185, 0.267 ns
      - 2.185, 0.267 ns
      - 2.185, 0.267 ns
      - 2.185, 0.267 ns
@@ -420,72 +493,84 @@ Against L14-b's figures (release 1.4 record):
      - 19.2% of the LEF limit (bar 42%)
      - 19.2% of the LEF limit (bar 42%)
      - 19.2% of the LEF limit (bar 42%)
+     - 19.2% of the LEF limit (bar 42%)
    * - Liberty views against flat timing; SDC views
      - 0.034 ns; 6.6 ps
      - 0.034 ns; 6.6 ps
-     - 0.034 ns; SDC views not reached at landing
+     - 0.034 ns; SDC views not reached in the record-run checks, passed in the release run
+     - 0.034 ns; 6.7 ps
    * - Spare reach, worst unit
      - 91.0% (engine 0's control unit)
-     - 88.7% (engine 0's signaling unit); engine 0's context pipeline 89.1%, engine 3's control 89.3% and
-       signaling 89.7%, all against 90%
+     - 88.7% (engine 0's signaling unit); engine 0's context pipeline 89.1%, engine 3's control 89.3% and signaling 89.7%, all against 90%
+     - 91.0% (engine 0's control unit); engine 0's context pipeline 92.0%, engine 3's control 91.6%
      - 91.0% (engine 0's control unit); engine 0's context pipeline 92.0%, engine 3's control 91.6%
 
 Density and the kit's full deck
 -------------------------------
 
-The kit's density rules on L15-e's GDS (``make density-report``, 1,130 s beside the record run):
+The kit's density rules on L15-g's GDS (``make density-report``, 1,888 s beside the release run and the full
+deck), with L15-e's (1,130 s) for comparison:
 
 .. code-block:: text
 
-   Activ 37.44  GatPoly 21.07  Metal1 36.14  Metal2 36.27  Metal3 37.61  Metal4 39.56  Metal5 52.72
-   TopMetal1 38.09  TopMetal2 0.00 (%)
-   Violated rules are : {'TM2.c'}
+   L15-g  Activ 37.44  GatPoly 21.07  Metal1 36.12  Metal2 36.24  Metal3 37.60  Metal4 39.55  Metal5 52.72
+          TopMetal1 38.09  TopMetal2 0.00 (%)
+   L15-e  Activ 37.44  GatPoly 21.07  Metal1 36.14  Metal2 36.27  Metal3 37.61  Metal4 39.56  Metal5 52.72
+          TopMetal1 38.09  TopMetal2 0.00 (%)
+   Violated rules are : {'TM2.c'}   (both)
 
-These equal L14-b's to 0.01% (Metal3 37.62% there); L15-a to L15-d gave the same figures. The kit's 39 windows
-of 800 um (``scripts/fill_density.py`` at 3 processes), lowest and highest, on L15-c (16 min 39 s), L15-d (38 min) and
-L15-e (41 min, both beside other runs), the same to 0.01%:
+L15-a to L15-e equal L14-b's to 0.01% (Metal3 37.62% there); L15-g's wide keep-outs round four nets take
+0.01% to 0.03% off Metal1 to Metal4. The kit's 39 windows of 800 um (``scripts/fill_density.py`` at 3
+processes), lowest and highest, on L15-g (41 min 22 s, beside other runs); L15-c, L15-d and L15-e gave the same
+to 0.01% but where noted:
 
 .. code-block:: text
 
-   Activ       35.18% at (3600.0, 526.78)   39.89% at (1600.0, 400.0)     (L15-d and L15-e 35.17%)
+   Activ       35.17% at (3600.0, 526.78)   39.89% at (1600.0, 400.0)     (L15-c 35.18%)
    GatPoly     18.25% at (1600.0, 0.0)      24.74% at (800.0, 526.78)
-   Metal1      35.02% at (1600.0, 0.0)      37.58% at (3200.0, 526.78)
+   Metal1      34.85% at (2800.0, 400.0)    37.55% at (3200.0, 526.78)    (L15-e 35.02% at (1600.0, 0.0), 37.58%)
    Metal2      28.20% at (3600.0, 0.0)      43.19% at (0.0, 526.78)
    Metal3      29.39% at (3600.0, 0.0)      45.32% at (0.0, 526.78)
    Metal4      32.66% at (3600.0, 0.0)      45.87% at (0.0, 526.78)
    Metal5      47.84% at (2400.0, 400.0)    56.16% at (0.0, 526.78)
    TopMetal1   31.49% at (2800.0, 0.0)      45.37% at (400.0, 526.78)
 
-Every metal window lies within 28.20% to 56.16% on L15-e, as on L14-b.
+Every metal window lies within 28.20% to 56.16% on L15-g, as on L14-b; the Metal1 window at (2800, 400), over engine 2,
+fell below L15-e's lowest (35.02%) with the wide keep-outs, and the kit's density rules pass on it.
 
-The kit's full deck with its extra and density rules (``make signoff-drc``) ran on L15-d's GDS from 12:05 (sign-off
-1.6d, ``--only drc``), beside the record runs, the glitch checks and the density rules; at 16:26 two of its extra
-parts had run for over 4 h and the run had not ended; it was stopped at landing. A run on L15-e's GDS (with its own ``--out``) was started
-at 14:20 and stopped at 14:50, since it could not end within the session. No full deck has ended on a release 1.5
-layout; sign-off's main rules give 0 markers on L15-e, and the kit's density rules TM2.c alone. The earlier full
-decks took 2 h 15 min on L13-b and 2 h 5 min on L14-b with the machine otherwise idle.
+The kit's full deck with its extra and density rules (``make signoff-drc``, sign-off 1.6d, ``--only drc``) on
+L15-g's GDS started at 20:40, beside the release run, the density rules and the CI command. By 22:40 its parts
+had ended as follows, each with no marker but TM2.c: the main rules (front, back and wells), the density rules
+(TM2.c alone) and the extra parts 1, 2, 3 and 5; the extra parts 0 and 4, which run flat on one core each, were
+still running. Runs of the deck on L15-d, L15-e and L15-f were stopped before they ended. The earlier
+full decks took 2 h 15 min on L13-b and 2 h 5 min on L14-b with the machine otherwise idle.
 
 Release run
 -----------
 
-``make release`` in a clean clone was started on L15-d at 5152e74 at 13:22 and stopped when L15-d failed the
-glitch check; it was not run on L15-e, since the record run and the project's checks left no room for its two
-hours in the session. The CI command (``.ci/run`` in a clean clone of dcc00bd with an empty home folder):
-10 steps passed, 0 failed, in 14 min 11 s at low priority beside the project's checks on L15-e, the release 1.5
-bench among them.
+``make release`` in a clean clone with an empty ``build/`` (a folder of its own under the cache), three times:
+
+- at 040bf69 (L15-e), 92 min: L11-j, L12-c, L13-b and L14-b rebuilt byte-equal (DEF md5 caa6f3ce, 020ac6e9,
+  372babd8, d299dfdd; L14-b's GDS 5b1028bf), L15-e rebuilt (DEF md5 65e839b3), ``SIGNOFF PASS
+  mrigal_frm_primed: 32 passed`` at the release bars, and the project's checks failed the bridge bound (L15-f
+  and L15-g above);
+- at 1eb8ce7 (L15-f): sign-off's frozen check failed on one TopMetal1 fill tile, and the run was stopped;
+- at e8f084a (L15-g), 99 min 44 s, beside the kit's full deck: the same four layouts byte-equal, L15-g rebuilt byte-equal to this tree's
+  (DEF md5 f53660ba, GDS 9ce65af3), ``SIGNOFF PASS mrigal_frm_primed: 32 passed`` at the release bars (33 min
+  35 s), the project's checks 214 PASS and no FAIL, and the hand-off reports.
+
+The CI command (``.ci/run`` in a clean clone of e8f084a with an empty home folder): 10 steps passed, 0 failed,
+in 7 min 1 s at low priority beside the kit's full deck, the release 1.5 bench among them.
 
 Not done and open
 -----------------
 
-- On L15-e the project's checks with the fill model (glitch check, bridge bound, timing and delay bound) had not
-  finished when the session landed; the checks without fill passed.
-- No ``make release`` in a clean clone and no full DRC deck has ended on L15-e.
+- The kit's full deck on L15-g had not ended when this record was committed (two extra parts running).
 - The unit bench of ``frm_crc_mf`` tests release 1.1's ``rtl/``, and its reference still takes primed from the
   byte's result; with the mend it fails 915 of 843,507 checks (scratch run). The unit benches stay with release
   1.1's RTL, as they did for release 1.2.
 - The new cases cause the loss of frame only by the two wrong Ft bits; Fs errors, an ESF CRC error in the same
   byte, E1 and event backpressure are not combined with these words. The bypass at the critical byte is reached
   only by random repeats on two lanes, and the alignment of the ESF wrap byte is not controlled.
-- Releases 1.1 to 1.4 were not signed off again in this work; their layouts rebuilt byte-equal from the committed
-  files on a new machine (DEF md5 caa6f3ce, 020ac6e9, 372babd8, d299dfdd; L14-b's GDS 5b1028bf), and ``make
-  release-previous`` runs their configurations.
+- Releases 1.1 to 1.4 were not signed off again in this work; ``make release`` rebuilt their layouts byte-equal
+  from the committed files, and ``make release-previous`` runs their configurations.
