@@ -539,10 +539,10 @@ Every metal window lies within 28.20% to 56.16% on L15-g, as on L14-b; the Metal
 fell below L15-e's lowest (35.02%) with the wide keep-outs, and the kit's density rules pass on it.
 
 The kit's full deck with its extra and density rules (``make signoff-drc``, sign-off 1.6d, ``--only drc``) on
-L15-g's GDS started at 20:40, beside the release run, the density rules and the CI command. By 22:40 its parts
+L15-g's GDS started at 20:40, beside the release run, the density rules and the CI command. By 23:12 its parts
 had ended as follows, each with no marker but TM2.c: the main rules (front, back and wells), the density rules
-(TM2.c alone) and the extra parts 1, 2, 3 and 5; the extra parts 0 and 4, which run flat on one core each, were
-still running. Runs of the deck on L15-d, L15-e and L15-f were stopped before they ended. The earlier
+(TM2.c alone) and the extra parts 1 to 5 (part 4 at 22:35); extra part 0, which runs flat on one core, had run
+2 h 21 min and had not ended, and the run was stopped at landing. Runs of the deck on L15-d, L15-e and L15-f were stopped before they ended. The earlier
 full decks took 2 h 15 min on L13-b and 2 h 5 min on L14-b with the machine otherwise idle.
 
 Release run
@@ -565,7 +565,8 @@ in 7 min 1 s at low priority beside the kit's full deck, the release 1.5 bench a
 Not done and open
 -----------------
 
-- The kit's full deck on L15-g had not ended when this record was committed (two extra parts running).
+- The kit's full deck on L15-g did not end: extra part 0 ran 2 h 21 min and was stopped at landing; every other
+  part gave no marker but TM2.c.
 - The unit bench of ``frm_crc_mf`` tests release 1.1's ``rtl/``, and its reference still takes primed from the
   byte's result; with the mend it fails 915 of 843,507 checks (scratch run). The unit benches stay with release
   1.1's RTL, as they did for release 1.2.
