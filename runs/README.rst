@@ -455,11 +455,11 @@ placed standard cells over the core. The routing runs 1 to 9 are in the routing 
    * - L15-g
      - f3b1175 (L15-f with TopMetal1's keep-outs as release 1.4's); views at e8f084a
      - fill (860,644 tiles), views, frozen check alone, ``make release`` in a clean clone of e8f084a (SIGNOFF PASS at the release bars in 33 min 35 s, own checks 214 pass and 0 fail, 99 min 44 s),
-       ``make density-report`` (TM2.c alone), the kit's full deck (every part but extra part 0 ended with no marker but TM2.c; that part still running after 2 h 21 min at landing); the release 1.5 layout
+       ``make density-report`` (TM2.c alone), ``make signoff-drc``: main and extra rules with no marker, density TM2.c alone (2 h 34 min); the release 1.5 layout
      - +0.6225 (fill model; +0.682 sign-off)
      - 0
      - +0.083 (fill model, fast)
      - 0
-     - 0 (main rules)
+     - 0 (main and extra rules); density: TM2.c alone
      - 46,264 cells / 51.76%, 860,644 fill tiles
      - `release 1.5 <release_1_5.rst>`__

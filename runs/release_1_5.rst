@@ -539,10 +539,16 @@ Every metal window lies within 28.20% to 56.16% on L15-g, as on L14-b; the Metal
 fell below L15-e's lowest (35.02%) with the wide keep-outs, and the kit's density rules pass on it.
 
 The kit's full deck with its extra and density rules (``make signoff-drc``, sign-off 1.6d, ``--only drc``) on
-L15-g's GDS started at 20:40, beside the release run, the density rules and the CI command. By 23:12 its parts
-had ended as follows, each with no marker but TM2.c: the main rules (front, back and wells), the density rules
-(TM2.c alone) and the extra parts 1 to 5 (part 4 at 22:35); extra part 0, which runs flat on one core, had run
-2 h 21 min and had not ended, and the run was stopped at landing. Runs of the deck on L15-d, L15-e and L15-f were stopped before they ended. The earlier
+L15-g's GDS ran from 20:40 to 23:14 (154 min 15 s; the drc group 9,238 s), beside the release run, the density
+rules and the CI command:
+
+.. code-block:: text
+
+   OPEN  drc          3 of 4 items passed, 9238 s
+           fail rule/TM2.c: 1 of '5.25. TM2.c: Min. global TopMetal2 density [%]: 25.00.' at (2631.60, 663.39) in mrigal_frm [open: TopMetal2 at 0.00% over the block against the kit's minimum of 25%: the chip owns TopMetal2 and fills it over the block]
+
+The main rules (front, back and wells) and the six extra parts gave no marker; extra part 0, which runs flat on
+one core, ended last. The density rules give TM2.c alone, the row in ``signoff/pending``. Runs of the deck on L15-d, L15-e and L15-f were stopped before they ended. The earlier
 full decks took 2 h 15 min on L13-b and 2 h 5 min on L14-b with the machine otherwise idle.
 
 Release run
@@ -565,8 +571,6 @@ in 7 min 1 s at low priority beside the kit's full deck, the release 1.5 bench a
 Not done and open
 -----------------
 
-- The kit's full deck on L15-g did not end: extra part 0 ran 2 h 21 min and was stopped at landing; every other
-  part gave no marker but TM2.c.
 - The unit bench of ``frm_crc_mf`` tests release 1.1's ``rtl/``, and its reference still takes primed from the
   byte's result; with the mend it fails 915 of 843,507 checks (scratch run). The unit benches stay with release
   1.1's RTL, as they did for release 1.2.
